@@ -1,0 +1,216 @@
+Design review
+=============
+
+The design review worked concrete cases through the plan and recomputed its
+budgets. Each finding below is given with the case that failed. The plan was
+corrected for every finding except DR-16, whose reason is given. Rows R2-1 to
+R2-3 are cases found after the plan was corrected, settled in the same way.
+
+A finding marked open is covered by a run of the first full pass through
+routing and sign-off, which has not yet taken place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Resolution
+     - Covered by
+   * - DR-1
+     - serious
+     - With S = 0, k = q = e1 and v = 1, an output of S(t-1)q̂ gave 0 on rows
+       where the delta rule gives 1, because it lacked the token's own
+       correction.
+     - The distributor forms γ = ρq(k·q), and the output is ρq·b + γ·e(t),
+       which equals S(t)q̂(t).
+     - bench run numerics, bench run workload, ``make model-check``
+   * - DR-2
+     - serious
+     - A zero key gave ρk = Inf and ρk·a = NaN, and the next pass turned the
+       whole head into NaN.
+     - ρ is 0 when the flushed sum of squares is 0, so a zero key leaves S
+       unchanged and a zero query gives a zero output.
+     - bench run numerics, ``make model-check``
+   * - DR-3
+     - serious
+     - A core reset in mid-pass kept the banks but lost the pending
+       correction, leaving a torn state that the host could not detect.
+     - After a core reset the partitions clear every state word before
+       ``tok_ready`` rises, so every head restarts from S = 0.
+     - bench run core_reset
+   * - DR-4
+     - serious
+     - A reset of one domain after an odd number of ring writes left the
+       toggle parity wrong, so the core took a stale word or wrote 0 to
+       address 0.
+     - The toggles of each crossing are held while either domain is in reset,
+       and every setting and the status are sent again afterwards.
+     - bench run crossing
+   * - DR-5
+     - serious
+     - A ring reset that ended inside a packet made the node decode a data
+       byte as a header, and every later slice lost framing.
+     - Packets are separated by an idle cycle. A node leaving reset drops
+       input until it sees ``ring_in_valid`` low, and forwards nothing during
+       reset.
+     - bench run ring_reset
+   * - DR-6
+     - serious
+     - Flops behind a clock gate that resets closed saw no edge during the
+       synchronous reset, kept X, and a stale valid bit wrote a stale word.
+     - The clock-gate wrapper holds the gate open while its domain is in
+       reset.
+     - ``make sim-4state``, sign-off's gate-level runs from random and
+       all-ones starts
+   * - DR-7
+     - serious
+     - With VDD and VSS alternating on one 50 um bump grid, each bump carried
+       about 10 mA from the macros alone and the drop was 2.3% against a
+       1.5% share.
+     - Each rail has its own 50 um grid, offset by 25 um, with 16 um pads.
+       The budget is 1.7% in the slice and 0.3% in a partition.
+     - open: IR checks at both levels, with a partition IR run early in the
+       pass
+   * - DR-8
+     - minor
+     - At ``LANES`` = 4 one key macro was read twice in a cycle at a pass
+       boundary, costing 3 cycles a pass (8,204 > 8,192).
+     - All three buffer reads for a word issue with its bank read, and k(t)
+       and q(t) reach the reductions through flops.
+     - bench run workload (cycles per token), RTL assertion of one read per
+       token-buffer macro per cycle
+   * - DR-9
+     - minor
+     - Clearing a correction by setting e = 0 multiplied 0 by a stale key
+       slot, and a slot of all ones (a BF16 NaN) turned the state into NaN.
+     - With no correction pending, the lanes write each word back as read.
+     - open: gate-level runs from all-ones memories, then a load and tokens
+       checked against the model
+   * - DR-10
+     - minor
+     - A refill released at the last issue overwrote v, β and ρk, which the
+       error-and-scale unit reads 10 to 20 cycles after the last bank read.
+     - Slots and scalars are released when the last row leaves the
+       error-and-scale unit.
+     - bench run records
+   * - DR-11
+     - minor
+     - The word sums were ordered differently at ``LANES`` = 2 and 4, so the
+       model could match only one build.
+     - Both widths add (p0+p1)+(p2+p3) before a fixed accumulator
+       interleave.
+     - bench run workload against the model, the first synthesis record in
+       ``runs/`` (cell counts at both ``LANES`` values)
+   * - DR-12
+     - minor
+     - A 17th key beat wrapped onto word 0 of the slot in use, and a short
+       record left a stale tail.
+     - The distributor counts beats by kind, drops extras, fills short
+       vectors with zeros and counts the record in ``MALFORMED``.
+     - bench run records
+   * - DR-13
+     - minor
+     - During a long unload of another head, one partition of a head ran a
+       pass ahead of its twin and the head's records left out of order.
+     - The collector holds both partitions of a head together, and each
+       ``col_`` word carries a pass parity bit.
+     - bench run state
+   * - DR-14
+     - minor
+     - A load overtook a buffered token, and a host that read results only
+       after sending tokens deadlocked behind ``res_ready``.
+     - A load waits for every earlier token of its head. The host must take
+       results independently of the token stream.
+     - bench run state
+   * - DR-15
+     - minor
+     - A 180 x 160 um partition with about 3,600 um² of cells is 55%
+       utilised, not 52%.
+     - The partition is planned at 180 x 170 um and the slice at about
+       760 x 380 um. The outline is fixed at RTL freeze.
+     - ``scripts/check_floorplan`` on the placed partition
+   * - DR-16
+     - minor
+     - A cell ceiling of twice the estimate lets synthesis grow to three
+       times it unnoticed.
+     - None. The estimates are rough and synthesis settings alone move the
+       count by half, so the limit is a ceiling. ``LANES`` is set to come
+       nearest 24,000 cells, and a count far from the estimate corrects the
+       planned sizes.
+     - the first synthesis record in ``runs/``
+   * - DR-17
+     - minor
+     - Half the period on each side of the partition boundary left no room
+       for 90 ps of skew between the levels and OCV, and failed flat by about
+       105 ps.
+     - The partition side gets about 150 ps and the spine side about 850 ps.
+     - open: flat timing across the hierarchy at both corners
+   * - DR-18
+     - minor
+     - The ``tok_`` and ``res_`` port registers, about 740 um apart, must lie
+       within 59 ps of their mean clock arrival, tighter than the skew limit.
+     - The slice tree balances them as one group.
+     - open: sign-off's clocks check at the slice
+   * - DR-19
+     - serious
+     - Round to nearest even built from spares as a 15-bit ripple increment
+       needs about 35 cells against 30.
+     - Revision A keeps the FP32 error register and a BF16 rounding
+       incrementer with its input tied low through a kept tie cell. Revision
+       B builds only the round-up bit from about six spares.
+     - the synthesis check that finds the incrementer in the netlist, the
+       revision B script's gate count and equivalence result
+   * - DR-20
+     - minor
+     - An outline that is not a multiple of the bump period puts slice copies
+       at other offsets, so VSS bumps can land on VDD feed areas.
+     - The outline is a whole multiple of 50 um in both directions.
+     - open: the outline at RTL freeze and the slice IR run
+   * - DR-21
+     - minor
+     - In ``shift``, ``scan_clk`` reached the ring flops after about 150 ps
+       and the core leaves after about 550 ps, a skew of 400 ps.
+     - The ring flops are balanced to the latency of the core leaves.
+     - open: the project's skew script in ``shift``
+   * - DR-22
+     - minor
+     - Read as the largest interval, one collision at the collector gave
+       4,097 x 2 = 8,194 > 8,192 cycles.
+     - The figure is the worst head's mean interval over at least 16 tokens
+       after warm-up, rounded to a whole cycle.
+     - bench run workload
+   * - R2-1
+     - serious
+     - The rounding incrementer is not timed in revision A, because its
+       increment input is a constant, so revision B might not close.
+     - Revision A must close timing with the input switching, after a
+       budget of 200 ps for the spare gates and their wires.
+     - open: a trial revision B on the routed database, timed with the input
+       switching
+   * - R2-2
+     - serious
+     - The ready signals at the partition boundary are registered, so plain
+       valid/ready would lose beats.
+     - A partition takes every beat for its head that arrives up to five
+       cycles after it lowers ``bc_ready``, and sends a ``col_`` word only
+       when ``col_ready`` was high two cycles earlier. The collector and the
+       skid FIFO are sized for it.
+     - bench runs backpressure and workload, RTL assertions that no FIFO
+       overflows
+   * - R2-3
+     - serious
+     - After a core reset, the rest of an interrupted record was executed as
+       a new record.
+     - ``tok_first`` marks the first beat of each record, and the distributor
+       discards beats until one carries it.
+     - bench run core_reset
+
+The review also checked these parts of the plan and found them sound: the
+bank map and rotation with D = 7 at both ``LANES`` values and across stalls,
+the token-buffer slots, the arithmetic of the correction, the steady
+throughput of ``8192/LANES`` cycles, the stream and refill bandwidth, the
+macro fit in the partition, the pin and spine routing capacity, the clock
+insertion of 550 ps against 590 ps, and both revision B changes within
+30 gates.

@@ -1,0 +1,539 @@
+Design specification
+====================
+
+ORCAS-DRE is one slice of a decode accelerator for hybrid language models. It
+holds the delta-rule recurrent state of four attention heads, each a 128 x 128
+matrix of FP32 elements, in SRAM on the die, and updates every head once for
+each token that the host sends. A chip carries 96 slices. The slice is built
+in ASAP7 for a core clock of 850 MHz at the SS corner (0.63 V, 100 C).
+
+The slice is implemented in two levels. The partition (``dre_partition``)
+holds half of one head and is hardened once and placed eight times. The slice
+(``dre_slice``) contains the eight partitions and the spine logic that feeds
+them and collects their results. The ports, registers and resets that you see
+from outside are defined in :doc:`interface`, and every operation on data in
+:doc:`arithmetic`. This document describes how the design meets them.
+
+Operation
+---------
+
+A token for a head carries a key k, a query q and a value v of 128 BF16
+elements each, and a gate β. The host sends it as one record on the token
+stream, with key and query beats interleaved. As the beats pass, the token
+distributor forms the sums of squares of the key and the query and their
+overlap, and from them the inverse norms ρk and ρq and the scaled overlap
+γ = ρq (k·q). It then broadcasts the vectors and the four scalars to the two
+partitions of the head.
+
+Partition ``p`` (0 to 7) serves head ``p div 2`` and holds rows
+``64*(p mod 2)`` to ``64*(p mod 2)+63`` of its state. It learns its head and
+half from the input ``part_id``, which the slice ties to ``p``, so all eight
+copies are the same hardened block. For token t, each partition makes one
+pass over its 64 rows in order, and for each row it does three things:
+
+1. It adds the previous token's correction e(t-1)[r] k(t-1)[j] to every
+   element of the row and writes the row back.
+2. From the updated elements it forms the two dot products
+   a[r] = S[r,:]·k(t) and b[r] = S[r,:]·q(t).
+3. At the end of the row the error-and-scale unit forms the next correction
+   e(t)[r] from v[r], β, ρk and a[r], and the output o(t)[r] from ρq, b[r],
+   γ and e(t)[r].
+
+The next pass adds e(t)[r] to row r, so the output already includes the
+token's own correction and equals S(t)·q̂(t). The output leaves during the
+token's own pass, which decode needs because the host cannot form the next
+token until it has this output. The last correction stays pending in the
+partition until the next pass or an unload applies it. When no correction is
+pending, after a load or a reset, the lanes write every word back as it was
+read, so stale contents of the token buffers can never reach the state.
+
+Results leave on the result stream, tagged with head, kind and index. The
+same two streams also carry a load (the host writes a head's whole state) and
+an unload (the slice applies the pending correction and returns the state).
+
+Units
+-----
+
+========== ======================== ======================= ============================================
+Level      Unit                     Module                  Contents
+========== ======================== ======================= ============================================
+partition  bank controller          ``dre_bank_ctrl``       address sequencer, bank rotation, 8:1 read
+                                                            select, write-data fan-out, clearing after
+                                                            reset
+partition  update lanes             ``dre_update_lane``     ``LANES`` copies, BF16 product and FP32 add
+partition  reductions               ``dre_reduction``       two copies (key and query), FP32
+                                                            accumulation in a fixed order
+partition  error-and-scale unit     ``dre_error_scale``     next correction and output of each row, one
+                                                            shared FP32 multiplier
+partition  token buffer controller  ``dre_token_ctrl``      input skid FIFO, slot rotation, refill from
+                                                            the broadcast, reads for the pass
+partition  output stage             ``dre_part_output``     output FIFO, words to the collector
+partition  partition top            ``dre_partition``       port registers, status word, macros
+slice      token distributor        ``dre_distributor``     input register, record rules, norms,
+                                                            broadcast
+slice      result collector         ``dre_collector``       receive FIFOs, merge chain, result
+                                                            register, token counters
+slice      register ring            ``dre_ring``            ring node, register map, crossings to the
+                                                            core domain
+slice      slice top                ``dre_slice``           clock muxes, reset synchronisers, reset
+                                                            tree, partitions
+both       wrappers                 ``dre_state_bank``,     every macro, clock gate, clock mux,
+                                    ``dre_token_ram``,      synchroniser and kept tie cell
+                                    ``dre_clock_gate``,
+                                    ``dre_clock_mux``,
+                                    ``dre_sync``,
+                                    ``dre_reset_sync``,
+                                    ``dre_tie_low``
+========== ======================== ======================= ============================================
+
+The bank controller and the lanes form the hardest part of the design,
+because a word's read, update and write-back must close a loop of fixed
+length through eight macros spread along the partition.
+
+Memories
+--------
+
+Each partition contains twelve macros, and the slice 96.
+
+======================== ====================== ====== ==============================================
+Use                      Macro                  Count  Organisation
+======================== ====================== ====== ==============================================
+state banks              ``fakeram_256x128``,   8      2,048 words of four FP32 elements
+                         single port,
+                         16.72 x 84 um
+key buffers              ``fakeregfile_64x64``, 2      keys of even and of odd tokens, two 32-word
+                         one read and one              slots each
+                         write port,
+                         8.36 x 28 um
+query buffer             ``fakeregfile_64x64``  1      two 32-word slots
+value and error buffer   ``fakeregfile_64x64``  1      two 16-word value slots and two 16-word
+                                                       error slots
+======================== ====================== ====== ==============================================
+
+Both macros have typical Liberty views only. Their instances therefore carry
+a 10% timing derate, and any figure that depends on them is an estimate.
+Their pins lie on the left edge in M4 and need about 50 ps of hold at every
+corner, which takes about five hold buffers for each input pin.
+
+The kit's simulation models are not used. The RAM model ORs a write into the
+old data, and the register-file model does not have the ports of its LEF, so
+the project keeps its own behavioural models of both in ``sim/``.
+
+Bank map and rotation
+~~~~~~~~~~~~~~~~~~~~~
+
+Local row r of a partition is 32 words, and word w of the row contains
+columns 4w to 4w+3. Local word 32r+w is placed in bank ``w mod 8`` at address
+``4r + (w div 8)``. Because a row has a multiple of eight words, local word n
+is in bank ``n mod 8``, and a pass, which walks words 0 to 2047 in order,
+visits the banks in strict rotation. The 2,048 words of a pass are also a
+multiple of eight, so the rotation continues unbroken from one pass into the
+next.
+
+Every word is written back exactly D = 7 cycles after it is read, at both
+values of ``LANES``. To see that no bank is read and written in the same
+cycle, take word n, read in cycle c and written in cycle c+7. Reads issue in
+word order and at most one a cycle, so a read in cycle c+7, if there is one,
+is of a word n+m with m from 1 to 7. That word is in bank ``(n+m) mod 8``,
+which is never bank ``n mod 8``. The argument does not depend on how far
+apart the reads are, so it holds at ``LANES`` = 4 (a read every cycle,
+m = 7), at ``LANES`` = 2 (a read every other cycle, and none in cycle c+7)
+and across any stall. Back-pressure stops only the issue of new reads. A word
+already read always completes, because a bank's read data is valid for one
+cycle only.
+
+The same argument fixes the limit on D. With D = 8, word n+8 would be read
+from the same bank in the cycle in which word n is written back. The read,
+the lanes and the write-back must therefore fit in seven cycles, and the
+lanes cannot be pipelined deeper.
+
+Outside a pass, a bank sees only writes. The clearing after a core reset
+writes all eight banks at once, one address a cycle, for 256 cycles, and a
+load starts only after the last write-back of the pass before it.
+
+Throughput
+----------
+
+``LANES`` is a localparam in ``rtl/dre_pkg.sv``. Each lane takes one element
+a cycle, so a word of four elements takes ``4/LANES`` cycles and a pass of
+2,048 words takes ``8192/LANES`` cycles. Only 2 and 4 are allowed, because a
+word holds four elements. The first synthesis uses 2, and the value is then
+set to the one whose cell count comes nearest 24,000 a partition.
+
+Both partitions of a head make their passes at the same time, so a head takes
+one token every ``8192/LANES`` cycles, and all four heads run side by side.
+
+============ ================= ===================
+``LANES``    Cycles a token    Time at 850 MHz
+============ ================= ===================
+2            4,096             4.82 us
+4            2,048             2.41 us
+============ ================= ===================
+
+Passes of one head run back to back, with no idle cycle between them, as long
+as the next token's vectors and scalars are in the buffers when the current
+pass ends. Nothing else holds the next pass back. Pass t+1 needs e(t)[r] only
+when it reaches row r, and pass t formed that value at the end of its own
+row r, almost a full pass earlier. The key k(t) stays in its slot for the
+next pass to use as k(t-1).
+
+The token stream has the bandwidth to keep the buffers full. The distributor
+takes a token record in at most 81 cycles (16 key and 16 query beats at up to
+two cycles each, 16 value beats and one gate beat) and then spends up to 128
+cycles forming the norms. Four heads therefore need at most 836 cycles of the
+stream for each token, against a pass of 2,048 cycles at ``LANES`` = 4. The
+result stream carries 32 beats a head for each token, which is well within
+its rate.
+
+An unload sends 4,096 state words. At ``LANES`` = 4 the two partitions
+produce two words a cycle, but the result stream takes one beat a cycle, so
+the collector holds the partitions back and an unload takes at least 4,096
+cycles.
+
+Token buffer slots
+~~~~~~~~~~~~~~~~~~
+
+Each buffer macro holds two slots, one for the token that is being processed
+and one that is filled from the broadcast while the pass runs.
+
+================= ============================== ================================================
+Slot              Read during                    Released when
+================= ============================== ================================================
+key k(t)          pass t (as k) and pass t+1     the last row of pass t+1 has left the
+                  (as k(t-1))                    error-and-scale unit, or a load clears the
+                                                 pending correction
+query q(t)        pass t                         the last row of pass t has left the
+                                                 error-and-scale unit
+value v(t)        pass t, once every four rows   as for the query
+error e(t)        pass t+1, once every four      as for the key
+                  rows
+scalars of t      pass t                         as for the query
+================= ============================== ================================================
+
+Keys of even and odd tokens alternate between the two key macros, so k(t-1)
+and k(t) are always in different macros. A slot is released when the token's
+last row has left the error-and-scale unit, not when its last word is read,
+because that unit reads v, β and ρk 10 to 20 cycles after the last bank read.
+
+Each buffer macro has one read port and is read at most once a cycle. The
+three reads for a word (k(t-1), k(t) and q(t)) go to three different macros
+and issue in the same cycle as the word's bank read. The reductions receive
+k(t) and q(t) through flops that match the lanes' delay. This keeps a key
+macro from being read twice in a cycle where one pass ends and the next one
+begins.
+
+Clocks, modes and resets
+------------------------
+
+============= ============ ========================================================
+Clock         Period       Reaches
+============= ============ ========================================================
+``core_clk``  1.176 ns     the partitions and the spine datapath
+``ring_clk``  10 ns        the register ring
+``scan_clk``  10 ns        every scan flop, in mode ``shift`` only
+============= ============ ========================================================
+
+The three clocks are asynchronous to each other. Timing uses 35 ps of setup
+uncertainty and 8 ps of hold uncertainty, and sign-off adds 5% OCV.
+
+========= ============= =========== =================================================
+Mode      ``scan_mode`` ``scan_en`` Use
+========= ============= =========== =================================================
+``func``  0             0           normal operation
+``shift`` 1             1           scan shift on ``scan_clk``
+========= ============= =========== =================================================
+
+Two clock muxes at the centre of the spine select ``scan_clk`` for the core
+and ring domains when ``scan_mode`` is 1. The partition has one clock pin,
+``clk``, whose clock is named ``core_clk`` in ``func`` and ``scan_clk`` in
+``shift``.
+
+Both resets are asserted asynchronously at the slice pins. A three-stage
+synchroniser for each domain at the spine centre releases them, and the core
+reset reaches the partitions as the synchronous input ``rst_n`` through a
+two-stage registered tree. Every functional flop resets synchronously,
+because the ASAP7 scan flops have no asynchronous reset. The clock-gate
+wrapper keeps its gate open while its domain is in reset, so that flops
+behind a gate see the reset. While ``scan_mode`` is 1, the synchronised
+resets are held inactive.
+
+Each reset must be held for at least 80 ns. For a core reset, the
+synchroniser and the tree take five core cycles (5.9 ns), the ring domain
+takes two ring cycles (20 ns) to see it, and four cycles of the slower clock
+add 40 ns, which is 65.9 ns in all. For a ring reset, the synchroniser takes
+three ring cycles (30 ns), the core domain two core cycles (2.4 ns) and four
+ring cycles add 40 ns, which is 72.4 ns. Both are within 80 ns.
+
+A core reset clears the passes, buffers, pending corrections, counters and
+the result stream, and the partitions then clear every state word, so every
+head restarts from S = 0. A ring reset returns the settings to their reset
+values and leaves the state and the passes alone. The request and
+acknowledge toggles of each crossing are held while either domain is in
+reset, and when a reset ends, the ring sends every setting again and the core
+sends its status. Section Resets of :doc:`interface` gives the exact rules,
+including what the ports do in the first cycle after each reset.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about 180 x 170 um, with every pin on the edge that faces
+the spine. In its own frame that edge is at the bottom. From the top edge
+down, the partition has three bands:
+
+* The bank row, 84 um tall. The eight banks stand in one row as four facing
+  pairs. Each pair is a bank mirrored MY (pins to the right), a pin-access
+  channel of about 10 um and a bank at R0 (pins to the left).
+* The lane band, about 54 um tall. It contains the lanes, the reductions and
+  the error-and-scale unit, with the bank controller's read select and write
+  fan-out spread along it below the channels.
+* The spine-edge band, about 30 um tall. It contains the four token buffers,
+  the output stage and the port registers.
+
+Bank signals run down the pin-access channels and over the banks on M5 into
+the lane band. Pins are on M5. The broadcast pins stand in front of the token
+buffers, the collector pins in front of the output stage, and ``clk`` at the
+centre of the edge.
+
+The main sizes follow from the macros and the estimated cell area.
+
+==================================== ===================================================
+Quantity                             Derivation
+==================================== ===================================================
+bank pair width                      16.72 + 10 + 16.72 = 43.44 um
+bank row width                       4 x 43.44 = 173.8 um, which leaves about 6 um of
+                                     the 180 um for halos between pairs and at the sides
+macro area                           8 x 1,404.5 + 4 x 234.1 = 12,172 um²
+cell area                            about 24,000 cells at about 0.15 um² each, or
+                                     3,600 um² with scan flops, hold buffers, clock tree
+                                     and spares
+core area                            180 x 170 = 30,600 um²
+utilisation                          (12,172 + 3,600) / 30,600 = 52%
+hold buffers in a channel            2 x 138 inputs x 5 buffers x 0.073 um² = 100 um²,
+                                     12% of the channel's 840 um²
+pins                                 309 on the 180 um edge, or about 60 um of it at
+                                     one pin every four M5 tracks (0.048 um pitch)
+==================================== ===================================================
+
+Utilisation is cells, taps and macros over the core, as the flow reports it.
+A partition of 180 x 160 um would be 55% utilised, which is why the height
+is 170 um. The outline is fixed at RTL freeze from the measured cell area.
+
+The partition routes on M1 to M6.
+
+Slice
+~~~~~
+
+The slice has two rows of four partitions either side of a horizontal spine
+about 30 um tall, with channels of 10 um between the partitions of a row.
+Partition ``p = 2h + half`` stands in column h, counted from west to east.
+Even partitions form the upper row, placed R0 with the pin edge down, and odd
+partitions form the lower row, the same block mirrored MX with the pin edge
+up. The two partitions of a head thus face each other across the spine.
+
+The partitions need 4 x 180 + 3 x 10 = 750 um of width and
+2 x 170 + 30 = 370 um of height, or about 760 x 380 um with a small margin.
+The outline must be a whole multiple of the 50 um bump period in both
+directions, so that every copy of the slice in the chip's array sits on the
+same bump sites. The planned outline is therefore 800 x 400 um, which is
+exactly 2:1. The remaining 25 um at the west and east ends holds the stream
+port registers and the pin buffers, and 15 um remain at the north and south
+edges. Within this outline a partition could grow to about 190 x 180 um.
+
+The spine does not count as a channel. Its contents, from west to east, are:
+
+* the token distributor, behind the token pins
+* the ring, the two clock muxes and the reset synchronisers, at the centre
+* the result collector, behind the result pins
+
+The broadcast and the merge chain each run the length of the spine on M4 and
+M6, with a register stage about every 250 um. Each bus has about 150 wires,
+and the spine offers about 625 M4 tracks and 468 M6 tracks, so the two buses
+use less than a third of them.
+
+================ ============================================================
+Edge             Pins
+================ ============================================================
+west             token stream (``tok_``)
+east             result stream (``res_``)
+south            register ring, clocks, resets and scan
+================ ============================================================
+
+The 41 south pins come up the central channel of the lower row, between
+columns 1 and 2, to the spine centre. The slice routes on M1 to M7, and M8
+and M9 carry power only.
+
+Clock tree
+----------
+
+====================== ====================== ======================= ==============
+Budget at SS           Partition              Spine                   Slice, flat
+====================== ====================== ======================= ==============
+insertion delay        250 ps from ``clk``    300 ps to each          550 ps planned,
+                                              partition's ``clk``     590 ps limit
+skew                   50 ps                  40 ps                   90 ps planned,
+                                                                      100 ps limit
+====================== ====================== ======================= ==============
+
+The spine tree starts at the central clock mux and runs along the spine. The
+spine's own registers are balanced to the partitions' leaf latency, so the
+skew budgets add as the table shows.
+
+The core-clock port registers at the west end (``tok_``) and at the east end
+(``res_``) are about 740 um apart. Sign-off holds them within 5% of the
+period, 59 ps, of their mean arrival, which is tighter than the skew limit.
+The slice tree therefore balances them as one group.
+
+In ``shift``, ``scan_clk`` reaches the ring flops through the ring clock mux
+after about 150 ps and the core leaves after about 550 ps. The ring flops are
+balanced to the core leaves' latency, so the 100 ps skew limit also holds in
+``shift``.
+
+The project's own scripts measure insertion delay and skew from the slice
+clock pin to every flop and macro pin on the flat layout.
+
+Boundary timing
+---------------
+
+Every partition port is registered within a few microns of its pin. A path
+that crosses the partition boundary is shared between the two levels as
+follows.
+
+========================================================== ===========
+Item                                                       ps
+========================================================== ===========
+clock period                                               1,176
+setup uncertainty                                          -35
+skew between the levels (50 in the partition, 40 spine)    -90
+OCV on the unshared clock branches (5% of about 300 ps)    -15
+left for data                                              1,036
+partition side (the port register and its pin)             150
+spine side                                                 850
+margin                                                     36
+========================================================== ===========
+
+An even split of 553 ps a side would leave no room for the skew and OCV
+between the levels, and would fail flat timing by about 105 ps. A register at
+the pin needs about 150 ps, so the spine takes the rest. On the spine side a
+250 um segment of the broadcast or the merge chain fits well within 850 ps.
+For hold, a boundary path must be at least about 113 ps long (8 ps of hold
+uncertainty, 90 ps of skew and 15 ps of OCV), which the spine side provides.
+
+The slice's stream ports have budgets of 590 ps for inputs and 530 ps for
+outputs, and the ring and scan ports 4.0 ns, all counted from the mean clock
+arrival at the port registers. :doc:`integration` lists them by port.
+
+Power
+-----
+
+================ ======================================================================
+Level            Grid
+================ ======================================================================
+partition        follow-pins on M1 and M2, M5 straps that also cross the banks to reach
+                 their M4 supply pins, M6 straps that are the partition's supply pins
+slice            M7 straps landed on the partitions' M6 straps, M8 and M9 above them
+================ ======================================================================
+
+Power enters from micro-bumps on M9. Each rail has its own bump grid with a
+period of 50 um, and the VSS grid is offset by 25 um in x and in y from the
+VDD grid. Each bump feeds the straps under a 16 um pad. The 800 x 400 um
+outline holds 128 bump sites of each rail.
+
+Static IR drop is at most 2% of 0.63 V on each rail. The drops of the two
+levels add, so the budget is split.
+
+============ ========== ==========
+Level        Share      Drop
+============ ========== ==========
+slice        1.7%       10.7 mV
+partition    0.3%       1.9 mV
+============ ========== ==========
+
+For IR analysis, each state macro draws 5 mW and each token-buffer macro
+1.5 mW. A partition's macros then draw 46 mW, or 73 mA, which enters over
+its M6 straps. The slice's 96 macros draw 368 mW, or 584 mA, which is about
+4.6 mA for each bump before the logic is counted. The logic's share comes from
+the activity of the testbench's workload run.
+
+Test
+----
+
+Scan flops are ASAP7's SDFH cells, which have only a QN output and no reset.
+They are swapped in after the floorplan and stitched by location after a
+first global placement. Each partition has two chains. Slice chain i runs
+from ``scan_in[i]`` through the spine's share of flops and the two chains of
+partition i to ``scan_out[i]``, so the slice has eight chains. No chain ends
+on the first stage of a synchroniser. A scan hop between the core and ring
+trees in ``shift`` gets hold buffers or a lockup latch.
+
+Clock gates are the kit's integrated clock-gate cells behind the
+``dre_clock_gate`` wrapper, with ``scan_en`` on their test input, so every
+gated flop shifts.
+
+The register ring gives a test program access to the identifier, the head
+enables and the status of every partition in functional mode, through the
+same packets that the host uses.
+
+Spare cells
+-----------
+
+Spare gates, muxes and scan flops make up at least 2% of the cell area at
+each level, about 72 um² in a partition. They are placed in clusters no more
+than 40 um apart. On a square grid with that pitch, no point is more than
+40/√2 = 28.3 um from a cluster, so every placed cell is within 30 um of a
+spare. Clusters stand beside the error-and-scale unit and along the
+write-back bus, and contain half adders and XOR gates as well as NAND, NOR,
+inverter and mux cells. The spare flops are sinks of the clock tree in
+revision A.
+
+Revision B
+----------
+
+Revision B is a metal-only stepping of revision A with two changes, each of
+at most 30 gates and both inside the partition:
+
+* The BF16 rounding of the scaled error changes from truncation to round to
+  nearest even.
+* A sticky flag is set when a word that the partition writes back holds an
+  Inf or a NaN, and is read on the ring.
+
+Revision B uses only revision A's spare cells. No cell moves, the clock tree
+stays as it is, and the layers up to V0 stay identical. A layer-by-layer
+comparison of the two slice GDS files must show no difference below M1.
+
+A 15-bit ripple increment built from spares would cost about 30 cells,
+because the ASAP7 half adder gives only NAND and XNOR outputs and SDFH gives
+only QN. With the sticky bit and the round decision it would need about 35. Revision A therefore keeps the FP32 scaled error e32 whole in a
+register and follows it with the BF16 rounding incrementer. Its increment
+input is driven low by a kept tie cell, with the reason written beside it in
+the RTL. Revision B builds only the round-up bit, guard AND (lsb OR sticky),
+which is ``e32[15]`` AND (``e32[16]`` OR any of ``e32[14:0]``), from about
+six spares, and connects it to that input.
+
+The exception flag needs the write-back data and the reserved bit 3 of
+``sts_word``, which the slice already carries to ``PART_STATUS`` on the ring.
+
+Each change is a Tcl script on revision A's routed partition database, with
+its RTL change as a patch in ``eco/``. Its sign-off configuration has the
+same limits and a ``[frozen]`` table.
+
+Timing of the rounding incrementer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the increment input is a constant in revision A, a timer would leave
+the incrementer's carry path untimed, and revision B might then fail timing.
+Revision A must therefore close timing with the increment input treated as
+switching. The input is taken to rise or fall 200 ps after the error
+register's output changes, and every path from there through the incrementer
+must meet the period with the uncertainty and derates of revision A.
+
+The 200 ps covers three levels of spare gates (the wide ORs of the sticky
+bit, the OR with the lsb and the AND with the guard bit) at about 40 ps each
+at SS, and a wire of up to 30 um to and from each cluster at about 25 ps a
+hop.
+
+The check of this rule is a trial revision B change on the routed revision A
+database, timed with the input switching. It is future work and runs after
+the first full pass.
