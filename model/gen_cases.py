@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+# Test vector generator
+
+import argparse
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dre_model as dm  # noqa: E402
+import fp  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUTPUT = os.path.join(ROOT, "tests", "cases")
+
+ONE_BF16 = 0x3F80
+E1 = [ONE_BF16] + [0] * 127
+ONES = [ONE_BF16] * 128
+ZEROS = [0] * 128
+
+
+# Random data
+
+def gauss_bf16(rng, scale=1.0):
+    return fp.round_bf16(fp.from_float(rng.gauss(0.0, scale)))
+
+
+def gauss_vector(rng, scale=1.0):
+    return [gauss_bf16(rng, scale) for _ in range(128)]
+
+
+def gate(rng):
+    """A gate in (0, 1]."""
+    return fp.from_float(1.0 - rng.random()) or fp.ONE
+
+
+def random_token(rng, head, order="interleaved"):
+    return dm.token_beats(head, gauss_vector(rng), gauss_vector(rng), gauss_vector(rng),
+                          gate(rng), order)
+
+
+def random_state(rng, scale):
+    return [[fp.from_float(rng.gauss(0.0, scale)) for _ in range(4)] for _ in range(dm.WORDS)]
+
+
+def round_robin(*queues):
+    """Interleave lists of records, one record from each list in turn."""
+    beats = []
+    for position in range(max(len(queue) for queue in queues)):
+        for queue in queues:
+            if position < len(queue):
+                beats.extend(queue[position])
+    return beats
+
+
+# Cases
+
+def case_workload():
+    rng = random.Random(1)
+    beats = []
+    for _ in range(20):
+        for head in range(dm.HEADS):
+            beats.extend(random_token(rng, head))
+    return beats
+
+
+def case_rank_one():
+    rng = random.Random(2)
+    first = dm.token_beats(0, E1, E1, ONES, fp.ONE)
+    others = [random_token(rng, head) for head in (1, 2, 3)]
+    return first + others[0] + first + others[1] + others[2]
+
+
+def case_specials():
+    rng = random.Random(3)
+
+    # head 0: zero key, zero query and keys whose squares flush
+    tiny = [0x1F80 if n % 3 else 0x9C00 for n in range(128)]
+    head0 = [
+        random_token(rng, 0),
+        dm.token_beats(0, ZEROS, gauss_vector(rng), gauss_vector(rng), fp.ONE),
+        dm.token_beats(0, gauss_vector(rng), ZEROS, gauss_vector(rng), fp.ONE),
+        dm.token_beats(0, tiny, gauss_vector(rng), gauss_vector(rng), fp.ONE),
+        random_token(rng, 0),
+    ]
+
+    # head 1: a state of subnormals and signed zeros, then rows with large values, Inf and NaN
+    tiny_values = [0x00000001, 0x807FFFFF, 0x00400000, 0x80000000, 0x00000000]
+    state = [[fp.from_float(rng.gauss(0.0, 0.1)) for _ in range(4)] for _ in range(dm.WORDS)]
+    for n in range(0, 96 * 32, 3):
+        state[n][n % 4] = tiny_values[(n // 3) % len(tiny_values)]
+    for row in range(96, 128):
+        special = [0x7F7FFFFF, 0xFE800000, 0x7F800000, 0xFFC00000][(row - 96) // 8]
+        state[32 * row + row % 32][row % 4] = special
+    head1 = [
+        dm.load_beats(1, state),
+        random_token(rng, 1),
+        random_token(rng, 1),
+        dm.unload_beats(1),
+    ]
+
+    # head 2: Inf in values, NaN in a key
+    value_inf = gauss_vector(rng)
+    value_inf[5] = 0x7F80
+    value_inf[70] = 0xFF80
+    key_nan = gauss_vector(rng)
+    key_nan[17] = 0x7FC1
+    head2 = [
+        random_token(rng, 2),
+        dm.token_beats(2, gauss_vector(rng), gauss_vector(rng), value_inf, gate(rng)),
+        random_token(rng, 2),
+        dm.token_beats(2, key_nan, gauss_vector(rng), gauss_vector(rng), gate(rng)),
+        random_token(rng, 2),
+    ]
+
+    # head 3: huge values over a short key so that the error overflows, then Inf in a key
+    small_key = gauss_vector(rng, 2.0 ** -20)
+    huge = [0x7F7F if n % 2 else 0xFF70 for n in range(128)]
+    key_inf = gauss_vector(rng)
+    key_inf[100] = 0xFF80
+    head3 = [
+        dm.token_beats(3, small_key, gauss_vector(rng), huge, fp.ONE),
+        random_token(rng, 3),
+        dm.token_beats(3, key_inf, gauss_vector(rng), gauss_vector(rng), gate(rng)),
+        random_token(rng, 3),
+    ]
+    return round_robin(head0, head1, head2, head3)
+
+
+def case_state():
+    rng = random.Random(4)
+    beats = []
+
+    # load head 1 while the other heads run, two tokens, then an unload
+    beats += random_token(rng, 0)
+    beats += dm.load_beats(1, random_state(rng, 0.05))
+    beats += random_token(rng, 2)
+    beats += random_token(rng, 1)
+    beats += random_token(rng, 3)
+    beats += random_token(rng, 1)
+    beats += random_token(rng, 0)
+    beats += dm.unload_beats(1)
+    beats += random_token(rng, 2)
+    beats += random_token(rng, 3)
+
+    # a load right behind a token of the same head must wait for its pass
+    beats += random_token(rng, 3)
+    beats += dm.load_beats(3, random_state(rng, 0.05))
+    beats += random_token(rng, 3)
+
+    # an unload of head 2 while the other heads run tokens
+    beats += random_token(rng, 2)
+    beats += dm.unload_beats(2)
+    for _ in range(2):
+        for head in (0, 1, 3):
+            beats += random_token(rng, head)
+    return beats
+
+
+def case_records():
+    rng = random.Random(5)
+    beats = []
+
+    def token_sequence(head):
+        return [(beat.kind, beat.data) for beat in random_token(rng, head)]
+
+    # a good record
+    beats += random_token(rng, 0)
+
+    # 17 key beats, the extra one after the last query beat
+    sequence = token_sequence(1)
+    sequence.insert(32, (dm.KEY, dm.join16(gauss_vector(rng)[:8])))
+    beats += dm.frame(1, sequence)
+    beats += random_token(rng, 2)
+
+    # short vectors: 12 key and query pairs and 10 value beats
+    sequence = token_sequence(3)
+    sequence = sequence[:24] + sequence[32:42] + sequence[-1:]
+    beats += dm.frame(3, sequence)
+
+    # a missing gate
+    beats += dm.frame(0, token_sequence(0)[:-1])
+
+    # a state beat inside a token record
+    sequence = token_sequence(1)
+    sequence.insert(20, (dm.STATE, 0x3F800000_3F800000_3F800000_3F800000))
+    beats += dm.frame(1, sequence)
+
+    # reserved first kinds, one with more beats behind it
+    beats += dm.frame(2, [(6, 0)] + token_sequence(2)[:6])
+    beats += dm.frame(3, [(7, 0x1234)])
+
+    # a tok_first in the middle of a record closes it
+    beats += dm.frame(2, token_sequence(2))[:25]
+    beats += random_token(rng, 3)
+
+    # beats outside any record
+    beats += [
+        dm.Beat(dm.KEY, 0, False, False, dm.join16(gauss_vector(rng)[:8])),
+        dm.Beat(dm.STATE, 1, False, False, 0),
+        dm.Beat(dm.UNLOAD, 2, False, True, 0),
+    ]
+    beats += random_token(rng, 1)
+
+    # an unload record with extra beats
+    beats += dm.frame(0, [(dm.UNLOAD, 0), (dm.UNLOAD, 0), (dm.KEY, dm.join16(ONES[:8]))])
+
+    # a short load, a token and an unload of the same head
+    beats += dm.load_beats(3, random_state(rng, 0.05)[:1000])
+    beats += random_token(rng, 3)
+    beats += dm.unload_beats(3)
+
+    # tok_head changes inside a good record and is ignored
+    good = random_token(rng, 2)
+    for n, beat in enumerate(good[1:]):
+        beat.head = n % 4
+    beats += good
+
+    # back-to-back tokens of one head at full rate, value beats first
+    for _ in range(4):
+        beats += random_token(rng, 0, order="values_first")
+
+    # good records to close
+    for head in range(dm.HEADS):
+        beats += random_token(rng, head)
+    return beats
+
+
+def case_reset_tail():
+    rng = random.Random(6)
+    beats = []
+    for _ in range(2):
+        for head in range(dm.HEADS):
+            beats.extend(random_token(rng, head))
+    return beats
+
+
+def case_short():
+    rng = random.Random(7)
+    beats = []
+    for head in range(dm.HEADS):
+        beats.extend(random_token(rng, head))
+    return beats
+
+
+CASES = [
+    ("workload", case_workload),
+    ("rank_one", case_rank_one),
+    ("specials", case_specials),
+    ("state", case_state),
+    ("records", case_records),
+    ("reset_tail", case_reset_tail),
+    ("short", case_short),
+]
+
+
+# Files
+
+def token_line(beat):
+    value = (beat.data & ((1 << 128) - 1)) | (beat.kind << 128) | (beat.head << 131)
+    value |= (int(beat.first) << 133) | (int(beat.last) << 134)
+    return f"{value:036x}"
+
+
+def result_lines(record):
+    lines = []
+    for index, data in enumerate(record.beats):
+        value = data | (index << 128) | (record.kind << 140) | (record.head << 141)
+        lines.append(f"{value:036x}")
+    return lines
+
+
+def write(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def generate(name, build, output, revision):
+    start = time.time()
+    beats = build()
+    model = dm.Slice(revision)
+    results = model.run(beats)
+    if model.open is not None:
+        raise SystemExit(f"{name}: the case ends inside an open record")
+
+    tokens = [token_line(beat) for beat in beats]
+    expected = []
+    for record in results:
+        expected.extend(result_lines(record))
+    registers = model.registers()
+
+    base = os.path.join(output, name)
+    write(base + ".tok.hex", tokens)
+    write(base + ".res.hex", expected)
+    write(base + ".len.hex", [f"{len(tokens):08x}", f"{len(expected):08x}"])
+    write(base + ".regs.hex", [f"{registers['MALFORMED']:04x}"] +
+          [f"{count:04x}" for count in registers["TOKENS"]])
+    print(f"{name}: {len(tokens)} beats in, {len(results)} records and {len(expected)} beats out, "
+          f"MALFORMED {registers['MALFORMED']}, TOKENS {registers['TOKENS']}, "
+          f"{time.time() - start:.1f} s")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the token and result vectors of every case.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--revision", choices=("A", "B"), default="A",
+                        help="rounding of the error term (default: A, truncation)")
+    parser.add_argument("--output", default=OUTPUT, help="folder for the files")
+    arguments = parser.parse_args()
+
+    known = dict(CASES)
+    names = arguments.names or [name for name, _ in CASES]
+    for name in names:
+        if name not in known:
+            raise SystemExit(f"unknown case {name}")
+    os.makedirs(arguments.output, exist_ok=True)
+    for name in names:
+        generate(name, known[name], arguments.output, arguments.revision)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
