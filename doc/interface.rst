@@ -13,37 +13,37 @@ Slice ports
 Every port is synchronous to the clock named in the table. The core clock and
 the ring clock are asynchronous to each other.
 
-=================== ====== ========== ===================================================
-Port                Dir    Clock      Meaning
-=================== ====== ========== ===================================================
-``core_clk``        in     --         core clock, 1.176 ns
-``ring_clk``        in     --         register ring clock, 10 ns
-``scan_clk``        in     --         scan shift clock, 10 ns, used while ``scan_mode`` is 1
-``core_rst_n``      in     async      core domain reset, active low
-``ring_rst_n``      in     async      ring domain reset, active low
-``tok_valid``       in     core_clk   token stream beat valid
-``tok_ready``       out    core_clk   the slice takes the beat
-``tok_data[127:0]`` in     core_clk   beat payload
-``tok_head[1:0]``   in     core_clk   head of the record (read on its first beat)
-``tok_kind[2:0]``   in     core_clk   beat kind
-``tok_first``       in     core_clk   first beat of a record
-``tok_last``        in     core_clk   last beat of a record
-``res_valid``       out    core_clk   result stream beat valid
-``res_ready``       in     core_clk   the host takes the beat
-``res_data[127:0]`` out    core_clk   beat payload
-``res_head[1:0]``   out    core_clk   head of the record
-``res_kind``        out    core_clk   0 output vector, 1 state word
-``res_index[11:0]`` out    core_clk   position of the beat in its record
-``res_last``        out    core_clk   last beat of the record to leave
-``ring_in_valid``   in     ring_clk   ring byte valid
-``ring_in_data[7:0]`` in   ring_clk   ring byte
-``ring_out_valid``  out    ring_clk   ring byte valid, to the next slice
-``ring_out_data[7:0]`` out ring_clk   ring byte, to the next slice
-``scan_mode``       in     static     1 selects ``scan_clk`` for both domains and holds resets off
-``scan_en``         in     scan_clk   shift enable
-``scan_in[7:0]``    in     scan_clk   scan chain inputs
-``scan_out[7:0]``   out    scan_clk   scan chain outputs
-=================== ====== ========== ===================================================
+====================== ====== ========== ===========================================================
+Port                   Dir    Clock      Meaning
+====================== ====== ========== ===========================================================
+``core_clk``           in     --         core clock, 1.176 ns
+``ring_clk``           in     --         register ring clock, 10 ns
+``scan_clk``           in     --         scan shift clock, 10 ns, used while ``scan_mode`` is 1
+``core_rst_n``         in     async      core domain reset, active low
+``ring_rst_n``         in     async      ring domain reset, active low
+``tok_valid``          in     core_clk   token stream beat valid
+``tok_ready``          out    core_clk   the slice takes the beat
+``tok_data[127:0]``    in     core_clk   beat payload
+``tok_head[1:0]``      in     core_clk   head of the record (read on its first beat)
+``tok_kind[2:0]``      in     core_clk   beat kind
+``tok_first``          in     core_clk   first beat of a record
+``tok_last``           in     core_clk   last beat of a record
+``res_valid``          out    core_clk   result stream beat valid
+``res_ready``          in     core_clk   the host takes the beat
+``res_data[127:0]``    out    core_clk   beat payload
+``res_head[1:0]``      out    core_clk   head of the record
+``res_kind``           out    core_clk   0 output vector, 1 state word
+``res_index[11:0]``    out    core_clk   position of the beat in its record
+``res_last``           out    core_clk   last beat of the record to leave
+``ring_in_valid``      in     ring_clk   ring byte valid
+``ring_in_data[7:0]``  in     ring_clk   ring byte
+``ring_out_valid``     out    ring_clk   ring byte valid, to the next slice
+``ring_out_data[7:0]`` out    ring_clk   ring byte, to the next slice
+``scan_mode``          in     static     1 selects ``scan_clk`` for both domains and holds resets off
+``scan_en``            in     scan_clk   shift enable
+``scan_in[7:0]``       in     scan_clk   scan chain inputs
+``scan_out[7:0]``      out    scan_clk   scan chain outputs
+====================== ====== ========== ===========================================================
 
 Both streams follow the usual valid/ready rule. A beat is transferred in a
 cycle in which valid and ready are both high. Once the sender raises valid,
@@ -170,8 +170,7 @@ next record is complete in the partitions' buffers before the current pass
 ends, so the steady state is one token every ``8192/LANES`` cycles per head,
 on all four heads at once. The distributor takes a token record at up to one
 beat a cycle (a key or query beat may take two), and then spends up to
-128 cycles forming its norms, during
-which ``tok_ready`` is low.
+128 cycles forming its norms, during which ``tok_ready`` is low.
 
 Register ring
 -------------
