@@ -39,11 +39,12 @@ pass over its 64 rows in order, and for each row it does three things:
    e(t)[r] from v[r], β, ρk and a[r], and the output o(t)[r] from ρq, b[r],
    γ and e(t)[r].
 
-The next pass adds e(t)[r] to row r, so the output already includes the
-token's own correction and equals S(t)·q̂(t). The output leaves during the
-token's own pass, which decode needs because the host cannot form the next
-token until it has this output. The last correction stays pending in the
-partition until the next pass or an unload applies it. When no correction is
+The term γ·e(t)[r] in the output is the effect of the token's own correction
+on row r, so the output equals S(t)·q̂(t), the delta rule's output after the
+update. The correction itself reaches the state in the next pass. The output
+leaves during the token's own pass, which decode needs because the host
+cannot form the next token until it has this output. The last correction
+stays pending in the partition until the next pass or an unload applies it. When no correction is
 pending, after a load or a reset, the lanes write every word back as it was
 read, so stale contents of the token buffers can never reach the state.
 
@@ -193,8 +194,9 @@ cycles.
 Token buffer slots
 ~~~~~~~~~~~~~~~~~~
 
-Each buffer macro holds two slots, one for the token that is being processed
-and one that is filled from the broadcast while the pass runs.
+The buffers hold two slots of each kind, one for the token in its pass and
+one that the broadcast fills while the pass runs. A key stays longer than the
+other vectors, because the next pass applies it as k(t-1).
 
 ================= ============================== ================================================
 Slot              Read during                    Released when
@@ -391,8 +393,10 @@ after about 150 ps and the core leaves after about 550 ps. The ring flops are
 balanced to the core leaves' latency, so the 100 ps skew limit also holds in
 ``shift``.
 
-The project's own scripts measure insertion delay and skew from the slice
-clock pin to every flop and macro pin on the flat layout.
+Sign-off at the slice counts only the slice's own registers in its latency
+and skew figures. A script of the project therefore measures insertion delay
+and skew on the flat layout, from the slice clock pins to every flop and
+macro pin in both levels.
 
 Boundary timing
 ---------------
@@ -480,13 +484,17 @@ Spare cells
 -----------
 
 Spare gates, muxes and scan flops make up at least 2% of the cell area at
-each level, about 72 um² in a partition. They are placed in clusters no more
-than 40 um apart. On a square grid with that pitch, no point is more than
-40/√2 = 28.3 um from a cluster, so every placed cell is within 30 um of a
-spare. Clusters stand beside the error-and-scale unit and along the
-write-back bus, and contain half adders and XOR gates as well as NAND, NOR,
-inverter and mux cells. The spare flops are sinks of the clock tree in
-revision A.
+each level, which is about 72 um² of the 3,600 um² in a partition. They are
+placed in clusters no more than 40 um apart. On a square grid with that
+pitch, no point is more than 40/√2 = 28.3 um from a cluster, so every placed
+cell is within 30 um of a spare. The grid gives a partition about 25
+clusters of about 3 um² each, and places some of them in the pin-access
+channels, whose hold buffers also need spares nearby.
+
+The clusters beside the error-and-scale unit and along the write-back bus
+contain half adders, XOR gates and wide OR gates for revision B, as well as
+NAND, NOR, inverter and mux cells. The spare flops are sinks of the clock
+tree in revision A.
 
 Revision B
 ----------
@@ -505,12 +513,14 @@ comparison of the two slice GDS files must show no difference below M1.
 
 A 15-bit ripple increment built from spares would cost about 30 cells,
 because the ASAP7 half adder gives only NAND and XNOR outputs and SDFH gives
-only QN. With the sticky bit and the round decision it would need about 35. Revision A therefore keeps the FP32 scaled error e32 whole in a
-register and follows it with the BF16 rounding incrementer. Its increment
-input is driven low by a kept tie cell, with the reason written beside it in
-the RTL. Revision B builds only the round-up bit, guard AND (lsb OR sticky),
-which is ``e32[15]`` AND (``e32[16]`` OR any of ``e32[14:0]``), from about
-six spares, and connects it to that input.
+only QN. With the sticky bit and the round decision it would need about 35.
+Revision A therefore keeps the FP32 scaled error e32 whole in a register and
+follows it with the BF16 rounding incrementer. Its increment input is driven
+low by a kept tie cell, with the reason written beside it in the RTL.
+Revision B builds only the round-up bit, guard AND (lsb OR sticky), which is
+``e32[15]`` AND (``e32[16]`` OR any of ``e32[14:0]``), and connects it to
+that input. It takes about six spares: three wide ORs and one narrow OR for
+the sticky bit, then the OR with the lsb and the AND with the guard bit.
 
 The exception flag needs the write-back data and the reserved bit 3 of
 ``sts_word``, which the slice already carries to ``PART_STATUS`` on the ring.
@@ -529,10 +539,9 @@ switching. The input is taken to rise or fall 200 ps after the error
 register's output changes, and every path from there through the incrementer
 must meet the period with the uncertainty and derates of revision A.
 
-The 200 ps covers three levels of spare gates (the wide ORs of the sticky
-bit, the OR with the lsb and the AND with the guard bit) at about 40 ps each
-at SS, and a wire of up to 30 um to and from each cluster at about 25 ps a
-hop.
+The 200 ps covers three levels of spare gates at about 40 ps each at SS, and
+two wires of up to 30 um, from the error register to the spare cluster and
+back to the incrementer, at about 25 ps each. The remaining 30 ps is margin.
 
 The check of this rule is a trial revision B change on the routed revision A
 database, timed with the input switching. It is future work and runs after
