@@ -135,12 +135,12 @@ def check_fp_specials(check):
     check.expect("Inf - Inf", fp.sub(fp.POS_INF, fp.POS_INF), fp.CANONICAL_NAN)
     check.expect("0 * Inf", fp.mul(0x80000000, fp.POS_INF), fp.CANONICAL_NAN)
 
-    # a subnormal input is a zero, so this is 0 * Inf as well
+    # A subnormal input is a zero, so this is 0 * Inf as well
     check.expect("subnormal * Inf", fp.mul(0x00000001, fp.POS_INF), fp.CANONICAL_NAN)
     check.expect("Inf + finite", fp.add(fp.NEG_INF, 0x7F7FFFFF), fp.NEG_INF)
     check.expect("-Inf * -2", fp.mul(fp.NEG_INF, 0xC0000000), fp.POS_INF)
 
-    # zero signs
+    # Check zero signs
     check.expect("(+0) + (-0)", fp.add(0x00000000, 0x80000000), 0x00000000)
     check.expect("(-0) + (-0)", fp.add(0x80000000, 0x80000000), 0x80000000)
     check.expect("x + (-x)", fp.add(0x40490FDB, 0xC0490FDB), 0x00000000)
@@ -148,7 +148,7 @@ def check_fp_specials(check):
     check.expect("-0 * 3", fp.mul(0x80000000, 0x40400000), 0x80000000)
     check.expect("-0 * -3", fp.mul(0x80000000, 0xC0400000), 0x00000000)
 
-    # subnormal inputs read as signed zeros
+    # Read subnormal inputs as signed zeros
     check.expect("-subnormal + -0", fp.add(0x807FFFFF, 0x80000000), 0x80000000)
     check.expect("subnormal + 1", fp.add(0x007FFFFF, fp.ONE), fp.ONE)
     check.expect("-subnormal * 2^127", fp.mul(0x80400000, 0x7F000000), 0x80000000)
@@ -171,7 +171,7 @@ def check_fp_specials(check):
     check.expect("below 2^-126 flushes", fp.mul(0x00800000, 0x3F7FFFFF), 0x00000000)
     check.expect("negative flush keeps sign", fp.mul(0x80800000, 0x3F7FFFFF), 0x80000000)
 
-    # 2^-125 - 1.5 * 2^-126 = 2^-127 flushes, sign of the result
+    # 2^-125 - 1.5 * 2^-126 = 2^-127 flushes to a zero with the sign of the difference
     check.expect("difference flushes", fp.sub(0x01000000, 0x00C00000), 0x00000000)
     check.expect("difference flushes, negative", fp.sub(0x00C00000, 0x01000000), 0x80000000)
 
@@ -244,20 +244,20 @@ def check_rank_one(check):
         record.take(beat)
     check.expect("scalars of e1", list(record.scalars()), [fp.ONE, RHO_ONE, RHO_ONE, RHO_ONE])
 
-    # token 1: a = b = 0, d = 1, e32 = 1 - 2^-24, e = trunc = 255/256 (0x3F7F),
-    # o = gamma * e = 255/256 - 2^-24
+    # Token 1 has a = b = 0, d = 1, e32 = 1 - 2^-24, e = trunc(e32) = 255/256 (0x3F7F)
+    # and o = gamma * e = 255/256 - 2^-24
     output = elements(first)
     if check.fault:
         output[5] ^= 1
         print("fault injected: bit 0 of output row 5 of token 1 flipped, the next check must fail")
     check.expect("token 1 output on every row", output, [0x3F7EFFFF] * 128)
 
-    # token 2: S[r][0] = 255/256, a = b = 255/256, rho_k * a = 255/256 - 2^-24,
-    # d = 2^-8 + 2^-24, e32 = 2^-8 + 2^-24 - 2^-31, e = 2^-8,
+    # Token 2 has S[r][0] = 255/256, a = b = 255/256, rho_k * a = 255/256 - 2^-24,
+    # d = 2^-8 + 2^-24, e32 = 2^-8 + 2^-24 - 2^-31 and e = 2^-8, so
     # o = (255/256 - 2^-24) + (2^-8 - 2^-32) = 1 - 2^-24 after rounding
     check.expect("token 2 output on every row", elements(second), [0x3F7FFFFF] * 128)
 
-    # unload applies e = 2^-8 to column 0: 255/256 + 2^-8 = 1.0
+    # The unload adds e = 2^-8 to column 0, giving 255/256 + 2^-8 = 1.0
     state = elements(unload)
     want = [0] * (128 * 128)
     for row in range(128):
@@ -270,14 +270,14 @@ def check_rank_one(check):
     print("-- rank-one answer with revision B rounding")
     model, results = run(beats, rounding="B")
 
-    # token 1: e = round(1 - 2^-24) = 1.0, o = gamma = 1 - 2^-24
+    # Token 1 rounds e to 1.0, so o = gamma = 1 - 2^-24
     check.expect("revision B token 1", elements(results[0]), [0x3F7FFFFF] * 128)
 
-    # token 2: S[r][0] = 1, d = 2^-24, e32 = 2^-24 - 2^-48 rounds to 2^-24,
-    # o = (1 - 2^-24) + (2^-24 - 2^-48) = 1 - 2^-48, which rounds to 1.0
+    # Token 2 has S[r][0] = 1, d = 2^-24 and e32 = 2^-24 - 2^-48, which rounds to 2^-24,
+    # so o = (1 - 2^-24) + (2^-24 - 2^-48) = 1 - 2^-48, which rounds to 1.0
     check.expect("revision B token 2", elements(results[1]), [fp.ONE] * 128)
 
-    # unload: 1.0 + 2^-24 is a tie and stays 1.0
+    # The unload gives 1.0 + 2^-24, a tie that stays 1.0
     check.expect("revision B unload column 0", elements(results[2])[0], fp.ONE)
 
 
@@ -286,7 +286,7 @@ def check_pending_unload(check):
     beats = dm.token_beats(2, E1, E1, ONES, fp.ONE) + dm.unload_beats(2)
     model, results = run(beats)
 
-    # the token's e = 255/256 on every row goes into column 0 only, the rest stays +0
+    # The token's e = 255/256 on every row goes into column 0 only, and the rest stays +0
     state = elements(results[1])
     want = [0] * (128 * 128)
     for row in range(128):
@@ -294,7 +294,7 @@ def check_pending_unload(check):
     check.expect("unload adds e * k_prev", state, want)
     check.expect("unload result on head 2", (results[1].head, results[1].kind), (2, 1))
 
-    # a second unload has nothing pending and repeats the state
+    # A second unload has nothing pending and repeats the state
     results = model.run(dm.unload_beats(2))
     check.expect("second unload unchanged", elements(results[0]), want)
     check.expect("pending clear after unload", model.part_status(4) & 2, 0)
@@ -305,17 +305,17 @@ def check_zero_vectors(check):
     two = filled_state(0x40000000)
     load = dm.load_beats(0, dm.state_words(two))
 
-    # zero key: Kss = 0, rho_k = 0, e = 0, so the unload returns the loaded state;
-    # the output is rho_q * b = (1 - 2^-24) * 2 on every row, gamma = 0
+    # A zero key gives Kss = 0, rho_k = 0 and e = 0, so the unload returns the loaded state.
+    # With gamma = 0 the output is rho_q * b = (1 - 2^-24) * 2 on every row.
     model, results = run(load + dm.token_beats(0, ZEROS, E1, ONES, fp.ONE) + dm.unload_beats(0))
     check.expect("zero key output", elements(results[0]), [0x3FFFFFFF] * 128)
     check.expect("zero key leaves the state", elements(results[1]), [0x40000000] * 16384)
 
-    # zero query: rho_q = gamma = 0, so every output is a zero
+    # A zero query gives rho_q = gamma = 0, so every output is a zero
     model, results = run(load + dm.token_beats(0, E1, ZEROS, ONES, fp.ONE))
     check.expect("zero query output", [x & 0x7FFFFFFF for x in elements(results[0])], [0] * 128)
 
-    # keys of 2^-64 square to 2^-128, which flushes, so Kss = 0 and rho_k = 0
+    # Keys of 2^-64 square to 2^-128, which flushes, so Kss = 0 and rho_k = 0
     tiny = [0x1F80] * 128
     record = dm.Record(0, dm.KEY)
     for beat in dm.token_beats(0, tiny, E1, ONES, fp.ONE):
@@ -324,7 +324,7 @@ def check_zero_vectors(check):
     model, results = run(load + dm.token_beats(0, tiny, E1, ONES, fp.ONE) + dm.unload_beats(0))
     check.expect("flushed key leaves the state", elements(results[1]), [0x40000000] * 16384)
 
-    # one key element of 2^-63 squares to 2^-126 exactly, so rho_k = invsqrt(2^-126), about 2^63
+    # One key element of 2^-63 squares to 2^-126 exactly, so rho_k = invsqrt(2^-126), about 2^63
     edge = [0x2000] + [0] * 127
     record = dm.Record(0, dm.KEY)
     for beat in dm.token_beats(0, edge, E1, ONES, fp.ONE):
@@ -352,7 +352,7 @@ def check_records(check):
     print("-- record framing and repairs")
     key = [0x3F80 + (n % 7) for n in range(128)]
 
-    # a 17th key beat is dropped: the record equals the complete one, counted once
+    # A 17th key beat is dropped, so the record equals the complete one and counts once
     good = dm.token_beats(1, key, key, ONES, 0x3F000000)
     extra = list(good)
     extra.insert(32, dm.Beat(dm.KEY, 1, False, False, 0x3F80))
@@ -362,8 +362,8 @@ def check_records(check):
     check.expect("17th key beat dropped", elements(results[0]), reference)
     check.expect("17th key beat counted", model.registers()["MALFORMED"], 1)
 
-    # a state beat and a second gate beat in one token record are one malformed record;
-    # the gate moves forward and the closing beat becomes a second gate of 1.0, which is dropped
+    # A state beat and a second gate beat make one malformed record. The gate moves forward
+    # and the closing beat becomes a second gate of 1.0, which must be dropped.
     extra = list(good[:-1])
     extra.insert(40, dm.Beat(dm.STATE, 1, False, False, 0x12345678))
     extra.insert(10, dm.Beat(dm.GATE, 1, False, False, 0x3F000000))
@@ -372,26 +372,26 @@ def check_records(check):
     check.expect("state and second gate dropped", elements(results[0]), reference)
     check.expect("counted once", model.registers()["MALFORMED"], 1)
 
-    # a tok_head that changes inside a record is ignored
+    # A tok_head that changes inside a record is ignored
     moved = [dm.Beat(beat.kind, 1 if n == 0 else 3, beat.first, beat.last, beat.data)
              for n, beat in enumerate(good)]
     model, results = run(moved)
     check.expect("head from the first beat", (results[0].head, elements(results[0])), (1, reference))
     check.expect("later head not counted", model.registers()["MALFORMED"], 0)
 
-    # beats outside any record are discarded without a count
+    # Beats outside any record are discarded without a count
     stray = [dm.Beat(dm.KEY, 0, False, False, 0x3F80), dm.Beat(dm.UNLOAD, 0, False, True, 0)]
     model, results = run(stray + good + stray)
     check.expect("stray beats discarded", (len(results), model.registers()["MALFORMED"]), (1, 0))
 
-    # a reserved first kind discards the record and counts it
+    # A reserved first kind discards the record and counts it
     reserved = dm.frame(0, [(6, 0), (dm.UNLOAD, 0), (dm.KEY, 0x3F80)])
     model, results = run(reserved + dm.frame(1, [(7, 0)]) + dm.unload_beats(0))
     check.expect("reserved records discarded", [r.kind for r in results], [1])
     check.expect("reserved records counted", model.registers()["MALFORMED"], 2)
 
-    # a tok_first in the middle closes the open record; with its gate missing, beta = 0,
-    # so e = 0 and the unload returns S = 0 with every element +0
+    # A tok_first in the middle closes the open record. Its gate is missing, so beta = 0,
+    # e = 0, and the unload returns S = 0 with every element +0.
     cut = good[:20]
     model, results = run(cut + dm.unload_beats(1))
     check.expect("cut record runs a pass", [r.kind for r in results], [0, 1])
@@ -399,7 +399,7 @@ def check_records(check):
     check.expect("cut record counted", model.registers()["MALFORMED"], 1)
     check.expect("cut record counts as a token", model.registers()["TOKENS"], [0, 1, 0, 0])
 
-    # short vectors are filled with zeros: queries 0 to 7 only equal a query that is zero beyond 64
+    # Query beats 0 to 7 alone equal a query whose elements from 64 on are zero
     sequence = [(beat.kind, beat.data) for beat in good if beat.kind != dm.QUERY]
     for n in range(8):
         sequence.insert(2 * n + 1, (dm.QUERY, dm.join16(key[8 * n:8 * n + 8])))
@@ -410,12 +410,24 @@ def check_records(check):
     model, results_full = run(dm.token_beats(1, key, half_query, ONES, 0x3F000000))
     check.expect("short query filled with zeros", elements(results[0]), elements(results_full[0]))
 
-    # an unload with extra beats runs the unload and counts once
+    # Sixteen keys sent before the queries pair every query beat with key beat 15, which
+    # is zero for k = e1, so KQ = 0, gamma = 0 and the first output from S = 0 is +0
+    pairs_late = dm.frame(0, [(dm.KEY, dm.join16(E1[8 * n:8 * n + 8])) for n in range(16)] +
+                          [(dm.QUERY, dm.join16(E1[8 * n:8 * n + 8])) for n in range(16)] +
+                          [(dm.VALUE, dm.join16(ONES[:8]))] * 16 + [(dm.GATE, fp.ONE)])
+    record = dm.Record(0, dm.KEY)
+    for beat in pairs_late:
+        record.take(beat)
+    check.expect("query paired with the last key", record.scalars()[3], 0)
+    model, results = run(pairs_late)
+    check.expect("keys before queries give o = 0", elements(results[0]), [0] * 128)
+
+    # An unload with extra beats runs the unload and counts once
     model, results = run(dm.frame(2, [(dm.UNLOAD, 0), (dm.UNLOAD, 0), (dm.KEY, 0)]))
     check.expect("unload with extra beats", ([r.kind for r in results], model.registers()["MALFORMED"]),
                  ([1], 1))
 
-    # a short load fills the rest of the state with zeros
+    # A short load fills the rest of the state with zeros
     words = [[fp.ONE] * 4] * 100
     model, results = run(dm.load_beats(0, words) + dm.unload_beats(0))
     state = [dm.split32(beat) for beat in results[0].beats]

@@ -218,12 +218,12 @@ class Head:
         output = [0] * ROWS
 
         for row in range(ROWS):
-            # update
+            # Apply the pending correction
             if self.pending:
                 self.apply_row(row)
             values = self.state[row]
 
-            # reductions
+            # Reduce the row against k and q
             key_acc = [0, 0, 0, 0]
             query_acc = [0, 0, 0, 0]
             for word in range(COLUMNS // 4):
@@ -245,7 +245,7 @@ class Head:
             a = add(add(key_acc[0], key_acc[1]), add(key_acc[2], key_acc[3]))
             b = add(add(query_acc[0], query_acc[1]), add(query_acc[2], query_acc[3]))
 
-            # error and output
+            # Form the error and the output
             d = sub(fp.widen(value[row]), mul(rho_k, a))
             e32 = mul(beta_rho, d)
             if rounding == "B":
@@ -364,7 +364,7 @@ class Slice:
         return (int(head.pending) << 1) | ((head.passes & 0xF) << 4)
 
 
-# Record builders
+# Build records
 
 def token_beats(head, key, query, value, beta, order="interleaved"):
     """Beats of one well-formed token record.

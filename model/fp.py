@@ -2,6 +2,7 @@
 # FP32 and BF16 arithmetic
 
 import random
+import struct
 import sys
 
 MASK32 = 0xFFFFFFFF
@@ -85,7 +86,7 @@ def add(x, y):
     x = flush_input(x)
     y = flush_input(y)
 
-    # Infinities
+    # Handle infinities
     if is_inf(x) and is_inf(y):
         return x if x == y else CANONICAL_NAN
     if is_inf(x):
@@ -93,7 +94,7 @@ def add(x, y):
     if is_inf(y):
         return y
 
-    # Zeros
+    # Handle zeros
     if (x & 0x7FFFFFFF) == 0 and (y & 0x7FFFFFFF) == 0:
         return x & y
     if (x & 0x7FFFFFFF) == 0:
@@ -101,7 +102,7 @@ def add(x, y):
     if (y & 0x7FFFFFFF) == 0:
         return x
 
-    # Exact sum on a common exponent
+    # Add exactly on a common exponent
     sign_x, sig_x, exp_x = unpack(x)
     sign_y, sig_y, exp_y = unpack(y)
     exponent = min(exp_x, exp_y)
@@ -128,7 +129,7 @@ def mul(x, y):
     zero_x = (x & 0x7FFFFFFF) == 0
     zero_y = (y & 0x7FFFFFFF) == 0
 
-    # Infinities and zeros
+    # Handle infinities and zeros
     if is_inf(x) or is_inf(y):
         if zero_x or zero_y:
             return CANONICAL_NAN
@@ -136,7 +137,7 @@ def mul(x, y):
     if zero_x or zero_y:
         return sign_bit
 
-    # Exact product
+    # Multiply exactly
     _, sig_x, exp_x = unpack(x)
     _, sig_y, exp_y = unpack(y)
     return pack(sign_bit >> 31, sig_x * sig_y, exp_x + exp_y)
@@ -176,17 +177,15 @@ def invsqrt(s):
 
 def to_float(x):
     """Value of FP32 bits as a Python float, for printing and checks."""
-    import struct
     return struct.unpack("<f", struct.pack("<I", x & MASK32))[0]
 
 
 def from_float(value):
     """FP32 bits of a Python float, rounded by the host (normal range only)."""
-    import struct
     return struct.unpack("<I", struct.pack("<f", value))[0]
 
 
-# Test vectors
+# Generate test vectors
 
 def special_values():
     values = [
@@ -225,12 +224,12 @@ def add_pair(rng, specials):
     if kind < 0.55:
         return rng.choice(specials), rng.choice(specials + [random_fp32(rng)])
     if kind < 0.7:
-        # cancellation: nearly equal magnitudes of opposite sign
+        # Cancel nearly equal magnitudes
         x = random_fp32(rng)
         y = (x ^ SIGN) + rng.randint(-3, 3)
         return x, y & MASK32
     if kind < 0.8:
-        # tie: y is exactly half an ulp of x, or half an ulp plus an ulp
+        # Add half an ulp, or one and a half, to make a tie
         x = random_fp32(rng) & 0x7FFFFFFF
         biased = (x >> 23) & 0xFF
         if not 26 <= biased <= 254:
@@ -240,12 +239,12 @@ def add_pair(rng, specials):
         sign = rng.getrandbits(1) << 31
         return x | sign, y | (sign if rng.random() < 0.7 else sign ^ SIGN)
     if kind < 0.9:
-        # near overflow
+        # Sum near overflow
         x = 0x7F000000 | rng.getrandbits(23)
         y = rng.choice([0x7F000000, 0x7E800000, 0x73800000, 0x73000000]) | rng.getrandbits(23)
         sign = rng.getrandbits(1) << 31
         return x | sign, y | sign
-    # near the flush boundary: difference lands around 2^-126
+    # Subtract down to about 2^-126
     x = (rng.randint(1, 3) << 23) | rng.getrandbits(23)
     y = (x & 0x7FFFFFFF) - rng.randint(1, 1 << 22)
     return x, (y | SIGN) & MASK32
@@ -258,7 +257,7 @@ def mul_pair(rng, specials):
     if kind < 0.55:
         return rng.choice(specials), rng.choice(specials + [random_fp32(rng)])
     if kind < 0.7:
-        # tie: (1 + m 2^-23) * 1.5 with m odd leaves exactly half an ulp
+        # Make a tie, since (1 + m 2^-23) * 1.5 with m odd leaves exactly half an ulp
         mantissa = rng.getrandbits(22) << 1 | 1
         biased_x = rng.randint(64, 190)
         biased_y = rng.randint(64, 190)
@@ -266,14 +265,14 @@ def mul_pair(rng, specials):
         y = (biased_y << 23) | 0x400000
         return x | (rng.getrandbits(1) << 31), y | (rng.getrandbits(1) << 31)
     if kind < 0.85:
-        # product near 2^-126
+        # Multiply to about 2^-126
         biased_x = rng.randint(1, 126)
         biased_y = 127 - biased_x + rng.randint(-1, 0)
         biased_y = max(1, biased_y)
         x = (biased_x << 23) | rng.getrandbits(23)
         y = (biased_y << 23) | rng.getrandbits(23)
         return x | (rng.getrandbits(1) << 31), y | (rng.getrandbits(1) << 31)
-    # product near 2^128
+    # Multiply to about 2^128
     biased_x = rng.randint(128, 254)
     biased_y = 254 - biased_x + 127 + rng.randint(-1, 1)
     biased_y = min(254, max(1, biased_y))

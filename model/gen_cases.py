@@ -21,7 +21,7 @@ ONES = [ONE_BF16] * 128
 ZEROS = [0] * 128
 
 
-# Random data
+# Draw random data
 
 def gauss_bf16(rng, scale=1.0):
     return fp.round_bf16(fp.from_float(rng.gauss(0.0, scale)))
@@ -55,7 +55,7 @@ def round_robin(*queues):
     return beats
 
 
-# Cases
+# Build the cases
 
 def case_workload():
     rng = random.Random(1)
@@ -76,7 +76,7 @@ def case_rank_one():
 def case_specials():
     rng = random.Random(3)
 
-    # head 0: zero key, zero query and keys whose squares flush
+    # Send a zero key, a zero query and keys whose squares flush on head 0
     tiny = [0x1F80 if n % 3 else 0x9C00 for n in range(128)]
     head0 = [
         random_token(rng, 0),
@@ -86,7 +86,7 @@ def case_specials():
         random_token(rng, 0),
     ]
 
-    # head 1: a state of subnormals and signed zeros, then rows with large values, Inf and NaN
+    # Load head 1 with subnormals and signed zeros, and rows 96 to 127 with large values, Inf and NaN
     tiny_values = [0x00000001, 0x807FFFFF, 0x00400000, 0x80000000, 0x00000000]
     state = [[fp.from_float(rng.gauss(0.0, 0.1)) for _ in range(4)] for _ in range(dm.WORDS)]
     for n in range(0, 96 * 32, 3):
@@ -101,7 +101,7 @@ def case_specials():
         dm.unload_beats(1),
     ]
 
-    # head 2: Inf in values, NaN in a key
+    # Put Inf in values and NaN in a key on head 2
     value_inf = gauss_vector(rng)
     value_inf[5] = 0x7F80
     value_inf[70] = 0xFF80
@@ -115,7 +115,7 @@ def case_specials():
         random_token(rng, 2),
     ]
 
-    # head 3: huge values over a short key so that the error overflows, then Inf in a key
+    # Overflow the error of head 3 with huge values over a short key, then send Inf in a key
     small_key = gauss_vector(rng, 2.0 ** -20)
     huge = [0x7F7F if n % 2 else 0xFF70 for n in range(128)]
     key_inf = gauss_vector(rng)
@@ -133,7 +133,7 @@ def case_state():
     rng = random.Random(4)
     beats = []
 
-    # load head 1 while the other heads run, two tokens, then an unload
+    # Load head 1 among tokens of the other heads, run two tokens and unload
     beats += random_token(rng, 0)
     beats += dm.load_beats(1, random_state(rng, 0.05))
     beats += random_token(rng, 2)
@@ -145,12 +145,12 @@ def case_state():
     beats += random_token(rng, 2)
     beats += random_token(rng, 3)
 
-    # a load right behind a token of the same head must wait for its pass
+    # Send a load right behind a token of the same head
     beats += random_token(rng, 3)
     beats += dm.load_beats(3, random_state(rng, 0.05))
     beats += random_token(rng, 3)
 
-    # an unload of head 2 while the other heads run tokens
+    # Unload head 2 while the other heads run tokens
     beats += random_token(rng, 2)
     beats += dm.unload_beats(2)
     for _ in range(2):
@@ -166,37 +166,37 @@ def case_records():
     def token_sequence(head):
         return [(beat.kind, beat.data) for beat in random_token(rng, head)]
 
-    # a good record
+    # Start with a good record
     beats += random_token(rng, 0)
 
-    # 17 key beats, the extra one after the last query beat
+    # Add a 17th key beat after the last query beat
     sequence = token_sequence(1)
     sequence.insert(32, (dm.KEY, dm.join16(gauss_vector(rng)[:8])))
     beats += dm.frame(1, sequence)
     beats += random_token(rng, 2)
 
-    # short vectors: 12 key and query pairs and 10 value beats
+    # Send 12 key and query pairs and 10 value beats
     sequence = token_sequence(3)
     sequence = sequence[:24] + sequence[32:42] + sequence[-1:]
     beats += dm.frame(3, sequence)
 
-    # a missing gate
+    # Leave out the gate
     beats += dm.frame(0, token_sequence(0)[:-1])
 
-    # a state beat inside a token record
+    # Put a state beat inside a token record
     sequence = token_sequence(1)
     sequence.insert(20, (dm.STATE, 0x3F800000_3F800000_3F800000_3F800000))
     beats += dm.frame(1, sequence)
 
-    # reserved first kinds, one with more beats behind it
+    # Open records with reserved kinds
     beats += dm.frame(2, [(6, 0)] + token_sequence(2)[:6])
     beats += dm.frame(3, [(7, 0x1234)])
 
-    # a tok_first in the middle of a record closes it
+    # Cut a record with the next tok_first
     beats += dm.frame(2, token_sequence(2))[:25]
     beats += random_token(rng, 3)
 
-    # beats outside any record
+    # Send beats outside any record
     beats += [
         dm.Beat(dm.KEY, 0, False, False, dm.join16(gauss_vector(rng)[:8])),
         dm.Beat(dm.STATE, 1, False, False, 0),
@@ -204,25 +204,25 @@ def case_records():
     ]
     beats += random_token(rng, 1)
 
-    # an unload record with extra beats
+    # Add extra beats to an unload
     beats += dm.frame(0, [(dm.UNLOAD, 0), (dm.UNLOAD, 0), (dm.KEY, dm.join16(ONES[:8]))])
 
-    # a short load, a token and an unload of the same head
+    # Send a short load, a token and an unload
     beats += dm.load_beats(3, random_state(rng, 0.05)[:1000])
     beats += random_token(rng, 3)
     beats += dm.unload_beats(3)
 
-    # tok_head changes inside a good record and is ignored
+    # Change tok_head inside a good record
     good = random_token(rng, 2)
     for n, beat in enumerate(good[1:]):
         beat.head = n % 4
     beats += good
 
-    # back-to-back tokens of one head at full rate, value beats first
+    # Send tokens of one head back to back, value beats first
     for _ in range(4):
         beats += random_token(rng, 0, order="values_first")
 
-    # good records to close
+    # Close with a good record on each head
     for head in range(dm.HEADS):
         beats += random_token(rng, head)
     return beats
@@ -256,7 +256,7 @@ CASES = [
 ]
 
 
-# Files
+# Write the files
 
 def token_line(beat):
     value = (beat.data & ((1 << 128) - 1)) | (beat.kind << 128) | (beat.head << 131)
@@ -272,12 +272,17 @@ def result_lines(record):
     return lines
 
 
-def write(path, lines):
-    with open(path, "w") as handle:
-        handle.write("".join(line + "\n" for line in lines))
+def contents(lines):
+    return "".join(line + "\n" for line in lines)
 
 
-def generate(name, build, output, revision):
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def generate(name, build, output, revision, compare):
+    """Write one case, or compare it with the files already written. Return False on a difference."""
     start = time.time()
     beats = build()
     model = dm.Slice(revision)
@@ -290,16 +295,34 @@ def generate(name, build, output, revision):
     for record in results:
         expected.extend(result_lines(record))
     registers = model.registers()
+    files = {
+        ".tok.hex": contents(tokens),
+        ".res.hex": contents(expected),
+        ".len.hex": contents([f"{len(tokens):08x}", f"{len(expected):08x}"]),
+        ".regs.hex": contents([f"{registers['MALFORMED']:04x}"] +
+                              [f"{count:04x}" for count in registers["TOKENS"]]),
+    }
 
-    base = os.path.join(output, name)
-    write(base + ".tok.hex", tokens)
-    write(base + ".res.hex", expected)
-    write(base + ".len.hex", [f"{len(tokens):08x}", f"{len(expected):08x}"])
-    write(base + ".regs.hex", [f"{registers['MALFORMED']:04x}"] +
-          [f"{count:04x}" for count in registers["TOKENS"]])
+    # Compare or write each file
+    same = True
+    for suffix, text in files.items():
+        path = os.path.join(output, name + suffix)
+        if compare:
+            if not os.path.exists(path):
+                print(f"{name}{suffix}: missing")
+                same = False
+            elif read(path) != text:
+                print(f"{name}{suffix}: differs from the model")
+                same = False
+        else:
+            with open(path, "w") as handle:
+                handle.write(text)
+
+    verdict = ("matches" if same else "DIFFERS") if compare else "written"
     print(f"{name}: {len(tokens)} beats in, {len(results)} records and {len(expected)} beats out, "
           f"MALFORMED {registers['MALFORMED']}, TOKENS {registers['TOKENS']}, "
-          f"{time.time() - start:.1f} s")
+          f"{verdict}, {time.time() - start:.1f} s")
+    return same
 
 
 def main():
@@ -308,6 +331,8 @@ def main():
     parser.add_argument("--revision", choices=("A", "B"), default="A",
                         help="rounding of the error term (default: A, truncation)")
     parser.add_argument("--output", default=OUTPUT, help="folder for the files")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the files with the model instead of writing them")
     arguments = parser.parse_args()
 
     known = dict(CASES)
@@ -315,10 +340,15 @@ def main():
     for name in names:
         if name not in known:
             raise SystemExit(f"unknown case {name}")
-    os.makedirs(arguments.output, exist_ok=True)
+    if not arguments.check:
+        os.makedirs(arguments.output, exist_ok=True)
+    differences = 0
     for name in names:
-        generate(name, known[name], arguments.output, arguments.revision)
-    return 0
+        if not generate(name, known[name], arguments.output, arguments.revision, arguments.check):
+            differences += 1
+    if arguments.check:
+        print(f"{len(names) - differences} cases match, {differences} differ")
+    return 1 if differences else 0
 
 
 if __name__ == "__main__":
