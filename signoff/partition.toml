@@ -1,0 +1,82 @@
+include = "signoff/partition.limits.toml"
+design = "designs/partition.json"
+
+[files]
+synth = "build/synth/partition/dre_partition.v"
+def = "build/layout/partition/final.def"
+gds = "build/layout/partition/final.gds"
+
+# State banks, from the kit
+[[macro]]
+name = "fakeram_256x128"
+
+# Token buffers; the kit's model has the wrong ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/partition_shift.sdc"]
+
+# Boundary budgets, the spine side of each path
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+against = "mean"
+
+[[timing.port]]
+name = "col_*"
+modes = ["func"]
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+against = "mean"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.85]
+against = "mean"
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.85]
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.85]
+against = "mean"
+
+# Every port keeps the scan budget in shift, since the neighbours shift too
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+
+# Driver and load at every port, as at the slice
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "static"
+from = ["part_id"]
+reason = "tied to the instance number at the slice"

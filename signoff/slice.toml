@@ -1,0 +1,56 @@
+include = "signoff/slice.limits.toml"
+design = "designs/slice.json"
+
+[files]
+synth = "build/synth/slice/dre_slice.v"
+def = "build/layout/slice/final.def"
+gds = "build/layout/slice/final.gds"
+
+# State banks, from the kit
+[[macro]]
+name = "fakeram_256x128"
+
+# Token buffers; the kit's model has the wrong ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# The hardened partition, placed eight times
+[[macro]]
+name = "dre_partition"
+lef = "build/layout/partition/views/dre_partition.lef"
+gds = "build/layout/partition/final.gds"
+lib = { slow = "build/layout/partition/views/dre_partition_slow.lib", typical = "build/layout/partition/views/dre_partition_typical.lib", fast = "build/layout/partition/views/dre_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
+# Every port keeps the scan budget in shift, since the neighbours shift too
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# scan_mode selects the clocks and holds the resets, and is fixed while the slice runs
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "a strap that is fixed while the slice runs"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the pins and released through the reset synchronisers"
