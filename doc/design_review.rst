@@ -3,7 +3,7 @@ Design review
 
 The design review worked concrete cases through the plan and recomputed its
 budgets. Each finding below is given with the case that failed. The plan was
-corrected for every finding except DR-16, whose reason is given. Rows R2-1 to
+corrected for all findings except DR-16, whose reason is given. Rows R2-1 to
 R2-3 are cases found after the plan was corrected, settled in the same way.
 
 A finding marked open is covered by a run of the first full pass through
@@ -37,21 +37,21 @@ routing and sign-off, which has not yet taken place.
      - serious
      - A core reset in mid-pass kept the banks but lost the pending
        correction, leaving a torn state that the host could not detect.
-     - After a core reset the partitions clear every state word before
-       ``tok_ready`` rises, so every head restarts from S = 0.
+     - After a core reset the partitions clear the whole state before
+       ``tok_ready`` rises, and each head restarts from S = 0.
      - bench run core_reset
    * - DR-4
      - serious
      - A reset of one domain after an odd number of ring writes left the
-       toggle parity wrong, so the core took a stale word or wrote 0 to
+       toggle parity wrong. The core then took a stale word or wrote 0 to
        address 0.
      - The toggles of each crossing are held while either domain is in reset,
-       and every setting and the status are sent again afterwards.
+       and all settings and the status are sent again afterwards.
      - bench run crossing
    * - DR-5
      - serious
      - A ring reset that ended inside a packet made the node decode a data
-       byte as a header, and every later slice lost framing.
+       byte as a header, and all later slices lost framing.
      - Packets are separated by an idle cycle. A node leaving reset drops
        input until it sees ``ring_in_valid`` low, and forwards nothing during
        reset.
@@ -69,7 +69,7 @@ routing and sign-off, which has not yet taken place.
      - With VDD and VSS alternating on one 50 um bump grid, each bump carried
        about 10 mA from the macros alone and the drop was 2.3% against a
        1.5% share.
-     - Each rail has its own 50 um grid, offset by 25 um, with 16 um pads.
+     - Each rail has a separate 50 um grid, offset by 25 um, with 16 um pads.
        The budget is 1.7% in the slice and 0.3% in a partition.
      - open: IR checks at both levels, with a partition IR run early in the
        pass
@@ -121,7 +121,7 @@ routing and sign-off, which has not yet taken place.
      - minor
      - A load overtook a buffered token, and a host that read results only
        after sending tokens deadlocked behind ``res_ready``.
-     - A load waits for every earlier token of its head. The host must take
+     - A load waits for all earlier tokens of its head. The host must take
        results independently of the token stream.
      - bench run state
    * - DR-15
@@ -165,7 +165,7 @@ routing and sign-off, which has not yet taken place.
    * - DR-20
      - minor
      - An outline that is not a multiple of the bump period puts slice copies
-       at other offsets, so VSS bumps can land on VDD feed areas.
+       at other offsets, where VSS bumps can land on VDD feed areas.
      - The outline is a whole multiple of 50 um in both directions.
      - open: the outline at RTL freeze and the slice IR run
    * - DR-21

@@ -3,15 +3,15 @@ Design specification
 
 ORCAS-DRE is one slice of a decode accelerator for hybrid language models. It
 holds the delta-rule recurrent state of four attention heads, each a 128 x 128
-matrix of FP32 elements, in SRAM on the die, and updates every head once for
-each token that the host sends. A chip carries 96 slices. The slice is built
-in ASAP7 for a core clock of 850 MHz at the SS corner (0.63 V, 100 C).
+matrix of FP32 elements, in SRAM on the die, and updates all four heads once
+for each token that the host sends. A chip carries 96 slices. The slice is
+built in ASAP7 for a core clock of 850 MHz at the SS corner (0.63 V, 100 C).
 
 The slice is implemented in two levels. The partition (``dre_partition``)
 holds half of one head and is hardened once and placed eight times. The slice
 (``dre_slice``) contains the eight partitions and the spine logic that feeds
 them and collects their results. The ports, registers and resets that you see
-from outside are defined in :doc:`interface`, and every operation on data in
+from outside are defined in :doc:`interface`, and the arithmetic in
 :doc:`arithmetic`. This document describes how the design meets them.
 
 Operation
@@ -27,11 +27,11 @@ partitions of the head.
 
 Partition ``p`` (0 to 7) serves head ``p div 2`` and holds rows
 ``64*(p mod 2)`` to ``64*(p mod 2)+63`` of its state. It learns its head and
-half from the input ``part_id``, which the slice ties to ``p``, so all eight
-copies are the same hardened block. For token t, each partition makes one
-pass over its 64 rows in order, and for each row it does three things:
+half from the input ``part_id``, which the slice ties to ``p``. All eight
+copies are therefore the same hardened block. For token t, each partition makes one pass
+over its 64 rows in order, and for each row it does three things:
 
-1. It adds the previous token's correction e(t-1)[r] k(t-1)[j] to every
+1. It adds the previous token's correction e(t-1)[r] k(t-1)[j] to each
    element of the row and writes the row back.
 2. From the updated elements it forms the two dot products
    a[r] = S[r,:]·k(t) and b[r] = S[r,:]·q(t).
@@ -42,11 +42,12 @@ pass over its 64 rows in order, and for each row it does three things:
 The term γ·e(t)[r] in the output is the effect of the token's own correction
 on row r, so the output equals S(t)·q̂(t), the delta rule's output after the
 update. The correction itself reaches the state in the next pass. The output
-leaves during the token's own pass, which decode needs because the host
-cannot form the next token until it has this output. The last correction
-stays pending in the partition until the next pass or an unload applies it. When no correction is
-pending, after a load or a reset, the lanes write every word back as it was
-read, so stale contents of the token buffers can never reach the state.
+leaves during the token's own pass, which decode needs because the host cannot
+form the next token until it has this output. The last correction stays
+pending in the partition until the next pass or an unload applies it. When no
+correction is pending, after a load or a reset, the lanes write each word back
+as it was read. Stale contents of the token buffers then cannot reach the
+state.
 
 Results leave on the result stream, tagged with head, kind and index. The
 same two streams also carry a load (the host writes a head's whole state) and
@@ -78,8 +79,8 @@ slice      register ring            ``dre_ring``            ring node, register 
                                                             core domain
 slice      slice top                ``dre_slice``           clock muxes, reset synchronisers, reset
                                                             tree, partitions
-both       wrappers                 ``dre_state_bank``,     every macro, clock gate, clock mux,
-                                    ``dre_token_ram``,      synchroniser and kept tie cell
+both       wrappers                 ``dre_state_bank``,     the macros, clock gates, clock muxes,
+                                    ``dre_token_ram``,      synchronisers and the kept tie cell
                                     ``dre_clock_gate``,
                                     ``dre_clock_mux``,
                                     ``dre_sync``,
@@ -113,12 +114,12 @@ value and error buffer   ``fakeregfile_64x64``  1      two 16-word value slots a
 
 Both macros have typical Liberty views only. Their instances therefore carry
 a 10% timing derate, and any figure that depends on them is an estimate.
-Their pins lie on the left edge in M4 and need about 50 ps of hold at every
-corner, which takes about five hold buffers for each input pin.
+Their pins lie on the left edge in M4 and need about 50 ps of hold at all
+corners, which takes about five hold buffers for each input pin.
 
-The kit's simulation models are not used. The RAM model ORs a write into the
-old data, and the register-file model does not have the ports of its LEF, so
-the project keeps its own behavioural models of both in ``sim/``.
+The kit's RAM model ORs a write into the old data, and its register-file
+model does not have the ports of its LEF. The project therefore keeps
+behavioural models of both in ``sim/``.
 
 Bank map and rotation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -128,17 +129,17 @@ columns 4w to 4w+3. Local word 32r+w is placed in bank ``w mod 8`` at address
 ``4r + (w div 8)``. Because a row has a multiple of eight words, local word n
 is in bank ``n mod 8``, and a pass, which walks words 0 to 2047 in order,
 visits the banks in strict rotation. The 2,048 words of a pass are also a
-multiple of eight, so the rotation continues unbroken from one pass into the
+multiple of eight, and the rotation continues unbroken from one pass into the
 next.
 
-Every word is written back exactly D = 7 cycles after it is read, at both
+Each word is written back D = 7 cycles after it is read, at both
 values of ``LANES``. To see that no bank is read and written in the same
 cycle, take word n, read in cycle c and written in cycle c+7. Reads issue in
 word order and at most one a cycle, so a read in cycle c+7, if there is one,
 is of a word n+m with m from 1 to 7. That word is in bank ``(n+m) mod 8``,
-which is never bank ``n mod 8``. The argument does not depend on how far
-apart the reads are, so it holds at ``LANES`` = 4 (a read every cycle,
-m = 7), at ``LANES`` = 2 (a read every other cycle, and none in cycle c+7)
+which cannot be bank ``n mod 8``. The argument does not depend on how far
+apart the reads are. It holds at ``LANES`` = 4 (one read a cycle,
+m = 7), at ``LANES`` = 2 (a read in alternate cycles, none in cycle c+7)
 and across any stall. Back-pressure stops only the issue of new reads. A word
 already read always completes, because a bank's read data is valid for one
 cycle only.
@@ -156,13 +157,15 @@ Throughput
 ----------
 
 ``LANES`` is a localparam in ``rtl/dre_pkg.sv``. Each lane takes one element
-a cycle, so a word of four elements takes ``4/LANES`` cycles and a pass of
-2,048 words takes ``8192/LANES`` cycles. Only 2 and 4 are allowed, because a
-word holds four elements. The first synthesis uses 2, and the value is then
-set to the one whose cell count comes nearest 24,000 a partition.
+a cycle. A word of four elements therefore takes ``4/LANES`` cycles, and a
+pass of 2,048 words takes ``8192/LANES`` cycles. Only 2 and 4 are allowed,
+because a word holds four elements. The first synthesis uses 2, and the
+value is then set to the one whose cell count comes nearest 24,000 a
+partition.
 
-Both partitions of a head make their passes at the same time, so a head takes
-one token every ``8192/LANES`` cycles, and all four heads run side by side.
+Because both partitions of a head make their passes at the same time, a head
+takes one token in ``8192/LANES`` cycles, and all four heads run side by
+side.
 
 ============ ================= ===================
 ``LANES``    Cycles a token    Time at 850 MHz
@@ -174,7 +177,7 @@ one token every ``8192/LANES`` cycles, and all four heads run side by side.
 Passes of one head run back to back, with no idle cycle between them, as long
 as the next token's vectors and scalars are in the buffers when the current
 pass ends. Nothing else holds the next pass back. Pass t+1 needs e(t)[r] only
-when it reaches row r, and pass t formed that value at the end of its own
+when it reaches row r, and pass t formed that value at the end of the same
 row r, almost a full pass earlier. The key k(t) stays in its slot for the
 next pass to use as k(t-1).
 
@@ -206,14 +209,13 @@ key k(t)          pass t (as k) and pass t+1     the last row of pass t+1 has le
                                                  pending correction
 query q(t)        pass t                         the last row of pass t has left the
                                                  error-and-scale unit
-value v(t)        pass t, once every four rows   as for the query
-error e(t)        pass t+1, once every four      as for the key
-                  rows
+value v(t)        pass t, once per four rows     as for the query
+error e(t)        pass t+1, once per four rows   as for the key
 scalars of t      pass t                         as for the query
 ================= ============================== ================================================
 
-Keys of even and odd tokens alternate between the two key macros, so k(t-1)
-and k(t) are always in different macros. A slot is released when the token's
+Keys of even and odd tokens alternate between the two key macros, which
+keeps k(t-1) and k(t) in different macros. A slot is released when the token's
 last row has left the error-and-scale unit, not when its last word is read,
 because that unit reads v, β and ρk 10 to 20 cycles after the last bank read.
 
@@ -232,7 +234,7 @@ Clock         Period       Reaches
 ============= ============ ========================================================
 ``core_clk``  1.176 ns     the partitions and the spine datapath
 ``ring_clk``  10 ns        the register ring
-``scan_clk``  10 ns        every scan flop, in mode ``shift`` only
+``scan_clk``  10 ns        all scan flops, in mode ``shift`` only
 ============= ============ ========================================================
 
 The three clocks are asynchronous to each other. Timing uses 35 ps of setup
@@ -253,7 +255,7 @@ and ring domains when ``scan_mode`` is 1. The partition has one clock pin,
 Both resets are asserted asynchronously at the slice pins. A three-stage
 synchroniser for each domain at the spine centre releases them, and the core
 reset reaches the partitions as the synchronous input ``rst_n`` through a
-two-stage registered tree. Every functional flop resets synchronously,
+two-stage registered tree. All functional flops reset synchronously,
 because the ASAP7 scan flops have no asynchronous reset. The clock-gate
 wrapper keeps its gate open while its domain is in reset, so that flops
 behind a gate see the reset. While ``scan_mode`` is 1, the synchronised
@@ -267,11 +269,11 @@ three ring cycles (30 ns), the core domain two core cycles (2.4 ns) and four
 ring cycles add 40 ns, which is 72.4 ns. Both are within 80 ns.
 
 A core reset clears the passes, buffers, pending corrections, counters and
-the result stream, and the partitions then clear every state word, so every
+the result stream, and the partitions then clear the whole state, and each
 head restarts from S = 0. A ring reset returns the settings to their reset
 values and leaves the state and the passes alone. The request and
 acknowledge toggles of each crossing are held while either domain is in
-reset, and when a reset ends, the ring sends every setting again and the core
+reset, and when a reset ends, the ring sends all settings again and the core
 sends its status. Section Resets of :doc:`interface` gives the exact rules,
 including what the ports do in the first cycle after each reset.
 
@@ -281,8 +283,8 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is about 180 x 170 um, with every pin on the edge that faces
-the spine. In its own frame that edge is at the bottom. From the top edge
+The partition is about 180 x 170 um, with all pins on the edge that faces the
+spine. In the partition's frame that edge is at the bottom. From the top edge
 down, the partition has three bands:
 
 * The bank row, 84 um tall. The eight banks stand in one row as four facing
@@ -316,7 +318,7 @@ utilisation                          (12,172 + 3,600) / 30,600 = 52%
 hold buffers in a channel            2 x 138 inputs x 5 buffers x 0.073 um² = 100 um²,
                                      12% of the channel's 840 um²
 pins                                 309 on the 180 um edge, or about 60 um of it at
-                                     one pin every four M5 tracks (0.048 um pitch)
+                                     one pin per four M5 tracks (0.048 um pitch)
 ==================================== ===================================================
 
 Utilisation is cells, taps and macros over the core, as the flow reports it.
@@ -338,9 +340,9 @@ up. The two partitions of a head thus face each other across the spine.
 The partitions need 4 x 180 + 3 x 10 = 750 um of width and
 2 x 170 + 30 = 370 um of height, or about 760 x 380 um with a small margin.
 The outline must be a whole multiple of the 50 um bump period in both
-directions, so that every copy of the slice in the chip's array sits on the
+directions, so that all copies of the slice in the chip's array sit on the
 same bump sites. The planned outline is therefore 800 x 400 um, which is
-exactly 2:1. The remaining 25 um at the west and east ends holds the stream
+2:1. The remaining 25 um at the west and east ends holds the stream
 port registers and the pin buffers, and 15 um remain at the north and south
 edges. Within this outline a partition could grow to about 190 x 180 um.
 
@@ -352,7 +354,7 @@ The spine does not count as a channel. Its contents, from west to east, are:
 
 The broadcast and the merge chain each run the length of the spine on M4 and
 M6, with a register stage about every 250 um. Each bus has about 150 wires,
-and the spine offers about 625 M4 tracks and 468 M6 tracks, so the two buses
+and the spine offers about 625 M4 tracks and 468 M6 tracks. The two buses
 use less than a third of them.
 
 ================ ============================================================
@@ -380,8 +382,8 @@ skew                   50 ps                  40 ps                   90 ps plan
 ====================== ====================== ======================= ==============
 
 The spine tree starts at the central clock mux and runs along the spine. The
-spine's own registers are balanced to the partitions' leaf latency, so the
-skew budgets add as the table shows.
+spine registers are balanced to the partitions' leaf latency, and the skew
+budgets of the two levels add.
 
 The core-clock port registers at the west end (``tok_``) and at the east end
 (``res_``) are about 740 um apart. Sign-off holds them within 5% of the
@@ -393,15 +395,15 @@ after about 150 ps and the core leaves after about 550 ps. The ring flops are
 balanced to the core leaves' latency, so the 100 ps skew limit also holds in
 ``shift``.
 
-Sign-off at the slice counts only the slice's own registers in its latency
+Sign-off at the slice counts only the slice's registers in its latency
 and skew figures. A script of the project therefore measures insertion delay
-and skew on the flat layout, from the slice clock pins to every flop and
+and skew on the flat layout, from the slice clock pins to each flop and
 macro pin in both levels.
 
 Boundary timing
 ---------------
 
-Every partition port is registered within a few microns of its pin. A path
+Each partition port is registered within a few microns of its pin. A path
 that crosses the partition boundary is shared between the two levels as
 follows.
 
@@ -420,7 +422,7 @@ margin                                                     36
 
 An even split of 553 ps a side would leave no room for the skew and OCV
 between the levels, and would fail flat timing by about 105 ps. A register at
-the pin needs about 150 ps, so the spine takes the rest. On the spine side a
+the pin needs about 150 ps, and the spine takes the rest. On the spine side a
 250 um segment of the broadcast or the merge chain fits well within 850 ps.
 For hold, a boundary path must be at least about 113 ps long (8 ps of hold
 uncertainty, 90 ps of skew and 15 ps of OCV), which the spine side provides.
@@ -440,13 +442,13 @@ partition        follow-pins on M1 and M2, M5 straps that also cross the banks t
 slice            M7 straps landed on the partitions' M6 straps, M8 and M9 above them
 ================ ======================================================================
 
-Power enters from micro-bumps on M9. Each rail has its own bump grid with a
+Power enters from micro-bumps on M9. Each rail has a separate bump grid with a
 period of 50 um, and the VSS grid is offset by 25 um in x and in y from the
 VDD grid. Each bump feeds the straps under a 16 um pad. The 800 x 400 um
 outline holds 128 bump sites of each rail.
 
-Static IR drop is at most 2% of 0.63 V on each rail. The drops of the two
-levels add, so the budget is split.
+Static IR drop is at most 2% of 0.63 V on each rail. Because the drops of
+the two levels add, the budget is split between them.
 
 ============ ========== ==========
 Level        Share      Drop
@@ -468,16 +470,16 @@ Scan flops are ASAP7's SDFH cells, which have only a QN output and no reset.
 They are swapped in after the floorplan and stitched by location after a
 first global placement. Each partition has two chains. Slice chain i runs
 from ``scan_in[i]`` through the spine's share of flops and the two chains of
-partition i to ``scan_out[i]``, so the slice has eight chains. No chain ends
+partition i to ``scan_out[i]``. The slice has eight chains. No chain ends
 on the first stage of a synchroniser. A scan hop between the core and ring
 trees in ``shift`` gets hold buffers or a lockup latch.
 
 Clock gates are the kit's integrated clock-gate cells behind the
-``dre_clock_gate`` wrapper, with ``scan_en`` on their test input, so every
-gated flop shifts.
+``dre_clock_gate`` wrapper, with ``scan_en`` on their test input, so gated
+flops shift.
 
 The register ring gives a test program access to the identifier, the head
-enables and the status of every partition in functional mode, through the
+enables and the status of each partition in functional mode, through the
 same packets that the host uses.
 
 Spare cells
@@ -536,7 +538,7 @@ Because the increment input is a constant in revision A, a timer would leave
 the incrementer's carry path untimed, and revision B might then fail timing.
 Revision A must therefore close timing with the increment input treated as
 switching. The input is taken to rise or fall 200 ps after the error
-register's output changes, and every path from there through the incrementer
+register's output changes, and all paths from there through the incrementer
 must meet the period with the uncertainty and derates of revision A.
 
 The 200 ps covers three levels of spare gates at about 40 ps each at SS, and

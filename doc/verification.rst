@@ -5,7 +5,7 @@ The slice is verified against a bit-exact reference model. The model
 follows :doc:`interface` and :doc:`arithmetic` and knows nothing of the RTL,
 its timing or ``LANES``. A self-checking testbench, written from the same
 documents, drives the slice with vectors that the model generates and
-compares every result beat with the model's. Sign-off then repeats the
+compares each result beat with the model's. Sign-off then repeats the
 testbench on the netlists, measures coverage and mutants, proves
 equivalence and checks the layout. Short scripts of the project cover the
 targets that sign-off does not measure.
@@ -14,15 +14,15 @@ Reference model
 ---------------
 
 The model in ``model/`` is written in Python with integer arithmetic. Its
-floating-point part rounds the exact result of every add and multiply and
-then flushes, so it matches the arithmetic rules bit for bit. The slice
+floating-point part rounds the exact result of each add and multiply and
+then flushes, and it matches the arithmetic rules bit for bit. The slice
 model takes token-stream beats and returns result records and register
 values. It applies the record rules and repairs, forms the sums and norms,
 runs each pass with its pending correction, and handles loads, unloads and
 the counters. Revision A truncates the error to BF16, and revision B's
 rounding is an option.
 
-The model has a check of its own, run by ``make model-check``. It compares
+The model has a separate check, run by ``make model-check``. It compares
 the model with cases whose answers were worked out by hand: the rank-one
 case of DR-1, zero and flushed keys, a zero query, FP32 specials, inverse
 square roots against the exact value, a load and unload round trip, an
@@ -36,7 +36,7 @@ Test vectors
 The vectors in ``tests/cases/`` are generated from the model by a script
 that is committed beside them. Each case has a token stream, the expected
 result beats, their lengths and the expected register values. Their
-formats are described in the folder's own notes.
+formats are described in the notes in that folder.
 
 ============ ===============================================================
 Case         Contents
@@ -48,7 +48,7 @@ specials     zero and flushed keys, a zero query, Inf and NaN inputs,
              NaN
 state        loads, unloads with a pending correction, a load right after a
              token of its head, an unload beside tokens of other heads
-records      malformed records of every kind mixed with good ones, and
+records      malformed records of each kind mixed with good ones, and
              back-to-back tokens with the next-but-one record at full rate
 reset_tail   two tokens on each head from S = 0
 short        one token on each head
@@ -62,12 +62,12 @@ The testbench instantiates the slice as ``dut``, reads the vectors with
 watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``. All runs together
 take under 40 seconds in Verilator, because sign-off repeats them many times
 on netlists and mutants. The same testbench runs in the four-state simulator.
-``make bench`` builds it once and runs every run.
+``make bench`` builds it once and runs all of them.
 
 ================ =================================================================
 Run              Checks
 ================ =================================================================
-workload         every result beat of the workload case against the model, the
+workload         each result beat of the workload case against the model, the
                  order of records per head, ``res_last`` on the last beat to
                  leave, and the throughput figures. It also gives the activity
                  for power analysis.
@@ -89,12 +89,12 @@ ring_reset       a ring reset of 80 ns ending at each byte of a packet, a packet
                  settings back at their reset values (DR-5)
 crossing         each reset alone and both together, at 80 ns, started in each
                  cycle of a settings transfer and of a status read, then a
-                 readback of every setting in both domains (DR-4)
+                 readback of all settings in both domains (DR-4)
 resets_random    overlapping resets of random length at random times during
                  traffic, then the short case checked exactly
 ================ =================================================================
 
-In every run the testbench also checks that no output is unknown after
+In each run the testbench also checks that no output is unknown after
 reset, that ``res_valid`` and its payload hold until the beat is taken, and
 that no beat is taken while its domain is in reset.
 
@@ -122,13 +122,13 @@ checks it. A level is signed off only when the run ends with
 =============== ===========================================================
 Group           What sign-off does
 =============== ===========================================================
-bench           every testbench run on the RTL
-gate-level      every run on the synthesized and on the final netlist, from
+bench           all testbench runs on the RTL
+gate-level      all runs on the synthesized and on the final netlist, from
                 three random start states and from all ones
 coverage        line, branch and toggle coverage over all runs together
 mutants         single-bit faults in the RTL, which the runs must catch
 equivalence     the netlists against the RTL
-crossings       every crossing between the clock domains and the resets
+crossings       the crossings between the clock domains and the resets
 timing          setup and hold in both modes at the slow and fast corners,
                 with extracted parasitics and 5% OCV, port budgets, skew at
                 the port registers, slew, capacitance and fanout
@@ -136,7 +136,7 @@ layout          placement, routing, antennas, power grid and static IR drop
 decks           DRC and LVS
 =============== ===========================================================
 
-The partition is tested where it stands, inside the slice, with every copy
+The partition is tested where it stands, inside the slice, with all copies
 simulated. The project adds no copy or wrapper of these checks.
 
 The equivalence checker also runs in CI on the last netlist of the partition
@@ -177,7 +177,7 @@ and reason. A check that cannot run counts as failed.
 Continuous integration
 ----------------------
 
-``make ci`` runs on every change that lands, and aims at 20 minutes:
+``make ci`` runs on each change that lands, and aims at 20 minutes:
 
 * the model check
 * sign-off's lock, design and bench checks at both levels, with the mutants
@@ -189,6 +189,6 @@ Continuous integration
 * sign-off's early checks at each level
 * the floorplan and scan check
 
-``make signoff`` rebuilds every level from a clean checkout to GDS and runs
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
 sign-off and the project scripts. It runs outside CI, and what it finds is
 the next work.

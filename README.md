@@ -2,7 +2,7 @@
 
 ORCAS-DRE is one slice of a decode accelerator for hybrid language models.
 It keeps the delta-rule recurrent state of four attention heads, each a
-128 x 128 FP32 matrix, in 96 SRAM macros and updates every head once for
+128 x 128 FP32 matrix, in 96 SRAM macros and updates each head once for
 each token, returning the head's output in the same pass. The slice is
 built in ASAP7 at 850 MHz from eight copies of one hardened partition and
 the spine logic between them.
@@ -52,8 +52,9 @@ make ci
 This is what CI runs. It checks the reference model, runs the testbench
 under sign-off at both levels, synthesizes both levels, takes the
 partition through global placement, proves its netlist equal to the RTL and
-checks the floorplan. `make signoff` builds every level from a clean
-checkout to GDS and runs the full sign-off, outside CI. Build outputs go under `build/`, which is never committed.
+checks the floorplan. `make signoff` builds both levels from a clean
+checkout to GDS and runs the full sign-off, outside CI. Build outputs go
+under `build/` and are not committed.
 
 ## Repository
 
@@ -68,7 +69,7 @@ checkout to GDS and runs the full sign-off, outside CI. Build outputs go under `
 | `flow/` | floorplan, power grid, placement, scan and clock tree scripts |
 | `tools/` | everything that is specific to the synthesis, layout, simulation and equivalence tools |
 | `designs/`, `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | the project's own checks |
+| `scripts/` | checks written for the project |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | the specification, integration notes, verification plan and design review |
 
