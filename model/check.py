@@ -372,6 +372,13 @@ def check_records(check):
     check.expect("state and second gate dropped", elements(results[0]), reference)
     check.expect("counted once", model.registers()["MALFORMED"], 1)
 
+    # A reserved kind inside a token record is dropped like any other foreign beat
+    extra = list(good)
+    extra.insert(5, dm.Beat(7, 1, False, False, 0x3F80))
+    model, results = run(extra)
+    check.expect("reserved beat inside a token dropped",
+                 (elements(results[0]), model.registers()["MALFORMED"]), (reference, 1))
+
     # A tok_head that changes inside a record is ignored
     moved = [dm.Beat(beat.kind, 1 if n == 0 else 3, beat.first, beat.last, beat.data)
              for n, beat in enumerate(good)]
