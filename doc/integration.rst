@@ -12,8 +12,11 @@ Views
 -----
 
 Both levels are built from the repository by ``make signoff``, which runs
-synthesis, layout and sign-off from a clean checkout and leaves all views
-under ``build/``. Nothing that the flow builds is committed.
+synthesis, layout and sign-off from a clean checkout. The synthesized
+netlists are placed under ``build/synth/`` and the layouts under
+``build/layout/``, with the partition's abstract and Liberty views in
+``build/layout/partition/views/``. Nothing that the flow builds is
+committed.
 
 ========== ================================================================
 View       Contents
@@ -176,6 +179,7 @@ Open items
   measured cell area.
 * ``LANES`` is 2 until the first synthesis of both values decides it.
 * The insertion delay, the skew and the IR drop are not yet measured.
-* A make target that collects the views for hand-off is not yet written.
+* The make target that writes the slice's own LEF, Liberty, SPEF and
+  netlist for hand-off is not yet written.
 * Revision B is a metal-only change of the partition. Its views replace
   revision A's, with the same pins, outline and clock latency.

@@ -407,25 +407,33 @@ Each partition port is registered within a few microns of its pin. A path
 that crosses the partition boundary is shared between the two levels as
 follows.
 
-========================================================== ===========
-Item                                                       ps
-========================================================== ===========
-clock period                                               1,176
-setup uncertainty                                          -35
-skew between the levels (50 in the partition, 40 spine)    -90
-OCV on the unshared clock branches (5% of about 300 ps)    -15
-left for data                                              1,036
-partition side (the port register and its pin)             150
-spine side                                                 850
-margin                                                     36
-========================================================== ===========
+================================================================ ===========
+Item                                                             ps
+================================================================ ===========
+clock period                                                     1,176
+setup uncertainty                                                -35
+skew between the levels (50 in the partition, 40 in the spine)   -90
+OCV on the unshared clock branches                               -51
+left for data                                                    1,000
+partition side (the port register and its pin)                   150
+spine side                                                       850
+================================================================ ===========
 
-An even split of 553 ps a side would leave no room for the skew and OCV
-between the levels, and would fail flat timing by about 105 ps. A register at
-the pin needs about 150 ps, and the spine takes the rest. On the spine side a
-250 um segment of the broadcast or the merge chain fits well within 850 ps.
-For hold, a boundary path must be at least about 113 ps long (8 ps of hold
-uncertainty, 90 ps of skew and 15 ps of OCV), which the spine side provides.
+The OCV term is 5% of the unshared clock path of both registers, late at
+launch and early at capture. Each unshared path is taken as about 510 ps,
+which is the planned insertion of 550 ps less the 40 ps from the slice pin to
+the clock mux, so the term is 2 x 5% x 510 ps. An even split of about 553 ps
+a side would leave nothing for the skew and OCV between the levels, and
+would fail flat timing by about 105 ps. A register at the pin needs about 150 ps,
+and the spine takes the rest. The split leaves no margin at the boundary
+itself, but a 250 um segment of the broadcast or the merge chain needs far
+less than 850 ps, so the margin lies on the spine side. For hold, a boundary
+path must be at least about 149 ps long (8 ps of hold uncertainty, 90 ps of
+skew and 51 ps of OCV), which the spine side provides with hold buffers.
+
+In the partition's constraints, the spine side appears as an input and
+output delay of 850 ps against the mean clock arrival. In ``shift`` the
+ports keep the slice's scan budget of 4.0 ns.
 
 The slice's stream ports have budgets of 590 ps for inputs and 530 ps for
 outputs, and the ring and scan ports 4.0 ns, all counted from the mean clock
