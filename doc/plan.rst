@@ -28,8 +28,9 @@ partitions of the head.
 Partition ``p`` (0 to 7) serves head ``p div 2`` and holds rows
 ``64*(p mod 2)`` to ``64*(p mod 2)+63`` of its state. It learns its head and
 half from the input ``part_id``, which the slice ties to ``p``. All eight
-copies are therefore the same hardened block. For token t, each partition makes one pass
-over its 64 rows in order, and for each row it does three things:
+copies are therefore the same hardened block. For token t, each partition
+makes one pass over its 64 rows in order, and for each row it does three
+things:
 
 1. It adds the previous token's correction e(t-1)[r] k(t-1)[j] to each
    element of the row and writes the row back.
@@ -323,7 +324,8 @@ pins                                 309 on the 180 um edge, or about 60 um of i
 
 Utilisation is cells, taps and macros over the core, as the flow reports it.
 A partition of 180 x 160 um would be 55% utilised, which is why the height
-is 170 um. The outline is fixed at RTL freeze from the measured cell area.
+is 170 um (finding DR-15 of the :doc:`design_review`). The outline is fixed
+at RTL freeze from the measured cell area.
 
 The partition routes on M1 to M6.
 
@@ -337,14 +339,14 @@ Even partitions form the upper row, placed R0 with the pin edge down, and odd
 partitions form the lower row, the same block mirrored MX with the pin edge
 up. The two partitions of a head thus face each other across the spine.
 
-The partitions need 4 x 180 + 3 x 10 = 750 um of width and
-2 x 170 + 30 = 370 um of height, or about 760 x 380 um with a small margin.
-The outline must be a whole multiple of the 50 um bump period in both
-directions, so that all copies of the slice in the chip's array sit on the
-same bump sites. The planned outline is therefore 800 x 400 um, which is
-2:1. The remaining 25 um at the west and east ends holds the stream
-port registers and the pin buffers, and 15 um remain at the north and south
-edges. Within this outline a partition could grow to about 190 x 180 um.
+The partitions need 4 x 180 + 3 x 10 = 750 um of width and 2 x 170 + 30 =
+370 um of height, or about 760 x 380 um with a small margin. The outline must
+be a whole multiple of the 50 um bump period in both directions, so that all
+copies of the slice in the chip's array sit on the same bump sites. The
+planned outline is therefore 800 x 400 um (DR-20), which is 2:1. The remaining
+25 um at the west and east ends holds the stream port registers and the pin
+buffers, and 15 um remain at the north and south edges. Within this outline a
+partition could grow to about 190 x 180 um.
 
 The spine does not count as a channel. Its contents, from west to east, are:
 
@@ -366,8 +368,11 @@ south            register ring, clocks, resets and scan
 ================ ============================================================
 
 The 41 south pins come up the central channel of the lower row, between
-columns 1 and 2, to the spine centre. The slice routes on M1 to M7, and M8
-and M9 carry power only.
+columns 1 and 2, to the spine centre. A channel of 10 um offers about 200
+vertical tracks on M5 and 150 on M7, far more than those 41 signals need, and
+stays below the limit of 12 um. The other channels hold only the partitions'
+halos and spare cells. The slice routes on M1 to M7, and M8 and M9 carry
+power only.
 
 Clock tree
 ----------
@@ -388,12 +393,12 @@ budgets of the two levels add.
 The core-clock port registers at the west end (``tok_``) and at the east end
 (``res_``) are about 740 um apart. Sign-off holds them within 5% of the
 period, 59 ps, of their mean arrival, which is tighter than the skew limit.
-The slice tree therefore balances them as one group.
+The slice tree therefore balances them as one group (DR-18).
 
 In ``shift``, ``scan_clk`` reaches the ring flops through the ring clock mux
 after about 150 ps and the core leaves after about 550 ps. The ring flops are
 balanced to the core leaves' latency, so the 100 ps skew limit also holds in
-``shift``.
+``shift`` (DR-21).
 
 Sign-off at the slice counts only the slice's registers in its latency
 and skew figures. A script of the project therefore measures insertion delay
@@ -422,14 +427,14 @@ spine side                                                       850
 The OCV term is 5% of the unshared clock path of both registers, late at
 launch and early at capture. Each unshared path is taken as about 510 ps,
 which is the planned insertion of 550 ps less the 40 ps from the slice pin to
-the clock mux, so the term is 2 x 5% x 510 ps. An even split of about 553 ps
-a side would leave nothing for the skew and OCV between the levels, and
-would fail flat timing by about 105 ps. A register at the pin needs about 150 ps,
-and the spine takes the rest. The split leaves no margin at the boundary
-itself, but a 250 um segment of the broadcast or the merge chain needs far
-less than 850 ps, so the margin lies on the spine side. For hold, a boundary
-path must be at least about 149 ps long (8 ps of hold uncertainty, 90 ps of
-skew and 51 ps of OCV), which the spine side provides with hold buffers.
+the clock mux, so the term is 2 x 5% x 510 ps. An even split of about 553 ps a
+side would leave nothing for the skew and OCV between the levels, and would
+fail flat timing by about 105 ps (DR-17). A register at the pin needs about
+150 ps, and the spine takes the rest. The split leaves no margin at the
+boundary itself, but a 250 um segment of the broadcast or the merge chain
+needs far less than 850 ps, so the margin lies on the spine side. For hold, a
+boundary path must be at least about 149 ps long (8 ps of hold uncertainty, 90
+ps of skew and 51 ps of OCV), which the spine side provides with hold buffers.
 
 In the partition's constraints, the spine side appears as an input and
 output delay of 850 ps against the mean clock arrival. In ``shift`` the
