@@ -78,4 +78,5 @@ under `build/` and are not committed.
 The design is not signed off. The specification, the reference model and
 the test vectors are written. The RTL, the testbench, the constraints and
 the layout are in progress, and no result in the table above has been
-measured yet.
+measured yet. Each check that does not pass yet is listed with its reason
+in `signoff/pending`.
