@@ -1,0 +1,149 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set stripe [expr {round(12.0 * $dbu)}]
+
+# Give every cell a first place if the flow has not
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  global_placement -skip_io -density $::env(PLACE_DENSITY)
+}
+
+# Collect the scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare* $name]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $name]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+if {$total < $chains} {
+  utl::error FLW 920 "only $total scan flops for $chains chains"
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 921 "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_${pin}_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Flops that must not end a chain, such as a synchroniser's first stage
+set not_last {}
+if {[info exists ::env(SCAN_NOT_LAST)]} {
+  set not_last $::env(SCAN_NOT_LAST)
+}
+proc may_end {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  # Take an equal share of the flops from west to east
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set members [lrange $flops $first $last]
+
+  # Order them up and down stripes of fixed width
+  set x0 [lindex $members 0 1]
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x y
+    set column [expr {($x - $x0) / $stripe}]
+    set key [expr {$column % 2 == 0 ? $y : -$y}]
+    lappend keyed [list $column $key $inst [lindex $member 3]]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+  # Move a flop that must not end the chain forward
+  set end [expr {[llength $ordered] - 1}]
+  set swap_with $end
+  while {$swap_with > 0 && ![may_end [lindex $ordered $swap_with 3] $not_last]} {
+    incr swap_with -1
+  }
+  if {$swap_with != $end} {
+    set tail [lindex $ordered $end]
+    lset ordered $end [lindex $ordered $swap_with]
+    lset ordered $swap_with $tail
+  }
+
+  # Wire scan_in through the flops
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach entry $ordered {
+    set inst [lindex $entry 2]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [output_net $inst QN]
+  }
+
+  # Drive scan_out from the last flop through a buffer of its own
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    $out_port disconnect
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+
+    # Remove the tie cell that held the port low
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+      foreach iterm [$old_net getITerms] {
+        set driver [$iterm getInst]
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  set out_net [odb::dbNet_create $block "scan_out_${chain}_net"]
+  $out_port connect $out_net
+  set tail_inst [lindex $ordered end 2]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[$tail_inst getLocation]
+  $buffer setPlacementStatus PLACED
+
+  puts "scan chain $chain: [llength $ordered] flops, from [lindex $ordered 0 3] to [lindex $ordered end 3]"
+}

@@ -1,0 +1,74 @@
+# Partition flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = dre_partition
+export DESIGN_NICKNAME  = partition
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/partition/dre_partition.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/partition_func.sdc
+export ASAP7_USE_VT         = LVT RVT
+export CORNER               = WC
+
+# Macros
+MACRO_LEF_DIR = $(PLATFORM_DIR)/lef
+MACRO_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram_256x128.lef $(MACRO_LEF_DIR)/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Timing corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The core width is the bank row: eight banks of 16.72 um and four
+# pin-access channels of 10 um. The height gives 52% utilisation with
+# the measured cell area (see runs/).
+export DIE_AREA  = 0 0 175.92 172.8
+export CORE_AREA = 1.08 1.08 174.84 171.72
+export BANK_CHANNEL_UM = 10.0
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/partition/macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/partition/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/partition/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# Placement
+export PLACE_DENSITY       = 0.62
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS         = 2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/spares.tcl
+export SPARE_PITCH_UM      = 38
+export SPARE_SHARE         = 0.022
+export SPARE_ANCHORS       = u_error_scale u_bank_ctrl
+export SPARE_CLOCK_PORT    = clk
+
+# Clock tree
+export CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export PRE_CTS_TCL     = $(FLOW_DIR)/common/clock.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN  = 20
+
+# Placed report
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
