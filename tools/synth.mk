@@ -7,11 +7,7 @@ ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeregfile_64x64.lib
 RTL_FILES := rtl/dre_pkg.sv $(filter-out rtl/dre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The rounding incrementer stays a module of its own, so that the check and
-# revision B find it by name.
-PARTITION_KEEP ?= dre_bf16_round
-
-PARTITION_NETLIST := $(SYNTH_DIR)/partition/dre_partition.v
+PARTITION_NETLIST := $(CURDIR)/$(SYNTH_DIR)/partition/dre_partition.v
 SLICE_NETLIST := $(SYNTH_DIR)/slice/dre_slice.v
 LANES4_NETLIST := $(SYNTH_DIR)/lanes4/dre_partition.v
 
@@ -30,7 +26,7 @@ $(PARTITION_NETLIST): $(RTL_FILES) constraints/partition_func.sdc tools/synth.tc
 	@echo "synthesis: dre_partition"
 	SYNTH_TOP=dre_partition SYNTH_RESETS=rst_n SYNTH_SOURCES="$(RTL_FILES)" \
 	SYNTH_SDC=constraints/partition_func.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_KEEP_MODULES="$(PARTITION_KEEP)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	$(SYNTH_TOOL) --run-record $(@D)/run.json tools/synth.tcl > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
 	@grep -h "FLOW-040\|^synth:" $(@D).log
 
@@ -50,9 +46,18 @@ $(LANES4_NETLIST): $(RTL_FILES) constraints/partition_func.sdc tools/synth.tcl
 	grep -E 'localparam[^;]*\bLANES\b' $(@D)/rtl/dre_pkg.sv
 	SYNTH_TOP=dre_partition SYNTH_RESETS=rst_n SYNTH_SOURCES="$(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES)))" \
 	SYNTH_SDC=constraints/partition_func.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_KEEP_MODULES="$(PARTITION_KEEP)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	$(SYNTH_TOOL) --run-record $(@D)/run.json tools/synth.tcl > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
 	@grep -h "FLOW-040\|^synth:" $(@D).log
 
 check-incrementer: $(PARTITION_NETLIST)
-	python3 scripts/check_incrementer.py $(PARTITION_NETLIST) $(PARTITION_KEEP)
+	python3 scripts/check_incrementer.py $(PARTITION_NETLIST)
+
+# Check that every tool of the flow answers
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; done
+	@command -v signoff > /dev/null || { echo "missing: signoff"; exit 1; }
+	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing: $(FLOW_HOME)/platforms/asap7"; exit 1; }
+	@echo "tools: gatesyn, laypnr, poppy, eqcheck and signoff answer"

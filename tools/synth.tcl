@@ -7,7 +7,6 @@ set sdc $::env(SYNTH_SDC)
 set out $::env(SYNTH_OUT)
 set macro_libs [expr {[info exists ::env(SYNTH_MACRO_LIBS)] ? $::env(SYNTH_MACRO_LIBS) : ""}]
 set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}]
-set kept_modules [expr {[info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : ""}]
 set resets $::env(SYNTH_RESETS)
 set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
 set libdir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -46,11 +45,6 @@ foreach module $blackboxes {
     lappend rtl_options -blackbox $module
 }
 read_rtl {*}$rtl_options {*}$sources
-
-# Keep the named modules whole, with their ports
-if {[llength $kept_modules]} {
-    set_keep_hierarchy -ports {*}$kept_modules
-}
 
 # Read the constraints of mode func
 read_sdc -read_dir /opt/signoff $sdc

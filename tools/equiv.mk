@@ -1,0 +1,51 @@
+# Equivalence of the partition flow's netlist with the RTL, by eqcheck
+
+EQUIV_TOOL ?= eqcheck
+EQUIV_WALL_S ?= 1200
+
+# The last netlist of the partition flow, scan stitched
+PARTITION_PLACED_NETLIST ?= build/layout/partition/3_place.v
+
+# eqcheck refuses paths through a link and inputs in its working folder, so
+# it runs in the real build folder with its inputs one folder below.
+EQUIV_DIR = $(realpath build)/equiv/partition
+EQUIV_CELL_LIBS = $(foreach flavour,LVT SLVT,\
+	$(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIBS)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIBS)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+EQUIV_LIBS = $(EQUIV_CELL_LIBS) $(MACRO_LIBS)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: equiv-partition
+
+equiv-partition: $(PARTITION_PLACED_NETLIST) $(PARTITION_NETLIST)
+	@echo "equivalence: $(PARTITION_PLACED_NETLIST) against the RTL of dre_partition"
+	mkdir -p build/equiv/partition && rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top dre_partition $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+		|| (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
+	python3 scripts/remove_ports.py $(PARTITION_PLACED_NETLIST) $(EQUIV_DIR)/in/net.v dre_partition scan_out
+	cp -r $(SYNTH_DIR)/partition/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: 'dre_partition'" \
+		"verilog_design2_top: 'dre_partition'" \
+		"liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['clk']" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(SYNTH_THREADS)" \
+		"budget_wall_s: $(EQUIV_WALL_S)" \
+		"report_json: report.json" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+		grep -h "Verdict" equiv.log || tail -20 equiv.log; \
+		echo "equivalence: exit $$status"; exit $$status
