@@ -20,12 +20,13 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# Scan is idle in func. The chains are timed in mode shift.
+# Scan is idle in func. The chains stay wired to the scan ports and are timed
+# like any other path, because the timer does not let scan_en = 0 stop them.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set inputs [get_ports -filter "direction == input" {rst_n bc_* col_* cfg_*}]
-set outputs [get_ports -filter "direction == output" {bc_* col_* sts_*}]
+set inputs [get_ports -filter "direction == input" {rst_n bc_* col_* cfg_* scan_in*}]
+set outputs [get_ports -filter "direction == output" {bc_* col_* sts_* scan_out*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports part_id*]
 set_load 5 $outputs

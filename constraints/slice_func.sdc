@@ -18,7 +18,8 @@ set_timing_derate -late 1.05
 # scan_mode is a strap, 0 in func, so the clock muxes pass core_clk and ring_clk.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Scan is idle in func. The chains are timed in mode shift.
+# Scan is idle in func. The chains stay wired to the scan ports and are timed
+# like any other path, because the timer does not let scan_en = 0 stop them.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
@@ -42,6 +43,12 @@ set_input_delay {*}$core_outside -max 590 [get_ports res_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports res_ready]
 set_output_delay {*}$core_outside -max 530 $result_outputs
 set_output_delay {*}$core_outside -min 0 $result_outputs
+
+# Scan ports, south edge. In func they keep the stream budgets against core_clk.
+set_input_delay {*}$core_outside -max 590 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 530 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Register ring, south edge
 set ring_outside [at_mean_arrival ring_clk]

@@ -29,32 +29,33 @@ name = "bc_*"
 modes = ["func"]
 input_ns = [0.0, 0.85]
 output_ns = [0.0, 0.85]
-against = "mean"
 
 [[timing.port]]
 name = "col_*"
 modes = ["func"]
 input_ns = [0.0, 0.85]
 output_ns = [0.0, 0.85]
-against = "mean"
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 0.85]
-against = "mean"
 
 [[timing.port]]
 name = "sts_*"
 modes = ["func"]
 output_ns = [0.0, 0.85]
-against = "mean"
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.85]
-against = "mean"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
 
 # Every port keeps the scan budget in shift, since the neighbours shift too
 [[timing.port]]
@@ -62,7 +63,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-against = "mean"
 
 # Driver and load at every port, as at the slice
 [[timing.port]]

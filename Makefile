@@ -1,0 +1,78 @@
+# ORCAS-DRE build
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all model-check bench early early-partition early-slice check-partition check-slice \
+	mutants-partition mutants-slice flow-check floorplan-check ci signoff clean
+
+all: synth-partition synth-slice
+
+# Tool commands live in tools/
+include tools/synth.mk
+include tools/sim.mk
+include tools/equiv.mk
+-include tools/layout.mk
+
+model-check:
+	python3 model/check.py
+
+bench:
+	tb/run.sh
+
+# Sign-off of the sources: lock, design description and testbench
+check-partition:
+	signoff run signoff/partition.toml --only lock,design,bench
+
+check-slice:
+	signoff run signoff/slice.toml --only lock,design,bench
+
+mutants-partition:
+	signoff run signoff/partition.toml --only mutants
+
+mutants-slice:
+	signoff run signoff/slice.toml --only mutants
+
+# Constraints and taps before routing. The slice is judged on its netlist
+# until its own flow places it.
+early: early-partition early-slice
+
+early-partition: build/partition/placed.def
+	signoff run signoff/partition.toml --early build/partition/placed.def
+
+early-slice: $(SLICE_NETLIST)
+	signoff run signoff/slice.toml --early $(SLICE_NETLIST)
+
+build/partition/placed.def:
+	$(MAKE) place-partition
+
+# Placed partition against the flow's own reports
+flow-check: build/partition/placed.def
+	tools/flow_check.sh build/layout/partition
+
+floorplan-check: build/partition/placed.def
+	python3 scripts/check_floorplan.py build/partition/placed.def
+
+# Every landing runs these. A step that can't run counts as failed.
+CI_STEPS = model-check check-partition check-slice synth-partition check-incrementer synth-slice \
+	sim-4state place-partition flow-check equiv-partition early-partition early-slice floorplan-check
+
+ci:
+	@passed=0; failed=0; failures=""; start=$$SECONDS; \
+	for step in $(CI_STEPS); do \
+		echo "== ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; echo "== ci: $$step failed"; fi; \
+	done; \
+	echo "== ci: $$((SECONDS - start)) s, failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The whole flow and sign-off at both levels
+signoff: synth-partition place-partition
+	$(MAKE) route-partition views-partition synth-slice route-slice
+	signoff run signoff/partition.toml
+	signoff run signoff/slice.toml
+
+clean:
+	rm -rf build/synth build/sim build/equiv build/layout build/partition build/signoff
