@@ -1,0 +1,56 @@
+// Small spine FIFO
+
+module dre_spine_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic [2:0]       count
+);
+
+  localparam int INDEX_WIDTH = DEPTH > 2 ? 2 : 1;
+
+  logic [WIDTH-1:0]       entries [DEPTH];
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] read_index;
+
+  assign head = entries[read_index];
+
+  // Pointers and fill level
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= write_index == INDEX_WIDTH'(DEPTH - 1) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= read_index == INDEX_WIDTH'(DEPTH - 1) ? '0 : read_index + 1'b1;
+      end
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // Storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_index] <= push_data;
+    end
+  end
+
+  // Check the fill level
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == 3'(DEPTH))) else $error("spine FIFO overflow");
+      assert (!(pop && count == 3'd0)) else $error("spine FIFO underflow");
+    end
+  end
+
+endmodule
