@@ -7,12 +7,8 @@ package dre_pkg;
   localparam int D = 7;
   localparam int GROUPS = 4 / LANES;
 
-  // Partition state
-  localparam int ROWS = 64;
-  localparam int WORDS_PER_ROW = 32;
-  localparam int WORDS = ROWS * WORDS_PER_ROW;
+  // State banks
   localparam int BANKS = 8;
-  localparam int BANK_DEPTH = 256;
 
   // Arithmetic latencies in cycles
   localparam int FP32_ADD_LATENCY = 3;
@@ -34,9 +30,10 @@ package dre_pkg;
   localparam logic COL_OUTPUT = 1'b0;
   localparam logic COL_STATE = 1'b1;
 
-  // Broadcast skid buffer
+  // Broadcast skid buffer. bc_ready stays high only while nine more beats fit:
+  // two in the input path, one while the pin is still high and six after it falls.
   localparam int SKID_DEPTH = 12;
-  localparam int SKID_LATE_BEATS = 8;
+  localparam int SKID_LATE_BEATS = 9;
 
   // Output buffer, sized for the words in flight at full rate
   localparam int OUT_DEPTH = 4 * LANES;
