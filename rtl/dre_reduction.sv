@@ -66,18 +66,19 @@ module dre_reduction
   end
 
   // Keep the first pair sum of a word until its second arrives
-  logic [31:0] first_pair;
   logic [31:0] word_left;
   logic [31:0] word_right;
   logic        word_start;
 
-  always_ff @(posedge clk) begin
-    if (step_valid[PAIR_DONE] && !step_last[PAIR_DONE]) begin
-      first_pair <= pair_sums[0];
-    end
-  end
-
   if (GROUPS == 2) begin : g_narrow
+    logic [31:0] first_pair;
+
+    always_ff @(posedge clk) begin
+      if (step_valid[PAIR_DONE] && !step_last[PAIR_DONE]) begin
+        first_pair <= pair_sums[0];
+      end
+    end
+
     assign word_left = first_pair;
     assign word_right = pair_sums[0];
   end else begin : g_wide

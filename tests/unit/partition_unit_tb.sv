@@ -21,6 +21,7 @@ module partition_unit_tb;
   logic [10:0]  col_index;
   logic         col_parity;
   logic         col_ready = 1'b0;
+  logic         cfg_enable = 1'b1;
   logic [7:0]   sts_word;
   logic [1:0]   scan_out;
 
@@ -40,7 +41,7 @@ module partition_unit_tb;
     .col_index(col_index),
     .col_parity(col_parity),
     .col_ready(col_ready),
-    .cfg_enable(1'b1),
+    .cfg_enable(cfg_enable),
     .sts_word(sts_word),
     .scan_en(1'b0),
     .scan_in(2'b00),
@@ -61,6 +62,8 @@ module partition_unit_tb;
   int           beat_count;
   int           word_count;
   int           col_busy_percent;
+  int           reset_at;
+  int           enable_gaps;
 
   initial begin
     string dir;
@@ -69,6 +72,8 @@ module partition_unit_tb;
     if (!$value$plusargs("case=%s", dir)) dir = ".";
     if (!$value$plusargs("part=%d", part)) part = 0;
     if (!$value$plusargs("col_busy=%d", col_busy_percent)) col_busy_percent = 20;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("enable_gaps=%d", enable_gaps)) enable_gaps = 0;
     part_id = 3'(part);
     file = $fopen({dir, "/beats.txt"}, "r");
     beat_count = 0;
@@ -79,6 +84,10 @@ module partition_unit_tb;
     while ($fscanf(file, "%h %h %h %h", word_kind[word_count], word_index[word_count], word_parity[word_count], word_data[word_count]) == 4) word_count++;
     $fclose(file);
     $display("partition %0d: %0d beats, %0d expected words", part, beat_count, word_count);
+    if (beat_count == 0 || word_count == 0) begin
+      $error("no vectors in %s", dir);
+      $finish;
+    end
   end
 
   // Reset, then run until every word is seen
@@ -94,6 +103,11 @@ module partition_unit_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle == 8) rst_n <= 1'b1;
+    if (reset_at != 0 && cycle == reset_at) begin
+      $display("cycle %0d: reset in mid-traffic, starting the sequence again", cycle);
+      rst_n <= 1'b0;
+    end
+    if (reset_at != 0 && cycle == reset_at + 8) rst_n <= 1'b1;
     if (cycle > 400000) begin
       $error("time-out with %0d of %0d words", next_word, word_count);
       $finish;
@@ -102,7 +116,20 @@ module partition_unit_tb;
 
   // Count the clearing after reset
   always @(posedge clk) begin
-    if (rst_n && sts_word[2]) zero_cycles <= zero_cycles + 1;
+    if (!rst_n) begin
+      zero_cycles <= 0;
+    end else if (sts_word[2]) begin
+      zero_cycles <= zero_cycles + 1;
+    end
+  end
+
+  // Withdraw the enable for stretches when asked
+  always @(posedge clk) begin
+    if (enable_gaps != 0 && $urandom_range(999) < 2) begin
+      cfg_enable <= ~cfg_enable;
+    end else if (enable_gaps == 0) begin
+      cfg_enable <= 1'b1;
+    end
   end
 
   // Send beats while bc_ready, as seen a few cycles late, is high
@@ -116,6 +143,10 @@ module partition_unit_tb;
       end else if (ready_seen[READY_LAG-1]) begin
         send = 1'b1;
       end
+    end
+    if (!rst_n) begin
+      next_beat <= 0;
+      send = 1'b0;
     end
     bc_valid <= send;
     if (send) begin
@@ -153,6 +184,9 @@ module partition_unit_tb;
         $display("cycle %0d: state record starts", cycle);
       end
       next_word <= next_word + 1;
+    end
+    if (!rst_n) begin
+      next_word <= 0;
     end
     if (rst_n && cycle > 100 && next_word == word_count && next_beat == beat_count && !sts_word[0]) begin
       if (zero_cycles != 256) begin
