@@ -3,6 +3,7 @@
 module dre_collector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [7:0]   col_valid,
   input  logic [7:0][127:0] col_data,
@@ -36,6 +37,7 @@ module dre_collector (
     ) u_node (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .col_valid(col_valid[2*h +: 2]),
       .col_data(col_data[2*h +: 2]),
       .col_kind(col_kind[2*h +: 2]),
@@ -65,10 +67,18 @@ module dre_collector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_result) begin
-      {res_last, res_head, res_kind, res_index, res_data} <= chain_word[4];
-    end
+  logic result_clk;
+
+  dre_clock_gate u_result_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(load_result),
+    .scan_en(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    {res_last, res_head, res_kind, res_index, res_data} <= chain_word[4];
   end
 
   // Count completed output records of each head

@@ -5,6 +5,7 @@ module dre_distributor
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         tok_valid,
   output logic         tok_ready,
@@ -78,6 +79,7 @@ module dre_distributor
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(in_valid),
     .push_data(in_beat),
     .pop(pop),
@@ -430,18 +432,31 @@ module dre_distributor
   end
 
   // Gate and last key of the record
-  always_ff @(posedge clk) begin
-    if (open_record) begin
-      beta <= '0;
-      key_last <= '0;
-    end else begin
-      if (take_gate) begin
-        beta <= beat_data[31:0];
-      end
-      if (take_key) begin
-        key_last <= beat_data;
-      end
-    end
+  logic beta_clk;
+  logic key_clk;
+
+  dre_clock_gate u_beta_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(open_record || take_gate),
+    .scan_en(scan_en),
+    .gated_clk(beta_clk)
+  );
+
+  dre_clock_gate u_key_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(open_record || take_key),
+    .scan_en(scan_en),
+    .gated_clk(key_clk)
+  );
+
+  always_ff @(posedge beta_clk) begin
+    beta <= open_record ? 32'd0 : beat_data[31:0];
+  end
+
+  always_ff @(posedge key_clk) begin
+    key_last <= open_record ? 128'd0 : beat_data;
   end
 
   // Sums of squares and overlap
@@ -452,6 +467,7 @@ module dre_distributor
   dre_norm_engine u_norm (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(open_record),
     .issue(norm_issue),
     .issue_sum(norm_sum),
@@ -494,18 +510,26 @@ module dre_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      bc_kind <= send_kind;
-      bc_head <= record_head;
-      bc_index <= send_index;
-      if (send_scalars) begin
-        bc_data <= {gamma, rho_q, rho_k, beta};
-      end else if (send_zero) begin
-        bc_data <= '0;
-      end else begin
-        bc_data <= beat_data;
-      end
+  logic bc_clk;
+
+  dre_clock_gate u_bc_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(send),
+    .scan_en(scan_en),
+    .gated_clk(bc_clk)
+  );
+
+  always_ff @(posedge bc_clk) begin
+    bc_kind <= send_kind;
+    bc_head <= record_head;
+    bc_index <= send_index;
+    if (send_scalars) begin
+      bc_data <= {gamma, rho_q, rho_k, beta};
+    end else if (send_zero) begin
+      bc_data <= '0;
+    end else begin
+      bc_data <= beat_data;
     end
   end
 

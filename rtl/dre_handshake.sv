@@ -4,6 +4,8 @@ module dre_handshake #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] CLEAR_VALUE = '0
 ) (
+  input  logic             scan_en,
+
   input  logic             source_clk,
   input  logic             source_hold,
   input  logic             source_send,
@@ -41,10 +43,18 @@ module dre_handshake #(
     end
   end
 
-  always_ff @(posedge source_clk) begin
-    if (source_taken) begin
-      held <= source_data;
-    end
+  logic held_clk;
+
+  dre_clock_gate u_held_gate (
+    .clk(source_clk),
+    .rst_n(1'b1),
+    .enable(source_taken),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= source_data;
   end
 
   // Destination side: take the held word on a request edge and answer it
@@ -66,12 +76,18 @@ module dre_handshake #(
     end
   end
 
-  always_ff @(posedge dest_clk) begin
-    if (dest_clear) begin
-      dest_data <= CLEAR_VALUE;
-    end else if (dest_take) begin
-      dest_data <= held;
-    end
+  logic dest_data_clk;
+
+  dre_clock_gate u_dest_gate (
+    .clk(dest_clk),
+    .rst_n(1'b1),
+    .enable(dest_clear || dest_take),
+    .scan_en(scan_en),
+    .gated_clk(dest_data_clk)
+  );
+
+  always_ff @(posedge dest_data_clk) begin
+    dest_data <= dest_clear ? CLEAR_VALUE : held;
   end
 
 endmodule

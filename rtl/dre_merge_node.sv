@@ -5,6 +5,7 @@ module dre_merge_node #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [1:0]   col_valid,
   input  logic [1:0][127:0] col_data,
@@ -23,7 +24,7 @@ module dre_merge_node #(
 );
 
   // Receive FIFOs hold the words in flight when col_ready falls
-  localparam int RECEIVE_DEPTH = 4;
+  localparam int RECEIVE_DEPTH = 3;
 
   logic [1:0]   receive_pop;
   logic [140:0] receive_head [2];
@@ -37,6 +38,7 @@ module dre_merge_node #(
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .push(col_valid[half]),
       .push_data({col_parity[half], col_kind[half], col_index[half], col_data[half]}),
       .pop(receive_pop[half]),
@@ -132,6 +134,7 @@ module dre_merge_node #(
   ) u_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(take_chain || take_local),
     .push_data(take_chain ? up_word : local_word),
     .pop(down_pop),

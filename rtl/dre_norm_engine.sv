@@ -5,6 +5,7 @@ module dre_norm_engine
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         issue,
   input  logic [1:0]   issue_sum,
@@ -396,14 +397,23 @@ module dre_norm_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 12; i++) begin
-      if (clear) begin
-        sums[i] <= 32'd0;
-      end else if (write_valid && write_index == 4'(i)) begin
-        sums[i] <= write_data;
-      end
+  for (genvar i = 0; i < 12; i++) begin : g_sum
+    logic sum_clk;
+    logic [31:0] value;
+
+    dre_clock_gate u_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(clear || (write_valid && write_index == 4'(i))),
+      .scan_en(scan_en),
+      .gated_clk(sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      value <= clear ? 32'd0 : write_data;
     end
+
+    assign sums[i] = value;
   end
 
   // Beats still in the tree

@@ -5,6 +5,7 @@ module dre_ring (
   input  logic            ring_rst_n,
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            scan_en,
 
   input  logic            ring_in_valid,
   input  logic [7:0]      ring_in_data,
@@ -75,6 +76,7 @@ module dre_ring (
     .WIDTH(4),
     .CLEAR_VALUE(4'hF)
   ) u_settings (
+    .scan_en(scan_en),
     .source_clk(ring_clk),
     .source_hold(ring_hold),
     .source_send(settings_due),
@@ -102,6 +104,7 @@ module dre_ring (
     .WIDTH(144),
     .CLEAR_VALUE('0)
   ) u_status (
+    .scan_en(scan_en),
     .source_clk(core_clk),
     .source_hold(core_hold),
     .source_send(1'b1),

@@ -92,6 +92,7 @@ module dre_slice (
   dre_distributor u_distributor (
     .clk(core_domain_clk),
     .rst_n(spine_rst_n),
+    .scan_en(scan_en),
     .tok_valid(tok_valid),
     .tok_ready(distributor_tok_ready),
     .tok_data(tok_data),
@@ -165,6 +166,7 @@ module dre_slice (
   dre_collector u_collector (
     .clk(core_domain_clk),
     .rst_n(spine_rst_n),
+    .scan_en(scan_en),
     .col_valid(col_valid),
     .col_data(col_data),
     .col_kind(col_kind),
@@ -191,6 +193,7 @@ module dre_slice (
     .ring_rst_n(ring_domain_rst_n),
     .core_clk(core_domain_clk),
     .core_rst_n(spine_rst_n),
+    .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_node_out_valid),

@@ -6,6 +6,7 @@ module dre_spine_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -38,11 +39,25 @@ module dre_spine_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_index] <= push_data;
+  // Storage, one clock gate an entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    dre_clock_gate u_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(push && write_index == INDEX_WIDTH'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
     end
+
+    assign entries[i] = entry;
   end
 
   // Check the fill level
