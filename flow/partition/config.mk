@@ -1,7 +1,7 @@
 # Partition flow settings
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-FLOW_DIR     := $(PROJECT_ROOT)/flow
+export FLOW_DIR = $(PROJECT_ROOT)/flow
 
 export PLATFORM         = asap7
 export DESIGN_NAME      = dre_partition
@@ -10,7 +10,7 @@ export DESIGN_NICKNAME  = partition
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/partition/dre_partition.v
 export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/partition_func.sdc
-export ASAP7_USE_VT         = LVT RVT
+export ASAP7_USE_VT         = LVT SLVT
 export CORNER               = WC
 
 # Macros
@@ -29,8 +29,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The core width is the bank row: eight banks of 16.72 um and four
 # pin-access channels of 10 um. The height gives 52% utilisation with
 # the measured cell area (see runs/).
-export DIE_AREA  = 0 0 175.92 172.8
-export CORE_AREA = 1.08 1.08 174.84 171.72
+export DIE_AREA  = 0 0 175.92 200.34
+export CORE_AREA = 1.08 1.08 174.84 199.26
 export BANK_CHANNEL_UM = 10.0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/partition/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/partition/pins.tcl
@@ -41,8 +41,10 @@ export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 
 # Pins
+# The minimum distance spreads each group over its span of the edge.
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 0.336
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
@@ -55,7 +57,7 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS         = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/spares.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/after_global_place.tcl
 export SPARE_PITCH_UM      = 38
 export SPARE_SHARE         = 0.022
 export SPARE_ANCHORS       = u_error_scale u_bank_ctrl
