@@ -24,6 +24,7 @@ synth-lanes4: $(LANES4_NETLIST)
 
 $(PARTITION_NETLIST): $(RTL_FILES) constraints/partition_func.sdc tools/synth.tcl
 	@echo "synthesis: dre_partition"
+	mkdir -p $(@D)
 	SYNTH_TOP=dre_partition SYNTH_RESETS=rst_n SYNTH_SOURCES="$(RTL_FILES)" \
 	SYNTH_SDC=constraints/partition_func.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
@@ -32,6 +33,7 @@ $(PARTITION_NETLIST): $(RTL_FILES) constraints/partition_func.sdc tools/synth.tc
 
 $(SLICE_NETLIST): $(RTL_FILES) constraints/slice_func.sdc tools/synth.tcl $(PARTITION_VIEW_FOUND)
 	@echo "synthesis: dre_slice, partition as $(if $(PARTITION_VIEW_FOUND),its view $(PARTITION_VIEW),a black box)"
+	mkdir -p $(@D)
 	SYNTH_TOP=dre_slice SYNTH_RESETS="core_rst_n ring_rst_n" SYNTH_SOURCES="$(RTL_FILES)" \
 	SYNTH_SDC=constraints/slice_func.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_MACRO_LIBS="$(PARTITION_VIEW_FOUND)" SYNTH_BLACKBOXES=dre_partition \
