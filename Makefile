@@ -51,7 +51,7 @@ flow-check: build/partition/placed.def
 	tools/flow_check.sh build/layout/partition
 
 floorplan-check: build/partition/placed.def
-	python3 scripts/check_floorplan.py build/partition/placed.def
+	CHECK_LEVEL=partition CHECK_DEF=build/partition/placed.def openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Every landing runs these. A step that can't run counts as failed.
 CI_STEPS = model-check check-partition check-slice synth-partition check-incrementer synth-slice \

@@ -57,10 +57,12 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
-# The resets are asserted asynchronously and reach only their synchronisers.
-# One core period bounds the wire from the pin, and hold is cut because the
-# release is synchronised inside.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 1176
+# The resets are asserted asynchronously. Each reaches its synchroniser and,
+# through one gate, the valid and ready outputs of its domain, which it holds
+# low at once. One period of the reset's own clock bounds these paths, and hold
+# is cut because the release is synchronised inside.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1176
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Settings and status cross between the ring and core domains by toggle

@@ -44,8 +44,10 @@ set_input_delay {*}$scan_outside -min 0 $stream_inputs
 set_output_delay {*}$scan_outside -max 4000 $stream_outputs
 set_output_delay {*}$scan_outside -min 0 $stream_outputs
 
-# The resets are asserted asynchronously and reach only their synchronisers.
-# One core period bounds the wire from the pin, and hold is cut because the
-# release is synchronised inside.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] 1176
+# The resets are asserted asynchronously. Each reaches its synchroniser and,
+# through one gate, the valid and ready outputs of its domain, which it holds
+# low at once. One period of the reset's own clock bounds these paths, and hold
+# is cut because the release is synchronised inside.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1176
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -4,7 +4,7 @@
     "rtl/dre_pkg.sv",
     "rtl/dre_fp32_add.sv",
     "rtl/dre_fp32_mul.sv",
-    "rtl/dre_bf16_round.sv",
+    "rtl/dre_bf16_mul.sv",
     "rtl/dre_clock_gate.sv",
     "rtl/dre_tie_low.sv",
     "rtl/dre_state_bank.sv",
@@ -19,9 +19,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dre_slice_tb",
     "instance": "dut.g_part[0].u_part",
@@ -29,14 +37,21 @@
       "rtl/dre_clock_mux.sv",
       "rtl/dre_sync.sv",
       "rtl/dre_reset_sync.sv",
+      "rtl/dre_handshake.sv",
+      "rtl/dre_spine_fifo.sv",
+      "rtl/dre_norm_engine.sv",
       "rtl/dre_distributor.sv",
+      "rtl/dre_merge_node.sv",
       "rtl/dre_collector.sv",
+      "rtl/dre_ring_node.sv",
       "rtl/dre_ring.sv",
       "rtl/dre_slice.sv",
       "tb/dre_slice_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=numerics",
@@ -47,14 +62,29 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=crossing",
-      "+test=resets_random +seed=1"
+      "+test=resets_random +seed=1",
+      "+test=resets_random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dre_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/partition_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -4,7 +4,7 @@
     "rtl/dre_pkg.sv",
     "rtl/dre_fp32_add.sv",
     "rtl/dre_fp32_mul.sv",
-    "rtl/dre_bf16_round.sv",
+    "rtl/dre_bf16_mul.sv",
     "rtl/dre_clock_gate.sv",
     "rtl/dre_tie_low.sv",
     "rtl/dre_state_bank.sv",
@@ -19,24 +19,55 @@
     "rtl/dre_clock_mux.sv",
     "rtl/dre_sync.sv",
     "rtl/dre_reset_sync.sv",
+    "rtl/dre_handshake.sv",
+    "rtl/dre_spine_fifo.sv",
+    "rtl/dre_norm_engine.sv",
     "rtl/dre_distributor.sv",
+    "rtl/dre_merge_node.sv",
     "rtl/dre_collector.sv",
+    "rtl/dre_ring_node.sv",
     "rtl/dre_ring.sv",
     "rtl/dre_slice.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "scan_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dre_slice_tb",
-    "files": ["tb/dre_slice_tb.sv"],
+    "files": [
+      "tb/dre_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=numerics",
@@ -47,14 +78,30 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=crossing",
-      "+test=resets_random +seed=1"
+      "+test=resets_random +seed=1",
+      "+test=resets_random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dre_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64", "dre_partition"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "dre_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/slice_func.sdc"]},
-  "goal": {"figure": "lane_cycles_per_token", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_token",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

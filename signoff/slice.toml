@@ -30,6 +30,17 @@ sdc = ["constraints/slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/slice_shift.sdc"]
 
+# The scan ports keep the stream budgets in func
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.53]
+
 # Every port keeps the scan budget in shift, since the neighbours shift too
 [[timing.port]]
 name = "*"
