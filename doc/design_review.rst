@@ -128,8 +128,9 @@ routing and sign-off, which has not yet taken place.
      - minor
      - A 180 x 160 um partition with about 3,600 um² of cells is 55%
        utilised, not 52%.
-     - The partition is planned at 180 x 170 um and the slice at about
-       760 x 380 um. The outline is fixed at RTL freeze.
+     - The partition was planned at 180 x 170 um and the slice at about
+       760 x 380 um. The outline follows the measured cell area and is fixed
+       at RTL freeze.
      - ``scripts/check_floorplan`` on the placed partition
    * - DR-16
      - minor

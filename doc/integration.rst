@@ -4,7 +4,7 @@ Chip integration
 ORCAS-DRE is one slice of the decode accelerator. It keeps the recurrent state
 of four attention heads and returns one output vector for each token that it
 receives. The chip places 96 copies of the slice in an array. Each copy is a
-hard block of about 800 x 400 um in ASAP7 that you connect to the token
+hard block of 800 x 450 um in ASAP7 that you connect to the token
 fabric, the result fabric, the register ring, the clocks, the resets and the
 bump array. The behaviour at the ports is defined in :doc:`interface`.
 
@@ -152,7 +152,7 @@ from micro-bumps. Each rail has a separate bump grid with a period of 50 um,
 and the VSS grid is offset by 25 um in x and in y from the VDD grid. Each
 bump lands on a pad of 16 um. Because the outline is a whole multiple of
 50 um in both directions, all copies of the slice sit on the same bump
-sites, with 128 bumps of each rail.
+sites, with 144 bumps of each rail.
 
 The slice is designed for a static IR drop of at most 2% on each rail,
 measured from the bumps to each cell, with 1.7% in the slice grid and 0.3%
@@ -175,8 +175,8 @@ four heads running side by side.
 Open items
 ----------
 
-* The outline of 800 x 400 um is planned and is fixed at RTL freeze from the
-  measured cell area.
+* The outline of 800 x 450 um follows the first placement of the partition,
+  and is fixed at RTL freeze from the measured cell area.
 * ``LANES`` is 2 until the first synthesis of both values decides it.
 * The insertion delay, the skew and the IR drop are not yet measured.
 * The make target that writes the slice's own LEF, Liberty, SPEF and

@@ -284,14 +284,14 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is about 180 x 170 um, with all pins on the edge that faces the
-spine. In the partition's frame that edge is at the bottom. From the top edge
-down, the partition has three bands:
+The partition is 175.92 x 200.34 um, with all pins on the edge that faces
+the spine. In the partition's frame that edge is at the bottom. From the top
+edge down, the partition has three bands:
 
 * The bank row, 84 um tall. The eight banks stand in one row as four facing
   pairs. Each pair is a bank mirrored MY (pins to the right), a pin-access
-  channel of about 10 um and a bank at R0 (pins to the left).
-* The lane band, about 54 um tall. It contains the lanes, the reductions and
+  channel of 10 um and a bank at R0 (pins to the left).
+* The lane band, about 85 um tall. It contains the lanes, the reductions and
   the error-and-scale unit, with the bank controller's read select and write
   fan-out spread along it below the channels.
 * The spine-edge band, about 30 um tall. It contains the four token buffers,
@@ -302,30 +302,37 @@ the lane band. Pins are on M5. The broadcast pins stand in front of the token
 buffers, the collector pins in front of the output stage, and ``clk`` at the
 centre of the edge.
 
-The main sizes follow from the macros and the estimated cell area.
+The bank row sets the width. Four pairs of 16.72 + 10 + 16.72 = 43.44 um
+make 173.76 um, and a core margin of 1.08 um on each side gives 175.92 um.
+The height follows from the cell area at a utilisation of 52%. Utilisation
+is cells, taps and macros over the core, as the flow reports it. The plan
+started from an estimate of 24,000 cells, which gave about 180 x 170 um. The
+first placement holds far more cells, and the outline follows it.
 
-==================================== ===================================================
-Quantity                             Derivation
-==================================== ===================================================
-bank pair width                      16.72 + 10 + 16.72 = 43.44 um
-bank row width                       4 x 43.44 = 173.8 um, which leaves about 6 um of
-                                     the 180 um for halos between pairs and at the sides
-macro area                           8 x 1,404.5 + 4 x 234.1 = 12,172 um²
-cell area                            about 24,000 cells at about 0.15 um² each, or
-                                     3,600 um² with scan flops, hold buffers, clock tree
-                                     and spares
-core area                            180 x 170 = 30,600 um²
-utilisation                          (12,172 + 3,600) / 30,600 = 52%
-hold buffers in a channel            2 x 138 inputs x 5 buffers x 0.073 um² = 100 um²,
-                                     12% of the channel's 840 um²
-pins                                 309 on the 180 um edge, or about 60 um of it at
-                                     one pin per four M5 tracks (0.048 um pitch)
-==================================== ===================================================
+============================ ======================= =========================
+Quantity                     Estimate                First placement
+============================ ======================= =========================
+cells                        24,000                  39,259
+cell area                    3,600 um²               5,978 um²
+tap area                     not counted             158 um²
+macro area                   12,172 um²              12,172 um²
+outline                      180 x 170 um            175.92 x 200.34 um
+core area                    30,600 um²              34,427 um²
+utilisation                  52%                     53.2%
+============================ ======================= =========================
 
-Utilisation is cells, taps and macros over the core, as the flow reports it.
-A partition of 180 x 160 um would be 55% utilised, which is why the height
-is 170 um (finding DR-15 of the :doc:`design_review`). The outline is fixed
-at RTL freeze from the measured cell area.
+The macro area is 8 x 1,404.5 um² for the banks and 4 x 234.1 um² for the
+token buffers. The estimate took about 0.15 um² a cell, with scan flops,
+hold buffers, clock tree and spares, and the first placement averages the
+same, so it was the estimate of the count that was low (finding DR-16 of
+the :doc:`design_review`). At the estimated area, a partition of 180 x 160 um
+would have been 55% utilised (DR-15). The outline is fixed at RTL freeze
+from the measured cell area.
+
+Each pin-access channel serves two banks with 2 x 138 input pins. At five
+hold buffers an input and 0.073 um² a buffer, they take about 100 um², or
+12% of the channel's 840 um². The 309 signal pins need about 60 um of the
+176 um edge at one pin per four M5 tracks (0.048 um pitch).
 
 The partition routes on M1 to M6.
 
@@ -333,20 +340,20 @@ Slice
 ~~~~~
 
 The slice has two rows of four partitions either side of a horizontal spine
-about 30 um tall, with channels of 10 um between the partitions of a row.
+30 um tall, with channels of 10 um between the partitions of a row.
 Partition ``p = 2h + half`` stands in column h, counted from west to east.
 Even partitions form the upper row, placed R0 with the pin edge down, and odd
 partitions form the lower row, the same block mirrored MX with the pin edge
 up. The two partitions of a head thus face each other across the spine.
 
-The partitions need 4 x 180 + 3 x 10 = 750 um of width and 2 x 170 + 30 =
-370 um of height, or about 760 x 380 um with a small margin. The outline must
-be a whole multiple of the 50 um bump period in both directions, so that all
-copies of the slice in the chip's array sit on the same bump sites. The
-planned outline is therefore 800 x 400 um (DR-20), which is 2:1. The remaining
-25 um at the west and east ends holds the stream port registers and the pin
-buffers, and 15 um remain at the north and south edges. Within this outline a
-partition could grow to about 190 x 180 um.
+The partitions need 4 x 175.92 + 3 x 10 = 733.68 um of width and
+2 x 200.34 + 30 = 430.68 um of height. The outline must be a whole multiple
+of the 50 um bump period in both directions, so that all copies of the slice
+in the chip's array sit on the same bump sites (DR-20). The next multiples
+are 750 x 450 um. The slice is 800 x 450 um, which leaves about 33 um at the
+west and east ends of the spine for the distributor, the collector and the
+stream port registers, and brings the ratio to 1.78:1, nearer 2:1. The rows
+are centred, with about 10 um left at the north and south edges.
 
 The spine does not count as a channel. Its contents, from west to east, are:
 
@@ -457,8 +464,8 @@ slice            M7 straps landed on the partitions' M6 straps, M8 and M9 above 
 
 Power enters from micro-bumps on M9. Each rail has a separate bump grid with a
 period of 50 um, and the VSS grid is offset by 25 um in x and in y from the
-VDD grid. Each bump feeds the straps under a 16 um pad. The 800 x 400 um
-outline holds 128 bump sites of each rail.
+VDD grid. Each bump feeds the straps under a 16 um pad. The 800 x 450 um
+outline holds 144 bump sites of each rail.
 
 Static IR drop is at most 2% of 0.63 V on each rail. Because the drops of
 the two levels add, the budget is split between them.
@@ -473,7 +480,7 @@ partition    0.3%       1.9 mV
 For IR analysis, each state macro draws 5 mW and each token-buffer macro
 1.5 mW. A partition's macros then draw 46 mW, or 73 mA, which enters over
 its M6 straps. The slice's 96 macros draw 368 mW, or 584 mA, which is about
-4.6 mA for each bump before the logic is counted. The logic's share comes from
+4.1 mA for each bump before the logic is counted. The logic's share comes from
 the activity of the testbench's workload run.
 
 Test
@@ -499,11 +506,11 @@ Spare cells
 -----------
 
 Spare gates, muxes and scan flops make up at least 2% of the cell area at
-each level, which is about 72 um² of the 3,600 um² in a partition. They are
+each level, which is about 120 um² of the 5,978 um² in a partition. They are
 placed in clusters no more than 40 um apart. On a square grid with that
 pitch, no point is more than 40/√2 = 28.3 um from a cluster, so every placed
 cell is within 30 um of a spare. The grid gives a partition about 25
-clusters of about 3 um² each, and places some of them in the pin-access
+clusters of about 5 um² each, and places some of them in the pin-access
 channels, whose hold buffers also need spares nearby.
 
 The clusters beside the error-and-scale unit and along the write-back bus

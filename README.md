@@ -50,9 +50,10 @@ make ci
 ```
 
 This is what CI runs. It checks the reference model, runs the testbench
-under sign-off at both levels, synthesizes both levels, takes the
-partition through global placement, proves its netlist equal to the RTL and
-checks the floorplan. `make signoff` builds both levels from a clean
+under sign-off at both levels, synthesizes both levels, runs the four-state
+simulation after reset, takes the partition through global placement,
+proves its netlist equal to the RTL and checks the floorplan. It ends with a
+line that counts the steps passed and failed. `make signoff` builds both levels from a clean
 checkout to GDS and runs the full sign-off, outside CI. Build outputs go
 under `build/` and are not committed.
 
