@@ -291,11 +291,13 @@ edge down, the partition has three bands:
 * The bank row, 84 um tall. The eight banks stand in one row as four facing
   pairs. Each pair is a bank mirrored MY (pins to the right), a pin-access
   channel of 10 um and a bank at R0 (pins to the left).
-* The lane band, about 85 um tall. It contains the lanes, the reductions and
+* The lane band, about 75 um tall. It contains the lanes, the reductions and
   the error-and-scale unit, with the bank controller's read select and write
   fan-out spread along it below the channels.
-* The spine-edge band, about 30 um tall. It contains the four token buffers,
-  the output stage and the port registers.
+* The spine-edge band, about 40 um tall. The four token buffers stand in its
+  west half, each with a 6 um channel on its pin side for hold buffers, and
+  the output stage in its east half. The port registers lie in a strip of
+  10 um along the edge.
 
 Bank signals run down the pin-access channels and over the banks on M5 into
 the lane band. Pins are on M5. The broadcast pins stand in front of the token
