@@ -131,7 +131,8 @@ routing and sign-off, which has not yet taken place.
      - The partition was planned at 180 x 170 um and the slice at about
        760 x 380 um. The outline follows the measured cell area and is fixed
        at RTL freeze.
-     - ``scripts/check_floorplan`` on the placed partition
+     - the floorplan check (``make floorplan-check``, ``scripts/``) on the
+       placed partition
    * - DR-16
      - minor
      - A cell ceiling of twice the estimate lets synthesis grow to three
@@ -161,8 +162,8 @@ routing and sign-off, which has not yet taken place.
      - Revision A keeps the FP32 error register and a BF16 rounding
        incrementer with its input tied low through a kept tie cell. Revision
        B builds only the round-up bit from about six spares.
-     - the synthesis check that finds the incrementer in the netlist, the
-       revision B script's gate count and equivalence result
+     - ``make check-incrementer`` on the synthesized partition, the revision
+       B script's gate count and equivalence result
    * - DR-20
      - minor
      - An outline that is not a multiple of the bump period puts slice copies
