@@ -20,8 +20,8 @@ module dre_fp32_add
   logic        b_special;
   logic        a_nan;
   logic        b_nan;
-  logic [30:0] a_mag;
-  logic [30:0] b_mag;
+  logic [23:0] a_sig;
+  logic [23:0] b_sig;
 
   assign a_sign = a[31];
   assign b_sign = b[31];
@@ -33,45 +33,46 @@ module dre_fp32_add
   assign b_special = b_exp == 8'hFF;
   assign a_nan = a_special && a[22:0] != 23'd0;
   assign b_nan = b_special && b[22:0] != 23'd0;
-  assign a_mag = a_zero ? 31'd0 : a[30:0];
-  assign b_mag = b_zero ? 31'd0 : b[30:0];
+  assign a_sig = a_zero ? 24'd0 : {1'b1, a[22:0]};
+  assign b_sig = b_zero ? 24'd0 : {1'b1, b[22:0]};
 
-  // Order the operands by magnitude
-  logic        a_big;
-  logic [7:0]  big_exp;
-  logic [7:0]  small_exp;
+  // Order the operands by exponent alone, so that the shift is known early
+  logic [8:0]  a_ahead;
+  logic [7:0]  b_ahead;
+  logic        a_first;
+  logic [7:0]  shift;
   logic [23:0] big_sig;
   logic [23:0] small_sig;
-  logic        big_sign;
-  logic [7:0]  shift;
+  logic        swap;
 
-  assign a_big = a_mag >= b_mag;
-  assign big_exp = a_big ? a_exp : b_exp;
-  assign small_exp = a_big ? b_exp : a_exp;
-  assign big_sig = a_big ? {~a_zero, a_mag[22:0]} : {~b_zero, b_mag[22:0]};
-  assign small_sig = a_big ? {~b_zero, b_mag[22:0]} : {~a_zero, a_mag[22:0]};
-  assign big_sign = a_big ? a_sign : b_sign;
-  assign shift = big_exp - small_exp;
+  assign a_ahead = {1'b0, a_exp} - {1'b0, b_exp};
+  assign b_ahead = b_exp - a_exp;
+  assign a_first = !a_ahead[8];
+  assign shift = a_first ? a_ahead[7:0] : b_ahead;
+  assign big_sig = a_first ? a_sig : b_sig;
+  assign small_sig = a_first ? b_sig : a_sig;
 
-  // Align the smaller significand with guard, round and sticky bits
+  // With equal exponents the larger significand goes first, which stage 2 fixes
+  assign swap = a_exp == b_exp && b_sig > a_sig;
+
+  // Align the second significand with guard, round and sticky bits
   logic [26:0] small_wide;
   logic [26:0] small_shifted;
   logic [26:0] lost_mask;
   logic        sticky;
-  logic [26:0] small_aligned;
 
   assign small_wide = {small_sig, 3'b000};
   assign small_shifted = shift > 8'd26 ? 27'd0 : small_wide >> shift;
   assign lost_mask = shift > 8'd26 ? {27{1'b1}} : ~({27{1'b1}} << shift);
   assign sticky = |(small_wide & lost_mask);
-  assign small_aligned = {small_shifted[26:1], small_shifted[0] | sticky};
 
   // Stage 1 registers
   logic [23:0] s1_big_sig;
   logic [26:0] s1_small;
   logic [7:0]  s1_exp;
-  logic        s1_sign;
-  logic        s1_subtract;
+  logic        s1_big_sign;
+  logic        s1_small_sign;
+  logic        s1_swap;
   logic        s1_nan;
   logic        s1_inf;
   logic        s1_inf_sign;
@@ -79,23 +80,26 @@ module dre_fp32_add
 
   always_ff @(posedge clk) begin
     s1_big_sig <= big_sig;
-    s1_small <= small_aligned;
-    s1_exp <= big_exp;
-    s1_sign <= big_sign;
-    s1_subtract <= a_sign ^ b_sign;
+    s1_small <= {small_shifted[26:1], small_shifted[0] | sticky};
+    s1_exp <= a_first ? a_exp : b_exp;
+    s1_big_sign <= a_first ? a_sign : b_sign;
+    s1_small_sign <= a_first ? b_sign : a_sign;
+    s1_swap <= swap;
     s1_nan <= a_nan || b_nan || (a_special && b_special && a_sign != b_sign);
     s1_inf <= a_special || b_special;
     s1_inf_sign <= a_special ? a_sign : b_sign;
     s1_zero_sign <= a_zero && b_zero && a_sign && b_sign;
   end
 
-  // Add or subtract the aligned significands
-  logic [27:0] big_wide;
+  // Subtract the smaller magnitude or add
+  logic [27:0] first;
+  logic [27:0] second;
   logic [27:0] total;
   logic [4:0]  leading;
 
-  assign big_wide = {1'b0, s1_big_sig, 3'b000};
-  assign total = s1_subtract ? big_wide - {1'b0, s1_small} : big_wide + {1'b0, s1_small};
+  assign first = s1_swap ? {1'b0, s1_small} : {1'b0, s1_big_sig, 3'b000};
+  assign second = s1_swap ? {1'b0, s1_big_sig, 3'b000} : {1'b0, s1_small};
+  assign total = s1_big_sign != s1_small_sign ? first - second : first + second;
 
   always_comb begin
     leading = 5'd28;
@@ -120,31 +124,47 @@ module dre_fp32_add
     s2_total <= total;
     s2_leading <= leading;
     s2_exp <= s1_exp;
-    s2_sign <= s1_sign;
+    s2_sign <= s1_swap ? s1_small_sign : s1_big_sign;
     s2_nan <= s1_nan;
     s2_inf <= s1_inf;
     s2_inf_sign <= s1_inf_sign;
     s2_zero_sign <= s1_zero_sign;
   end
 
-  // Normalize and round to nearest even
+  // Normalize
   logic [27:0] normal;
-  logic [23:0] kept;
-  logic        guard;
-  logic        rest;
+  logic [22:0] kept;
   logic        round_up;
-  logic [23:0] rounded;
-  logic signed [10:0] exponent;
-  logic [22:0] fraction;
 
   assign normal = s2_total << s2_leading;
-  assign kept = normal[27:4];
-  assign guard = normal[3];
-  assign rest = |normal[2:0];
-  assign round_up = guard && (rest || kept[0]);
-  assign rounded = {1'b0, kept[22:0]} + 24'(round_up);
-  assign exponent = 11'(s2_exp) + 11'sd1 - 11'(s2_leading) + 11'(rounded[23]);
-  assign fraction = rounded[22:0];
+  assign kept = normal[26:4];
+  assign round_up = normal[3] && (|normal[2:0] || normal[4]);
+
+  // Round to nearest even with a parallel incrementer
+  logic [23:0] carries;
+  logic [22:0] fraction;
+
+  always_comb begin
+    carries[0] = round_up;
+    for (int i = 1; i <= 23; i++) begin
+      carries[i] = round_up && &(kept | ~23'((24'd1 << i) - 24'd1));
+    end
+  end
+
+  assign fraction = kept ^ carries[22:0];
+
+  // Form the exponent for both carries beside the rounding
+  logic signed [9:0] exponent;
+  logic signed [9:0] exponent_up;
+  logic              carry;
+  logic              overflow;
+  logic              underflow;
+
+  assign exponent = 10'(s2_exp) + 10'sd1 - 10'(s2_leading);
+  assign exponent_up = exponent + 10'sd1;
+  assign carry = carries[23];
+  assign overflow = carry ? exponent_up >= 10'sd255 : exponent >= 10'sd255;
+  assign underflow = carry ? exponent_up <= 10'sd0 : exponent <= 10'sd0;
 
   // Select the special cases
   logic [31:0] result;
@@ -154,14 +174,14 @@ module dre_fp32_add
       result = CANONICAL_NAN;
     end else if (s2_inf) begin
       result = {s2_inf_sign, 8'hFF, 23'd0};
-    end else if (!kept[23]) begin
+    end else if (!normal[27]) begin
       result = {s2_zero_sign, 31'd0};
-    end else if (exponent >= 11'sd255) begin
+    end else if (overflow) begin
       result = {s2_sign, 8'hFF, 23'd0};
-    end else if (exponent <= 11'sd0) begin
+    end else if (underflow) begin
       result = {s2_sign, 31'd0};
     end else begin
-      result = {s2_sign, exponent[7:0], fraction};
+      result = {s2_sign, carry ? exponent_up[7:0] : exponent[7:0], fraction};
     end
   end
 

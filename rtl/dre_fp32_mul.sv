@@ -82,7 +82,19 @@ module dre_fp32_mul
   assign guard = carry ? s2_product[23] : s2_product[22];
   assign rest = carry ? |s2_product[22:0] : |s2_product[21:0];
   assign round_up = guard && (rest || kept[0]);
-  assign rounded = {1'b0, kept} + 24'(round_up);
+
+  // Round with a parallel incrementer
+  logic [23:0] carries;
+
+  always_comb begin
+    carries[0] = round_up;
+    for (int i = 1; i <= 23; i++) begin
+      carries[i] = round_up && &(kept | ~23'((24'd1 << i) - 24'd1));
+    end
+  end
+
+  assign rounded = {carries[23], kept ^ carries[22:0]};
+
   assign exponent = 12'(s2_exp) - 12'sd127 + 12'(carry) + 12'(rounded[23]);
 
   // Select the special cases

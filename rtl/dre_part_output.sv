@@ -54,8 +54,7 @@ module dre_part_output
     end
   end
 
-  // Output buffer, gated while nothing is written
-  logic                    buffer_clk;
+  // Output buffer, each entry clocked only when it is written
   logic [ENTRY_BITS-1:0]   entries [OUT_DEPTH];
   logic [POINTER_BITS-1:0] write_ptr;
   logic [POINTER_BITS-1:0] read_ptr;
@@ -63,21 +62,26 @@ module dre_part_output
   logic [COUNT_BITS-1:0]   reserved;
   logic                    pop;
 
-  dre_clock_gate u_buffer_gate (
-    .clk(clk),
-    .rst_n(rst_n),
-    .enable(write),
-    .scan_en(scan_en),
-    .gated_clk(buffer_clk)
-  );
+  for (genvar entry = 0; entry < OUT_DEPTH; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [ENTRY_BITS-1:0] stored;
 
-  always_ff @(posedge buffer_clk) begin
-    if (write) begin
-      entries[write_ptr] <= write_entry;
+    dre_clock_gate u_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(write && write_ptr == POINTER_BITS'(entry)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_entry;
     end
+
+    assign entries[entry] = stored;
   end
 
-  assign pop = rst_pin_n && !zeroing && col_ready_seen && count != '0;
+  assign pop = !zeroing && col_ready_seen && count != '0;
   assign credit_ok = reserved < COUNT_BITS'(OUT_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -110,7 +114,7 @@ module dre_part_output
     if (!rst_n) begin
       col_valid <= 1'b0;
     end else begin
-      col_valid <= pop;
+      col_valid <= pop && rst_pin_n;
     end
   end
 

@@ -122,12 +122,24 @@ module dre_reduction
   logic [31:0] accumulators [4];
   logic [31:0] acc_in;
   logic [31:0] acc_sum;
-  logic [4:0]  acc_word;
+  logic [4:0]  next_word;
   logic [4:0]  done_word;
+  logic        forward;
 
-  assign acc_word = word_index[FP32_ADD_LATENCY];
+  assign next_word = word_index[FP32_ADD_LATENCY - 1];
   assign done_word = word_index[ACC_DONE];
-  assign acc_in = acc_word < 5'd4 ? 32'd0 : accumulators[acc_word[1:0]];
+  assign forward = word_valid[ACC_DONE] && done_word[1:0] == next_word[1:0];
+
+  // Pick the accumulator a cycle early, taking the sum that is being written to it
+  always_ff @(posedge clk) begin
+    if (next_word < 5'd4) begin
+      acc_in <= 32'd0;
+    end else if (forward) begin
+      acc_in <= acc_sum;
+    end else begin
+      acc_in <= accumulators[next_word[1:0]];
+    end
+  end
 
   dre_fp32_add u_acc (
     .clk(clk),
@@ -142,39 +154,42 @@ module dre_reduction
     end
   end
 
-  // Sum the four accumulators as (acc0 + acc1) + (acc2 + acc3)
-  localparam int FINAL_DONE = 2 * FP32_ADD_LATENCY;
+  // Sum the four accumulators as (acc0 + acc1) + (acc2 + acc3), with registered operands
+  localparam int FINAL_DONE = 2 * FP32_ADD_LATENCY + 2;
 
+  logic                row_end;
   logic [FINAL_DONE:0] final_step;
-  logic [31:0] final_left;
-  logic [31:0] final_right;
-  logic [31:0] final_sum;
-  logic [31:0] low_half;
+  logic [31:0]         final_left;
+  logic [31:0]         final_right;
+  logic [31:0]         final_sum;
+  logic [31:0]         low_half;
+
+  assign row_end = word_valid[ACC_DONE] && done_word == 5'd31;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       final_step <= '0;
     end else begin
-      final_step <= {final_step[FINAL_DONE-1:0], word_valid[ACC_DONE] && done_word == 5'd31};
+      final_step <= {final_step[FINAL_DONE-1:0], row_end};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (final_step[FP32_ADD_LATENCY - 1]) begin
+    if (final_step[FP32_ADD_LATENCY]) begin
       low_half <= final_sum;
     end
   end
 
-  always_comb begin
-    if (final_step[0]) begin
-      final_left = accumulators[2];
-      final_right = accumulators[3];
-    end else if (final_step[FP32_ADD_LATENCY]) begin
-      final_left = low_half;
-      final_right = final_sum;
-    end else begin
-      final_left = accumulators[0];
-      final_right = accumulators[1];
+  always_ff @(posedge clk) begin
+    if (row_end) begin
+      final_left <= accumulators[0];
+      final_right <= accumulators[1];
+    end else if (final_step[0]) begin
+      final_left <= accumulators[2];
+      final_right <= accumulators[3];
+    end else if (final_step[FP32_ADD_LATENCY + 1]) begin
+      final_left <= low_half;
+      final_right <= final_sum;
     end
   end
 

@@ -92,30 +92,30 @@ module dre_token_ctrl
   assign keep = !(beat_kind == BC_VALUE && beat_index[3] != half) && !(beat_kind == BC_STATE && beat_index[11] != half);
   assign push = beat_valid && beat_head == head && keep;
 
-  // Skid buffer, gated while no beat arrives
-  logic                 skid_clk;
-  logic [2:0]           skid_kind [SKID_DEPTH];
-  logic [10:0]          skid_index [SKID_DEPTH];
-  logic [127:0]         skid_data [SKID_DEPTH];
+  // Skid buffer, each entry clocked only when it is written
+  logic [141:0]            skid [SKID_DEPTH];
   logic [POINTER_BITS-1:0] write_ptr;
   logic [POINTER_BITS-1:0] read_ptr;
-  logic [SKID_BITS-1:0] count;
-  logic                 pop;
+  logic [SKID_BITS-1:0]    count;
+  logic                    pop;
 
-  dre_clock_gate u_skid_gate (
-    .clk(clk),
-    .rst_n(rst_n),
-    .enable(push),
-    .scan_en(scan_en),
-    .gated_clk(skid_clk)
-  );
+  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
+    logic         entry_clk;
+    logic [141:0] stored;
 
-  always_ff @(posedge skid_clk) begin
-    if (push) begin
-      skid_kind[write_ptr] <= beat_kind;
-      skid_index[write_ptr] <= beat_index[10:0];
-      skid_data[write_ptr] <= beat_data;
+    dre_clock_gate u_gate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .enable(push && write_ptr == POINTER_BITS'(entry)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {beat_kind, beat_index[10:0], beat_data};
     end
+
+    assign skid[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -150,9 +150,7 @@ module dre_token_ctrl
   logic [127:0] data;
   logic         present;
 
-  assign kind = skid_kind[read_ptr];
-  assign index = skid_index[read_ptr];
-  assign data = skid_data[read_ptr];
+  assign {kind, index, data} = skid[read_ptr];
   assign present = count != '0;
 
   // Pass queue
@@ -284,21 +282,26 @@ module dre_token_ctrl
     end
   end
 
+  // Share one address and data register between the key and query buffers
+  logic [5:0]  refill_addr;
+  logic [63:0] refill_data;
+  logic [5:0]  value_addr;
+  logic [63:0] value_data;
+
   always_ff @(posedge clk) begin
-    ram_write_addr[5:0] <= {fill_seq[1], index[3:0], phase};
-    ram_write_addr[11:6] <= {fill_seq[1], index[3:0], phase};
-    ram_write_addr[17:12] <= {fill_seq[0], index[3:0], phase};
-    ram_write_data[63:0] <= half_data;
-    ram_write_data[127:64] <= half_data;
-    ram_write_data[191:128] <= half_data;
+    refill_addr <= {kind == BC_KEY ? fill_seq[1] : fill_seq[0], index[3:0], phase};
+    refill_data <= half_data;
     if (error_write) begin
-      ram_write_addr[23:18] <= {1'b1, error_slot, error_index};
-      ram_write_data[255:192] <= error_data;
+      value_addr <= {1'b1, error_slot, error_index};
+      value_data <= error_data;
     end else begin
-      ram_write_addr[23:18] <= {1'b0, fill_seq[0], index[2:0], phase};
-      ram_write_data[255:192] <= half_data;
+      value_addr <= {1'b0, fill_seq[0], index[2:0], phase};
+      value_data <= half_data;
     end
   end
+
+  assign ram_write_addr = {value_addr, refill_addr, refill_addr, refill_addr};
+  assign ram_write_data = {value_data, refill_data, refill_data, refill_data};
 
   // Issue the reads of a word with its bank read
   logic [1:0] read_key;
