@@ -131,6 +131,7 @@ module dre_distributor
   logic         gate_taken;
   logic         unload_taken;
   logic         query_second;
+  logic         finish_started;
   logic [31:0]  beta;
   logic [127:0] key_last;
   logic         record_ready;
@@ -297,8 +298,10 @@ module dre_distributor
       end
 
       PHASE_FILL: begin
-        // Send zero beats for every short vector, then the missing state words
+        // Send zero beats for every short vector or the missing state words,
+        // while the norms are formed
         send_zero = 1'b1;
+        norm_start = record_type == RECORD_TOKEN && !finish_started && !norm_busy;
         if (record_type == RECORD_LOAD) begin
           send_kind = TOK_STATE;
           send_index = state_count[11:0];
@@ -318,6 +321,8 @@ module dre_distributor
           send_kind = TOK_VALUE;
           send_index = 12'(value_count);
           step_value = record_ready;
+        end else if (finish_started || norm_start) begin
+          phase_next = PHASE_FINISH;
         end else begin
           phase_next = PHASE_DRAIN;
         end
@@ -365,9 +370,18 @@ module dre_distributor
       gate_taken <= 1'b0;
       unload_taken <= 1'b0;
       query_second <= 1'b0;
+      finish_started <= 1'b0;
       malformed <= '0;
     end else begin
       phase <= phase_next;
+
+      // Note that the norms of a closed record are under way
+      if (norm_start) begin
+        finish_started <= 1'b1;
+      end
+      if (phase_next == PHASE_STREAM) begin
+        finish_started <= 1'b0;
+      end
 
       // Open a record from its first beat
       if (open_record) begin

@@ -134,8 +134,11 @@ module dre_norm_engine
         step_issues = 3'd3;
         step_length = 4'(3 + FP32_ADD_LATENCY);
       end
-      STEP_SEED, STEP_SELECT: begin
+      STEP_SEED: begin
         step_length = 4'd2;
+      end
+      STEP_SELECT: begin
+        step_length = 4'd3;
       end
       STEP_CORRECT: begin
         step_length = 4'(2 + FP32_ADD_LATENCY);
@@ -259,16 +262,20 @@ module dre_norm_engine
   logic [3:0]  write_index;
   logic [31:0] write_data;
 
-  // Read ports, with the write of this cycle passed through
+  // Read ports. Only port A passes the adder's result of this cycle through,
+  // which an accumulator needs when its key beats come four cycles apart.
+  // The finishing steps are spaced so that they never read a result in the
+  // cycle in which it is written.
   logic [3:0]  read_a_index;
   logic [3:0]  read_b_index;
   logic [31:0] read_a;
   logic [31:0] read_b;
+  logic        add_done;
 
   assign read_a_index = sum_ready ? sum_tag : op_read_a;
   assign read_b_index = op_read_b;
-  assign read_a = write_valid && write_index == read_a_index ? write_data : sums[read_a_index];
-  assign read_b = write_valid && write_index == read_b_index ? write_data : sums[read_b_index];
+  assign read_a = add_done && add_tag[FP32_ADD_LATENCY] == read_a_index ? add_result : sums[read_a_index];
+  assign read_b = sums[read_b_index];
 
   // Halve by the exponent, which equals mul(0.5, t) bit for bit, then negate
   logic [31:0] half_b;
@@ -334,6 +341,7 @@ module dre_norm_engine
   logic                      issue_mul;
 
   assign issue_add = sum_ready || (finish_issue && op_unit == UNIT_ADD);
+  assign add_done = add_valid[FP32_ADD_LATENCY];
   assign issue_mul = finish_issue && op_unit == UNIT_MUL;
 
   always_ff @(posedge clk) begin
@@ -439,6 +447,8 @@ module dre_norm_engine
       assert (!(sum_ready && finish_issue)) else $error("norm engine: beat sum during the finishing steps");
       assert (!(add_valid[FP32_ADD_LATENCY] && (mul_valid[FP32_MUL_LATENCY] || seed_valid || select_valid))) else $error("norm engine: two results in one cycle");
       assert (!(issue && step != STEP_IDLE)) else $error("norm engine: beat issued while finishing");
+      assert (!(finish_issue && !op_a_constant && write_valid && !add_done && write_index == op_read_a)) else $error("norm engine: port A read in its write cycle");
+      assert (!(finish_issue && op_unit != UNIT_SEED && write_valid && write_index == op_read_b)) else $error("norm engine: port B read in its write cycle");
     end
   end
 
