@@ -157,22 +157,25 @@ module dre_bank_ctrl
   assign issue_prev = cur_prev;
 
   // Follow each issued word to its write-back
-  logic        pipe_valid [WRITE_STAGE + 1];
-  logic [10:0] pipe_word [WRITE_STAGE + 1];
-  logic        pipe_token [WRITE_STAGE + 1];
-  logic        pipe_apply [WRITE_STAGE + 1];
-  logic        pipe_parity [WRITE_STAGE + 1];
-  logic        pipe_slot [WRITE_STAGE + 1];
-
-  assign pipe_valid[0] = issue;
-  assign pipe_word[0] = word;
-  assign pipe_token[0] = cur_token;
-  assign pipe_apply[0] = cur_apply;
-  assign pipe_parity[0] = cur_parity;
-  assign pipe_slot[0] = cur_seq[0];
+  logic        pipe_valid [1:WRITE_STAGE];
+  logic [10:0] pipe_word [1:WRITE_STAGE];
+  logic        pipe_token [1:WRITE_STAGE];
+  logic        pipe_apply [1:WRITE_STAGE];
+  logic        pipe_parity [1:WRITE_STAGE];
+  logic        pipe_slot [1:WRITE_STAGE];
 
   always_ff @(posedge clk) begin
-    for (int i = 1; i <= WRITE_STAGE; i++) begin
+    if (!rst_n) begin
+      pipe_valid[1] <= 1'b0;
+    end else begin
+      pipe_valid[1] <= issue;
+    end
+    pipe_word[1] <= word;
+    pipe_token[1] <= cur_token;
+    pipe_apply[1] <= cur_apply;
+    pipe_parity[1] <= cur_parity;
+    pipe_slot[1] <= cur_seq[0];
+    for (int i = 2; i <= WRITE_STAGE; i++) begin
       if (!rst_n) begin
         pipe_valid[i] <= 1'b0;
       end else begin

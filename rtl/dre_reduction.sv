@@ -33,16 +33,19 @@ module dre_reduction
   // Track each group through the products and the pair sums
   localparam int PAIR_DONE = 1 + FP32_ADD_LATENCY;
 
-  logic       step_valid [PAIR_DONE + 1];
-  logic       step_last [PAIR_DONE + 1];
-  logic [4:0] step_word [PAIR_DONE + 1];
-
-  assign step_valid[0] = in_valid;
-  assign step_last[0] = in_last_group;
-  assign step_word[0] = in_word;
+  logic       step_valid [1:PAIR_DONE];
+  logic       step_last [1:PAIR_DONE];
+  logic [4:0] step_word [1:PAIR_DONE];
 
   always_ff @(posedge clk) begin
-    for (int i = 1; i <= PAIR_DONE; i++) begin
+    if (!rst_n) begin
+      step_valid[1] <= 1'b0;
+    end else begin
+      step_valid[1] <= in_valid;
+    end
+    step_last[1] <= in_last_group;
+    step_word[1] <= in_word;
+    for (int i = 2; i <= PAIR_DONE; i++) begin
       if (!rst_n) begin
         step_valid[i] <= 1'b0;
       end else begin
@@ -101,14 +104,17 @@ module dre_reduction
   // Track each word through the word sum and the accumulator
   localparam int ACC_DONE = 2 * FP32_ADD_LATENCY;
 
-  logic       word_valid [ACC_DONE + 1];
-  logic [4:0] word_index [ACC_DONE + 1];
-
-  assign word_valid[0] = word_start;
-  assign word_index[0] = step_word[PAIR_DONE];
+  logic       word_valid [1:ACC_DONE];
+  logic [4:0] word_index [1:ACC_DONE];
 
   always_ff @(posedge clk) begin
-    for (int i = 1; i <= ACC_DONE; i++) begin
+    if (!rst_n) begin
+      word_valid[1] <= 1'b0;
+    end else begin
+      word_valid[1] <= word_start;
+    end
+    word_index[1] <= step_word[PAIR_DONE];
+    for (int i = 2; i <= ACC_DONE; i++) begin
       if (!rst_n) begin
         word_valid[i] <= 1'b0;
       end else begin
