@@ -174,7 +174,6 @@ module dre_slice_tb;
   // Record starts in the token file, found by tok_first
   int record_line [MAX_RECORDS*4+1];
   int record_head [MAX_RECORDS*4];
-  int record_kind [MAX_RECORDS*4];
   int record_total;
 
   // Expected result records per head
@@ -219,7 +218,6 @@ module dre_slice_tb;
           fatal($sformatf("case %s has too many records", name));
         record_line[record_total] = line;
         record_head[record_total] = int'(tok_mem[line][132:131]);
-        record_kind[record_total] = int'(tok_mem[line][130:128]);
         record_total++;
       end
     end
@@ -278,7 +276,6 @@ module dre_slice_tb;
   logic [143:0] tok_queue [$];
   int gap_percent;
   bit driver_flush;
-  longint tok_beats_taken;
   bit hold_ready_on_load;
   int load_hold_cycles;
   int ready_hold_left;
@@ -287,11 +284,8 @@ module dre_slice_tb;
     logic [143:0] beat;
 
     // Retire a beat that the slice took at this edge
-    if (tok_valid && tok_ready) begin
-      if (tok_queue.size() != 0)
-        void'(tok_queue.pop_front());
-      tok_beats_taken++;
-    end
+    if (tok_valid && tok_ready && tok_queue.size() != 0)
+      void'(tok_queue.pop_front());
 
     // Present the next beat, holding a presented one until it is taken
     if (driver_flush) begin
@@ -392,7 +386,6 @@ module dre_slice_tb;
   bit [4095:0] beat_seen [4];
   longint first_beat_cycle [4][MAX_RECORDS];
   longint beats_total [4];
-  longint last_beat_cycle [4];
   string progress_label;
 
   bit core_reset_before;
@@ -407,7 +400,6 @@ module dre_slice_tb;
     logic [143:0] expected;
     head = int'(res_head);
     beats_total[head]++;
-    last_beat_cycle[head] = cycle;
 
     if (check_mode == CHECK_ZERO_STATE) begin
       if (res_kind != 1'b1 || res_data != '0)
@@ -755,14 +747,6 @@ module dre_slice_tb;
     wait_ring(12);
   endtask
 
-  task automatic expect_ring_silence(input string what, input int count);
-    wait_ring(count);
-    if (ring_rx_bytes.size() != 0)
-      fail($sformatf("%s: %0d unexpected ring packets, the first %0d bytes %h", what,
-                     ring_rx_bytes.size(), ring_rx_length[0], ring_rx_bytes[0]));
-    ring_drain();
-  endtask
-
   // Read every counter and compare with the expected values
   task automatic check_counters(input string what, input logic [15:0] malformed,
                                 input logic [15:0] tokens [4]);
@@ -830,6 +814,8 @@ module dre_slice_tb;
     #(13.9);
     core_rst_n = 1'b1;
     core_armed = 1'b1;
+    note($sformatf("core clock %0.3f ns, LANES %0d, pass %0d cycles, seed %0d", core_period_ns,
+                   dre_pkg::LANES, PASS_CYCLES, seed));
     wait_tok_ready("boot", 4000);
     note($sformatf("out of reset, tok_ready high at core cycle %0d", cycle));
     wait_ring(4);
@@ -853,7 +839,7 @@ module dre_slice_tb;
     longint worst;
     longint interval;
     int head;
-    int last;
+    longint last;
     logic [15:0] tokens [4];
 
     load_case("workload");
@@ -866,12 +852,12 @@ module dre_slice_tb;
     // Mean interval between first beats, after two records of warm-up
     worst = 0;
     for (head = 0; head < 4; head++) begin
-      last = expected_count[head] - 1;
+      last = longint'(expected_count[head] - 1);
       if (last - 2 < 16)
         fail($sformatf("head %0d has %0d records, too few for the throughput figure", head,
                        expected_count[head]));
       interval = (first_beat_cycle[head][last] - first_beat_cycle[head][2] +
-                  longint'((last - 2) / 2)) / longint'(last - 2);
+                  (last - 2) / 2) / (last - 2);
       note($sformatf("head %0d mean interval %0d cycles over %0d tokens", head, interval,
                      last - 2));
       if (interval > worst)
@@ -1012,8 +998,9 @@ module dre_slice_tb;
     ring_expect(REG_HEAD_ENABLE, 16'h000f, "busy HEAD_ENABLE");
     for (partition = 0; partition < 8; partition++) begin
       ring_read(REG_PART_STATUS + 7'(partition), value);
-      if (value[15:8] !== 8'h00 || value[3:2] !== 2'b00)
-        fail($sformatf("PART_STATUS%0d reads %h during passes", partition, value));
+      if (value[15:8] !== 8'h00 || value[3:0] !== 4'b0011)
+        fail($sformatf("PART_STATUS%0d reads %h during passes, expected busy and pending",
+                       partition, value));
       else
         note($sformatf("busy PART_STATUS%0d reads %h", partition, value));
     end
@@ -1095,6 +1082,7 @@ module dre_slice_tb;
     logic [15:0] tokens [4];
     longint beats_before;
     longint reset_cycle;
+    logic [15:0] status;
 
     // Run tokens on every head and stop in the middle of a record
     load_case("workload");
@@ -1137,6 +1125,18 @@ module dre_slice_tb;
     restart_records();
     progress_label = "core_reset";
     enqueue_case();
+
+    // Read zeroing while the state is cleared. The status is at most about 18 ring cycles
+    // old, and the clearing lasts about 30 ring cycles after the reset.
+    wait_ring(17);
+    for (partition = 0; partition < 8; partition += 7) begin
+      ring_read(REG_PART_STATUS + 7'(partition), status);
+      if (status[2] !== 1'b1)
+        fail($sformatf("PART_STATUS%0d reads %h while the state is cleared, zeroing expected",
+                       partition, status));
+      else
+        note($sformatf("PART_STATUS%0d reads %h while the state is cleared", partition, status));
+    end
     wait_tok_ready("core_reset", 4000);
     note($sformatf("tok_ready rose %0d cycles after the reset", cycle - reset_cycle));
     ring_expect(REG_HEAD_ENABLE, 16'h0007, "HEAD_ENABLE after the core reset");
@@ -1469,7 +1469,6 @@ module dre_slice_tb;
     progress_label = test_name;
     gap_percent = 0;
     driver_flush = 1'b0;
-    tok_beats_taken = 0;
     hold_ready_on_load = 1'b0;
     load_hold_cycles = 0;
     ready_hold_left = 0;
@@ -1490,7 +1489,6 @@ module dre_slice_tb;
       beats_in_record[head] = 0;
       beat_seen[head] = '0;
       beats_total[head] = 0;
-      last_beat_cycle[head] = 0;
     end
     tok_valid = 1'b0;
     tok_data = '0;
@@ -1505,8 +1503,6 @@ module dre_slice_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    note($sformatf("core clock %0.3f ns, LANES %0d, pass %0d cycles, seed %0d", core_period_ns,
-                   dre_pkg::LANES, PASS_CYCLES, seed));
     boot();
 
     case (test_name)
