@@ -65,3 +65,25 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously at the pins and released through the reset synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronisers run on scan_clk, and scan_mode holds their outputs inactive"
+
+# Settings and status handshakes between the ring and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_settings.request", "u_ring.u_settings.acknowledge", "u_ring.u_status.request", "u_ring.u_status.acknowledge"]
+reason = "request and acknowledge toggles, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spine_rst_n", "u_ring_reset_sync.stages[2]"]
+reason = "each domain sees the other's synchronised reset through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_settings.held", "u_ring.u_status.held"]
+reason = "held words, taken when the request toggle leaves its synchroniser"
