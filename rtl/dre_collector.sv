@@ -23,7 +23,7 @@ module dre_collector (
   output logic [3:0][15:0] tokens
 );
 
-  // Merge chain from west to east, one node beside each column
+  // Chain one merge node per column from west to east
   logic         chain_valid [5];
   logic [143:0] chain_word [5];
   logic         chain_pop [5];
@@ -53,7 +53,7 @@ module dre_collector (
     );
   end
 
-  // Result register, which holds a presented beat until it is taken
+  // Hold a presented result beat until it is taken
   logic load_result;
 
   assign load_result = chain_valid[4] && (!res_valid || res_ready);

@@ -51,7 +51,7 @@ module dre_distributor
 
   localparam int QUEUE_DEPTH = 3;
 
-  // Input register, loaded every cycle
+  // Register the token port every cycle
   logic         in_valid;
   logic [134:0] in_beat;
 
@@ -67,7 +67,7 @@ module dre_distributor
     in_beat <= {tok_first, tok_last, tok_head, tok_kind, tok_data};
   end
 
-  // Beat queue
+  // Queue the beats
   logic         pop;
   logic [134:0] queue_head;
   logic [2:0]   queue_count;
@@ -99,7 +99,7 @@ module dre_distributor
   assign beat_valid = queue_count != 3'd0;
   assign {beat_first, beat_last, beat_head, beat_kind, beat_data} = queue_head;
 
-  // Readiness of each head as seen here
+  // Register the readiness of each head
   logic [7:0] ready_seen;
   logic [3:0] head_ready;
 
@@ -353,7 +353,7 @@ module dre_distributor
     endcase
   end
 
-  // Record registers
+  // Update the record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_STREAM;
@@ -375,7 +375,7 @@ module dre_distributor
     end else begin
       phase <= phase_next;
 
-      // Note that the norms of a closed record are under way
+      // Remember that the norms are under way
       if (norm_start) begin
         finish_started <= 1'b1;
       end
@@ -404,7 +404,7 @@ module dre_distributor
         endcase
       end
 
-      // Take beats
+      // Count the beats taken
       if (pop) begin
         first_pending <= 1'b0;
       end
@@ -445,7 +445,7 @@ module dre_distributor
     end
   end
 
-  // Gate and last key of the record
+  // Hold the gate and the last key
   logic beta_clk;
   logic key_clk;
 
@@ -473,7 +473,7 @@ module dre_distributor
     key_last <= open_record ? 128'd0 : beat_data;
   end
 
-  // Sums of squares and overlap
+  // Form the sums and inverse norms
   assign norm_issue = take_key || take_query || take_query_overlap;
   assign norm_sum = take_key ? 2'd0 : take_query ? 2'd1 : 2'd2;
   assign norm_slot = take_key ? key_count[1:0] : query_count[1:0];
@@ -515,7 +515,7 @@ module dre_distributor
     end
   end
 
-  // Broadcast output register
+  // Register the broadcast beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;

@@ -26,7 +26,7 @@ module dre_handshake #(
   logic [WIDTH-1:0] held;
   logic             dest_take;
 
-  // Source side: hold the word and toggle the request
+  // Hold the word and toggle the request
   dre_sync u_acknowledge_sync (
     .clk(source_clk),
     .d(acknowledge),
@@ -57,7 +57,7 @@ module dre_handshake #(
     held <= source_data;
   end
 
-  // Destination side: take the held word on a request edge and answer it
+  // Take the held word on a request edge and answer it
   dre_sync u_request_sync (
     .clk(dest_clk),
     .d(request),

@@ -23,7 +23,7 @@ module dre_merge_node #(
   input  logic         down_pop
 );
 
-  // Receive FIFOs hold the words in flight when col_ready falls
+  // Receive every word sent, including those in flight when col_ready falls
   localparam int RECEIVE_DEPTH = 3;
 
   logic [1:0]   receive_pop;
@@ -63,7 +63,7 @@ module dre_merge_node #(
     end
   end
 
-  // Words of the record that leaves now
+  // Pick a word of the record that leaves now
   logic        expected_parity;
   logic [11:0] record_beats;
   logic [1:0]  candidate;
@@ -127,7 +127,7 @@ module dre_merge_node #(
     end
   end
 
-  // Output buffer toward the east
+  // Buffer the words toward the east
   dre_spine_fifo #(
     .WIDTH(144),
     .DEPTH(2)

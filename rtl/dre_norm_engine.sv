@@ -47,7 +47,7 @@ module dre_norm_engine
   localparam logic [1:0] UNIT_SEED = 2'd2;
   localparam logic [1:0] UNIT_SELECT = 2'd3;
 
-  // Products of the eight element pairs
+  // Multiply the eight element pairs
   logic [31:0] products [8];
 
   for (genvar i = 0; i < 8; i++) begin : g_product
@@ -59,7 +59,7 @@ module dre_norm_engine
     );
   end
 
-  // Sum tree in the fixed order
+  // Add the products in the fixed order
   logic [31:0] pair_sums [4];
   logic [31:0] half_sums [2];
   logic [31:0] beat_sum;
@@ -89,7 +89,7 @@ module dre_norm_engine
     .sum(beat_sum)
   );
 
-  // Tags that travel beside the tree
+  // Carry each beat's tag beside the tree
   logic [TREE_LATENCY-1:0] tree_valid;
   logic [3:0]              tree_tag [TREE_LATENCY];
 
@@ -114,7 +114,7 @@ module dre_norm_engine
   assign sum_ready = tree_valid[TREE_LATENCY-1];
   assign sum_tag = tree_tag[TREE_LATENCY-1];
 
-  // Finishing sequence
+  // Size the finishing steps
   logic [3:0] step;
   logic [3:0] step_cycle;
   logic [1:0] round;
@@ -256,13 +256,39 @@ module dre_norm_engine
     endcase
   end
 
-  // Register file of the twelve accumulators and their later values
+  // Register the decoded operation, which reads the register file a cycle later
+  logic       issue_valid;
+  logic [1:0] issue_unit;
+  logic [3:0] issue_read_a;
+  logic [3:0] issue_read_b;
+  logic [3:0] issue_write;
+  logic       issue_a_constant;
+  logic       issue_b_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= finish_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_unit <= op_unit;
+    issue_read_a <= op_read_a;
+    issue_read_b <= op_read_b;
+    issue_write <= op_write;
+    issue_a_constant <= op_a_constant;
+    issue_b_half <= op_b_half;
+  end
+
+  // Hold the twelve accumulators and the values formed from them
   logic [31:0] sums [12];
   logic        write_valid;
   logic [3:0]  write_index;
   logic [31:0] write_data;
 
-  // Read ports. Only port A passes the adder's result of this cycle through,
+  // Read the register file. Only port A passes the adder's result of this cycle through,
   // which an accumulator needs when its key beats come four cycles apart.
   // The finishing steps are spaced so that they never read a result in the
   // cycle in which it is written.
@@ -272,8 +298,8 @@ module dre_norm_engine
   logic [31:0] read_b;
   logic        add_done;
 
-  assign read_a_index = sum_ready ? sum_tag : op_read_a;
-  assign read_b_index = op_read_b;
+  assign read_a_index = sum_ready ? sum_tag : issue_read_a;
+  assign read_b_index = issue_read_b;
   assign read_a = add_done && add_tag[FP32_ADD_LATENCY] == read_a_index ? add_result : sums[read_a_index];
   assign read_b = sums[read_b_index];
 
@@ -295,15 +321,15 @@ module dre_norm_engine
   end
 
   always_comb begin
-    operand_a_next = op_a_constant ? ONE_AND_HALF : read_a;
-    operand_b_next = op_b_half ? {~half_b[31], half_b[30:0]} : read_b;
+    operand_a_next = issue_a_constant ? ONE_AND_HALF : read_a;
+    operand_b_next = issue_b_half ? {~half_b[31], half_b[30:0]} : read_b;
     if (sum_ready) begin
       operand_a_next = read_a;
       operand_b_next = beat_sum;
     end
   end
 
-  // Operand registers shared by both units
+  // Register the operands of both units
   logic [31:0] operand_a;
   logic [31:0] operand_b;
 
@@ -312,7 +338,7 @@ module dre_norm_engine
     operand_b <= operand_b_next;
   end
 
-  // Units and their tags
+  // Run the adder and the multiplier and track their results
   logic [31:0] add_result;
   logic [31:0] mul_result;
 
@@ -340,9 +366,9 @@ module dre_norm_engine
   logic                      issue_add;
   logic                      issue_mul;
 
-  assign issue_add = sum_ready || (finish_issue && op_unit == UNIT_ADD);
+  assign issue_add = sum_ready || (issue_valid && issue_unit == UNIT_ADD);
   assign add_done = add_valid[FP32_ADD_LATENCY];
-  assign issue_mul = finish_issue && op_unit == UNIT_MUL;
+  assign issue_mul = issue_valid && issue_unit == UNIT_MUL;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,15 +379,15 @@ module dre_norm_engine
     end else begin
       add_valid <= {add_valid[FP32_ADD_LATENCY-1:0], issue_add};
       mul_valid <= {mul_valid[FP32_MUL_LATENCY-1:0], issue_mul};
-      seed_valid <= finish_issue && op_unit == UNIT_SEED;
-      select_valid <= finish_issue && op_unit == UNIT_SELECT;
+      seed_valid <= issue_valid && issue_unit == UNIT_SEED;
+      select_valid <= issue_valid && issue_unit == UNIT_SELECT;
     end
   end
 
   always_ff @(posedge clk) begin
-    add_tag[0] <= sum_ready ? sum_tag : op_write;
-    mul_tag[0] <= op_write;
-    set_tag <= op_write;
+    add_tag[0] <= sum_ready ? sum_tag : issue_write;
+    mul_tag[0] <= issue_write;
+    set_tag <= issue_write;
     for (int i = 1; i <= FP32_ADD_LATENCY; i++) begin
       add_tag[i] <= add_tag[i-1];
     end
@@ -370,7 +396,7 @@ module dre_norm_engine
     end
   end
 
-  // Seed and special cases of the inverse square root
+  // Form the seed and the special cases of the inverse square root
   logic [31:0] seed_result;
   logic [31:0] select_result;
 
@@ -424,7 +450,7 @@ module dre_norm_engine
     assign sums[i] = value;
   end
 
-  // Beats still in the tree
+  // Count the beats still in the tree
   logic [4:0] in_flight;
 
   always_ff @(posedge clk) begin
@@ -435,8 +461,8 @@ module dre_norm_engine
     end
   end
 
-  // Results and activity
-  assign busy = in_flight != 5'd0 || step != STEP_IDLE || add_valid != '0 || mul_valid != '0 || seed_valid || select_valid;
+  // Report the results and activity
+  assign busy = in_flight != 5'd0 || step != STEP_IDLE || issue_valid || add_valid != '0 || mul_valid != '0 || seed_valid || select_valid;
   assign rho_k = sums[{SUM_K, 2'd3}];
   assign rho_q = sums[{SUM_Q, 2'd3}];
   assign gamma = sums[{SUM_X, 2'd1}];
@@ -444,11 +470,11 @@ module dre_norm_engine
   // Check the schedule
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(sum_ready && finish_issue)) else $error("norm engine: beat sum during the finishing steps");
+      assert (!(sum_ready && issue_valid)) else $error("norm engine: beat sum during the finishing steps");
       assert (!(add_valid[FP32_ADD_LATENCY] && (mul_valid[FP32_MUL_LATENCY] || seed_valid || select_valid))) else $error("norm engine: two results in one cycle");
       assert (!(issue && step != STEP_IDLE)) else $error("norm engine: beat issued while finishing");
-      assert (!(finish_issue && !op_a_constant && write_valid && !add_done && write_index == op_read_a)) else $error("norm engine: port A read in its write cycle");
-      assert (!(finish_issue && op_unit != UNIT_SEED && write_valid && write_index == op_read_b)) else $error("norm engine: port B read in its write cycle");
+      assert (!(issue_valid && !issue_a_constant && write_valid && !add_done && write_index == issue_read_a)) else $error("norm engine: port A read in its write cycle");
+      assert (!(issue_valid && issue_unit != UNIT_SEED && write_valid && write_index == issue_read_b)) else $error("norm engine: port B read in its write cycle");
     end
   end
 

@@ -19,7 +19,7 @@ module dre_ring (
   output logic            settings_ready
 );
 
-  // Each domain sees the other's reset through a synchroniser
+  // Show each domain the other's reset through a synchroniser
   logic core_rst_n_seen;
   logic ring_rst_n_seen;
   logic ring_hold;
@@ -40,7 +40,7 @@ module dre_ring (
   assign ring_hold = !ring_rst_n || !core_rst_n_seen;
   assign core_hold = !core_rst_n || !ring_rst_n_seen;
 
-  // Ring node and register map
+  // Handle the packets and the register map
   logic [3:0]   ring_head_enable;
   logic         head_enable_written;
   logic [143:0] ring_status;
@@ -69,7 +69,7 @@ module dre_ring (
     end
   end
 
-  // Settings into the core domain, reset values while either domain is in reset
+  // Copy the settings into the core domain, with reset values while either domain is in reset
   logic settings_loaded;
 
   dre_handshake #(
@@ -98,7 +98,7 @@ module dre_ring (
     end
   end
 
-  // Status into the ring domain, sampled again as soon as the last copy is taken
+  // Copy the status into the ring domain, sampling again as soon as the last copy is taken
   /* verilator lint_off PINCONNECTEMPTY */
   dre_handshake #(
     .WIDTH(144),

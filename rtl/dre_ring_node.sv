@@ -18,7 +18,7 @@ module dre_ring_node (
   localparam logic [6:0] ADDRESS_HEAD_ENABLE = 7'h01;
   localparam logic [15:0] ID_VALUE = 16'h0DE1;
 
-  // Register map
+  // Read the register map
   logic [15:0] read_value;
   logic [6:0]  read_address;
 
@@ -113,7 +113,7 @@ module dre_ring_node (
     end
   end
 
-  // Byte data and the value to reply with
+  // Register the byte and the reply
   always_ff @(posedge clk) begin
     out_data <= next_data;
     if (in_valid && position == 3'd1) begin

@@ -34,7 +34,7 @@ module dre_slice (
   output logic [7:0]   scan_out
 );
 
-  // Clock muxes at the spine centre
+  // Select the scan clock in shift mode
   logic core_domain_clk;
   logic ring_domain_clk;
 
@@ -52,7 +52,7 @@ module dre_slice (
     .clock(ring_domain_clk)
   );
 
-  // Reset synchronisers
+  // Synchronise the resets
   logic core_synced_rst_n;
   logic ring_domain_rst_n;
 
@@ -70,7 +70,7 @@ module dre_slice (
     .rst_n(ring_domain_rst_n)
   );
 
-  // Core reset tree, two registered stages
+  // Register the core reset twice on its way out
   logic       core_tree_rst_n;
   logic [7:0] part_rst_n;
   logic       spine_rst_n;
@@ -81,7 +81,7 @@ module dre_slice (
     spine_rst_n <= core_tree_rst_n;
   end
 
-  // Token distributor at the west end
+  // Decode the records and form the norms
   logic         distributor_tok_ready;
   logic [7:0]   part_ready_seen;
   logic         settings_ready;
@@ -110,8 +110,8 @@ module dre_slice (
     .malformed(malformed)
   );
 
-  // Broadcast stages along the spine. Columns 0 and 1 take the near stage,
-  // columns 2 and 3 the far one.
+  // Pipeline the broadcast along the spine. Columns 0 and 1 take the near
+  // stage and columns 2 and 3 the far one.
   logic         bc_near_valid;
   logic [144:0] bc_near_beat;
   logic         bc_far_valid;
@@ -132,11 +132,12 @@ module dre_slice (
     bc_far_beat <= bc_near_beat;
   end
 
-  // Return path of bc_ready. A fall of bc_ready at a partition pin in cycle c
-  // is seen by the distributor in c+2 (columns 0 and 1) or c+3 (columns 2
-  // and 3). Its last beat sent on the old value leaves its output register in
-  // c+2 or c+3 and reaches the pins one or two stages later, so no beat
-  // arrives after c+3 or c+5 respectively, inside the six-cycle window.
+  // Return bc_ready through a stage beside each partition, a second stage
+  // for columns 2 and 3 and the distributor's own register. A fall at a pin
+  // in cycle c is seen in c+2 or c+3, the last beat sent before it leaves
+  // the output register in c+2 or c+3 and reaches the pins one or two stages
+  // later. No beat arrives after c+3 or c+5, and the partition takes beats
+  // up to c+5.
   logic [7:0] bc_ready;
   logic [7:0] ready_near;
   logic [7:4] ready_middle;
@@ -153,7 +154,7 @@ module dre_slice (
 
   assign part_ready_seen = {ready_middle, ready_near[3:0]};
 
-  // Result collector at the east end
+  // Merge the results
   logic [7:0]        col_valid;
   logic [7:0][127:0] col_data;
   logic [7:0]        col_kind;
@@ -183,7 +184,7 @@ module dre_slice (
     .tokens(tokens)
   );
 
-  // Register ring at the spine centre
+  // Run the register ring
   logic [7:0][7:0] sts_word;
   logic [3:0]      head_enable;
   logic            ring_node_out_valid;
@@ -211,7 +212,7 @@ module dre_slice (
   assign res_valid = collector_res_valid && core_rst_n;
   assign ring_out_valid = ring_node_out_valid && ring_rst_n;
 
-  // Head enables, one register beside each partition
+  // Register the head enables beside each partition
   logic [7:0] cfg_enable;
 
   always_ff @(posedge core_domain_clk) begin
@@ -220,7 +221,7 @@ module dre_slice (
     end
   end
 
-  // Partitions
+  // Place the eight partitions
   for (genvar p = 0; p < 8; p++) begin : g_part
     logic         pin_valid;
     logic [144:0] pin_beat;

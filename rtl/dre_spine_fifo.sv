@@ -22,7 +22,7 @@ module dre_spine_fifo #(
 
   assign head = entries[read_index];
 
-  // Pointers and fill level
+  // Move the pointers and count the entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -39,7 +39,7 @@ module dre_spine_fifo #(
     end
   end
 
-  // Storage, one clock gate an entry
+  // Store each entry behind its own clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
