@@ -412,7 +412,7 @@ module dre_partition
   always_ff @(posedge clk) begin
     if (!rst_n || !rst_q) begin
       bc_ready <= 1'b0;
-      sts_word <= 8'd0;
+      sts_word <= 8'b0000_0100;
     end else begin
       bc_ready <= ready_next && !zeroing;
       sts_word <= {passes_done, 1'b0, zeroing, pending, busy};

@@ -96,7 +96,9 @@ def main():
     token(zero_key=True)
     token()
     unload()
+    unload()
     token()
+    load()
     unload()
 
     os.makedirs(args.out, exist_ok=True)
@@ -106,6 +108,8 @@ def main():
     with open(os.path.join(args.out, "expected.txt"), "w") as handle:
         for kind, index, parity, data in expected:
             handle.write(f"{kind:x} {index:03x} {parity:x} {data:032x}\n")
+    with open(os.path.join(args.out, "passes.txt"), "w") as handle:
+        handle.write(f"{passes:x}\n")
     print(f"partition {args.part}: {len(beats)} beats, {len(expected)} expected words, {passes} passes")
 
 
