@@ -70,15 +70,20 @@ module dre_slice (
     .rst_n(ring_domain_rst_n)
   );
 
-  // Register the core reset twice on its way out
+  // Register the core reset twice on its way out, with a second stage for
+  // each partition and for each spine unit
   logic       core_tree_rst_n;
   logic [7:0] part_rst_n;
-  logic       spine_rst_n;
+  logic       distributor_rst_n;
+  logic       collector_rst_n;
+  logic       ring_core_rst_n;
 
   always_ff @(posedge core_domain_clk) begin
     core_tree_rst_n <= core_synced_rst_n;
     part_rst_n <= {8{core_tree_rst_n}};
-    spine_rst_n <= core_tree_rst_n;
+    distributor_rst_n <= core_tree_rst_n;
+    collector_rst_n <= core_tree_rst_n;
+    ring_core_rst_n <= core_tree_rst_n;
   end
 
   // Decode the records and form the norms
@@ -91,7 +96,7 @@ module dre_slice (
 
   dre_distributor u_distributor (
     .clk(core_domain_clk),
-    .rst_n(spine_rst_n),
+    .rst_n(distributor_rst_n),
     .scan_en(scan_en),
     .tok_valid(tok_valid),
     .tok_ready(distributor_tok_ready),
@@ -118,7 +123,7 @@ module dre_slice (
   logic [144:0] bc_far_beat;
 
   always_ff @(posedge core_domain_clk) begin
-    if (!spine_rst_n) begin
+    if (!distributor_rst_n) begin
       bc_near_valid <= 1'b0;
       bc_far_valid <= 1'b0;
     end else begin
@@ -143,7 +148,7 @@ module dre_slice (
   logic [7:4] ready_middle;
 
   always_ff @(posedge core_domain_clk) begin
-    if (!spine_rst_n) begin
+    if (!distributor_rst_n) begin
       ready_near <= '0;
       ready_middle <= '0;
     end else begin
@@ -166,7 +171,7 @@ module dre_slice (
 
   dre_collector u_collector (
     .clk(core_domain_clk),
-    .rst_n(spine_rst_n),
+    .rst_n(collector_rst_n),
     .scan_en(scan_en),
     .col_valid(col_valid),
     .col_data(col_data),
@@ -193,7 +198,7 @@ module dre_slice (
     .ring_clk(ring_domain_clk),
     .ring_rst_n(ring_domain_rst_n),
     .core_clk(core_domain_clk),
-    .core_rst_n(spine_rst_n),
+    .core_rst_n(ring_core_rst_n),
     .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
@@ -264,7 +269,7 @@ module dre_slice (
     logic [2:0] low_cycles;
 
     always_ff @(posedge core_domain_clk) begin
-      if (!spine_rst_n || bc_ready[p]) begin
+      if (!part_rst_n[p] || bc_ready[p]) begin
         low_cycles <= '0;
       end else if (low_cycles != 3'd7) begin
         low_cycles <= low_cycles + 3'd1;
@@ -272,7 +277,7 @@ module dre_slice (
     end
 
     always_ff @(posedge core_domain_clk) begin
-      if (spine_rst_n) begin
+      if (part_rst_n[p]) begin
         assert (!(pin_valid && pin_beat[141:140] == 2'(p/2) && !bc_ready[p] && low_cycles >= 3'd6))
           else $error("beat for head %0d reached partition %0d after its skid window", p/2, p);
       end
