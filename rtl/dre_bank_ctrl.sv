@@ -102,15 +102,19 @@ module dre_bank_ctrl
   logic        wait_cycle;
   logic        needs_credit;
   logic        last_word;
+  logic        start_allowed;
   logic [1:0]  in_flight;
 
-  // Reserve an output entry for every unload word and for the last word of every fourth row
+  // Hold back a word that makes an output entry until one is free
   assign needs_credit = !cur_token || word[6:0] == 7'h7F;
   assign issue = active && !wait_cycle && (!needs_credit || credit_ok);
   assign issue_reserve = issue && needs_credit;
   assign last_word = word == 11'h7FF;
-  // Start an unload only when every earlier row has left the error-and-scale unit, so that its state words follow the last output word
-  assign pass_start = pass_ready && cfg_enable && !zeroing && (pass_token ? !active || (issue && last_word) : !active && in_flight == 2'd0);
+
+  // A token pass starts with the last issue of the pass before. An unload waits until
+  // every earlier row has left the error-and-scale unit, so its words follow the last output word.
+  assign start_allowed = pass_token ? !active || (issue && last_word) : !active && in_flight == 2'd0;
+  assign pass_start = pass_ready && cfg_enable && !zeroing && start_allowed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,8 +197,8 @@ module dre_bank_ctrl
     assign stage_valid[i] = pipe_valid[i];
   end
 
-  // Count passes in flight, until the last row leaves the error-and-scale unit or the last unload word is written
-  logic       unload_done;
+  // Count passes until their last row or last unload word is done
+  logic unload_done;
 
   assign unload_done = pipe_valid[WRITE_STAGE] && !pipe_token[WRITE_STAGE] && pipe_word[WRITE_STAGE] == 11'h7FF;
 
@@ -264,11 +268,11 @@ module dre_bank_ctrl
   end
 
   // Drive the bank ports: zeroing, load writes, write-backs and reads
-  logic [7:0] write_addr;
-  logic [7:0] load_addr;
-  logic [7:0] read_addr;
-  logic [10:0] write_word;
-  logic        write_from_pass;
+  logic [7:0]   write_addr;
+  logic [7:0]   load_addr;
+  logic [7:0]   read_addr;
+  logic [10:0]  write_word;
+  logic         write_from_pass;
   logic [127:0] load_reg;
 
   assign write_word = pipe_word[WRITE_STAGE - 1];

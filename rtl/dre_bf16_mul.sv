@@ -31,35 +31,40 @@ module dre_bf16_mul
   // Multiply the significands exactly
   logic [15:0] significand;
   logic        carry;
-  logic [22:0] fraction;
+  logic [14:0] fraction;
   logic signed [9:0] exponent;
 
   assign significand = {1'b1, a[6:0]} * {1'b1, b[6:0]};
   assign carry = significand[15];
-  assign fraction = carry ? {significand[14:0], 8'd0} : {significand[13:0], 9'd0};
+  assign fraction = carry ? significand[14:0] : {significand[13:0], 1'b0};
   assign exponent = 10'(a[14:7]) + 10'(b[14:7]) - 10'sd127 + 10'(carry);
 
-  // Select the special cases
-  logic [31:0] result;
+  // Select the special cases. The exact product leaves the low eight fraction bits clear,
+  // so only the upper 24 bits are formed and registered.
+  logic [31:8] result;
 
   always_comb begin
     if (nan) begin
-      result = CANONICAL_NAN;
+      result = CANONICAL_NAN[31:8];
     end else if (inf) begin
-      result = {sign, 8'hFF, 23'd0};
+      result = {sign, 8'hFF, 15'd0};
     end else if (zero) begin
-      result = {sign, 31'd0};
+      result = {sign, 23'd0};
     end else if (exponent >= 10'sd255) begin
-      result = {sign, 8'hFF, 23'd0};
+      result = {sign, 8'hFF, 15'd0};
     end else if (exponent <= 10'sd0) begin
-      result = {sign, 31'd0};
+      result = {sign, 23'd0};
     end else begin
       result = {sign, exponent[7:0], fraction};
     end
   end
 
+  logic [31:8] product_high;
+
   always_ff @(posedge clk) begin
-    product <= result;
+    product_high <= result;
   end
+
+  assign product = {product_high, 8'd0};
 
 endmodule

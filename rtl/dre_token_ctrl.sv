@@ -264,7 +264,7 @@ module dre_token_ctrl
   assign load_word = index;
   assign load_data = data;
 
-  // Refill the buffers, two 64-bit writes a beat, the corrections first
+  // Refill the buffers with two 64-bit writes a beat
   logic [63:0] half_data;
   logic        refill;
 
@@ -282,7 +282,8 @@ module dre_token_ctrl
     end
   end
 
-  // Share one address and data register between the key and query buffers
+  // Share one address and data register between the key and query buffers.
+  // A correction takes the value buffer's write port ahead of a refill.
   logic [5:0]  refill_addr;
   logic [63:0] refill_data;
   logic [5:0]  value_addr;
