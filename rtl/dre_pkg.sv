@@ -32,10 +32,10 @@ package dre_pkg;
 
   // Broadcast skid buffer. bc_ready stays high only while nine more beats fit:
   // two in the input path, one while the pin is still high and six after it falls.
-  localparam int SKID_DEPTH = 12;
+  localparam int SKID_DEPTH = 10;
   localparam int SKID_LATE_BEATS = 9;
 
-  // Output buffer, sized for the words in flight at full rate
-  localparam int OUT_DEPTH = 4 * LANES;
+  // Output buffer, sized for the unload words in flight at full rate
+  localparam int OUT_DEPTH = 3 * LANES;
 
 endpackage
