@@ -15,7 +15,7 @@ fi
 
 echo "Building the partition harness${LANES:+ with LANES = $LANES}"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module partition_unit_tb \
-  --Mdir "$work/obj_partition" -o partition_unit_tb \
+  --Mdir "$work/obj_partition${LANES}" -o partition_unit_tb \
   "$package" "$root"/rtl/dre_fp32_*.sv "$root"/rtl/dre_bf16_*.sv \
   "$root/rtl/dre_update_lane.sv" "$root/rtl/dre_reduction.sv" "$root/rtl/dre_error_scale.sv" \
   "$root/rtl/dre_bank_ctrl.sv" "$root/rtl/dre_token_ctrl.sv" "$root/rtl/dre_part_output.sv" \
@@ -28,7 +28,7 @@ for part in ${PARTS:-0 1 6}; do
   echo "Generating the case for partition $part"
   python3 "$root/tests/unit/partition_case.py" --part "$part" --seed "$part" --out "$work/case$part"
   echo "Running partition $part"
-  "$work/obj_partition/partition_unit_tb" +case="$work/case$part" +part="$part" $PLUSARGS > "$work/partition$part.log" 2>&1 || true
+  "$work/obj_partition${LANES}/partition_unit_tb" +case="$work/case$part" +part="$part" $PLUSARGS > "$work/partition$part.log" 2>&1 || true
   grep -E "record starts|reset|MISMATCH|Error|PASS" "$work/partition$part.log" | head -40
   grep -q "^PASS" "$work/partition$part.log" || status=1
 done
