@@ -838,8 +838,9 @@ module dre_slice_tb;
   task automatic run_workload();
     longint worst;
     longint interval;
+    longint tokens_measured;
     int head;
-    longint last;
+    int last;
     logic [15:0] tokens [4];
 
     load_case("workload");
@@ -852,14 +853,17 @@ module dre_slice_tb;
     // Mean interval between first beats, after two records of warm-up
     worst = 0;
     for (head = 0; head < 4; head++) begin
-      last = longint'(expected_count[head] - 1);
-      if (last - 2 < 16)
+      last = expected_count[head] - 1;
+      tokens_measured = longint'(last - 2);
+      if (tokens_measured < 16) begin
         fail($sformatf("head %0d has %0d records, too few for the throughput figure", head,
                        expected_count[head]));
+        continue;
+      end
       interval = (first_beat_cycle[head][last] - first_beat_cycle[head][2] +
-                  (last - 2) / 2) / (last - 2);
+                  tokens_measured / 2) / tokens_measured;
       note($sformatf("head %0d mean interval %0d cycles over %0d tokens", head, interval,
-                     last - 2));
+                     tokens_measured));
       if (interval > worst)
         worst = interval;
     end
@@ -1391,7 +1395,7 @@ module dre_slice_tb;
     ready_low_percent = 5;
     ready_burst_max = 30;
 
-    for (event_index = 0; event_index < 8; event_index++) begin
+    for (event_index = 0; event_index < 12; event_index++) begin
       // Top up the token traffic with records from a random place
       if (tok_queue.size() < 200) begin
         record = int'(random_below(record_total - 4));
