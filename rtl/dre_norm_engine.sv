@@ -114,7 +114,9 @@ module dre_norm_engine
   assign sum_ready = tree_valid[TREE_LATENCY-1];
   assign sum_tag = tree_tag[TREE_LATENCY-1];
 
-  // Size the finishing steps
+  // Size the finishing steps. A step lasts its issues plus its unit's
+  // latency, so the next step reads its first operand in the cycle after the
+  // last result that it needs is written.
   logic [3:0] step;
   logic [3:0] step_cycle;
   logic [1:0] round;
@@ -138,6 +140,7 @@ module dre_norm_engine
         step_length = 4'd2;
       end
       STEP_SELECT: begin
+        // Wait one more cycle, because the gamma step reads rho_q at once
         step_length = 4'd3;
       end
       STEP_CORRECT: begin
