@@ -52,7 +52,7 @@ module dre_fp32_add
   assign big_sig = a_first ? a_sig : b_sig;
   assign small_sig = a_first ? b_sig : a_sig;
 
-  // With equal exponents the larger significand goes first, which stage 2 fixes
+  // With equal exponents and no shift, swap the operands when the second is larger
   assign swap = a_exp == b_exp && b_sig > a_sig;
 
   // Align the second significand with guard, round and sticky bits
@@ -70,21 +70,19 @@ module dre_fp32_add
   logic [23:0] s1_big_sig;
   logic [26:0] s1_small;
   logic [7:0]  s1_exp;
-  logic        s1_big_sign;
-  logic        s1_small_sign;
-  logic        s1_swap;
+  logic        s1_sign;
+  logic        s1_subtract;
   logic        s1_nan;
   logic        s1_inf;
   logic        s1_inf_sign;
   logic        s1_zero_sign;
 
   always_ff @(posedge clk) begin
-    s1_big_sig <= big_sig;
-    s1_small <= {small_shifted[26:1], small_shifted[0] | sticky};
+    s1_big_sig <= swap ? small_sig : big_sig;
+    s1_small <= swap ? {big_sig, 3'b000} : {small_shifted[26:1], small_shifted[0] | sticky};
     s1_exp <= a_first ? a_exp : b_exp;
-    s1_big_sign <= a_first ? a_sign : b_sign;
-    s1_small_sign <= a_first ? b_sign : a_sign;
-    s1_swap <= swap;
+    s1_sign <= a_first && !swap ? a_sign : b_sign;
+    s1_subtract <= a_sign != b_sign;
     s1_nan <= a_nan || b_nan || (a_special && b_special && a_sign != b_sign);
     s1_inf <= a_special || b_special;
     s1_inf_sign <= a_special ? a_sign : b_sign;
@@ -97,9 +95,9 @@ module dre_fp32_add
   logic [27:0] total;
   logic [4:0]  leading;
 
-  assign first = s1_swap ? {1'b0, s1_small} : {1'b0, s1_big_sig, 3'b000};
-  assign second = s1_swap ? {1'b0, s1_big_sig, 3'b000} : {1'b0, s1_small};
-  assign total = s1_big_sign != s1_small_sign ? first - second : first + second;
+  assign first = {1'b0, s1_big_sig, 3'b000};
+  assign second = {1'b0, s1_small};
+  assign total = s1_subtract ? first - second : first + second;
 
   always_comb begin
     leading = 5'd28;
@@ -124,7 +122,7 @@ module dre_fp32_add
     s2_total <= total;
     s2_leading <= leading;
     s2_exp <= s1_exp;
-    s2_sign <= s1_swap ? s1_small_sign : s1_big_sign;
+    s2_sign <= s1_sign;
     s2_nan <= s1_nan;
     s2_inf <= s1_inf;
     s2_inf_sign <= s1_inf_sign;
