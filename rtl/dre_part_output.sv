@@ -63,7 +63,7 @@ module dre_part_output
   logic                    pop;
 
   for (genvar entry = 0; entry < OUT_DEPTH; entry++) begin : g_entry
-    logic         entry_clk;
+    logic                  entry_clk;
     logic [ENTRY_BITS-1:0] stored;
 
     dre_clock_gate u_gate (
