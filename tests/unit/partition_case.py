@@ -54,18 +54,22 @@ def main():
         if rng.random() < 0.05:
             beats.append((rng.choice([KEY, STATE, VALUE]), (target + 1) % 4, rng.randrange(16), rng.getrandbits(128)))
 
-    def token(zero_key=False):
+    def token(zero_key=False, values_first=False):
         nonlocal passes
         key = [0 if zero_key else bf16(rng, 1.0) for _ in range(128)]
         query = [bf16(rng, 1.0) for _ in range(128)]
         value = [bf16(rng, 1.0) for _ in range(128)]
         beta = fp.from_float(rng.uniform(0.1, 0.9))
         beta, rho_k, rho_q, gamma = scalars(key, query, beta)
+        if values_first:
+            for n in range(16):
+                send(VALUE, n, dre_model.join16(value[8 * n:8 * n + 8]))
         for n in range(16):
             send(KEY, n, dre_model.join16(key[8 * n:8 * n + 8]))
             send(QUERY, n, dre_model.join16(query[8 * n:8 * n + 8]))
-        for n in range(16):
-            send(VALUE, n, dre_model.join16(value[8 * n:8 * n + 8]))
+        if not values_first:
+            for n in range(16):
+                send(VALUE, n, dre_model.join16(value[8 * n:8 * n + 8]))
         send(SCALARS, 0, beta | rho_k << 32 | rho_q << 64 | gamma << 96)
         output = head.token_pass(key, query, value, beta, rho_k, rho_q, gamma, "A")
         rows = output[64 * half:64 * half + 64]
@@ -94,7 +98,7 @@ def main():
     load()
     token()
     token(zero_key=True)
-    token()
+    token(values_first=True)
     unload()
     unload()
     token()
