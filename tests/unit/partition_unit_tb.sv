@@ -65,6 +65,7 @@ module partition_unit_tb;
   int           passes;
   int           reset_at;
   int           enable_gaps;
+  int           send_percent;
 
   initial begin
     string dir;
@@ -75,6 +76,7 @@ module partition_unit_tb;
     if (!$value$plusargs("col_busy=%d", col_busy_percent)) col_busy_percent = 20;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("enable_gaps=%d", enable_gaps)) enable_gaps = 0;
+    if (!$value$plusargs("send=%d", send_percent)) send_percent = 90;
     part_id = 3'(part);
     file = $fopen({dir, "/beats.txt"}, "r");
     beat_count = 0;
@@ -141,7 +143,7 @@ module partition_unit_tb;
     logic send;
     ready_seen <= {ready_seen[READY_LAG-2:0], bc_ready};
     send = 1'b0;
-    if (rst_n && next_beat < beat_count && $urandom_range(99) < 90) begin
+    if (rst_n && next_beat < beat_count && $urandom_range(99) < send_percent) begin
       if (beat_head[next_beat] != part_id[2:1]) begin
         send = 1'b1;
       end else if (ready_seen[READY_LAG-1]) begin
