@@ -66,7 +66,7 @@ module dre_bank_ctrl
 
   // Status
   output logic                 zeroing,
-  output logic                 pending,
+  output logic                 pending_status,
   output logic                 pass_busy,
   output logic [3:0]           passes_done
 );
@@ -104,6 +104,7 @@ module dre_bank_ctrl
   logic        last_word;
   logic        start_allowed;
   logic [1:0]  in_flight;
+  logic        pending;
 
   // Hold back a word that makes an output entry until one is free
   assign needs_credit = !cur_token || word[6:0] == 7'h7F;
@@ -213,6 +214,21 @@ module dre_bank_ctrl
   end
 
   assign pass_busy = active || in_flight != 2'd0;
+
+  // Report a correction as pending until the unload that applies it has written its last word
+  logic unload_applying;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unload_applying <= 1'b0;
+    end else if (pass_start && !pass_token) begin
+      unload_applying <= pending;
+    end else if (unload_done) begin
+      unload_applying <= 1'b0;
+    end
+  end
+
+  assign pending_status = pending || unload_applying;
 
   // Select the read bank and keep its word
   logic [2:0]   read_bank;

@@ -154,7 +154,7 @@ module dre_partition
     .bank_write_data(bank_write_data),
     .bank_read_data(bank_read_data),
     .zeroing(zeroing),
-    .pending(pending),
+    .pending_status(pending),
     .pass_busy(pass_busy),
     .passes_done(passes_done)
   );
