@@ -45,3 +45,45 @@ place-partition: floorplan-partition
 	$(call layout_def,partition,3_6_place_repair_timing)
 	cp $(call layout_results,partition)/3_6_place_repair_timing.def $(CURDIR)/build/partition/placed.def
 	grep FIGURE $(LAYOUT_HOME)/partition/logs/asap7/partition/base/3_6_place_repair_timing.log
+
+# Partition views, each corner in a session of its own
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_VIEWS   = $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+corner_libs   = $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*) \
+                $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*) $(MACRO_VIEWS)
+PARTITION_VIEWS  = $(LAYOUT_HOME)/partition/views
+PARTITION_SOURCE ?= 3_6_place_repair_timing
+
+.PHONY: views-partition
+views-partition:
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in slow:SS fast:FF; do \
+	  name=$${corner%%:*}; \
+	  if [ $$name = slow ]; then libs="$(call corner_libs,SS)"; else libs="$(call corner_libs,FF)"; fi; \
+	  VIEW_LIBS="$$libs" VIEW_CORNER=$$name PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  VIEW_ODB=$(call layout_results,partition)/$(PARTITION_SOURCE).odb \
+	  VIEW_SDC=$(PARTITION_SDC) VIEW_SPEF=$(call layout_results,partition)/6_final.spef \
+	  VIEW_LIB=$(PARTITION_VIEWS)/dre_partition_$$name.lib VIEW_LEF=$(PARTITION_VIEWS)/dre_partition.lef \
+	  $(LAYPNR) -exit flow/partition/views.tcl > $(PARTITION_VIEWS)/$$name.log 2>&1 || exit 1; \
+	  echo "views: dre_partition_$$name.lib"; \
+	done
+
+# Slice, on the partition's views
+SLICE_NETLIST ?= $(CURDIR)/build/synth/slice/dre_slice.v
+SLICE_SDC     ?= $(CURDIR)/constraints/slice_func.sdc
+SLICE_INPUTS   = SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC)
+SLICE_KEEP     = -o $(call layout_results,slice)/1_2_yosys.v -o $(call layout_results,slice)/1_2_yosys.sdc
+
+.PHONY: floorplan-slice place-slice
+
+floorplan-slice:
+	mkdir -p $(LAYOUT_HOME)/slice $(CURDIR)/build/slice
+	$(call layout_flow,slice,$(SLICE_INPUTS) floorplan)
+	$(call layout_def,slice,2_floorplan)
+
+place-slice: floorplan-slice
+	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) place 3_6_place_repair_timing)
+	$(call layout_def,slice,3_place)
+	$(call layout_def,slice,3_6_place_repair_timing)
+	cp $(call layout_results,slice)/3_6_place_repair_timing.def $(CURDIR)/build/slice/placed.def
+	grep FIGURE $(LAYOUT_HOME)/slice/logs/asap7/slice/base/3_6_place_repair_timing.log
