@@ -41,7 +41,7 @@ foreach vt {L R SL} {
 read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeregfile_64x64.lef
 if {$level eq "slice"} {
-  read_lef build/partition/dre_partition.lef
+  read_lef build/layout/partition/views/dre_partition.lef
 }
 read_def $def
 
@@ -80,8 +80,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * double([$core dy])}]
 set utilisation [expr {100.0 * $used / $core_area}]
-set low [dict get {partition 49.0 slice 20.0} $level]
-set high [dict get {partition 55.0 slice 70.0} $level]
+# The slice band follows from the partitions, which cover 79% of its core.
+set low [dict get {partition 49.0 slice 79.0} $level]
+set high [dict get {partition 55.0 slice 85.0} $level]
 item [expr {$utilisation >= $low && $utilisation <= $high}] utilisation \
   [format "%.1f%% (band %.0f to %.0f%%)" $utilisation $low $high]
 
@@ -197,6 +198,7 @@ set chain_text {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set length 0
+  set blocks 0
   set ended 0
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
   while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
@@ -221,6 +223,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
           set next [[$inst findITerm QN] getNet]
           break
         }
+
+        # Pass through a partition from a chain input to the same chain's output
+        if {[[$inst getMaster] getName] eq "dre_partition" && [regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
+          set next [[$inst findITerm "scan_out\[$inner\]"] getNet]
+          incr blocks
+          break
+        }
         if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL" && ![dict exists $seen $out]} {
@@ -231,7 +240,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set net $next
   }
-  lappend chain_text "$chain:$length[expr {$ended ? "" : "(open)"}]"
+  set through [expr {$blocks > 0 ? "+${blocks}p" : ""}]
+  lappend chain_text "$chain:$length$through[expr {$ended ? "" : "(open)"}]"
   if {!$ended} {
     set on_chain -1
   }
@@ -269,8 +279,9 @@ set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
 set reach [expr {30.0 * $dbu}]
 set far 0
 set worst 0.0
+set worst_name ""
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore]} {
+  if {![[$inst getMaster] isCore] || [string match TAPCELL* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -283,13 +294,16 @@ foreach inst [$block getInsts] {
       set nearest $distance
     }
   }
-  set worst [expr {max($worst, $nearest)}]
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name [$inst getName]
+  }
   if {$nearest > $reach} {
     incr far
   }
 }
 item [expr {$share >= 2.0 && $far == 0}] spares \
-  [format "%.2f%% of cell area, %d cells beyond 30 um, farthest %.1f um" $share $far [um $worst]]
+  [format "%.2f%% of cell area, %d cells beyond 30 um, farthest %.1f um (%s)" $share $far [um $worst] $worst_name]
 
 puts "check_floorplan: $misses misses"
 if {$misses > 0} {

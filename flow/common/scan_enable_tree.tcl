@@ -6,8 +6,18 @@ set fanout 24
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set root_net [[$block findBTerm scan_en] getNet]
 
-# The func constraints hold scan_en constant, so repair leaves the net
+# The func constraints hold scan_en constant, so repair may leave the net
 # alone. The tree is built here by location and kept.
+
+# Start behind the port buffer if the flow has put one in
+set loads [$root_net getITerms]
+if {[llength $loads] == 1} {
+  set port_buffer [[lindex $loads 0] getInst]
+  if {[regexp {^(BUF|HB)} [[$port_buffer getMaster] getName]]} {
+    set root_net [[$port_buffer findITerm Y] getNet]
+  }
+}
+
 proc pin_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -65,4 +75,8 @@ while {[llength $loads] > $fanout} {
   set loads $next
   incr level
 }
-set_dont_touch [get_cells $kept]
+if {[llength $kept] > 0} {
+  set_dont_touch [get_cells $kept]
+} else {
+  puts "scan enable tree: [$root_net getName] drives [llength $loads] pins, already buffered"
+}

@@ -69,6 +69,17 @@ proc may_end {name patterns} {
   return 1
 }
 
+# Find the blocks whose own chains follow each chain, by their index
+set chain_ends {}
+if {[info exists ::env(SCAN_END_MASTER)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SCAN_END_MASTER)
+        && [regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+      dict set chain_ends $index $inst
+    }
+  }
+}
+
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chains} {incr chain} {
   # Take an equal share of the flops from west to east
@@ -109,6 +120,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $si connect $previous
     set previous [output_net $inst QN]
+  }
+
+  # End the chain on a block's scan input where the level has blocks
+  if {[dict exists $chain_ends $chain]} {
+    set end_pin [[dict get $chain_ends $chain] findITerm $::env(SCAN_END_PIN)]
+    $end_pin disconnect
+    $end_pin connect $previous
+    puts "scan chain $chain: [llength $ordered] flops, from [lindex $ordered 0 3] to [lindex $ordered end 3], then [[dict get $chain_ends $chain] getName]"
+    continue
   }
 
   # Drive scan_out from the last flop through a buffer of its own

@@ -21,8 +21,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc blocked {x y keepouts} {
-  foreach box $keepouts {
+# Collect the placeable areas, as the spans of rows of equal extent
+set spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set key [list [$box xMin] [$box xMax]]
+  if {[dict exists $spans $key]} {
+    lassign [dict get $spans $key] y0 y1
+    dict set spans $key [list [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set spans $key [list [$box yMin] [$box yMax]]
+  }
+}
+set areas {}
+dict for {key range} $spans {
+  lappend areas [concat [lindex $key 0] [lindex $range 0] [lindex $key 1] [lindex $range 1]]
+}
+
+proc inside {x y boxes} {
+  foreach box $boxes {
     lassign $box x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
       return 1
@@ -31,17 +48,13 @@ proc blocked {x y keepouts} {
   return 0
 }
 
-# Move a site off the macros to the nearest free point
-proc free_site {x y keepouts core step} {
-  if {![blocked $x $y $keepouts]} {
-    return [list $x $y]
-  }
-  for {set reach $step} {$reach < 100 * $step} {incr reach $step} {
+# Move a site off the macros to the nearest point on the rows
+proc free_site {x y keepouts areas step} {
+  for {set reach 0} {$reach < 100 * $step} {incr reach $step} {
     foreach {dx dy} [list -$reach 0 $reach 0 0 -$reach 0 $reach] {
       set nx [expr {$x + $dx}]
       set ny [expr {$y + $dy}]
-      if {$nx > [$core xMin] && $nx < [$core xMax] && $ny > [$core yMin] && $ny < [$core yMax]
-          && ![blocked $nx $ny $keepouts]} {
+      if {[inside $nx $ny $areas] && ![inside $nx $ny $keepouts]} {
         return [list $nx $ny]
       }
     }
@@ -49,7 +62,18 @@ proc free_site {x y keepouts core step} {
   return {}
 }
 
-# Lay the cluster sites on a grid over the core
+proc nearest {x y sites} {
+  set best 1e12
+  foreach site $sites {
+    lassign $site sx sy
+    set best [expr {min($best, hypot($x - $sx, $y - $sy))}]
+  }
+  return $best
+}
+
+# Lay the cluster sites on a grid over the rows
+# Every grid site that lands on the rows keeps its cluster, also where no
+# cell stands yet, because repair and the clock tree add cells later.
 set sites {}
 set step [expr {round(0.5 * $dbu)}]
 set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / double($pitch)))}]
@@ -60,8 +84,10 @@ for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {round([$core xMin] + ($column + 0.5) * $x_pitch)}]
     set y [expr {round([$core yMin] + ($row + 0.5) * $y_pitch)}]
-    set site [free_site $x $y $keepouts $core $step]
-    if {$site ne ""} {
+    set site [free_site $x $y $keepouts $areas $step]
+
+    # Merge sites that the macros pushed together
+    if {$site ne "" && [nearest {*}$site $sites] > $pitch / 2} {
       lappend sites $site
     }
   }
@@ -81,12 +107,34 @@ foreach prefix $::env(SPARE_ANCHORS) {
     }
   }
   if {$count > 0} {
-    set site [free_site [expr {$sum_x / $count}] [expr {$sum_y / $count}] $keepouts $core $step]
+    set site [free_site [expr {$sum_x / $count}] [expr {$sum_y / $count}] $keepouts $areas $step]
     if {$site ne ""} {
       lappend sites $site
     }
   } else {
     utl::warn FLW 930 "no placed cells under $prefix for a spare cluster"
+  }
+}
+
+# Collect the cell centres that the spares must reach
+set centres {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && [$inst isPlaced] && ![string match TAPCELL* [$master getName]]} {
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+
+# Add a site at any cell left out of reach
+# The margin allows for legalisation and for repair buffers added later.
+set cover [expr {20.0 * $dbu}]
+foreach {x y} $centres {
+  if {[nearest $x $y $sites] > $cover} {
+    set site [free_site $x $y $keepouts $areas $step]
+    if {$site ne ""} {
+      lappend sites $site
+    }
   }
 }
 
@@ -113,8 +161,13 @@ dict for {name count} $kinds {
 set target [expr {$::env(SPARE_SHARE) * $cell_area}]
 set sets [expr {max(1, int(ceil($target / ($set_area * [llength $sites]))))}]
 
-# Find the clock net for the spare flops
-set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
+# Find the clock net for the spare flops, at a port or at a cell's output
+set clock_source $::env(SPARE_CLOCK)
+if {[regexp {^(.*)/([^/]+)$} $clock_source -> inst_name pin_name]} {
+  set clock_net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+} else {
+  set clock_net [[$block findBTerm $clock_source] getNet]
+}
 
 # Create the clusters
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]

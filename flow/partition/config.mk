@@ -57,11 +57,12 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS         = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/after_global_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/scan_enable_tree.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/common/spares.tcl
 export SPARE_PITCH_UM      = 38
 export SPARE_SHARE         = 0.022
 export SPARE_ANCHORS       = u_error_scale u_bank_ctrl
-export SPARE_CLOCK_PORT    = clk
+export SPARE_CLOCK         = clk
 
 # Clock tree
 export CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -1,0 +1,82 @@
+# Slice flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/layout/partition/views
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = dre_slice
+export DESIGN_NICKNAME  = slice
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/slice/dre_slice.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/slice_func.sdc
+export ASAP7_USE_VT         = LVT SLVT
+export CORNER               = WC
+
+# Partitions, as their abstract and timing views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dre_partition.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/dre_partition_slow.lib
+export GDS_ALLOW_EMPTY = fake.* dre_partition
+
+# Timing corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/dre_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/dre_partition_fast.lib
+
+# Floorplan
+# Two rows of four partitions (175.92 x 200.34 um) with 10 um channels
+# and a 30 um spine need 733.68 x 430.68 um. The next whole multiples of
+# the 50 um bump period are 750 x 450, and 800 x 450 is nearer 2:1 and
+# leaves the distributor and the collector room at the ends of the spine.
+export DIE_AREA  = 0 0 800 450
+export CORE_AREA = 1.08 1.08 798.92 448.92
+export PARTITION_CHANNEL_UM = 10.0
+export SPINE_UM             = 30.0
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/slice/partitions.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/slice/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/slice/pdn.tcl
+export MACRO_ROWS_HALO_X    = 2.0
+export MACRO_ROWS_HALO_Y    = 2.0
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 0.096
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+# Each slice chain runs through its share of the spine and then into the
+# two chains of partition i. No chain may end on a synchroniser's first stage.
+export PLACE_DENSITY       = 0.55
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS         = 8
+export SCAN_END_MASTER     = dre_partition
+export SCAN_END_PIN        = scan_in[0]
+export SCAN_NOT_LAST       = *first_stage* *reset_sync.stages?0?*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/scan_enable_tree.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/common/spares.tcl
+export SPARE_PITCH_UM      = 38
+export SPARE_SHARE         = 0.022
+export SPARE_ANCHORS       = u_distributor u_collector u_ring
+export SPARE_CLOCK         = u_core_clock_mux.u_mux/Y
+
+# Clock tree
+export CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export PRE_CTS_TCL     = $(FLOW_DIR)/common/clock.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN  = 20
+
+# Placed report
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
