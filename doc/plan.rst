@@ -516,8 +516,9 @@ clusters of about 5 um² each, and places some of them in the pin-access
 channels, whose hold buffers also need spares nearby.
 
 The clusters beside the error-and-scale unit and along the write-back bus
-contain half adders, XOR gates and wide OR gates for revision B, as well as
-NAND, NOR, inverter and mux cells. The spare flops are sinks of the clock
+contain half adders and XOR gates for revision B, as well as NAND, NOR,
+inverter and mux cells. Wide OR gates there would let the round-up bit of
+revision B take about six cells in place of 16. The spare flops are sinks of the clock
 tree in revision A.
 
 Revision B
@@ -543,8 +544,10 @@ follows it with the BF16 rounding incrementer. Its increment input is driven
 low by a kept tie cell, with the reason written beside it in the RTL.
 Revision B builds only the round-up bit, guard AND (lsb OR sticky), which is
 ``e32[15]`` AND (``e32[16]`` OR any of ``e32[14:0]``), and connects it to
-that input. It takes about six spares: three wide ORs and one narrow OR for
-the sticky bit, then the OR with the lsb and the AND with the guard bit.
+that input. With wide OR gates among the spares it takes about six cells:
+three five-input ORs and a three-input OR for the sticky bit, then the OR
+with the lsb and the AND with the guard bit. With two-input gates alone it
+takes about 16, which still fits the limit of 30.
 
 The exception flag needs the write-back data and the reserved bit 3 of
 ``sts_word``, which the slice already carries to ``PART_STATUS`` on the ring.
