@@ -188,7 +188,7 @@ routing and sign-off, which has not yet taken place.
      - The rounding incrementer is not timed in revision A, because its
        increment input is a constant, so revision B might not close.
      - Revision A must close timing with the input switching, after a
-       budget of 200 ps for the spare gates and their wires.
+       budget of 250 ps for the spare gates and their wires.
      - open: a trial revision B on the routed database, timed with the input
        switching
    * - R2-2

@@ -562,13 +562,15 @@ Timing of the rounding incrementer
 Because the increment input is a constant in revision A, a timer would leave
 the incrementer's carry path untimed, and revision B might then fail timing.
 Revision A must therefore close timing with the increment input treated as
-switching. The input is taken to rise or fall 200 ps after the error
+switching. The input is taken to rise or fall 250 ps after the error
 register's output changes, and all paths from there through the incrementer
 must meet the period with the uncertainty and derates of revision A.
 
-The 200 ps covers three levels of spare gates at about 40 ps each at SS, and
-two wires of up to 30 um, from the error register to the spare cluster and
-back to the incrementer, at about 25 ps each. The remaining 30 ps is margin.
+The 250 ps covers the deeper form of the round-up bit, six levels of
+two-input spare gates at about 30 ps each at SS, and two wires of up to
+30 um, from the error register to the spare cluster and back to the
+incrementer, at about 25 ps each. The remaining 20 ps is margin. The form
+with wide OR gates has three levels and needs less.
 
 The check of this rule is a trial revision B change on the routed revision A
 database, timed with the input switching. It is future work and runs after
