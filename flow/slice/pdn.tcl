@@ -16,14 +16,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # M8 and M9 under the bumps
-# Each rail has its own 50 um bump grid, VSS 25 um from VDD in x and y.
-# Three straps of a rail pass under each 16 um pad.
-set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# Each rail has its own 50 um grid of bumps, VSS 25 um from VDD in x and y.
+# Three straps of a rail pass under each 16 um pad. Offsets run from the
+# core edge to the strap's centre line.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core_x0 [expr {[[$block getCoreArea] xMin] / $dbu}]
+set core_y0 [expr {[[$block getCoreArea] yMin] / $dbu}]
 foreach {net centre} {VDD 25.0 VSS 50.0} {
   foreach shift {-5.0 0.0 5.0} {
-    set offset [expr {$centre + $shift - 0.8 - $core_x0}]
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 50.0 -offset $offset -nets $net
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50.0 -offset $offset -nets $net
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 50.0 -offset [expr {$centre + $shift - $core_y0}] -nets $net
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50.0 -offset [expr {$centre + $shift - $core_x0}] -nets $net
   }
 }
 
