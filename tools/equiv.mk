@@ -3,9 +3,14 @@
 EQUIV_TOOL ?= eqcheck
 EQUIV_WALL_S ?= 1200
 
-# The last netlist of the partition flow, scan stitched
-PARTITION_PLACED_NETLIST ?= build/layout/partition/3_place.v
+# The last netlist of the partition flow, scan stitched, written from the
+# database that the placed DEF comes from
+PARTITION_PLACED_DB ?= build/layout/partition/results/asap7/partition/base/3_6_place_repair_timing.odb
+PARTITION_PLACED_NETLIST := build/equiv/partition_placed.v
+EQUIV_NETLIST ?= $(PARTITION_PLACED_NETLIST)
 
+# The reference reads past the end of two short arrays, which gives x there,
+# so an x of the golden may take any value (golden_x: dont_care).
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below.
 EQUIV_DIR = $(realpath build)/equiv/partition
@@ -22,13 +27,18 @@ space := $(empty) $(empty)
 
 .PHONY: equiv-partition
 
-equiv-partition: $(PARTITION_PLACED_NETLIST) $(PARTITION_NETLIST)
-	@echo "equivalence: $(PARTITION_PLACED_NETLIST) against the RTL of dre_partition"
+$(PARTITION_PLACED_NETLIST): build/partition/placed.def
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(PARTITION_PLACED_DB) $@ > $(@D)/write_netlist.tcl
+	laypnr -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || (tail -5 $(@D)/write_netlist.log; exit 1)
+
+equiv-partition: $(EQUIV_NETLIST) $(PARTITION_NETLIST)
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL of dre_partition"
 	mkdir -p build/equiv/partition && rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top dre_partition $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
-	python3 scripts/remove_ports.py $(PARTITION_PLACED_NETLIST) $(EQUIV_DIR)/in/net.v dre_partition scan_out
+	python3 scripts/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v dre_partition scan_out
 	cp -r $(SYNTH_DIR)/partition/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
@@ -38,9 +48,12 @@ equiv-partition: $(PARTITION_PLACED_NETLIST) $(PARTITION_NETLIST)
 		"verilog_design2_top: 'dre_partition'" \
 		"liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
 		"mode: replace" \
-		"golden_x: free" \
+		"golden_x: dont_care" \
+		"unset_registers: chosen_after_reset" \
 		"coarse_cells: true" \
 		"clock: ['clk']" \
+		"reset: {rst_n: 0}" \
+		"reset_cycles: 4" \
 		"constants: {scan_en: 0}" \
 		"hints: ['in/stages']" \
 		"threads: $(SYNTH_THREADS)" \
