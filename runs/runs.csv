@@ -4,3 +4,10 @@ partition-place-2,2026-12-25,partition,placed,0.080,0.000,0.004,12,,5978.1,53.2,
 slice-place-1,2026-12-25,slice,placed,0.071,0.000,0.002,13,,5458.8,80.6,spares missed: 2 cells beyond 30 um (35.6 um) after repair
 partition-place-3,2026-12-25,partition,placed,0.102,0.000,0.004,12,,5262.9,51.1,netlist from the project synthesis (29114 cells); early sign-off passes its checks; check_floorplan 0 misses
 slice-place-2,2026-12-25,slice,placed,0.035,0.000,0.002,17,,5593.0,80.7,rows cut above and below the partition rows and spares after repair; check_floorplan 0 misses
+partition-synth-1,2026-12-25,partition,synthesis,-0.001,,,,,5033.6,,First synthesis at LANES = 2: 34771 cells with 8171 registers and 12 macros against the 24000 estimate. SLVT 7.4%. Slack by the synthesis estimate.
+partition-synth-lanes4-1,2026-12-25,partition,synthesis,-0.001,,,,,6568.0,,First synthesis at LANES = 4 from a copy of the RTL: 45715 cells with 10585 registers. SLVT 7.4%.
+slice-synth-1,2026-12-25,slice,synthesis,-2.849,,,,,4393.7,,First synthesis with the partition as a black box: 26117 cells with 8632 registers against the 12000 estimate. SLVT 10.3%. Miss from ring_rst_n to ring_out_valid under a one-core-period reset bound.
+slice-synth-2,2026-12-25,slice,synthesis,0.003,,,,,4345.7,,The ring reset bounded by one ring period: 25913 cells. SLVT 6.1%.
+partition-synth-2,2026-12-25,partition,synthesis,0.000,,,,,4434.7,,RTL after the partition's first fixes at LANES = 2: 29114 cells with 7611 registers. SLVT 6.8%. The placed netlist of partition-place-3 is proved equal to the RTL.
+partition-synth-lanes4-2,2026-12-25,partition,synthesis,0.000,,,,,5643.5,,The same RTL at LANES = 4: 36851 cells with 9695 registers. SLVT 6.4%.
+slice-synth-3,2026-12-25,slice,synthesis,0.002,,,,,4317.2,,Partition read from its slow view: 25519 cells with 8588 registers and the 8 partitions. SLVT 5.8%.
