@@ -72,7 +72,8 @@ module four_state_tb;
 
     // Run past the state clearing and the first transfer of settings
     repeat (600) @(posedge core_clk);
-    $display("four-state: checked to %t", $time);
+    $display("four-state: checked to %t, tok_ready=%b res_valid=%b ring_out_valid=%b bc_ready=%b",
+             $time, tok_ready, res_valid, ring_out_valid, bc_ready);
     if (unknown_cycles != 0)
       $error("four-state: control outputs unknown in %0d core cycles", unknown_cycles);
     else
