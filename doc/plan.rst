@@ -309,27 +309,29 @@ make 173.76 um, and a core margin of 1.08 um on each side gives 175.92 um.
 The height follows from the cell area at a utilisation of 52%. Utilisation
 is cells, taps and macros over the core, as the flow reports it. The plan
 started from an estimate of 24,000 cells, which gave about 180 x 170 um. The
-first placement holds far more cells, and the outline follows it.
+synthesized partition is larger, and the outline follows it.
 
 ============================ ======================= =========================
-Quantity                     Estimate                First placement
+Quantity                     Estimate                Placed at ``LANES`` = 2
 ============================ ======================= =========================
-cells                        24,000                  39,259
-cell area                    3,600 um²               5,978 um²
+cells after synthesis        24,000                  29,114
+cell area                    3,600 um²               5,263 um²
 tap area                     not counted             158 um²
 macro area                   12,172 um²              12,172 um²
 outline                      180 x 170 um            175.92 x 200.34 um
 core area                    30,600 um²              34,427 um²
-utilisation                  52%                     53.2%
+utilisation                  52%                     51.1%
 ============================ ======================= =========================
 
 The macro area is 8 x 1,404.5 um² for the banks and 4 x 234.1 um² for the
-token buffers. The estimate took about 0.15 um² a cell, with scan flops,
-hold buffers, clock tree and spares, and the first placement averages the
-same, so it was the estimate of the count that was low (finding DR-16 of
-the :doc:`design_review`). At the estimated area, a partition of 180 x 160 um
-would have been 55% utilised (DR-15). The outline is fixed at RTL freeze
-from the measured cell area.
+token buffers. Both the count and the average cell came out larger than
+estimated, because registers and the inverters behind ASAP7's QN-only scan
+flops make up nearly half of the cells. The first synthesis record in
+``runs/`` gives the figures (finding DR-16 of the :doc:`design_review`). At
+the estimated area, a partition of 180 x 160 um would have been 55%
+utilised (DR-15). The height of 200.34 um was set from the first, larger
+netlist, and at 52% the present one would need a core 194.8 um tall. The
+outline is fixed at RTL freeze from the measured cell area.
 
 Each pin-access channel serves two banks with 2 x 138 input pins. At five
 hold buffers an input and 0.073 um² a buffer, they take about 100 um², or
@@ -508,12 +510,15 @@ Spare cells
 -----------
 
 Spare gates, muxes and scan flops make up at least 2% of the cell area at
-each level, which is about 120 um² of the 5,978 um² in a partition. They are
+each level, which is about 105 um² of the 5,263 um² in a partition. They are
 placed in clusters no more than 40 um apart. On a square grid with that
 pitch, no point is more than 40/√2 = 28.3 um from a cluster, so every placed
-cell is within 30 um of a spare. The grid gives a partition about 25
-clusters of about 5 um² each, and places some of them in the pin-access
-channels, whose hold buffers also need spares nearby.
+cell is within 30 um of a spare. The flow uses a pitch of 38 um to leave
+room for legalisation, and places the spares after repair, so that buffers
+added by repair are covered too. A grid site that falls on a macro moves to
+the nearest row, which puts clusters in the pin-access channels, whose hold
+buffers also need spares nearby. A cell left more than 20 um from every site
+gets a cluster of its own.
 
 The clusters beside the error-and-scale unit and along the write-back bus
 contain half adders and XOR gates for revision B, as well as NAND, NOR,

@@ -7,8 +7,7 @@ each token, returning the head's output in the same pass. The slice is
 built in ASAP7 at 850 MHz from eight copies of one hardened partition and
 the spine logic between them.
 
-*The picture of the placed partition (doc/images/partition_placed.png) will
-stand here once the partition is placed.*
+![The placed partition, with the state banks along the top edge and the token buffers and pins at the spine edge](doc/images/partition_placed.png)
 
 ## Targets and results
 
@@ -76,8 +75,9 @@ under `build/` and are not committed.
 
 ## Status
 
-The design is not signed off. The specification, the reference model and
-the test vectors are written. The RTL, the testbench, the constraints and
-the layout are in progress, and no result in the table above has been
-measured yet. Each check that does not pass yet is listed with its reason
-in `signoff/pending`.
+The design is not signed off. The specification, the reference model, the
+test vectors, the RTL, the testbench and the constraints are written, and
+both levels have been synthesized and placed. The clock tree, routing and
+sign-off have not run yet, so the table above has no measured result. The
+figures of each run so far are recorded in `runs/`, and each check that
+does not pass yet is listed with its reason in `signoff/pending`.
