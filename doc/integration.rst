@@ -177,7 +177,8 @@ Open items
 
 * The outline of 800 x 450 um follows the first placement of the partition,
   and is fixed at RTL freeze from the measured cell area.
-* ``LANES`` is 2 until the first synthesis of both values decides it.
+* ``LANES`` is 2, the value nearest the cell estimate at the first
+  synthesis, and is fixed at RTL freeze.
 * The insertion delay, the skew and the IR drop are not yet measured.
 * The make target that writes the slice's own LEF, Liberty, SPEF and
   netlist for hand-off is not yet written.

@@ -160,9 +160,9 @@ Throughput
 ``LANES`` is a localparam in ``rtl/dre_pkg.sv``. Each lane takes one element
 a cycle. A word of four elements therefore takes ``4/LANES`` cycles, and a
 pass of 2,048 words takes ``8192/LANES`` cycles. Only 2 and 4 are allowed,
-because a word holds four elements. The first synthesis uses 2, and the
-value is then set to the one whose cell count comes nearest 24,000 a
-partition.
+because a word holds four elements. ``LANES`` is set to the value whose
+cell count comes nearest 24,000 a partition. After the first fixes to the
+RTL, synthesis gave 29,114 cells at 2 and 36,851 at 4, so the value is 2.
 
 Because both partitions of a head make their passes at the same time, a head
 takes one token in ``8192/LANES`` cycles, and all four heads run side by
