@@ -128,7 +128,7 @@ routing and sign-off, which has not yet taken place.
      - minor
      - A 180 x 160 um partition with about 3,600 um² of cells is 55%
        utilised, not 52%.
-     - The partition was planned at 180 x 170 um and the slice at about
+     - The plan gave the partition 180 x 170 um and the slice about
        760 x 380 um. The outline follows the measured cell area and is fixed
        at RTL freeze.
      - the floorplan check (``make floorplan-check``, ``scripts/``) on the
@@ -140,7 +140,7 @@ routing and sign-off, which has not yet taken place.
      - None. The estimates are rough and synthesis settings alone move the
        count by half, so the limit is a ceiling. ``LANES`` is set to come
        nearest 24,000 cells, and a count far from the estimate corrects the
-       planned sizes.
+       sizes in the specification.
      - the first synthesis record in ``runs/``
    * - DR-17
      - minor
