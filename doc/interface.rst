@@ -48,8 +48,9 @@ Port                   Dir    Clock      Meaning
 Both streams follow the usual valid/ready rule. A beat is transferred in a
 cycle in which valid and ready are both high. Once the sender raises valid,
 it holds the beat unchanged until the transfer. The slice never lowers
-``res_valid`` without a transfer and never changes a presented result beat.
-``tok_ready`` may fall without a transfer.
+``res_valid`` without a transfer and never changes a presented result beat,
+except that a core reset withdraws it (see Resets). ``tok_ready`` may fall
+without a transfer.
 
 Token stream
 ------------
@@ -270,9 +271,10 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously inside
 the slice. Each reset must be held low for at least 80 ns (eight cycles of
-the ring clock). That covers the three-stage reset synchroniser, the
-two-stage reset tree to the partitions, the other domain's two-stage view of
-the reset, and four cycles of the slower clock. While ``scan_mode`` is 1, the
+the ring clock). That covers the three-stage reset synchroniser and the
+two-stage reset tree, counted in the reset's own clock, the other domain's
+two-stage view of the reset, counted in that domain's clock, and four cycles
+of the slower clock. While ``scan_mode`` is 1, the
 synchronised resets are held inactive.
 
 Core reset alone
