@@ -114,3 +114,19 @@ power-sources:
 	TECH_LEF=$(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef BUMP_DEF=build/slice/placed.def \
 	  BUMP_LEFS="$(PICTURE_CELLS) $(PARTITION_VIEWS)/dre_partition.lef" BUMP_TOML=flow/slice/power_sources.toml \
 	  openroad -exit flow/slice/bumps.tcl
+
+# Clock tree of the partition, with the skew bounded at the partition's budget
+PARTITION_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40
+
+.PHONY: cts-partition
+cts-partition:
+	$(call layout_flow,partition,$(PARTITION_INPUTS) $(PARTITION_KEEP) 'CTS_ARGS=$(PARTITION_CTS_ARGS)' cts)
+	$(call layout_def,partition,4_cts)
+
+# Routed partition, its final database for sign-off, and views from it
+.PHONY: route-partition
+route-partition: cts-partition
+	$(call layout_flow,partition,$(PARTITION_INPUTS) $(PARTITION_KEEP) 'CTS_ARGS=$(PARTITION_CTS_ARGS)' route finish)
+	cp $(call layout_results,partition)/6_final.def $(LAYOUT_HOME)/partition/final.def
+	cp $(call layout_results,partition)/6_final.gds $(LAYOUT_HOME)/partition/final.gds
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) views-partition PARTITION_SOURCE=6_final
