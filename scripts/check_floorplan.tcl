@@ -128,6 +128,22 @@ if {$level eq "partition"} {
   item $buffer_ok token_buffers "[llength $buffers] R0 within 20 um of the pin edge"
 }
 
+# Macro pins on routing tracks: bank and buffer pins run on M4 (y pitch
+# 0.048 um), the partition's pins on M5 (x pitch 0.048 um)
+set pitch [expr {round(0.048 * $dbu)}]
+set off_track {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set offset [expr {$level eq "partition" ? [$box yMin] : [$box xMin]}]
+  if {$offset % $pitch != 0} {
+    lappend off_track [$inst getName]
+  }
+}
+item [expr {[llength $off_track] == 0}] macro_tracks "[llength $off_track] macros off the pin track pitch [lrange $off_track 0 3]"
+
 # Keep-outs: no row under a macro or its halo, and soft blockages
 set overlaps 0
 foreach inst [$block getInsts] {

@@ -65,10 +65,16 @@ export SPARE_ANCHORS       = u_error_scale u_bank_ctrl
 export SPARE_CLOCK         = clk
 
 # Clock tree
+# The budget is 250 ps of insertion from clk and 50 ps of skew at SS.
+# Timing is repaired after the tree in the hook, once the constraints are
+# read again with the clocks propagated.
 export CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export PRE_CTS_TCL     = $(FLOW_DIR)/common/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL    = $(FLOW_DIR)/common/after_clock_tree.tcl
+export PROJECT_SDC     = $(SDC_FILE)
 
 # Repair
 export HOLD_SLACK_MARGIN  = 20

@@ -39,7 +39,8 @@ set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 
 # Place the banks as facing pairs along the top edge
 # The channels take what the banks leave of the core width, so that no row
-# stub narrower than a tap distance is left at either end.
+# stub narrower than a tap distance is left at either end. Every macro needs
+# its y on the 0.048 um pitch of M4, so that its pins lie on routing tracks.
 set channel [expr {floor((($core_x1 - $core_x0) - 8 * $bank_w) / 4.0 * 1000.0) / 1000.0}]
 if {abs($channel - $::env(BANK_CHANNEL_UM)) > 1.0} {
   utl::warn FLW 902 "pin-access channels are [format %.2f $channel] um wide"
@@ -62,7 +63,7 @@ set buffer_h [expr {[$buffer_master getHeight] / double($dbu)}]
 set buffer_channel 6.0
 set buffer_pitch [expr {$buffer_w + $buffer_channel}]
 set port_band 10.0
-set buffer_y [snap [expr {$core_y0 + $port_band}] 0.27]
+set buffer_y [snap [expr {$core_y0 + $port_band}] 0.048]
 set west_centre [expr {$core_x0 + ($core_x1 - $core_x0) / 4.0}]
 set buffer_x0 [snap [expr {$west_centre - 2 * $buffer_pitch + $buffer_channel}] 0.054]
 set index 0

@@ -1,0 +1,20 @@
+# Timing repair on the built tree
+
+# Read the constraints again, so that the clocks are propagated and the port
+# budgets count from the mean arrival at the port registers
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree at both corners
+report_clock_latency -corner slow -digits 1
+report_clock_latency -corner fast -digits 1
+report_clock_skew -corner slow -digits 1
+report_clock_skew -hold -corner fast -digits 1
+puts [format "FIGURE cts_wns_ns %.3f" [expr {[worst_slack -max -corner slow] / 1000.0}]]
+puts [format "FIGURE cts_tns_ns %.3f" [expr {[total_negative_slack -max -corner slow] / 1000.0}]]
+puts [format "FIGURE cts_hold_ns %.3f" [expr {[worst_slack -min -corner fast] / 1000.0}]]
