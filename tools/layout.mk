@@ -62,7 +62,7 @@ views-partition:
 	  case $$name in slow) libs="$(call corner_libs,SS)";; typical) libs="$(call corner_libs,TT)";; *) libs="$(call corner_libs,FF)";; esac; \
 	  VIEW_LIBS="$$libs" VIEW_CORNER=$$name PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  VIEW_ODB=$(call layout_results,partition)/$(PARTITION_SOURCE).odb \
-	  VIEW_SDC=$(PARTITION_SDC) VIEW_SPEF=$(call layout_results,partition)/6_final.spef \
+	  VIEW_SDC=$(PARTITION_SDC) \
 	  VIEW_LIB=$(PARTITION_VIEWS)/dre_partition_$$name.lib VIEW_LEF=$(PARTITION_VIEWS)/dre_partition.lef \
 	  $(LAYPNR) -exit flow/partition/views.tcl > $(PARTITION_VIEWS)/$$name.log 2>&1 || exit 1; \
 	  echo "views: dre_partition_$$name.lib"; \
