@@ -77,7 +77,7 @@ export POST_CTS_TCL    = $(FLOW_DIR)/common/after_clock_tree.tcl
 export PROJECT_SDC     = $(SDC_FILE)
 
 # Repair
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
 
 # Placed report
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl

@@ -3,6 +3,10 @@
 # Leave the clock driver out, as the view would count it into every arc
 set ::writing_views 1
 
+# Propagate the clock once the database holds a tree
+set stage [string range [file tail $::env(VIEW_ODB)] 0 0]
+set ::clock_tree_built [expr {$stage >= 4}]
+
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -10,10 +14,12 @@ read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Take extracted wires once the partition is routed, else the placement estimate
-if {[info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)]} {
-  read_spef $::env(VIEW_SPEF)
-  set_propagated_clock [all_clocks]
+# Extract a routed database, else estimate the wires from the placement
+if {$stage >= 5} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(VIEW_LIB)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
