@@ -6,7 +6,7 @@ set -euo pipefail
 layout=${1:?usage: flow_check.sh LAYOUT_FOLDER [SDC]}
 sdc=${2:-constraints/partition_func.sdc}
 logs=$layout/logs/asap7/partition/base
-odb=$layout/results/asap7/partition/base/3_place.odb
+odb=$layout/results/asap7/partition/base/3_6_place_repair_timing.odb
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 failed=0
 
@@ -34,7 +34,7 @@ read_sdc $sdc
 puts "== setup"
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops
 puts "== placement"
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} { puts "PLACEMENT-ILLEGAL \$message" }
 puts "== macros"
 set block [ord::get_db_block]
 set die [\$block getDieArea]
@@ -74,12 +74,12 @@ puts "== end"
 TCL
 report=$layout/flow_check.log
 laypnr -exit "$script" > "$report" 2>&1 || { tail -20 "$report"; echo "flow-check: FAIL, the check did not run"; exit 1; }
-sed -n '/^== setup/,$p' "$report" | grep -v "^$" | head -60
+sed -n '/^== setup/,$p' "$report" | grep -v "^$" | head -60 || true
 
 # Judge the report
 grep -q "^== end" "$report" || { echo "flow-check: FAIL, the check stopped early"; exit 1; }
 # Ports that the SDC bounds by set_max_delay alone need no port delay
-bounded=$(grep -o "set_max_delay.*-from \[get_ports [^]]*\]" "$sdc" | sed 's/.*get_ports //; s/[]{}]//g' | tr '\n' ' ')
+bounded=$(grep -o "set_max_delay.*-from \[get_ports [^]]*\]" "$sdc" | sed 's/.*get_ports //; s/[]{}]//g' | tr '\n' ' ' || true)
 loose=$(awk '/unconstrained endpoint|missing set_input_delay|missing set_output_delay|no clock/ {listing = 1; next}
              /^Warning|^==/ {listing = 0} listing && NF {print $1}' "$report" | while read -r name; do
     skip=0
@@ -96,7 +96,7 @@ if grep -q "STA-03[0-9][0-9]\].* not found" "$report"; then
     echo "flow-check: FAIL, a constraint matches nothing"
     failed=1
 fi
-if grep -q "MACRO-ILLEGAL\|DPL-" "$report"; then
+if grep -q "MACRO-ILLEGAL\|PLACEMENT-ILLEGAL\|DPL-" "$report"; then
     echo "flow-check: FAIL, illegal placement"
     failed=1
 fi
