@@ -54,8 +54,9 @@ floorplan-check: build/partition/placed.def
 	CHECK_LEVEL=partition CHECK_DEF=build/partition/placed.def openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Every landing runs these. A step that can't run counts as failed.
-CI_STEPS = model-check check-partition check-slice synth-partition check-incrementer synth-slice \
-	sim-4state place-partition flow-check equiv-partition early-partition early-slice floorplan-check
+CI_STEPS = model-check check-partition check-slice synth-partition check-incrementer sim-4state \
+	place-partition flow-check floorplan-check equiv-partition early-partition \
+	views-partition synth-slice early-slice
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$SECONDS; \
@@ -69,8 +70,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The whole flow and sign-off at both levels
-signoff: synth-partition place-partition
-	$(MAKE) route-partition views-partition synth-slice route-slice
+signoff:
+	$(MAKE) synth-partition place-partition route-partition views-partition
+	$(MAKE) synth-slice place-slice route-slice
 	signoff run signoff/partition.toml
 	signoff run signoff/slice.toml
 

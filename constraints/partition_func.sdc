@@ -25,10 +25,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set inputs [get_ports -filter "direction == input" {rst_n bc_* col_* cfg_* scan_in*}]
+set inputs [get_ports -filter "direction == input" {rst_n part_id* bc_* col_* cfg_* scan_in*}]
 set outputs [get_ports -filter "direction == output" {bc_* col_* sts_* scan_out*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports part_id*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports scan_en]
 set_load 5 $outputs
 
 # Drive the clock pin too, except while layout writes the timing views,
@@ -51,7 +51,3 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 850 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# part_id is tied to the instance number at the slice and never toggles, so it
-# gets a one-period bound in place of a budget, and no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports part_id*] 1176
-set_false_path -hold -from [get_ports part_id*]

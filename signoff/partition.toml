@@ -51,6 +51,12 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.85]
 
+# part_id is registered at its pin like every other input, and tied at the slice
+[[timing.port]]
+name = "part_id*"
+modes = ["func"]
+input_ns = [0.0, 0.85]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -75,8 +81,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-[[crossing]]
-scheme = "static"
-from = ["part_id"]
-reason = "tied to the instance number at the slice"
