@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CORES ?= 4
 
 .PHONY: all model-check bench early early-partition early-slice check-partition check-slice \
 	mutants-partition mutants-slice flow-check floorplan-check ci signoff clean
@@ -22,26 +23,26 @@ bench:
 
 # Sign-off of the sources: lock, design description and testbench
 check-partition:
-	signoff run signoff/partition.toml --only lock,design,bench
+	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only lock,design,bench
 
 check-slice:
-	signoff run signoff/slice.toml --only lock,design,bench
+	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --only lock,design,bench
 
 mutants-partition:
-	signoff run signoff/partition.toml --only mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only mutants
 
 mutants-slice:
-	signoff run signoff/slice.toml --only mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --only mutants
 
 # Constraints and taps before routing. The slice is judged on its netlist
 # until its own flow places it.
 early: early-partition early-slice
 
 early-partition: build/partition/placed.def
-	signoff run signoff/partition.toml --early build/partition/placed.def
+	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --early build/partition/placed.def
 
 early-slice: $(SLICE_NETLIST)
-	signoff run signoff/slice.toml --early $(SLICE_NETLIST)
+	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --early $(SLICE_NETLIST)
 
 build/partition/placed.def:
 	$(MAKE) place-partition
@@ -73,8 +74,8 @@ ci:
 signoff:
 	$(MAKE) synth-partition place-partition route-partition views-partition
 	$(MAKE) synth-slice place-slice route-slice
-	signoff run signoff/partition.toml
-	signoff run signoff/slice.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml
+	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml
 
 clean:
 	rm -rf build/synth build/sim build/equiv build/layout build/partition build/signoff
