@@ -11,3 +11,5 @@ slice-synth-2,2026-12-25,slice,synthesis,0.003,,,,,4345.7,,The ring reset bounde
 partition-synth-2,2026-12-25,partition,synthesis,0.000,,,,,4434.7,,RTL after the partition's first fixes at LANES = 2: 29114 cells with 7611 registers. SLVT 6.8%. The placed netlist of partition-place-3 is proved equal to the RTL.
 partition-synth-lanes4-2,2026-12-25,partition,synthesis,0.000,,,,,5643.5,,The same RTL at LANES = 4: 36851 cells with 9695 registers. SLVT 6.4%.
 slice-synth-3,2026-12-25,slice,synthesis,0.002,,,,,4317.2,,Partition read from its slow view: 25519 cells with 8588 registers and the 8 partitions. SLVT 5.8%.
+partition-route-1,2026-12-25,partition,routed,0.074,0.000,0.006,0,0,5793.8,52.6,tree 179-246 ps at SS; M5 straps at 2.7 um; 10 ps hold margin; about 4950 hold buffers; extracted by the router's own extraction
+slice-route-1,2026-12-25,slice,routed,0.039,0.000,0.003,0,0,7019.5,81.1,spine registers 478-589 ps at SS with 112 ps of skew; about 15300 hold buffers take the slice to 48397 cells

@@ -17,7 +17,8 @@ export CORNER               = WC
 # Partitions, as their abstract and timing views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dre_partition.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/dre_partition_slow.lib
-export GDS_ALLOW_EMPTY = fake.* dre_partition
+export ADDITIONAL_GDS   = $(PROJECT_ROOT)/build/layout/partition/final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Timing corners
 export CORNERS        = slow fast
@@ -70,13 +71,21 @@ export SPARE_ANCHORS       = u_distributor u_collector u_ring
 export SPARE_CLOCK         = u_core_clock_mux.u_mux/Y
 
 # Clock tree
+# The spine gets 300 ps to each partition's clk and 40 ps of skew, and the
+# partitions' views carry their own tree to their registers.
 export CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export PRE_CTS_TCL     = $(FLOW_DIR)/common/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL    = $(FLOW_DIR)/common/after_clock_tree.tcl
+export PROJECT_SDC     = $(SDC_FILE)
 
 # Repair
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/slice/layer_rc.tcl
 
 # Placed report
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
