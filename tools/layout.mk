@@ -130,3 +130,16 @@ route-partition: cts-partition
 	cp $(call layout_results,partition)/6_final.def $(LAYOUT_HOME)/partition/final.def
 	cp $(call layout_results,partition)/6_final.gds $(LAYOUT_HOME)/partition/final.gds
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) views-partition PARTITION_SOURCE=6_final
+
+# Clock tree and routing of the slice, with the spine's skew budget
+SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40
+
+.PHONY: cts-slice route-slice
+cts-slice:
+	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) 'CTS_ARGS=$(SLICE_CTS_ARGS)' cts)
+	$(call layout_def,slice,4_cts)
+
+route-slice: cts-slice
+	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) 'CTS_ARGS=$(SLICE_CTS_ARGS)' route finish)
+	cp $(call layout_results,slice)/6_final.def $(LAYOUT_HOME)/slice/final.def
+	cp $(call layout_results,slice)/6_final.gds $(LAYOUT_HOME)/slice/final.gds
