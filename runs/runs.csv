@@ -13,3 +13,5 @@ partition-synth-lanes4-2,2026-12-25,partition,synthesis,0.000,,,,,5643.5,,The sa
 slice-synth-3,2026-12-25,slice,synthesis,0.002,,,,,4317.2,,Partition read from its slow view: 25519 cells with 8588 registers and the 8 partitions. SLVT 5.8%.
 partition-route-1,2026-12-25,partition,routed,0.074,0.000,0.006,0,0,5793.8,52.6,tree 179-246 ps at SS; M5 straps at 2.7 um; 10 ps hold margin; about 4950 hold buffers; extracted by the router's own extraction
 slice-route-1,2026-12-25,slice,routed,0.039,0.000,0.003,0,0,7019.5,81.1,spine registers 478-589 ps at SS with 112 ps of skew; about 15300 hold buffers take the slice to 48397 cells
+partition-route-2,2026-12-25,partition,routed,0.060,0.000,0.006,0,0,5479.7,51.7,scan chains reordered by clock leaf after the tree: 1175 hold buffers in place of about 4950
+slice-route-2,2026-12-25,slice,routed,0.063,0.000,-0.020,0,0,6276.4,80.9,scan reorder: 6266 hold buffers in place of about 15300 and 39377 cells; res_data outputs miss hold at FF by 20 ps

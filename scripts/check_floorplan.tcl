@@ -55,6 +55,11 @@ proc um {value} {
   return [expr {$value / $dbu}]
 }
 
+# Fill and decap cells count neither as cells nor as spares
+proc filler {master} {
+  return [expr {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]}]
+}
+
 proc masters_named {block pattern} {
   set found {}
   foreach inst [$block getInsts] {
@@ -74,6 +79,9 @@ item [expr {$top_layer eq $wanted}] routing_layers "MAX_ROUTING_LAYER $top_layer
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[filler $master]} {
+    continue
+  }
   if {[$master isBlock] || [$master isCore] || [$master getType] eq "CORE_WELLTAP"} {
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
   }
@@ -280,7 +288,7 @@ set cell_area 0.0
 set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isCore] || [string match TAPCELL* [$master getName]]} {
+  if {![$master isCore] || [filler $master] || [string match TAPCELL* [$master getName]]} {
     continue
   }
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
@@ -297,7 +305,8 @@ set far 0
 set worst 0.0
 set worst_name ""
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {![$master isCore] || [filler $master] || [string match TAPCELL* [$master getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -1,5 +1,7 @@
 # Timing repair on the built tree
 
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+
 # Read the constraints again, so that the clocks are propagated and the port
 # budgets count from the mean arrival at the port registers
 set ::clock_tree_built 1
