@@ -4,6 +4,7 @@ LAYPNR        ?= /usr/local/bin/laypnr
 LAYOUT_CORES  ?= 4
 LAYOUT_HOME   ?= $(CURDIR)/build/layout
 FLOW_HOME     ?= /opt/orfs/flow
+LAYOUT_MK     := $(lastword $(MAKEFILE_LIST))
 
 # Run one level of the stock flow with the project's settings and hooks
 # DONT_USE_CELLS goes on the command line, because the platform sets it.
@@ -119,7 +120,7 @@ power-sources:
 PARTITION_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40
 
 .PHONY: cts-partition
-cts-partition:
+cts-partition: place-partition
 	$(call layout_flow,partition,$(PARTITION_INPUTS) $(PARTITION_KEEP) 'CTS_ARGS=$(PARTITION_CTS_ARGS)' cts)
 	$(call layout_def,partition,4_cts)
 
@@ -129,13 +130,13 @@ route-partition: cts-partition
 	$(call layout_flow,partition,$(PARTITION_INPUTS) $(PARTITION_KEEP) 'CTS_ARGS=$(PARTITION_CTS_ARGS)' route finish)
 	cp $(call layout_results,partition)/6_final.def $(LAYOUT_HOME)/partition/final.def
 	cp $(call layout_results,partition)/6_final.gds $(LAYOUT_HOME)/partition/final.gds
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) views-partition PARTITION_SOURCE=6_final
+	$(MAKE) -f $(LAYOUT_MK) views-partition PARTITION_SOURCE=6_final
 
 # Clock tree and routing of the slice, with the spine's skew budget
 SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40
 
 .PHONY: cts-slice route-slice
-cts-slice:
+cts-slice: place-slice
 	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) 'CTS_ARGS=$(SLICE_CTS_ARGS)' cts)
 	$(call layout_def,slice,4_cts)
 
