@@ -854,7 +854,7 @@ module dre_slice_tb;
     worst = 0;
     for (head = 0; head < 4; head++) begin
       last = expected_count[head] - 1;
-      tokens_measured = longint'(last - 2);
+      tokens_measured = longint'(last) - 64'sd2;
       if (tokens_measured < 16) begin
         fail($sformatf("head %0d has %0d records, too few for the throughput figure", head,
                        expected_count[head]));
@@ -928,20 +928,19 @@ module dre_slice_tb;
   task automatic run_backpressure();
     logic [15:0] tokens [4];
     load_case("workload");
-    keep_first_records(16);
     progress_label = "backpressure";
     check_mode = CHECK_CASE;
     restart_records();
     gap_percent = 30;
     ready_low_percent = 10;
     ready_burst_max = 40;
-    enqueue_records(0, 16);
+    enqueue_case();
 
     // Stall the result stream hard for a while in the middle
     wait_core(PASS_CYCLES + PASS_CYCLES / 3);
     note("holding res_ready low for 3000 cycles");
     ready_hold_left = 3000;
-    wait_records("backpressure", longint'(PASS_CYCLES) * 20);
+    wait_records("backpressure", longint'(PASS_CYCLES) * 30);
     gap_percent = 0;
     ready_low_percent = 0;
     expected_tokens(tokens);
@@ -1253,22 +1252,26 @@ module dre_slice_tb;
   // Reset in each cycle of a settings transfer and of a status read
   int probe_wait;
 
-  task automatic probe_head(input int head, input bit enabled, input string what);
-    longint previous;
-    longint start;
-    previous = beats_total[head];
+  longint probe_previous;
+
+  task automatic start_probe(input int head);
+    probe_previous = beats_total[head];
     enqueue_beat(128'h0, head, 5, 1'b1, 1'b1);
-    wait_queue_empty(what, 2000);
+  endtask
+
+  task automatic finish_probe(input int head, input bit enabled, input string what);
+    longint start;
+    wait_queue_empty(what, 4000);
     start = cycle;
     if (enabled) begin
-      while (beats_total[head] == previous && cycle - start <= longint'(probe_wait))
+      while (beats_total[head] == probe_previous && cycle - start <= longint'(probe_wait))
         @(posedge core_clk);
-      if (beats_total[head] == previous)
+      if (beats_total[head] == probe_previous)
         fail($sformatf("%s: head %0d should be enabled but its unload did not start", what,
                        head));
     end else begin
       wait_core(probe_wait);
-      if (beats_total[head] != previous)
+      if (beats_total[head] != probe_previous)
         fail($sformatf("%s: head %0d should be disabled but its unload ran", what, head));
     end
   endtask
@@ -1292,7 +1295,7 @@ module dre_slice_tb;
     progress_label = "crossing";
 
     // Measure how soon an unload sends its first beat
-    enqueue_beat(128'h0, 0, 5, 1'b1, 1'b1);
+    start_probe(0);
     wait_queue_empty("calibration", 2000);
     start = cycle;
     while (beats_total[0] == 0) begin
@@ -1345,15 +1348,33 @@ module dre_slice_tb;
           repeat ((transfer == 0) ? 4 : 1) @(posedge ring_clk);
           #(RING_PERIOD_NS + offset_ns);
           driver_flush = 1'b1;
+          expected = (kind == 0) ? setting : 16'h000f;
           case (kind)
             0: pulse_core_reset(RESET_NS);
-            1: pulse_ring_reset(RESET_NS);
+            1: begin
+              // Probe the core while the ring is still in reset, since the core takes
+              // the reset values as soon as it sees the ring reset
+              fork
+                pulse_ring_reset(RESET_NS);
+                begin
+                  wait_core(4);
+                  start_probe(head);
+                  finish_probe(head, 1'b1, what);
+                  if (ring_rst_n !== 1'b0)
+                    note($sformatf("%s: the unload started only after the ring reset", what));
+                end
+              join
+            end
             default: pulse_both_resets(RESET_NS);
           endcase
 
-          // Wait for both domains
-          if (kind != 1)
+          // Present the probe from the first cycle after a core reset, so that it is taken
+          // as soon as tok_ready rises, which must wait for the first settings transfer
+          if (kind != 1) begin
+            start_probe(head);
             wait_tok_ready(what, 4000);
+            finish_probe(head, expected[head], what);
+          end
           wait_ring(8);
           if (kind == 0 && ring_rx_bytes.size() == 0)
             fail($sformatf("%s: the request was not answered", what));
@@ -1362,12 +1383,10 @@ module dre_slice_tb;
             fail($sformatf("%s: the write was answered with %h", what, ring_rx_bytes[0]));
           ring_drain();
 
-          // Read the setting back in the ring domain and probe it in the core domain
-          expected = (kind == 0) ? setting : 16'h000f;
+          // Read the setting back in the ring domain
           ring_read(REG_HEAD_ENABLE, value);
           if (value !== expected)
             fail($sformatf("%s: HEAD_ENABLE reads %h, expected %h", what, value, expected));
-          probe_head(head, expected[head], what);
           note($sformatf("%s: HEAD_ENABLE %h in both domains ok", what, expected));
           combination++;
         end
@@ -1527,7 +1546,7 @@ module dre_slice_tb;
         run_records();
       end
       "backpressure": begin
-        watchdog_cycles = longint'(PASS_CYCLES) * 25;
+        watchdog_cycles = longint'(PASS_CYCLES) * 32;
         run_backpressure();
       end
       "ring": begin
