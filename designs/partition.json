@@ -74,9 +74,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/partition/config.mk",
     "sdc": [
-      "constraints/partition_func.sdc"
+      "constraints/partition_func.sdc",
+      "constraints/partition_shift.sdc"
     ]
   },
   "goal": {

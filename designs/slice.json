@@ -91,9 +91,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/slice/config.mk",
     "sdc": [
-      "constraints/slice_func.sdc"
+      "constraints/slice_func.sdc",
+      "constraints/slice_shift.sdc"
     ]
   },
   "goal": {
