@@ -195,12 +195,25 @@ module dre_error_scale
   logic [47:0] error_words;
   logic [95:0] output_words;
 
+  // Hold the first three rows of a group, since the fourth leaves directly
   always_ff @(posedge unit_clk) begin
     if (busy && step == TAKE_CORRECTION) begin
-      error_words[16*row[1:0] +: 16] <= error;
+      case (row[1:0])
+        2'd0: error_words[15:0] <= error;
+        2'd1: error_words[31:16] <= error;
+        2'd2: error_words[47:32] <= error;
+        default: begin
+        end
+      endcase
     end
     if (busy && step == OUTPUT_READY) begin
-      output_words[32*row[1:0] +: 32] <= add_out;
+      case (row[1:0])
+        2'd0: output_words[31:0] <= add_out;
+        2'd1: output_words[63:32] <= add_out;
+        2'd2: output_words[95:64] <= add_out;
+        default: begin
+        end
+      endcase
     end
   end
 
