@@ -893,6 +893,55 @@ module dre_slice_tb;
     note("rank_one: the first output of head 0 is 1.0 within BF16 precision on every row");
   endtask
 
+  // Load every head with -Inf in column 2 of rows 5 and 69 and send a token whose key
+  // includes that column and whose query leaves it out. The query reduction then meets
+  // -Inf times 0 while the key reduction meets -Inf, and the correction is +Inf, so the
+  // output is exactly NaN on those two rows and +0 on every other row.
+  task automatic run_infinite_rows();
+    int head;
+    int beat;
+    logic [127:0] data;
+    logic [143:0] line;
+
+    core_reset_and_wait("infinite rows");
+    for (head = 0; head < 4; head++)
+      for (beat = 0; beat < 4096; beat++) begin
+        data = '0;
+        if (beat == 32 * 5 || beat == 32 * 69)
+          data[95:64] = 32'hff80_0000;
+        enqueue_beat(data, head, 4, beat == 0, beat == 4095);
+      end
+    for (head = 0; head < 4; head++) begin
+      for (beat = 0; beat < 16; beat++) begin
+        enqueue_beat((beat == 0) ? {80'h0, 16'h3f80, 16'h0, 16'h3f80} : 128'h0, head, 0,
+                     beat == 0, 1'b0);
+        enqueue_beat((beat == 0) ? {112'h0, 16'h3f80} : 128'h0, head, 1, 1'b0, 1'b0);
+      end
+      for (beat = 0; beat < 16; beat++)
+        enqueue_beat(128'h0, head, 2, 1'b0, 1'b0);
+      enqueue_beat({96'h0, 32'h3f80_0000}, head, 3, 1'b0, 1'b1);
+    end
+
+    // Expect one output record per head
+    for (head = 0; head < 4; head++) begin
+      for (beat = 0; beat < 32; beat++) begin
+        line = '0;
+        line[142:141] = 2'(head);
+        line[139:128] = 12'(beat);
+        if (beat == 1 || beat == 17)
+          line[63:32] = 32'h7fc0_0000;
+        res_mem[32 * head + beat] = line;
+      end
+      expected_line[head][0] = 32 * head;
+      expected_kind[head][0] = 0;
+      expected_count[head] = 1;
+    end
+    restart_records();
+    progress_label = "infinite rows";
+    check_mode = CHECK_CASE;
+    wait_records("infinite rows", longint'(PASS_CYCLES) * 10);
+  endtask
+
   task automatic run_numerics();
     logic [15:0] tokens [4];
     run_case("rank_one", longint'(PASS_CYCLES) * 10);
@@ -903,6 +952,7 @@ module dre_slice_tb;
     run_case("specials", longint'(PASS_CYCLES) * 30);
     expected_tokens(tokens);
     check_counters("specials", 16'h0000, tokens);
+    run_infinite_rows();
   endtask
 
   task automatic run_state();
@@ -1534,7 +1584,7 @@ module dre_slice_tb;
         run_workload();
       end
       "numerics": begin
-        watchdog_cycles = longint'(PASS_CYCLES) * 45;
+        watchdog_cycles = longint'(PASS_CYCLES) * 55;
         run_numerics();
       end
       "state": begin
