@@ -132,6 +132,7 @@ module dre_error_scale
   (* keep *)
   logic [31:0] error_whole;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        round_low;
   logic        round_up;
   logic [15:0] error;
   logic [31:0] scale;
@@ -140,8 +141,18 @@ module dre_error_scale
   // The increment input stays on a kept tie cell because revision B drives it
   // from a round-to-nearest-even bit built from spare cells as a metal-only change.
   dre_tie_low u_round_tie (
-    .low(round_up)
+    .low(round_low)
   );
+
+  // Register the tie so that timing sees the increment input switch and sizes
+  // the carry chain for the round-up bit that revision B connects in its place.
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      round_up <= 1'b0;
+    end else begin
+      round_up <= round_low;
+    end
+  end
 
   // Sequence the operations
   always_ff @(posedge unit_clk) begin

@@ -26,10 +26,30 @@ def read_netlist(path):
     return cells
 
 
+def follow(start, readers):
+    """Registers and gate count reached from a net through combinational cells."""
+    reached, gates, seen, waiting = set(), 0, set(), [start]
+    while waiting:
+        net = waiting.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for master, name, pins in readers.get(net, []):
+            if master.startswith(("DFF", "SDF")):
+                reached.add(name)
+                continue
+            if not master.endswith("_ASAP7_75t_L") and not master.endswith("_ASAP7_75t_SL"):
+                continue
+            gates += 1
+            waiting += [out for pin, out in pins.items() if pin in OUTPUT_PINS]
+    return reached, gates
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Find the BF16 rounding incrementer behind its kept tie cell.")
+    parser = argparse.ArgumentParser(description="Find the BF16 rounding incrementer behind its registered tie cell.")
     parser.add_argument("netlist")
     parser.add_argument("--tie", default=r"u_error_scale\.u_round_tie\.u_tie$", help="tie cell instance (regular expression)")
+    parser.add_argument("--register", default=r"u_error_scale\.round_up\b", help="increment input register (regular expression)")
     parser.add_argument("--result", default=r"u_error_scale\.error\[(\d+)\]", help="result register bits (regular expression)")
     parser.add_argument("--bits", type=int, default=16)
     args = parser.parse_args()
@@ -51,26 +71,29 @@ def main():
             if pin not in OUTPUT_PINS:
                 readers.setdefault(net, []).append(cell)
 
-    # Follow the increment input through logic to the registers that it reaches
-    reached, gates, seen, waiting = set(), 0, set(), [tie_net]
-    while waiting:
-        net = waiting.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for master, name, pins in readers.get(net, []):
-            if master.startswith(("DFF", "SDF")):
-                reached.add(name)
-                continue
-            if not master.endswith("_ASAP7_75t_L") and not master.endswith("_ASAP7_75t_SL"):
-                continue
-            gates += 1
-            waiting += [out for pin, out in pins.items() if pin in OUTPUT_PINS]
+    # The tie must reach the increment input register and nothing else
+    reached, gates = follow(tie_net, readers)
+    registers = [cell for cell in cells if cell[1] in reached and re.search(args.register, cell[1])]
+    others = sorted(name for name in reached if not re.search(args.register, name))
+    print(f"incrementer: tie reaches {len(reached)} registers through {gates} gates")
+    if len(registers) != 1 or others:
+        sys.exit(f"incrementer: FAIL, the tie must feed one register matching {args.register}; "
+                 f"found {[cell[1] for cell in registers]}, and also {others[:4]}")
+    master, name, pins = registers[0]
+    outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+    print(f"incrementer: increment input register {name} ({master}) drives {outputs}")
 
-    # Every result bit must depend on the increment input through the carry chain
+    # Follow the increment input through the carry chain to the result registers
+    reached, gates = set(), 0
+    for net in outputs:
+        more, count = follow(net, readers)
+        reached |= more
+        gates += count
+
+    # Every result bit must depend on the increment input
     bits = {int(match[1]) for name in reached if (match := re.search(args.result, name))}
     missing = sorted(set(range(args.bits)) - bits)
-    print(f"incrementer: {gates} gates between the tie and {len(reached)} registers, {len(bits)} of {args.bits} result bits")
+    print(f"incrementer: {gates} gates between the register and {len(reached)} registers, {len(bits)} of {args.bits} result bits")
     if missing:
         sys.exit(f"incrementer: FAIL, result bits {missing} do not depend on the increment input")
     print("incrementer: PASS")
