@@ -307,10 +307,10 @@ does not touch the state, the buffers or any pass, and the core domain's
 counters keep counting. During the reset ``ring_out_valid`` is low, and bytes
 that arrive are neither executed nor forwarded. After the reset the slice
 drops its input until it has seen ``ring_in_valid`` low in a cycle after the
-reset. The reset ends inside the slice three ring cycles after
-``ring_rst_n`` rises, so a packet whose first byte comes in one of the first
-three ring cycles after the rise is dropped whole, and a packet that starts
-later is handled. When the ring reset ends,
+reset. The reset ends inside the slice at the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises, so a packet whose first byte is
+taken at one of the first four rising edges after the rise is dropped whole,
+and a packet whose first byte comes later is handled. When the ring reset ends,
 the ring sends every setting again and the core domain sends its status.
 
 Both handshakes are held idle while either domain is in reset. A transfer
