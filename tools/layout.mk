@@ -132,8 +132,9 @@ route-partition: cts-partition
 	cp $(call layout_results,partition)/6_final.gds $(LAYOUT_HOME)/partition/final.gds
 	$(MAKE) -f $(LAYOUT_MK) views-partition PARTITION_SOURCE=6_final
 
-# Clock tree and routing of the slice, with the spine's skew budget
-SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40
+# Clock tree and routing of the slice, with the spine's skew budget. The
+# clock muxes stay single, because the ring tree is delayed at its mux.
+SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40 -no_gate_clones
 
 .PHONY: cts-slice route-slice
 cts-slice: place-slice
