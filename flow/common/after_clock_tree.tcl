@@ -6,6 +6,9 @@ source $::env(FLOW_DIR)/common/scan_reorder.tcl
 # budgets count from the mean arrival at the port registers
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
+if {[info exists ::env(RING_CLOCK_ROOT)]} {
+  source $::env(FLOW_DIR)/slice/balance_ring.tcl
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
