@@ -9,6 +9,7 @@ module dre_bank_ctrl
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_pin_n,
   input  logic                 cfg_enable,
 
   // Queued passes
@@ -329,7 +330,7 @@ module dre_bank_ctrl
 
     // Check that a bank is never read and written in one cycle
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && rst_pin_n) begin
         assert (!(read && (write_back || write_load || zeroing))) else $error("bank %0d read and written in one cycle", bank);
       end
     end

@@ -6,6 +6,7 @@ module dre_error_scale
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_pin_n,
   input  logic         scan_en,
 
   // Row sums from the reductions
@@ -239,7 +240,7 @@ module dre_error_scale
 
   // Check that rows never overlap
   always_ff @(posedge unit_clk) begin
-    if (rst_n && row_valid) begin
+    if (rst_n && rst_pin_n && row_valid) begin
       assert (!busy) else $error("error-and-scale row started while busy");
     end
   end

@@ -49,7 +49,7 @@ module dre_part_output
   assign write_entry = output_push ? {COL_OUTPUT, 7'd0, output_index, output_parity, output_data} : {COL_STATE, unload_index, unload_parity, unload_data};
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rst_pin_n) begin
       assert (!(output_push && unload_push)) else $error("output word and state word in one cycle");
     end
   end
@@ -104,7 +104,7 @@ module dre_part_output
 
   // Check that the buffer never overflows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rst_pin_n) begin
       assert (!(write && !pop && count == COUNT_BITS'(OUT_DEPTH))) else $error("output buffer overflow");
     end
   end

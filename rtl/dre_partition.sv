@@ -39,7 +39,9 @@ module dre_partition
 
   assign scan_out = 2'b00;
 
-  // Register the inputs at the pins
+  // Register the inputs at the pins. The units check their assertions only
+  // while both rst_n and rst_q are high, because rst_q starts at random and
+  // the slice clears rst_n from the moment its reset pin falls.
   logic         rst_q;
   logic [2:0]   part_id_q;
   logic         bc_valid_q;
@@ -115,6 +117,7 @@ module dre_partition
   dre_bank_ctrl u_bank_ctrl (
     .clk(clk),
     .rst_n(rst_q),
+    .rst_pin_n(rst_n),
     .cfg_enable(cfg_enable_q),
     .pass_ready(pass_ready),
     .pass_token(pass_token),
@@ -197,6 +200,7 @@ module dre_partition
   dre_token_ctrl u_token_ctrl (
     .clk(clk),
     .rst_n(rst_q),
+    .rst_pin_n(rst_n),
     .scan_en(scan_en),
     .head(part_id_q[2:1]),
     .half(part_id_q[0]),
@@ -342,7 +346,7 @@ module dre_partition
 
   // Check that both reductions finish together
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_n && rst_q) begin
       assert (key_row_valid == query_row_valid) else $error("reductions out of step");
     end
   end
@@ -356,6 +360,7 @@ module dre_partition
   dre_error_scale u_error_scale (
     .clk(clk),
     .rst_n(rst_q),
+    .rst_pin_n(rst_n),
     .scan_en(scan_en),
     .row_valid(key_row_valid),
     .row_in(row_tag),

@@ -71,20 +71,51 @@ module dre_slice (
   );
 
   // Register the core reset twice on its way out, with a second stage for
-  // each partition and for each spine unit
+  // each partition and for each spine unit. Each stage clears as soon as the
+  // stage before it does and releases one cycle after it, so every unit is in
+  // reset from the moment the pin falls. The synchroniser already holds the
+  // reset off in shift, so these stages need no scan_mode of their own.
   logic       core_tree_rst_n;
   logic [7:0] part_rst_n;
   logic       distributor_rst_n;
   logic       collector_rst_n;
   logic       ring_core_rst_n;
 
-  always_ff @(posedge core_domain_clk) begin
-    core_tree_rst_n <= core_synced_rst_n;
-    part_rst_n <= {8{core_tree_rst_n}};
-    distributor_rst_n <= core_tree_rst_n;
-    collector_rst_n <= core_tree_rst_n;
-    ring_core_rst_n <= core_tree_rst_n;
-  end
+  dre_reset_sync #(
+    .STAGES(1)
+  ) u_core_tree_reset (
+    .clk(core_domain_clk),
+    .raw_rst_n(core_synced_rst_n),
+    .scan_mode(1'b0),
+    .rst_n(core_tree_rst_n)
+  );
+
+  dre_reset_sync #(
+    .STAGES(1)
+  ) u_distributor_reset (
+    .clk(core_domain_clk),
+    .raw_rst_n(core_tree_rst_n),
+    .scan_mode(1'b0),
+    .rst_n(distributor_rst_n)
+  );
+
+  dre_reset_sync #(
+    .STAGES(1)
+  ) u_collector_reset (
+    .clk(core_domain_clk),
+    .raw_rst_n(core_tree_rst_n),
+    .scan_mode(1'b0),
+    .rst_n(collector_rst_n)
+  );
+
+  dre_reset_sync #(
+    .STAGES(1)
+  ) u_ring_core_reset (
+    .clk(core_domain_clk),
+    .raw_rst_n(core_tree_rst_n),
+    .scan_mode(1'b0),
+    .rst_n(ring_core_rst_n)
+  );
 
   // Decode the records and form the norms
   logic         distributor_tok_ready;
@@ -239,6 +270,15 @@ module dre_slice (
       assign pin_valid = bc_far_valid;
       assign pin_beat = bc_far_beat;
     end
+
+    dre_reset_sync #(
+      .STAGES(1)
+    ) u_reset (
+      .clk(core_domain_clk),
+      .raw_rst_n(core_tree_rst_n),
+      .scan_mode(1'b0),
+      .rst_n(part_rst_n[p])
+    );
 
     dre_partition u_part (
       .clk(core_domain_clk),

@@ -14,6 +14,7 @@ module dre_token_ctrl
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_pin_n,
   input  logic          scan_en,
   input  logic [1:0]    head,
   input  logic          half,
@@ -139,7 +140,7 @@ module dre_token_ctrl
 
   // Check that the skid buffer never overflows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rst_pin_n) begin
       assert (!(push && !pop && count == SKID_BITS'(SKID_DEPTH))) else $error("skid buffer overflow");
     end
   end
@@ -346,7 +347,7 @@ module dre_token_ctrl
 
   // Check that no buffer macro is read twice in a cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && rst_pin_n) begin
       assert (!(read_key[0] && read_key_prev[0])) else $error("key buffer 0 read twice in a cycle");
       assert (!(read_key[1] && read_key_prev[1])) else $error("key buffer 1 read twice in a cycle");
       assert (!(read_error && read_value)) else $error("value buffer read twice in a cycle");
