@@ -11,6 +11,16 @@ if {[info exists ::env(RING_CLOCK_ROOT)]} {
 }
 estimate_parasitics -placement
 repair_timing_helper
+
+# Repair hold in shift too, then go back to the func constraints
+# The flow repairs one mode, and scan hops between the core and ring trees
+# only meet in shift, where both run on scan_clk.
+if {[info exists ::env(PROJECT_SHIFT_SDC)]} {
+  read_sdc $::env(PROJECT_SHIFT_SDC)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  read_sdc $::env(PROJECT_SDC)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

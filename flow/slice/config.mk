@@ -81,6 +81,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL    = $(FLOW_DIR)/common/after_clock_tree.tcl
 export PROJECT_SDC     = $(SDC_FILE)
 export RING_CLOCK_ROOT = u_ring_clock_mux.u_mux/Y
+export PROJECT_SHIFT_SDC = $(PROJECT_ROOT)/constraints/slice_shift.sdc
 
 # Repair
 export HOLD_SLACK_MARGIN  = 10
