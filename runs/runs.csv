@@ -15,3 +15,4 @@ partition-route-1,2026-12-25,partition,routed,0.074,0.000,0.006,0,0,5793.8,52.6,
 slice-route-1,2026-12-25,slice,routed,0.039,0.000,0.003,0,0,7019.5,81.1,spine registers 478-589 ps at SS with 112 ps of skew; about 15300 hold buffers take the slice to 48397 cells
 partition-route-2,2026-12-25,partition,routed,0.060,0.000,0.006,0,0,5479.7,51.7,scan chains reordered by clock leaf after the tree: 1175 hold buffers in place of about 4950
 slice-route-2,2026-12-25,slice,routed,0.063,0.000,-0.020,0,0,6276.4,80.9,scan reorder: 6266 hold buffers in place of about 15300 and 39377 cells; res_data outputs miss hold at FF by 20 ps
+slice-route-3,2026-12-25,slice,routed,0.063,0.000,-0.004,0,0,6308.2,80.9,ring tree balanced to the core mean and hold repaired in shift too; sign-off slack and clocks: 2 hold endpoints miss by 4.4 ps at FF; shift output setup fails on core_rst_n to res_valid and tok_ready
