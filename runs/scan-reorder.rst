@@ -43,3 +43,25 @@ mean arrival at the port registers. The router's repair did not see them
 with its wire estimate. The slice is still over the ceiling of 24,000 cells,
 and its spine latency (453 to 585 ps at SS) and skew (131 ps) are open,
 as recorded in slice route 1.
+
+Sign-off on partition route 2
+-----------------------------
+
+Sign-off's placement, macros, grid, routing, slack, clocks and electrical
+checks pass on the routed partition (``build/layout/partition/final.def``):
+
+============================== ==========
+Figure                         Value
+============================== ==========
+Setup slack, func SS (ns)      +0.068
+Hold slack, func FF (ns)       +0.006
+Hold slack, shift FF (ns)      +0.006
+Clock latency at SS (ps)       211
+Register clock skew (ps)       28
+Port skew (ps)                 8
+Clock slew (ps)                26.6
+============================== ==========
+
+Paths through the banks and token buffers are estimates, because those
+macros have a typical view only. DRC, LVS, IR drop, power and equivalence
+were not run on this database.
