@@ -136,6 +136,56 @@ if {$level eq "partition"} {
   item $buffer_ok token_buffers "[llength $buffers] R0 within 20 um of the pin edge"
 }
 
+if {$level eq "slice"} {
+  # Outline on the 50 um bump period
+  set die_w [um [$die dx]]
+  set die_h [um [$die dy]]
+  set outline_ok [expr {fmod($die_w, 50.0) < 0.001 && fmod($die_h, 50.0) < 0.001}]
+  item $outline_ok outline [format "%.2f x %.2f um (multiples of 50)" $die_w $die_h]
+
+  # Partition p = 2h + half in column h, even p above the spine at R0
+  set placed {}
+  foreach inst [masters_named $block dre_partition] {
+    if {[regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+      dict set placed $index $inst
+    }
+  }
+  set wrong {}
+  dict for {index inst} $placed {
+    set box [$inst getBBox]
+    set column [expr {int(([$box xMin] - [$core xMin]) / ([$box getDX] + 12.0 * $dbu))}]
+    set upper [expr {[$box yMin] > [$die dy] / 2}]
+    set orient [$inst getOrient]
+    if {$column != $index / 2 || $upper != ($index % 2 == 0) || $orient ne [expr {$upper ? "R0" : "MX"}]} {
+      lappend wrong "$index:$orient"
+    }
+  }
+  item [expr {[dict size $placed] == 8 && [llength $wrong] == 0}] partition_rows \
+    "[dict size $placed] partitions, [llength $wrong] out of place [lrange $wrong 0 3]"
+
+  # Channels between the columns of each row
+  set widths {}
+  foreach row {R0 MX} {
+    set boxes {}
+    dict for {index inst} $placed {
+      if {[$inst getOrient] eq $row} {
+        lappend boxes [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]]
+      }
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    for {set n 1} {$n < [llength $boxes]} {incr n} {
+      lappend widths [format %.2f [expr {[lindex $boxes $n 0] - [lindex $boxes [expr {$n - 1}] 1]}]]
+    }
+  }
+  set channel_ok [expr {[llength $widths] == 6}]
+  foreach width $widths {
+    if {$width > 12.0 || $width < 0.0} {
+      set channel_ok 0
+    }
+  }
+  item $channel_ok partition_channels "widths $widths um (at most 12)"
+}
+
 # Macro pins on routing tracks: bank and buffer pins run on M4 (y pitch
 # 0.048 um), the partition's pins on M5 (x pitch 0.048 um)
 set pitch [expr {round(0.048 * $dbu)}]
