@@ -27,8 +27,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The core width is the bank row: eight banks of 16.72 um and four
-# pin-access channels of 10 um. The height gives 52% utilisation with
-# the measured cell area (see runs/).
+# pin-access channels of 10 um. The height follows from
+# the measured cell area at about 52% utilisation (see runs/).
 export DIE_AREA  = 0 0 175.92 200.34
 export CORE_AREA = 1.08 1.08 174.84 199.26
 export BANK_CHANNEL_UM = 10.0
