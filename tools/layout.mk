@@ -77,7 +77,15 @@ SLICE_KEEP     = -o $(call layout_results,slice)/1_2_yosys.v -o $(call layout_re
 
 .PHONY: floorplan-slice place-slice
 
-floorplan-slice:
+# Views and GDS of the partition that the slice needs, made if missing
+$(PARTITION_VIEWS)/dre_partition_slow.lib:
+	$(MAKE) -f $(LAYOUT_MK) place-partition
+	$(MAKE) -f $(LAYOUT_MK) views-partition
+
+$(LAYOUT_HOME)/partition/final.gds:
+	$(MAKE) -f $(LAYOUT_MK) route-partition
+
+floorplan-slice: $(PARTITION_VIEWS)/dre_partition_slow.lib
 	mkdir -p $(LAYOUT_HOME)/slice $(CURDIR)/build/slice
 	$(call layout_flow,slice,$(SLICE_INPUTS) floorplan)
 	$(call layout_def,slice,2_floorplan)
@@ -141,7 +149,7 @@ cts-slice: place-slice
 	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) 'CTS_ARGS=$(SLICE_CTS_ARGS)' cts)
 	$(call layout_def,slice,4_cts)
 
-route-slice: cts-slice
+route-slice: $(LAYOUT_HOME)/partition/final.gds cts-slice
 	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) 'CTS_ARGS=$(SLICE_CTS_ARGS)' route finish)
 	cp $(call layout_results,slice)/6_final.def $(LAYOUT_HOME)/slice/final.def
 	cp $(call layout_results,slice)/6_final.gds $(LAYOUT_HOME)/slice/final.gds
