@@ -31,3 +31,4 @@ sim/INVx1_ASAP7_75t_L.v
 sim/TIELOx1_ASAP7_75t_L.v
 sim/fakeram_256x128.v
 sim/fakeregfile_64x64.v
+sim/DFFASRHQNx1_ASAP7_75t_L.v
