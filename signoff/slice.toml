@@ -80,7 +80,7 @@ reason = "request and acknowledge toggles, each into a two-stage synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spine_rst_n", "u_ring_reset_sync.stages[2]"]
+from = ["u_ring_core_reset.stages[0]", "u_ring_reset_sync.stages[2]"]
 reason = "each domain sees the other's synchronised reset through a two-stage synchroniser"
 
 [[crossing]]
