@@ -51,3 +51,9 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 850 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
+
+# Revision B round-up input
+# Revision B replaces this register's output with a round-up bit built from
+# spare gates, which arrives about 250 ps later, so the incrementer's paths
+# from it keep 250 ps of slack now. A tighter bound within the clock.
+set_max_delay 926 -from [get_cells {u_error_scale.round_up*}]
