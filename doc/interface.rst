@@ -330,7 +330,7 @@ registered inside the partition, near its pin.
 Port                    Dir  Meaning
 ======================= ==== ===================================================================
 ``clk``                 in   core clock (``scan_clk`` in shift)
-``rst_n``               in   synchronous reset, active low
+``rst_n``               in   reset, active low, asserted with the slice pin and released on ``clk``
 ``part_id[2:0]``        in   tied instance number
 ``bc_valid``            in   broadcast beat valid
 ``bc_kind[2:0]``        in   0 key, 1 query, 2 value, 3 scalars, 4 state, 5 unload
