@@ -73,6 +73,38 @@ def case_rank_one():
     return first + others[0] + first + others[1] + others[2]
 
 
+def carry_and_infinite_rows(rng, head):
+    """Load, one token and an unload whose correction meets two corner cases.
+
+    Column 0 of every row holds 0x3FFFFFFF and the key is e1, so the correction adds a
+    term of about 0.75 ulp to that element alone. The sum rounds up with a carry out of
+    the fraction and gives exactly 2.0. Rows 3 and 7 mod 8 have an infinite value and so
+    an infinite correction, which meets the zero key elements and makes NaN in every
+    other column of those rows. The unload shows both before a later pass hides them.
+    """
+    almost_two = 0x3FFFFFFF
+    state = [[almost_two, 0, 0, 0] if n % 32 == 0 else [0, 0, 0, 0] for n in range(dm.WORDS)]
+    value = [{3: 0x7F80, 7: 0xFF80}.get(row % 8, 0x4000) for row in range(dm.ROWS)]
+    beta = 0x37400000
+    records = [
+        dm.load_beats(head, state),
+        dm.token_beats(head, E1, gauss_vector(rng), value, beta),
+        dm.unload_beats(head),
+    ]
+
+    # Check that the vectors still reach both cases
+    unloaded = dm.Slice().run([beat for record in records for beat in record])[-1].beats
+    for row in range(dm.ROWS):
+        elements = dm.split32(unloaded[32 * row])
+        if row % 8 in (3, 7):
+            wanted = [0x7F800000 if row % 8 == 3 else 0xFF800000] + [fp.CANONICAL_NAN] * 3
+        else:
+            wanted = [0x40000000, 0, 0, 0]
+        if elements != wanted:
+            raise SystemExit(f"specials: row {row} unloads as {elements}, not {wanted}")
+    return records
+
+
 def case_specials():
     rng = random.Random(3)
 
@@ -85,6 +117,7 @@ def case_specials():
         dm.token_beats(0, tiny, gauss_vector(rng), gauss_vector(rng), fp.ONE),
         random_token(rng, 0),
     ]
+    head0 += carry_and_infinite_rows(random.Random(31), 0)
 
     # Load head 1 with subnormals and signed zeros, and rows 96 to 127 with large values, Inf and NaN
     tiny_values = [0x00000001, 0x807FFFFF, 0x00400000, 0x80000000, 0x00000000]
@@ -211,6 +244,13 @@ def case_records():
     beats += dm.load_beats(3, random_state(rng, 0.05)[:1000])
     beats += random_token(rng, 3)
     beats += dm.unload_beats(3)
+
+    # Send a load with a key beat inside and a 4,097th state beat, then unload it
+    words = [(dm.STATE, dm.join32(word)) for word in random_state(random.Random(51), 0.05)]
+    words.insert(1500, (dm.KEY, dm.join16(ONES[:8])))
+    words.append((dm.STATE, 0x7F800000_7F800000_7F800000_7F800000))
+    beats += dm.frame(1, words)
+    beats += dm.unload_beats(1)
 
     # Change tok_head inside a good record
     good = random_token(rng, 2)

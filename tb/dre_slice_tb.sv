@@ -959,8 +959,13 @@ module dre_slice_tb;
     logic [15:0] tokens [4];
     hold_ready_on_load = 1'b1;
     load_hold_cycles = 1500;
+
+    // Stall the unloads at many words, so that a bank write while the issue waits shows
+    ready_low_percent = 8;
+    ready_burst_max = 30;
     run_case("state", longint'(PASS_CYCLES) * 40);
     hold_ready_on_load = 1'b0;
+    ready_low_percent = 0;
     expected_tokens(tokens);
     check_counters("final", 16'h0000, tokens);
   endtask
