@@ -16,3 +16,5 @@ slice-route-1,2026-12-25,slice,routed,0.039,0.000,0.003,0,0,7019.5,81.1,spine re
 partition-route-2,2026-12-25,partition,routed,0.060,0.000,0.006,0,0,5479.7,51.7,scan chains reordered by clock leaf after the tree: 1175 hold buffers in place of about 4950
 slice-route-2,2026-12-25,slice,routed,0.063,0.000,-0.020,0,0,6276.4,80.9,scan reorder: 6266 hold buffers in place of about 15300 and 39377 cells; res_data outputs miss hold at FF by 20 ps
 slice-route-3,2026-12-25,slice,routed,0.063,0.000,-0.004,0,0,6308.2,80.9,ring tree balanced to the core mean and hold repaired in shift too; sign-off slack and clocks: 2 hold endpoints miss by 4.4 ps at FF; shift output setup fails on core_rst_n to res_valid and tok_ready
+partition-place-4,2026-12-25,partition,placed,0.084,0.000,0.002,19,,5230.9,51.0,committed flow from a clean clone (M5 straps at 2.7 um; buffers on M4 tracks); same placed DEF as the working build; check_floorplan 0 misses
+slice-place-3,2026-12-25,slice,placed,0.039,0.000,0.010,1,,5428.5,80.6,committed flow from a clean clone; route-slice ran from scratch in 4 min 10 s with no router violations
