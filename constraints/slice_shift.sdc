@@ -48,6 +48,8 @@ set_output_delay {*}$scan_outside -min 0 $stream_outputs
 # through one gate, the valid and ready outputs of its domain, which it holds
 # low at once. One period of the reset's own clock bounds these paths, and hold
 # is cut because the release is synchronised inside.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1176
+# In shift both domains run on scan_clk, so core_rst_n is bounded by the
+# scan period. The core period left no room for the 4 ns output budget.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 10000
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
