@@ -19,7 +19,24 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro supply bars
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
+# Token buffer straps
+# Each buffer's current enters the middle of its M4 supply bars, and the
+# bars are too thin to carry it 1.3 um to the core straps, which set the
+# worst drop of the partition. Straps at a fifth of the core pitch cover
+# the buffers instead, with a VDD strap on each buffer's centre line.
+set buffer_master [[ord::get_db] findMaster fakeregfile_64x64]
+set buffer_halo 1.0
+set buffer_strap 0.12
+set buffer_pitch 0.54
+set buffer_centre [expr {$buffer_halo + [$buffer_master getWidth] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set buffer_offset [expr {fmod($buffer_centre - $buffer_strap / 2.0, $buffer_pitch)}]
+define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 MY MX R180} -halo [lrepeat 4 $buffer_halo]
+add_pdn_stripe -grid buffers -layer M5 -width $buffer_strap -spacing 0.072 -pitch $buffer_pitch -offset $buffer_offset
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+
+# State bank supply bars
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 \
   -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M4 M5}
