@@ -80,3 +80,8 @@ if {[llength $kept] > 0} {
 } else {
   puts "scan enable tree: [$root_net getName] drives [llength $loads] pins, already buffered"
 }
+
+# Connect the new cells to the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect

@@ -215,3 +215,8 @@ foreach site $sites {
 }
 puts [format "spares: %d clusters of %d sets, %.1f um2, %.2f%% of %.1f um2 of cells" \
   [llength $sites] $sets $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+
+# Connect the new cells to the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
