@@ -1,0 +1,42 @@
+# Flat timing and clock tree checks of the slice with laypnr
+
+LAYPNR ?= /usr/local/bin/laypnr
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) PARTITION_FINAL=$(PARTITION_FINAL) SLICE_FINAL=$(SLICE_FINAL) CONSTRAINTS_DIR=constraints
+
+# Run a script on the flat slice at each corner and mode, a session each
+define flat_sessions
+@mkdir -p $(CHECKS_DIR)
+@failed=0; \
+for mode in func shift; do \
+	for corner in slow fast; do \
+		log=$(CHECKS_DIR)/$(1)_$${corner}_$${mode}.log; \
+		$(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(2) $(LAYPNR) -exit scripts/$(1).tcl > $$log 2>&1 || failed=1; \
+		grep -E "^(flat|clock)" $$log || { tail -5 $$log; failed=1; }; \
+	done; \
+done; \
+if [ $$failed -eq 0 ]; then echo "$(1): PASS"; else echo "$(1): FAIL"; fi; \
+exit $$failed
+endef
+
+.PHONY: check-flat-timing check-clock-tree check-flat-timing-demo check-clock-tree-demo
+
+check-flat-timing:
+	$(call flat_sessions,flat_timing)
+
+check-clock-tree:
+	$(call flat_sessions,clock_tree)
+
+# The demonstrations pass only when the check fails on its bad input
+check-flat-timing-demo:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow CHECK_DEMO_FAULT=1 $(LAYPNR) -exit scripts/flat_timing.tcl \
+		> $(CHECKS_DIR)/flat_timing_demo.log 2>&1; then grep "^flat" $(CHECKS_DIR)/flat_timing_demo.log; \
+		echo "demo: the check passed a bad input"; exit 1; \
+	else grep "^flat" $(CHECKS_DIR)/flat_timing_demo.log; echo "demo: the check failed as it should"; fi
+
+check-clock-tree-demo:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow CHECK_DEMO_FAULT=1 $(LAYPNR) -exit scripts/clock_tree.tcl \
+		> $(CHECKS_DIR)/clock_tree_demo.log 2>&1; then grep "^clock" $(CHECKS_DIR)/clock_tree_demo.log; \
+		echo "demo: the check passed a bad input"; exit 1; \
+	else grep "^clock" $(CHECKS_DIR)/clock_tree_demo.log; echo "demo: the check failed as it should"; fi
