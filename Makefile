@@ -14,6 +14,8 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/equiv.mk
 -include tools/layout.mk
+include tools/checks.mk
+include scripts/checks.mk
 
 model-check:
 	python3 model/check.py
@@ -76,6 +78,7 @@ signoff:
 	$(MAKE) synth-slice place-slice route-slice
 	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml
 	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml
+	$(MAKE) checks
 
 clean:
 	rm -rf build/synth build/sim build/equiv build/layout build/partition build/signoff

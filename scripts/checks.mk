@@ -1,0 +1,43 @@
+# The project's own sign-off checks on the final layouts
+
+PARTITION_FINAL ?= build/layout/partition/results/asap7/partition/base/6_final
+SLICE_FINAL     ?= build/layout/slice/results/asap7/slice/base/6_final
+CHECKS_DIR      ?= build/checks
+CHECKS_THREADS  ?= 3
+
+# Every check runs, and the target fails at the end if one of them failed
+CHECKS = check-flat-timing check-clock-tree check-spares check-slvt check-scan sim-4state
+
+.PHONY: checks check-spares check-slvt check-scan check-spares-demo check-slvt-demo check-scan-demo
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+		echo "== checks: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== checks: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+check-spares:
+	python3 scripts/spares.py --partition $(PARTITION_FINAL).def --slice $(SLICE_FINAL).def
+
+check-slvt:
+	python3 scripts/slvt_share.py --partition $(PARTITION_FINAL).v --slice $(SLICE_FINAL).v
+
+check-scan:
+	python3 scripts/scan_chains.py --partition $(PARTITION_FINAL) --slice $(SLICE_FINAL) --models sim \
+		--work $(CHECKS_DIR)/scan --threads $(CHECKS_THREADS)
+
+# Each demonstration gives its check a bad input and passes only when the check fails
+demo_fails = if $(1); then echo "demo: the check passed a bad input"; exit 1; else echo "demo: the check failed as it should"; fi
+
+check-spares-demo:
+	@$(call demo_fails,python3 scripts/spares.py --partition $(PARTITION_FINAL).def --slice $(SLICE_FINAL).def --demo-fault)
+
+check-slvt-demo:
+	@$(call demo_fails,python3 scripts/slvt_share.py --partition $(PARTITION_FINAL).v --slice $(SLICE_FINAL).v --demo-fault)
+
+check-scan-demo:
+	@$(call demo_fails,python3 scripts/scan_chains.py --partition $(PARTITION_FINAL) --slice $(SLICE_FINAL) --models sim \
+		--work $(CHECKS_DIR)/scan-demo --threads $(CHECKS_THREADS) --demo-fault)
