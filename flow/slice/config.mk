@@ -81,10 +81,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL    = $(FLOW_DIR)/common/after_clock_tree.tcl
 export PROJECT_SDC     = $(SDC_FILE)
 export RING_CLOCK_ROOT = u_ring_clock_mux.u_mux/Y
+export SCAN_CLOCK_PORT = scan_clk
+export SCAN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export PROJECT_SHIFT_SDC = $(PROJECT_ROOT)/constraints/slice_shift.sdc
 
 # Repair
 export HOLD_SLACK_MARGIN  = 10
+
+# Hold ECO on the routed slice
+# Hold is repaired again on the extracted layout, in both modes, with the
+# same margin as in the flow.
+export ECO_HOLD_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/slice/layer_rc.tcl

@@ -1,0 +1,79 @@
+# Slice hold ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_1_fill.sdc
+
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set margin $::env(ECO_HOLD_MARGIN)
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Free the rows that the fill cells hold
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# Repair hold on the extracted layout, in each mode
+# Both modes time the same endpoints at the fast corner, and the flow's
+# estimates left a few of them short once the layout was extracted. The
+# layout is extracted once, because the first new buffer leaves wires on
+# the wrong nets until they are routed again.
+set ::clock_tree_built 1
+set spef $::env(RESULTS_DIR)/6_eco_start.spef
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+foreach sdc [list $::env(PROJECT_SHIFT_SDC) $::env(PROJECT_SDC)] {
+  read_sdc $sdc
+  read_spef $spef
+  report_worst_slack -min -digits 4
+  repair_timing -hold -hold_margin $margin
+}
+
+# Place the new buffers and reroute every net that they touch
+detailed_placement
+global_route -congestion_iterations 30
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] ne "CORE" || [string match FILLER* $name]} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    puts "eco: added $name ([[$inst getMaster] getName])"
+  } elseif {[dict get $before $name] eq [$inst getLocation]} {
+    continue
+  } else {
+    puts "eco: moved $name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
+
+# Fill the rows again and report what is left
+filler_placement $::env(FILL_CELLS)
+check_placement
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+foreach sdc [list $::env(PROJECT_SHIFT_SDC) $::env(PROJECT_SDC)] {
+  read_sdc $sdc
+  read_spef $spef
+  report_worst_slack -min -digits 4
+  report_worst_slack -max -digits 4
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
