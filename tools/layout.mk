@@ -141,8 +141,11 @@ route-partition: cts-partition
 	$(MAKE) -f $(LAYOUT_MK) views-partition PARTITION_SOURCE=6_final
 
 # Clock tree and routing of the slice, with the spine's skew budget. The
-# clock muxes stay single, because the ring tree is delayed at its mux.
-SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40 -no_gate_clones
+# clock muxes stay single, because the ring tree is delayed at its mux. A
+# BUFx24 root and BUFx12f trunk cells bring the partitions' clk pins some
+# 25 ps earlier than the cells that the tree builder picks alone.
+SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40 -no_gate_clones \
+  -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L
 
 .PHONY: cts-slice route-slice
 cts-slice: place-slice
@@ -151,5 +154,22 @@ cts-slice: place-slice
 
 route-slice: $(LAYOUT_HOME)/partition/final.gds cts-slice
 	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) 'CTS_ARGS=$(SLICE_CTS_ARGS)' route finish)
-	cp $(call layout_results,slice)/6_final.def $(LAYOUT_HOME)/slice/final.def
-	cp $(call layout_results,slice)/6_final.gds $(LAYOUT_HOME)/slice/final.gds
+	$(MAKE) -f $(LAYOUT_MK) eco-slice
+
+# Hold ECO on the routed slice, as a flow variant of its own. Its database
+# and GDS are the slice's final ones.
+SLICE_ECO = $(LAYOUT_HOME)/slice/results/asap7/slice/eco
+
+.PHONY: eco-slice
+eco-slice:
+	mkdir -p $(SLICE_ECO)
+	rm -f $(SLICE_ECO)/6_*
+	cp $(call layout_results,slice)/6_1_fill.odb $(SLICE_ECO)/6_eco_start.odb
+	cp $(call layout_results,slice)/6_1_fill.sdc $(SLICE_ECO)/6_1_fill.sdc
+	$(call layout_flow,slice,$(SLICE_INPUTS) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/slice/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run)
+	test -s $(SLICE_ECO)/6_1_fill.odb
+	grep "^eco: .* nets to route again" $(LAYOUT_HOME)/slice/logs/asap7/slice/eco/6_0_eco_hold.log
+	$(call layout_flow,slice,$(SLICE_INPUTS) FLOW_VARIANT=eco do-6_report do-gds)
+	cp $(SLICE_ECO)/6_final.def $(LAYOUT_HOME)/slice/final.def
+	cp $(SLICE_ECO)/6_final.gds $(LAYOUT_HOME)/slice/final.gds
