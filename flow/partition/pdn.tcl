@@ -7,13 +7,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 straps and M6 supply pins
 # The M5 straps run the full height, so they also cross the banks and
-# the token buffers and pick up their M4 supply bars. They stand at half
-# the M6 pitch, because the drop in the rails and the via stacks below M5
-# sets the partition's share of the IR budget.
+# pick up their M4 supply bars. They stand at a quarter of the M6 pitch,
+# because each rail reaches M5 through a single-cut via stack. At half the
+# M6 pitch, two clock leaf buffers on one rail in a channel between token
+# buffers dropped 0.48% on VSS.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -21,9 +22,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Token buffer straps
 # Each buffer's current enters the middle of its M4 supply bars, and the
-# bars are too thin to carry it 1.3 um to the core straps, which set the
-# worst drop of the partition. Straps at a fifth of the core pitch cover
-# the buffers instead, with a VDD strap on each buffer's centre line.
+# bars are too thin to carry it 1.3 um to the nearest core strap, which set
+# the worst drop of the partition. Straps at 0.54 um cover the buffers
+# instead, with a VDD strap on each buffer's centre line.
 set buffer_master [[ord::get_db] findMaster fakeregfile_64x64]
 set buffer_halo 1.0
 set buffer_strap 0.12
