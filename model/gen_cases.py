@@ -74,30 +74,44 @@ def case_rank_one():
 
 
 def carry_and_infinite_rows(rng, head):
-    """Load, one token and an unload whose correction meets two corner cases.
+    """Load, one token and an unload whose correction meets three corner cases.
 
-    Column 0 of every row holds 0x3FFFFFFF and the key is e1, so the correction adds a
+    Column 0 of most rows holds 0x3FFFFFFF and the key is e1, so the correction adds a
     term of about 0.75 ulp to that element alone. The sum rounds up with a carry out of
     the fraction and gives exactly 2.0. Rows 3 and 7 mod 8 have an infinite value and so
     an infinite correction, which meets the zero key elements and makes NaN in every
-    other column of those rows. The unload shows both before a later pass hides them.
+    other column of those rows. Rows 5 mod 8 start at zero, and their error
+    beta * rho_k * v lies just below a BF16 step, so it depends on the lowest bits of
+    beta * rho_k. The unload shows all three before a later pass hides them.
     """
     almost_two = 0x3FFFFFFF
-    state = [[almost_two, 0, 0, 0] if n % 32 == 0 else [0, 0, 0, 0] for n in range(dm.WORDS)]
-    value = [{3: 0x7F80, 7: 0xFF80}.get(row % 8, 0x4000) for row in range(dm.ROWS)]
-    beta = 0x37400000
+    beta = 0x374040C1
+    step_value = 0x3FFD
+    rows = {3: "inf", 7: "inf", 5: "step"}
+    state = []
+    for n in range(dm.WORDS):
+        row = n // 32
+        state.append([almost_two, 0, 0, 0] if n % 32 == 0 and row % 8 != 5 else [0, 0, 0, 0])
+    value = [{3: 0x7F80, 7: 0xFF80, 5: step_value}.get(row % 8, 0x4000) for row in range(dm.ROWS)]
     records = [
         dm.load_beats(head, state),
         dm.token_beats(head, E1, gauss_vector(rng), value, beta),
         dm.unload_beats(head),
     ]
 
-    # Check that the vectors still reach both cases
+    # Check that the vectors still reach all three cases
+    scale = fp.mul(beta, fp.invsqrt(fp.ONE))
+    error = fp.trunc(fp.mul(scale, fp.widen(step_value)))
+    if scale & 2 or fp.trunc(fp.mul(scale | 2, fp.widen(step_value))) == error:
+        raise SystemExit("specials: the error of rows 5 mod 8 is not just below a BF16 step")
     unloaded = dm.Slice().run([beat for record in records for beat in record])[-1].beats
     for row in range(dm.ROWS):
         elements = dm.split32(unloaded[32 * row])
-        if row % 8 in (3, 7):
+        kind = rows.get(row % 8)
+        if kind == "inf":
             wanted = [0x7F800000 if row % 8 == 3 else 0xFF800000] + [fp.CANONICAL_NAN] * 3
+        elif kind == "step":
+            wanted = [fp.widen(error), 0, 0, 0]
         else:
             wanted = [0x40000000, 0, 0, 0]
         if elements != wanted:

@@ -1218,6 +1218,33 @@ module dre_slice_tb;
     for (partition = 0; partition < 8; partition++)
       ring_expect(REG_PART_STATUS + 7'(partition), 16'h0022,
                   $sformatf("PART_STATUS%0d", partition));
+
+    // Reset twice more in a second pass, one cycle apart
+    reset_in_second_pass(11);
+    reset_in_second_pass(12);
+  endtask
+
+  // Reset while head 1 runs its second pass, whose lanes carry nonzero words, and check
+  // that the next token of every head starts from S = 0. A stray write-back in the
+  // clearing would leave one of those words in the state.
+  task automatic reset_in_second_pass(input int delay);
+    longint start;
+    core_reset_and_wait("core_reset");
+    load_case("reset_tail");
+    restart_records();
+    progress_label = "core_reset";
+    check_mode = CHECK_CASE;
+    enqueue_case();
+    start = cycle;
+    while (records_done[1] < 1 || beats_in_record[1] == 0) begin
+      @(posedge core_clk);
+      if (cycle - start > PASS_CYCLES * 6)
+        fatal($sformatf("core_reset: head 1 did not start its second record, %s", record_summary()));
+    end
+    wait_core(delay);
+    note($sformatf("core reset %0d cycles into the second output record of head 1", delay));
+    core_reset_and_wait("core_reset");
+    run_case("short", longint'(PASS_CYCLES) * 6);
   endtask
 
   // Ring reset ending at each byte of a packet
