@@ -26,17 +26,9 @@ check-flat-timing:
 check-clock-tree:
 	$(call flat_sessions,clock_tree)
 
-# The demonstrations pass only when the check fails on its bad input
+# The demonstrations use the rule of scripts/checks.mk
 check-flat-timing-demo:
-	@mkdir -p $(CHECKS_DIR)
-	@if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow CHECK_DEMO_FAULT=1 $(LAYPNR) -exit scripts/flat_timing.tcl \
-		> $(CHECKS_DIR)/flat_timing_demo.log 2>&1; then grep "^flat" $(CHECKS_DIR)/flat_timing_demo.log; \
-		echo "demo: the check passed a bad input"; exit 1; \
-	else grep "^flat" $(CHECKS_DIR)/flat_timing_demo.log; echo "demo: the check failed as it should"; fi
+	$(call demo_fails,$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow CHECK_DEMO_FAULT=1 $(LAYPNR) -exit scripts/flat_timing.tcl,flat_timing_demo)
 
 check-clock-tree-demo:
-	@mkdir -p $(CHECKS_DIR)
-	@if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow CHECK_DEMO_FAULT=1 $(LAYPNR) -exit scripts/clock_tree.tcl \
-		> $(CHECKS_DIR)/clock_tree_demo.log 2>&1; then grep "^clock" $(CHECKS_DIR)/clock_tree_demo.log; \
-		echo "demo: the check passed a bad input"; exit 1; \
-	else grep "^clock" $(CHECKS_DIR)/clock_tree_demo.log; echo "demo: the check failed as it should"; fi
+	$(call demo_fails,$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow CHECK_DEMO_FAULT=1 $(LAYPNR) -exit scripts/clock_tree.tcl,clock_tree_demo)
