@@ -29,15 +29,24 @@ check-scan:
 	python3 scripts/scan_chains.py --partition $(PARTITION_FINAL) --slice $(SLICE_FINAL) --models sim \
 		--work $(CHECKS_DIR)/scan --threads $(CHECKS_THREADS)
 
-# Each demonstration gives its check a bad input and passes only when the check fails
-demo_fails = if $(1); then echo "demo: the check passed a bad input"; exit 1; else echo "demo: the check failed as it should"; fi
+# Each demonstration gives its check a bad input, and passes only when the check
+# loaded the design, applied the fault and failed
+define demo_fails
+@mkdir -p $(CHECKS_DIR)
+@$(1) > $(CHECKS_DIR)/$(2).log 2>&1; cat $(CHECKS_DIR)/$(2).log; \
+if grep -q "demo fault" $(CHECKS_DIR)/$(2).log && grep -q ": FAIL$$" $(CHECKS_DIR)/$(2).log; then \
+	echo "demo: the check failed as it should"; \
+else echo "demo: the check did not fail on its bad input"; exit 1; fi
+endef
 
 check-spares-demo:
-	@$(call demo_fails,python3 scripts/spares.py --partition $(PARTITION_FINAL).def --slice $(SLICE_FINAL).def --demo-fault)
+	$(call demo_fails,python3 scripts/spares.py --partition $(PARTITION_FINAL).def --slice $(SLICE_FINAL).def --demo-fault,spares_demo)
 
 check-slvt-demo:
-	@$(call demo_fails,python3 scripts/slvt_share.py --partition $(PARTITION_FINAL).v --slice $(SLICE_FINAL).v --demo-fault)
+	$(call demo_fails,python3 scripts/slvt_share.py --partition $(PARTITION_FINAL).v --slice $(SLICE_FINAL).v --demo-fault,slvt_demo)
 
+# The scan demonstration simulates the partition alone, because the flat slice
+# takes some twenty minutes to build.
 check-scan-demo:
-	@$(call demo_fails,python3 scripts/scan_chains.py --partition $(PARTITION_FINAL) --slice $(SLICE_FINAL) --models sim \
-		--work $(CHECKS_DIR)/scan-demo --threads $(CHECKS_THREADS) --demo-fault)
+	$(call demo_fails,python3 scripts/scan_chains.py --partition $(PARTITION_FINAL) --slice $(SLICE_FINAL) --models sim \
+		--work $(CHECKS_DIR)/scan-demo --threads $(CHECKS_THREADS) --levels partition --demo-fault,scan_demo)

@@ -182,6 +182,8 @@ def main():
     parser.add_argument("--models", required=True, help="folder of the project's macro and clock gate models")
     parser.add_argument("--work", default="build/checks/scan", help="build folder")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--levels", nargs="+", default=["partition", "slice"], choices=["partition", "slice"],
+                        help="levels to simulate")
     parser.add_argument("--demo-fault", action="store_true", help="tie one flop's scan input low to show a failure")
     args = parser.parse_args()
 
@@ -215,7 +217,8 @@ def main():
     runs = {"partition": ("dre_partition", [partition_netlist], ["clk"], 2),
             "slice": ("dre_slice", [partition_netlist, args.slice + ".v"], ["core_clk", "ring_clk", "scan_clk"], 8)}
     passed = True
-    for level, (top, netlists, clocks, chains) in runs.items():
+    for level in args.levels:
+        top, netlists, clocks, chains = runs[level]
         cycles = max(length for length, _, _ in expected[level]) + 256
         inputs, outputs = simulate(os.path.join(args.work, level), top, [models] + macros + netlists,
                                    clocks, chains, cycles, args.threads)

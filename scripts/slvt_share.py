@@ -42,26 +42,26 @@ def main():
     parser.add_argument("--copies", type=int, default=8, help="partitions placed in the slice")
     parser.add_argument("--demo-fault", action="store_true", help="read buffers and inverters as SLVT to show a failure")
     args = parser.parse_args()
+    levels = (("partition", args.partition), ("slice", args.slice))
+    missing = [path for _, path in levels if not os.path.exists(path)]
+    if missing:
+        print(f"slvt: no final netlist at {', '.join(missing)}\nslvt: FAIL")
+        return 1
     if args.demo_fault:
         print("slvt: demo fault, every buffer and inverter read as SLVT")
 
     passed = True
     counts = {}
-    for level, path in (("partition", args.partition), ("slice", args.slice)):
-        if not os.path.exists(path):
-            print(f"slvt: {level:15s} no final netlist at {path}  FAIL")
-            passed = False
-            continue
+    for level, path in levels:
         print(f"slvt: reading {path}")
         counts[level] = count_cells(path, args.demo_fault)
         passed = report(level, counts[level]) and passed
 
     # Count the slice flat, with every copy of the partition
-    if len(counts) == 2:
-        flat = collections.Counter(counts["slice"])
-        for flavour, count in counts["partition"].items():
-            flat[flavour] += args.copies * count
-        passed = report("slice, flat", flat) and passed
+    flat = collections.Counter(counts["slice"])
+    for flavour, count in counts["partition"].items():
+        flat[flavour] += args.copies * count
+    passed = report("slice, flat", flat) and passed
     print(f"slvt: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

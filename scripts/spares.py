@@ -98,12 +98,13 @@ def main():
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     sizes = read_sizes(sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef"))))
+    levels = (("partition", args.partition), ("slice", args.slice))
+    missing = [path for _, path in levels if not os.path.exists(path)]
+    if missing:
+        print(f"spares: no final DEF at {', '.join(missing)}\nspares: FAIL")
+        return 1
     passed = True
-    for level, path in (("partition", args.partition), ("slice", args.slice)):
-        if not os.path.exists(path):
-            print(f"spares: {level:9s} no final DEF at {path}  FAIL")
-            passed = False
-            continue
+    for level, path in levels:
         passed = check_level(level, path, sizes, args.demo_fault) and passed
     print(f"spares: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
