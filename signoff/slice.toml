@@ -1,4 +1,5 @@
-include = "signoff/slice.limits.toml"
+# The bump feed points for the IR analysis are written by the layout rules
+include = ["signoff/slice.limits.toml", "flow/slice/power_sources.toml"]
 design = "designs/slice.json"
 
 [files]
