@@ -59,12 +59,14 @@ while {$gap > 15.0 && [llength $added] < 40} {
 }
 # Legalise the chain and take buffers out again where it overshoots
 # Stacked on one spot, the buffers look faster to the estimate than they
-# are once they stand in a row.
+# are once they stand in a row. The chain never ends later than the core
+# mean, because the extracted ring came out some 30 ps later than estimated
+# and set the flat insertion delay in shift.
 detailed_placement
 estimate_parasitics -placement
 set means [mean_arrivals]
 set gap [expr {[dict get $means core_clk] - [dict get $means ring_clk]}]
-while {$gap < -15.0 && [llength $added] > 0} {
+while {$gap < 0.0 && [llength $added] > 0} {
   set head [$block findInst [lindex $added end]]
   set head_net [$driver getNet]
   set next_net [[$head findITerm Y] getNet]
