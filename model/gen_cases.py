@@ -82,24 +82,34 @@ def carry_and_infinite_rows(rng, head):
     an infinite correction, which meets the zero key elements and makes NaN in every
     other column of those rows. Rows 5 mod 8 start at zero, and their error
     beta * rho_k * v lies just below a BF16 step, so it depends on the lowest bits of
-    beta * rho_k. The unload shows all three before a later pass hides them.
+    beta * rho_k. The unload shows these three before a later pass hides them. Rows
+    1 mod 8 hold 1.5 * 2^-126 and -2^-126, whose query products sum below the normal
+    range and flush to +0.
     """
     almost_two = 0x3FFFFFFF
     beta = 0x374040C1
     step_value = 0x3FFD
-    rows = {3: "inf", 7: "inf", 5: "step"}
+    rows = {3: "inf", 7: "inf", 5: "step", 1: "tiny"}
+    tiny = [0x00C00000, 0x80800000, 0, 0]
     state = []
     for n in range(dm.WORDS):
         row = n // 32
-        state.append([almost_two, 0, 0, 0] if n % 32 == 0 and row % 8 != 5 else [0, 0, 0, 0])
-    value = [{3: 0x7F80, 7: 0xFF80, 5: step_value}.get(row % 8, 0x4000) for row in range(dm.ROWS)]
+        if n % 32 != 0 or row % 8 == 5:
+            state.append([0, 0, 0, 0])
+        elif row % 8 == 1:
+            state.append(list(tiny))
+        else:
+            state.append([almost_two, 0, 0, 0])
+    value = [{3: 0x7F80, 7: 0xFF80, 5: step_value, 1: 0}.get(row % 8, 0x4000) for row in range(dm.ROWS)]
+    query = gauss_vector(rng)
+    query[0:2] = [ONE_BF16, ONE_BF16]
     records = [
         dm.load_beats(head, state),
-        dm.token_beats(head, E1, gauss_vector(rng), value, beta),
+        dm.token_beats(head, E1, query, value, beta),
         dm.unload_beats(head),
     ]
 
-    # Check that the vectors still reach all three cases
+    # Check that the vectors still reach every case
     scale = fp.mul(beta, fp.invsqrt(fp.ONE))
     error = fp.trunc(fp.mul(scale, fp.widen(step_value)))
     if scale & 2 or fp.trunc(fp.mul(scale | 2, fp.widen(step_value))) == error:
@@ -112,6 +122,8 @@ def carry_and_infinite_rows(rng, head):
             wanted = [0x7F800000 if row % 8 == 3 else 0xFF800000] + [fp.CANONICAL_NAN] * 3
         elif kind == "step":
             wanted = [fp.widen(error), 0, 0, 0]
+        elif kind == "tiny":
+            wanted = tiny
         else:
             wanted = [0x40000000, 0, 0, 0]
         if elements != wanted:

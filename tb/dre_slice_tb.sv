@@ -1475,10 +1475,48 @@ module dre_slice_tb;
       end
     end
 
-    // Finish with an exact case
+    // Finish with queued unloads and an exact case
     set_head_enable(16'h000f);
     core_reset_and_wait("crossing");
+    queue_unloads();
+    core_reset_and_wait("crossing");
     run_case("short", longint'(PASS_CYCLES) * 6);
+  endtask
+
+  // Send 14 unloads to a disabled head from S = 0. Four fill its pass queue, the
+  // partitions' input buffers take the next ones and the rest wait in the distributor.
+  // Then enable the head and expect 14 state records of zeros.
+  task automatic queue_unloads();
+    localparam int UNLOADS = 14;
+    longint words_before;
+    longint start;
+    check_mode = CHECK_ZERO_STATE;
+    set_head_enable(16'h000e);
+    words_before = beats_total[0];
+    repeat (UNLOADS)
+      enqueue_beat(128'h0, 0, 5, 1'b1, 1'b1);
+    wait_core(600);
+    if (beats_total[0] != words_before)
+      fail("queued unloads: head 0 sent state words while disabled");
+    if (tok_queue.size() == 0)
+      fail("queued unloads: every unload was taken although the pass queue is full");
+    else
+      note($sformatf("queued unloads: %0d held at the token stream", tok_queue.size()));
+
+    set_head_enable(16'h000f);
+    start = cycle;
+    while (beats_total[0] - words_before < UNLOADS * 4096) begin
+      @(posedge core_clk);
+      if (cycle - start > longint'(UNLOADS) * (PASS_CYCLES + 4096) * 2)
+        fatal($sformatf("queued unloads: %0d of %0d state words after %0d cycles",
+                        beats_total[0] - words_before, UNLOADS * 4096, cycle - start));
+    end
+    wait_core(200);
+    if (beats_total[0] - words_before != UNLOADS * 4096)
+      fail($sformatf("queued unloads: %0d state words, expected %0d", beats_total[0] - words_before,
+                     UNLOADS * 4096));
+    else
+      note($sformatf("queued unloads: %0d records of zeros", UNLOADS));
   endtask
 
   // Random overlapping resets during random traffic
@@ -1644,7 +1682,7 @@ module dre_slice_tb;
         run_ring_reset();
       end
       "crossing": begin
-        watchdog_cycles = longint'(PASS_CYCLES) * 40;
+        watchdog_cycles = longint'(PASS_CYCLES) * 60;
         run_crossing();
       end
       "resets_random": begin
