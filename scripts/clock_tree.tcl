@@ -30,9 +30,11 @@ if {[info exists ::env(CHECK_DEMO_FAULT)] && $::env(CHECK_DEMO_FAULT)} {
 
 # Group the rising arrival at each sink by its clock
 set arrivals {}
+set unclocked {}
 foreach pin $sinks {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
+    lappend unclocked [get_full_name $pin]
     continue
   }
   set arrival [expr {[$pin arrival rise max] * 1e12}]
@@ -42,8 +44,14 @@ foreach pin $sinks {
 }
 puts "clocks: [llength $sinks] sinks, $corner corner, mode $mode"
 
-# Compare insertion and skew of each clock with the limits
+# Fail on a sink that no clock of the mode reaches
 set failed 0
+if {[llength $unclocked] > 0} {
+  puts "clocks: [llength $unclocked] sinks reached by no clock, such as [lindex $unclocked 0]  FAIL"
+  set failed 1
+}
+
+# Compare insertion and skew of each clock with the limits
 dict for {clock list} $arrivals {
   set sorted [lsort -real -index 0 $list]
   lassign [lindex $sorted 0] earliest earliest_pin
