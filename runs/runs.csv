@@ -18,3 +18,7 @@ slice-route-2,2026-12-25,slice,routed,0.063,0.000,-0.020,0,0,6276.4,80.9,scan re
 slice-route-3,2026-12-25,slice,routed,0.063,0.000,-0.004,0,0,6308.2,80.9,ring tree balanced to the core mean and hold repaired in shift too; sign-off slack and clocks: 2 hold endpoints miss by 4.4 ps at FF; shift output setup fails on core_rst_n to res_valid and tok_ready
 partition-place-4,2026-12-25,partition,placed,0.084,0.000,0.002,19,,5230.9,51.0,committed flow from a clean clone (M5 straps at 2.7 um; buffers on M4 tracks); same placed DEF as the working build; check_floorplan 0 misses
 slice-place-3,2026-12-25,slice,placed,0.039,0.000,0.010,1,,5428.5,80.6,committed flow from a clean clone; route-slice ran from scratch in 4 min 10 s with no router violations
+partition-route-3,2026-12-25,partition,routed,,,,0,0,,,token buffers on their own M5 straps at 0.54 um; sign-off IR 0.227% VDD and 0.481% VSS at a clock leaf buffer in a token buffer channel
+slice-route-4,2026-12-25,slice,routed,,,,0,0,,,BUFx24 root and BUFx12f trunk; scan_clk entry sized as clock buffers; hold ECO of 1241 buffers; flat insertion 466-512 ps func and 484-531 ps shift at SS
+slice-route-5,2026-12-25,slice,routed,0.061,0.000,0.012,0,0,,,on partition route 4; sign-off slack and clocks pass; partition clk 291-314 ps; flat shift insertion 592 ps at SS over the 590 ps limit (ring chain late)
+slice-route-6,2026-12-25,slice,routed,,,,0,0,,,ring delay chain stops at the core mean; flat insertion 500-573 ps func and 497-570 ps shift at SS; built from a slice netlist synthesized before the RTL change to asynchronously cleared reset synchronisers
