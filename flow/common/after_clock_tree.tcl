@@ -6,11 +6,11 @@ source $::env(FLOW_DIR)/common/scan_reorder.tcl
 # budgets count from the mean arrival at the port registers
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
-if {[info exists ::env(SCAN_CLOCK_PORT)]} {
-  source $::env(FLOW_DIR)/slice/scan_clock_entry.tcl
-}
 if {[info exists ::env(RING_CLOCK_ROOT)]} {
   source $::env(FLOW_DIR)/slice/balance_ring.tcl
+}
+if {[info exists ::env(SCAN_CLOCK_PORT)]} {
+  source $::env(FLOW_DIR)/slice/scan_clock_entry.tcl
 }
 estimate_parasitics -placement
 repair_timing_helper

@@ -83,6 +83,7 @@ export PROJECT_SDC     = $(SDC_FILE)
 export RING_CLOCK_ROOT = u_ring_clock_mux.u_mux/Y
 export SCAN_CLOCK_PORT = scan_clk
 export SCAN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SCAN_CLOCK_MUX = AO22x2_ASAP7_75t_L
 export PROJECT_SHIFT_SDC = $(PROJECT_ROOT)/constraints/slice_shift.sdc
 
 # Repair
