@@ -59,10 +59,23 @@ Results
 ============================ ============= ============= =============
 Figure                       Route 2       Route 3       Route 4
 ============================ ============= ============= =============
-IR drop VDD (%)              0.614         0.227         see below
-IR drop VSS (%)              0.591         0.481         see below
+IR drop VDD (%)              0.614         0.227         0.221
+IR drop VSS (%)              0.591         0.481         0.240
+Setup slack, SS (ns)         +0.084        n/a           +0.086
+Hold slack, FF (ns)          +0.006        n/a           +0.007
+Cell area (um2)              5,793.8       n/a           5,503.9
 Router violations            0             0             0
 ============================ ============= ============= =============
 
-The replay of sign-off's drop script on the routed layout of route 4 gave
-0.22% on VDD and 0.21% on VSS, with the workload's activity of route 3.
+Route 4 went through the whole sign-off run. Every measured item passed,
+IR drop, routing, DRC and timing included, and the run still ended FAIL::
+
+    SIGNOFF FAIL partition (not signed off): 23 passed; failed: gatesim, ir, sdc, exceptions, record
+
+Three of these are pending rows under which nothing failed any more
+(``gatesim``, ``ir`` and ``record``), and the list has since been cut. The
+other two are one cause. ``constraints/partition_func.sdc`` bounds the paths
+from ``u_error_scale.round_up``, a register that entered the RTL after the
+partition's netlist was synthesized, so the routed partition lacks it. The
+netlist still proves equal to the RTL, because the register holds a constant
+0. Resynthesis and a new pass of the partition are the next step.

@@ -22,3 +22,6 @@ partition-route-3,2026-12-25,partition,routed,,,,0,0,,,token buffers on their ow
 slice-route-4,2026-12-25,slice,routed,,,,0,0,,,BUFx24 root and BUFx12f trunk; scan_clk entry sized as clock buffers; hold ECO of 1241 buffers; flat insertion 466-512 ps func and 484-531 ps shift at SS
 slice-route-5,2026-12-25,slice,routed,0.061,0.000,0.012,0,0,,,on partition route 4; sign-off slack and clocks pass; partition clk 291-314 ps; flat shift insertion 592 ps at SS over the 590 ps limit (ring chain late)
 slice-route-6,2026-12-25,slice,routed,,,,0,0,,,ring delay chain stops at the core mean; flat insertion 500-573 ps func and 497-570 ps shift at SS; built from a slice netlist synthesized before the RTL change to asynchronously cleared reset synchronisers
+partition-route-4,2026-12-25,partition,routed,0.086,0.000,0.007,0,0,5503.9,51.8,core M5 straps at 1.35 um; whole sign-off: IR 0.221% VDD and 0.240% VSS; fails sdc and exceptions on a round-up register that the netlist predates
+slice-route-7,2026-12-25,slice,routed,,,,0,0,,,slice resynthesized from the current RTL (25554 cells); flat shift insertion 610 ps at SS: repairs rebuffered the scan clock entry and sized the core mux to AO22x1
+slice-route-8,2026-12-25,slice,routed,,,,0,0,,,scan clock entry and both muxes kept after the ring balance; flat insertion 503-555 ps func and 499-585 ps shift at SS; func max_delay miss -0.355 ns on the scan hop into u_ring.u_node.out_valid

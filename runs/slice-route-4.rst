@@ -1,4 +1,4 @@
-Slice routes 4 to 6: spine latency, the reset bound in shift and a hold ECO
+Slice routes 4 to 8: spine latency, the reset bound in shift and a hold ECO
 =========================================================================
 
 Slice route 3 left four misses at sign-off and in the project's flat clock
@@ -76,25 +76,58 @@ later once extracted::
 The ring's delay chain now stops at the core mean and never after it
 (route 6).
 
+Resynthesis and the scan clock entry
+------------------------------------
+
+Route 6 was still built from a slice netlist synthesized before the RTL
+cleared the reset synchronisers asynchronously, so the slice was
+synthesized again (25,554 cells) and built anew (route 7). Its flat check
+failed in shift at 610 ps, 50 ps later than func. The trace showed why::
+
+    input92/Y                  BUFx12f_ASAP7_75t_L   23.9
+    rebuffer3927/Y             BUFx3_ASAP7_75t_L     61.2
+    rebuffer3928/Y             BUFx4_ASAP7_75t_L    125.7
+    u_core_clock_mux.u_mux/Y   AO22x1_ASAP7_75t_L   187.4
+
+Repairs after the tree had buffered the entry path again, and placement
+had sized the core clock mux down from the RTL's AO22x2. After the ring
+balance, the entry path and both muxes are now set back and kept as built
+(route 8).
+
+Scan hop into the ring
+----------------------
+
+In shift, the ECO of route 8 found the scan hop from a core flop into
+``u_ring.u_node.out_valid`` (SI) 120 ps short of hold and padded it. In
+func the same hop falls under the 1176 ps bound on paths between the core
+and ring clocks, and it then misses that bound::
+
+    u_ring.u_node.out_valid$_DFF_P_/SI  required 1158.83  actual 1513.68  slack -354.85
+
+Only this endpoint misses. A lockup latch on each hop between the core and
+ring trees, as the plan gives for scan, would take the padding out of the
+func path. It is not built yet, and the miss stands in the pending list.
+
 Results
 -------
 
 Flat figures are from the project's clock check at SS, without derates.
 
-=============================== ============ ============ ============ ============
-Figure                          Route 3      Route 4      Route 5      Route 6
-=============================== ============ ============ ============ ============
-Partition                       route 2      route 3      route 4      route 4
-Partition ``clk`` (ps)          325 to 333   n/a          291 to 314   n/a
-Flat core_clk, func (ps)        n/a          466 to 512   498 to 575   500 to 573
-Flat ring_clk, func (ps)        n/a          506 to 511   584 to 594   554 to 563
-Flat scan_clk, shift (ps)       612          484 to 531   498 to 592   497 to 570
-Skew in shift (ps)              n/a          46.9         93.9         72.4
-ECO hold buffers                none         1,241        1,385        1,591
-Worst hold after the ECO (ps)   -4.4         +12.6        +12.3        +12.3
-Router violations               0            0            0            0
-=============================== ============ ============ ============ ============
+============================ ========== ========== ========== ========== ==========
+Figure                       Route 3    Route 4    Route 5    Route 6    Route 8
+============================ ========== ========== ========== ========== ==========
+Partition                    route 2    route 3    route 4    route 4    route 4
+Partition ``clk`` (ps)       325-333    n/a        291-314    n/a        n/a
+Flat core_clk, func (ps)     n/a        466-512    498-575    500-573    503-555
+Flat ring_clk, func (ps)     n/a        506-511    584-594    554-563    546-557
+Flat scan_clk, shift (ps)    612        484-531    498-592    497-570    499-585
+Skew in shift (ps)           n/a        46.9       93.9       72.4       85.5
+ECO hold buffers             none       1,241      1,385      1,591      1,350
+Worst hold after ECO (ps)    -4.4       +12.6      +12.3      +12.3      +13.6
+Router violations            0          0          0          0          0
+============================ ========== ========== ========== ========== ==========
 
 The ECO's own figures use its extraction, with both corners loaded. On
 route 5, sign-off's slack check passed every item, the reset path in shift
-and the hold at FF included. Route 6 went to the whole sign-off run.
+and the hold at FF included. Route 8 went to the whole sign-off run, and
+the fast corner passed the flat check in both modes (312 to 362 ps).
