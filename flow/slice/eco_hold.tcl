@@ -11,6 +11,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Free the rows that the fill cells hold
 remove_fillers
+
+# Note each cell's place before the repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
@@ -22,7 +24,7 @@ foreach inst [$block getInsts] {
 # layout is extracted once, because the first new buffer leaves wires on
 # the wrong nets until they are routed again.
 set ::clock_tree_built 1
-set spef $::env(RESULTS_DIR)/6_eco_start.spef
+set spef $::env(RESULTS_DIR)/6_eco.spef
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 foreach sdc [list $::env(PROJECT_SHIFT_SDC) $::env(PROJECT_SDC)] {
