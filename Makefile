@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CORES ?= 4
 
-.PHONY: all model-check bench early early-partition early-slice check-partition check-slice \
+.PHONY: all model-check bench early early-partition early-slice check-partition check-slice check-sources \
 	mutants-partition mutants-slice flow-check floorplan-check ci signoff clean
 
 all: synth-partition synth-slice
@@ -25,10 +25,14 @@ bench:
 
 # Sign-off of the sources: lock, design description and testbench
 check-partition:
-	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only lock,design,bench
+	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only lock,design,bench,coverage,mutants
 
 check-slice:
-	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --only lock,design,bench
+	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --only lock,design,bench,coverage,mutants
+
+# Both levels side by side, each in its own output folder
+check-sources:
+	$(MAKE) --no-print-directory -j 2 check-partition check-slice
 
 mutants-partition:
 	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only mutants
@@ -57,7 +61,7 @@ floorplan-check: build/partition/placed.def
 	CHECK_LEVEL=partition CHECK_DEF=build/partition/placed.def openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Every landing runs these. A step that can't run counts as failed.
-CI_STEPS = model-check check-partition check-slice synth-partition check-incrementer sim-4state \
+CI_STEPS = model-check check-sources synth-partition check-incrementer sim-4state \
 	place-partition flow-check floorplan-check equiv-partition early-partition \
 	views-partition synth-slice early-slice
 
