@@ -1682,7 +1682,9 @@ module dre_slice_tb;
         run_ring_reset();
       end
       "crossing": begin
-        watchdog_cycles = longint'(PASS_CYCLES) * 60;
+        // Bound this run in core cycles of the slowest build, since it waits
+        // mostly on the ring clock and takes as long at LANES = 4.
+        watchdog_cycles = longint'(8192 / 2) * 60;
         run_crossing();
       end
       "resets_random": begin

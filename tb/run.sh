@@ -6,7 +6,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=${PERIOD_NS:-1.176}
 all_runs=(
   "workload"
@@ -30,7 +30,7 @@ fi
 
 # Build once from the file list
 mkdir -p "$build"
-mapfile -t sources < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' tb/files.f)
+mapfile -t sources < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "${BENCH_FILES:-tb/files.f}")
 echo "bench: building ${#sources[@]} design files and the testbench in $build"
 if ! verilator --binary --timing -Wno-fatal -j 3 --top-module dre_slice_tb \
     -Mdir "$build/obj" "${sources[@]}" tb/dre_slice_tb.sv > "$build/build.log" 2>&1; then
