@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CORES ?= 4
 
-.PHONY: all model-check bench early early-partition early-slice check-partition check-slice check-sources \
+.PHONY: all model-check bench bench-lanes4 early early-partition early-slice check-partition check-slice check-sources \
 	mutants-partition mutants-slice flow-check floorplan-check ci signoff clean
 
 all: synth-partition synth-slice
@@ -22,6 +22,16 @@ model-check:
 
 bench:
 	tb/run.sh
+
+# Run the testbench at LANES = 4 from a copy of the RTL with only the package changed
+bench-lanes4:
+	rm -rf build/bench-lanes4
+	mkdir -p build/bench-lanes4
+	cp -r rtl build/bench-lanes4/rtl
+	sed -i -E 's/(localparam[^;]*\bLANES\b[^=]*=[[:space:]]*)[0-9]+/\14/' build/bench-lanes4/rtl/dre_pkg.sv
+	grep -E 'localparam[^;]*\bLANES\b' build/bench-lanes4/rtl/dre_pkg.sv
+	sed 's#^rtl/#build/bench-lanes4/rtl/#' tb/files.f > build/bench-lanes4/files.f
+	BENCH_BUILD=build/bench-lanes4/obj BENCH_FILES=build/bench-lanes4/files.f tb/run.sh
 
 # Sign-off of the sources: lock, design description and testbench
 check-partition:
