@@ -368,6 +368,9 @@ form, after the repairs listed above:
   partition stores the 2,048 beats whose ``bc_index[11]`` equals its half.
 * an unload as one unload beat.
 
+The distributor never sends kinds 6 and 7. A partition takes such a beat for
+its head and drops it.
+
 A partition stores the value beats whose ``bc_index[3]`` equals its half, as
 ``v[8*(n mod 8)+i]`` of its rows, and drops the others.
 
