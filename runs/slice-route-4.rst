@@ -131,3 +131,18 @@ The ECO's own figures use its extraction, with both corners loaded. On
 route 5, sign-off's slack check passed every item, the reset path in shift
 and the hold at FF included. Route 8 went to the whole sign-off run, and
 the fast corner passed the flat check in both modes (312 to 362 ps).
+
+Whole sign-off of route 8
+-------------------------
+
+The slice's first whole run, fed at the bump points, passed placement,
+routing, LVS, electrical, clocks, constraints and crossings. It failed
+these, each now in the pending list:
+
+* slack: ``scan_in[5]`` to ``u_ring.u_node.out_valid`` (SI), -0.390 ns at
+  SS in func. This is the scan path that the ECO padded for hold in shift.
+* equiv and rtl: the eight partitions' ``scan_in[0]`` pins, which the
+  slice's chains drive, differ from the synthesized netlist and the RTL.
+* ir: 4.67% on VDD and 5.03% on VSS against 1.7%, worst at partitions 2
+  and 7. The slice grid above the partitions was not traced yet.
+* levels: the partition's run ended FAIL.
