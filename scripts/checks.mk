@@ -1,7 +1,7 @@
 # The project's own sign-off checks on the final layouts
 
 PARTITION_FINAL ?= build/layout/partition/results/asap7/partition/base/6_final
-SLICE_FINAL     ?= build/layout/slice/results/asap7/slice/base/6_final
+SLICE_FINAL     ?= build/layout/slice/results/asap7/slice/eco/6_final
 CHECKS_DIR      ?= build/checks
 CHECKS_THREADS  ?= 3
 
