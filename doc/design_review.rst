@@ -6,8 +6,7 @@ budgets. Each finding below is given with the case that failed. The plan was
 corrected for all findings except DR-16, whose reason is given. Rows R2-1 to
 R2-3 are cases found after the plan was corrected, settled in the same way.
 
-A finding marked open is covered by a run of the first full pass through
-routing and sign-off, which has not yet taken place.
+A finding marked open is not yet covered by a run that passes.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +70,9 @@ routing and sign-off, which has not yet taken place.
        1.5% share.
      - Each rail has a separate 50 um grid, offset by 25 um, with 16 um pads.
        The budget is 1.7% in the slice and 0.3% in a partition.
-     - open: IR checks at both levels, with a partition IR run early in the
-       pass
+     - sign-off's IR check: the partition drops 0.22% on VDD and 0.24% on
+       VSS (run partition-route-4). The slice's first run gave 4.67% and
+       5.03% against 1.7%, which stays open in ``signoff/pending``
    * - DR-8
      - minor
      - At ``LANES`` = 4 one key macro was read twice in a cycle at a pass
@@ -86,8 +86,9 @@ routing and sign-off, which has not yet taken place.
      - Clearing a correction by setting e = 0 multiplied 0 by a stale key
        slot, and a slot of all ones (a BF16 NaN) turned the state into NaN.
      - With no correction pending, the lanes write each word back as read.
-     - open: gate-level runs from all-ones memories, then a load and tokens
-       checked against the model
+     - sign-off's gate-level runs of every bench run from all-ones and three
+       random starts, on the synthesized and final partition netlists (run
+       partition-route-4)
    * - DR-10
      - minor
      - A refill released at the last issue overwrote v, β and ρk, which the
@@ -148,13 +149,15 @@ routing and sign-off, which has not yet taken place.
        for 90 ps of skew between the levels and OCV, and failed flat by about
        105 ps.
      - The partition side gets about 150 ps and the spine side about 850 ps.
-     - open: flat timing across the hierarchy at both corners
+     - ``make check-flat-timing`` (run slice-route-8): every path across the
+       boundary meets setup and hold at both corners in both modes
    * - DR-18
      - minor
      - The ``tok_`` and ``res_`` port registers, about 740 um apart, must lie
        within 59 ps of their mean clock arrival, tighter than the skew limit.
      - The slice tree balances them as one group.
-     - open: sign-off's clocks check at the slice
+     - sign-off's clocks check at the slice: port skew 28.8 ps (run
+       slice-route-5)
    * - DR-19
      - serious
      - Round to nearest even built from spares as a 15-bit ripple increment
@@ -169,13 +172,15 @@ routing and sign-off, which has not yet taken place.
      - An outline that is not a multiple of the bump period puts slice copies
        at other offsets, where VSS bumps can land on VDD feed areas.
      - The outline is a whole multiple of 50 um in both directions.
-     - open: the outline at RTL freeze and the slice IR run
+     - the slice outline of 800 x 450 um (``make floorplan-check``). The
+       slice IR run is open, as for DR-7
    * - DR-21
      - minor
      - In ``shift``, ``scan_clk`` reached the ring flops after about 150 ps
        and the core leaves after about 550 ps, a skew of 400 ps.
      - The ring flops are balanced to the latency of the core leaves.
-     - open: the project's skew script in ``shift``
+     - ``make check-clock-tree`` in ``shift``: 85.5 ps of skew and at most
+       585 ps of insertion at SS (run slice-route-8)
    * - DR-22
      - minor
      - Read as the largest interval, one collision at the collector gave
@@ -187,10 +192,11 @@ routing and sign-off, which has not yet taken place.
      - serious
      - The rounding incrementer is not timed in revision A, because its
        increment input is a constant, so revision B might not close.
-     - Revision A must close timing with the input switching, after a
-       budget of 250 ps for the spare gates and their wires.
-     - open: a trial revision B on the routed database, timed with the input
-       switching
+     - The increment input is a register fed by the kept tie cell, so timing
+       sees it switch, and its paths are bounded to 926 ps, which keeps
+       250 ps for the spare gates and their wires.
+     - ``make check-incrementer``, the 926 ps bound in the partition's
+       constraints. Open: a trial revision B on the routed database
    * - R2-2
      - serious
      - The ready signals at the partition boundary are registered, so plain

@@ -7,28 +7,35 @@ each token, returning the head's output in the same pass. The slice is
 built in ASAP7 at 850 MHz from eight copies of one hardened partition and
 the spine logic between them.
 
-![The placed partition, with the state banks along the top edge and the token buffers and pins at the spine edge](doc/images/partition_placed.png)
+![The routed slice: eight partitions in two rows either side of the spine, token pins on the west edge, result pins on the east edge, clocks, resets, ring and scan at the south edge](doc/images/slice_routed.png)
 
 ## Targets and results
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | not yet measured |
-| Ring and scan clocks | 100 MHz each | not yet measured |
-| Clock uncertainty | 35 ps setup, 8 ps hold | not yet measured |
-| Token and result streams | 590 ps input and 530 ps output delay | not yet measured |
-| Register ring | 4.0 ns input and output delay | not yet measured |
-| Clock insertion delay | at most 590 ps | not yet measured |
-| Clock skew | at most 100 ps | not yet measured |
-| SLVT cells | at most 25% | not yet measured |
-| Slice outline | about 2:1 | not yet measured |
-| Channels between partitions | at most 12 um | not yet measured |
-| Partition utilisation | 52% | not yet measured |
-| Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | not yet measured |
-| Static IR drop | at most 2% a rail | not yet measured |
-| Spare cells | at least 2% of cell area, every cell within 30 um | not yet measured |
-| Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | not yet measured |
-| Revision B | at most 30 gates a change, no change below M1 | not yet measured |
+Figures come from the runs named beside them, recorded in `runs/runs.csv`.
+The partition's figures are from its whole sign-off run on route
+partition-route-4 (`runs/signoff.csv`), and the slice's from the project's
+checks on route slice-route-8 (`make checks`). Pictures of both routed levels
+are in `doc/images/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | partition: setup +86 ps, hold +6.7 ps. Slice, flat: setup −363 ps on one scan path into the ring in func at SS, every other path and all hold met | sign-off, partition-route-4; `make check-flat-timing`, slice-route-8 |
+| Ring and scan clocks | 100 MHz each | shift met at both levels (partition setup +5.77 ns) | the same runs |
+| Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | `make early`, CI |
+| Token and result streams | 590 ps input, 530 ps output delay | constrained as specified; met in the slice's flat timing | `make check-flat-timing` |
+| Register ring | 4.0 ns input and output delay | constrained as specified; met in the slice's flat timing | `make check-flat-timing` |
+| Clock insertion delay | at most 590 ps | 555 ps (func), 585 ps (shift), at SS | `make check-clock-tree`, slice-route-8 |
+| Clock skew | at most 100 ps | 53 ps (core_clk), 11 ps (ring_clk), 86 ps (shift) | `make check-clock-tree`, slice-route-8 |
+| SLVT cells | at most 25% | partition 2.8%, slice 9.5% | `make check-slvt` |
+| Slice outline | about 2:1 | 800 x 450 um (1.78:1), open | slice-place-3 |
+| Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make floorplan-check` |
+| Partition utilisation | 52% | 51.8% (175.92 x 200.34 um) | sign-off, partition-route-4 |
+| Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | sign-off routing (partition-route-4), `make floorplan-check` (slice settings) |
+| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.24% VSS. Slice 4.67% VDD, 5.03% VSS, open | sign-off ir, partition-route-4 and the slice's first whole run |
+| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.70% and 19.7 um, slice 2.71% and 20.2 um | `make check-spares` |
+| DRC and LVS | no error beyond a stock block's | partition clean | sign-off, partition-route-4 |
+| Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | bench run workload, `make bench-lanes4` |
+| Revision B | at most 30 gates a change, no change below M1 | not started | |
 
 ## Tools
 
@@ -75,9 +82,22 @@ under `build/` and are not committed.
 
 ## Status
 
-The design is not signed off. The specification, the reference model, the
-test vectors, the RTL, the testbench and the constraints are written, and
-both levels have been synthesized and placed. The clock tree, routing and
-sign-off have not run yet, so the table above has no measured result. The
-figures of each run so far are recorded in `runs/`, and each check that
-does not pass yet is listed with its reason in `signoff/pending`.
+The design is not signed off. Both levels are synthesized, placed, clock-tree
+built, routed and streamed to GDS, and sign-off has run whole on the
+partition. The partition's run ended SIGNOFF FAIL: its constraints name the
+revision B round-up register, which the routed netlist predates, so the sdc
+and exceptions checks fail until the partition is built again from the
+current RTL. Every item that sign-off measured on it passed. The slice's
+first whole run was stopped before its verdict, and had by then found four
+misses: the IR drop above, one scan path into the ring
+that the hold repair padded (−390 ps in func), and the equivalence and RTL
+checks, which see the partitions' first scan inputs driven by the spine's
+scan chain rather than by the slice's scan ports. Every open item is listed
+with its figure and cause in `signoff/pending`, and `runs/` holds a record of
+each run that decided something.
+
+The RTL is frozen at commit 24bdbfb. From there on an RTL change needs a
+reason from a report, a review or a failing test, and CI holds coverage at
+90% of lines and branches at both levels (99% now).
+
+The tools that run each step are listed in `tools/README.rst`.
