@@ -83,18 +83,20 @@ under `build/` and are not committed.
 ## Status
 
 The design is not signed off. Both levels are synthesized, placed, clock-tree
-built, routed and streamed to GDS, and sign-off has run whole on the
-partition. The partition's run ended SIGNOFF FAIL: its constraints name the
+built, routed and streamed to GDS, and sign-off has run whole at both
+levels. The partition's run ended SIGNOFF FAIL: its constraints name the
 revision B round-up register, which the routed netlist predates, so the sdc
 and exceptions checks fail until the partition is built again from the
 current RTL. Every item that sign-off measured on it passed. The slice's
-first whole run was stopped before its verdict, and had by then found four
-misses: the IR drop above, one scan path into the ring
-that the hold repair padded (−390 ps in func), and the equivalence and RTL
-checks, which see the partitions' first scan inputs driven by the spine's
-scan chain rather than by the slice's scan ports. Every open item is listed
-with its figure and cause in `signoff/pending`, and `runs/` holds a record of
-each run that decided something.
+whole run on its final layout (`runs/slice-signoff-1.rst`) passed its
+bench, gate-level, coverage, crossing, timing constraint, clock, electrical,
+grid, routing, power and LVS checks, and found four misses: the IR drop
+above, one scan path into the ring that the hold repair padded (−390 ps in
+func), and the equivalence and RTL checks, which see the partitions' first
+scan inputs driven by the spine's scan chain rather than by the slice's scan
+ports. Its mutants and DRC checks had not ended when this was written. Every
+open item is listed with its figure and cause in `signoff/pending`, and
+`runs/` holds a record of each run that decided something.
 
 The RTL is frozen at commit 24bdbfb. From there on an RTL change needs a
 reason from a report, a review or a failing test, and CI holds coverage at
