@@ -32,3 +32,11 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline at 52% utilisation of the frozen RTL's measured area
+# Cells, taps and macros take about 17,830 um2, which needs a core of about
+# 34,300 um2 and a die of about 35,100 um2; the bounds allow 51.6% to 53.6%.
+[[goal]]
+figure = "die_area_um2"
+min = 34000
+max = 35400

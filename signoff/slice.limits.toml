@@ -92,3 +92,16 @@ max = 8192
 figure = "bench_lanes"
 min = 2
 max = 4
+
+# Outline from eight partitions at 52%, channels of at most 12 um and the spine,
+# on the 50 um bump period: 850 x 400 um
+[[goal]]
+figure = "die_area_um2"
+max = 340000
+
+# About 2:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.2
