@@ -17,6 +17,12 @@ include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
 
+# Revision B, the base-layer comparison and the hand-off views
+-include tools/revb_rtl.mk
+-include tools/revb_layout.mk
+-include scripts/base_layers.mk
+-include tools/handoff.mk
+
 model-check:
 	python3 model/check.py
 
