@@ -92,13 +92,42 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole flow and sign-off at both levels
+# The whole flow and sign-off, both levels and both revisions. Every step runs
+# even after an earlier one failed, and the target fails at the end if any did.
+# A sign-off run counts as passed only with SIGNOFF PASS. For the release run,
+# give SIGNOFF_FLAGS=--release.
+SIGNOFF_BUILD   = build-partition build-slice revb-layout
+SIGNOFF_CONFIGS = partition slice partition_revb slice_revb
+SIGNOFF_CHECKS  = checks base-layers
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LOGS    = build/signoff-logs
+
+.PHONY: build-partition build-slice
+
+build-partition:
+	$(MAKE) --no-print-directory synth-partition route-partition
+
+build-slice:
+	$(MAKE) --no-print-directory synth-slice route-slice
+
 signoff:
-	$(MAKE) synth-partition place-partition route-partition views-partition
-	$(MAKE) synth-slice place-slice route-slice
-	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml
-	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml
-	$(MAKE) checks
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; start=$$SECONDS; \
+	for step in $(SIGNOFF_BUILD); do \
+		echo "== signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "== signoff: signoff/$$config.toml"; \
+		signoff run -j $(SIGNOFF_CORES) signoff/$$config.toml --record $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$config.log; \
+		tail -1 $(SIGNOFF_LOGS)/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/$$config"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "== signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check 2>&1 | tee $(SIGNOFF_LOGS)/$$check.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$check"; \
+	done; \
+	echo "== signoff: $$((SECONDS - start)) s, failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 clean:
 	rm -rf build/synth build/sim build/equiv build/layout build/partition build/signoff
