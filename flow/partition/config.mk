@@ -27,11 +27,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The core width is the bank row: eight banks of 16.72 um and four
-# pin-access channels of 10 um. The height follows from
-# the measured cell area at about 52% utilisation (see runs/).
-export DIE_AREA  = 0 0 175.92 200.34
-export CORE_AREA = 1.08 1.08 174.84 199.26
-export BANK_CHANNEL_UM = 10.0
+# pin-access channels of 16 um. The height follows from the measured
+# cell, tap and macro area at 52% utilisation, in whole rows.
+export DIE_AREA  = 0 0 199.92 176.04
+export CORE_AREA = 1.08 1.08 198.84 174.96
+export BANK_CHANNEL_UM = 16.0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/partition/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/partition/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
@@ -57,7 +57,9 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS         = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/partition/placement.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/scan_enable_tree.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/partition/release.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/common/spares.tcl
 export SPARE_PITCH_UM      = 38
 export SPARE_SHARE         = 0.022

@@ -55,8 +55,10 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_macro -macro_name [$east getName] -location [list [expr {$x + $bank_w + $channel}] $bank_y] -orientation R0 -exact
 }
 
-# Place the token buffers above the port registers in the west half
-# Each buffer keeps a channel on its pin side (west) for hold buffers.
+# Place the token buffers above the port registers, west of the middle
+# They stand between the broadcast pins in the west and the lanes under the
+# middle of the bank row, which leaves the east of the band to the output
+# stage. Each buffer keeps a channel on its pin side (west) for hold buffers.
 set buffer_master [[lindex $buffers 0] getMaster]
 set buffer_w [expr {[$buffer_master getWidth] / double($dbu)}]
 set buffer_h [expr {[$buffer_master getHeight] / double($dbu)}]
@@ -64,8 +66,8 @@ set buffer_channel 6.0
 set buffer_pitch [expr {$buffer_w + $buffer_channel}]
 set port_band 10.0
 set buffer_y [snap [expr {$core_y0 + $port_band}] 0.048]
-set west_centre [expr {$core_x0 + ($core_x1 - $core_x0) / 4.0}]
-set buffer_x0 [snap [expr {$west_centre - 2 * $buffer_pitch + $buffer_channel}] 0.054]
+set buffer_centre [expr {$core_x0 + 0.3 * ($core_x1 - $core_x0)}]
+set buffer_x0 [snap [expr {$buffer_centre - 2 * $buffer_pitch + $buffer_channel}] 0.054]
 set index 0
 foreach buffer $buffers {
   set x [expr {$buffer_x0 + $index * $buffer_pitch}]
