@@ -452,10 +452,39 @@ def check_reset(check):
     check.expect("token after reset starts from S = 0", elements(results[0]), [0x3F7EFFFF] * 128)
 
 
+def check_exception_flag(check):
+    print("-- revision B exception flag")
+    state = [[0, 0, 0, 0] for _ in range(dm.WORDS)]
+    state[32 * 70 + 5][2] = fp.POS_INF
+    state[32 * 3][1] = 0x7F7FFFFF
+    model, results = run(dm.load_beats(1, state), rounding="B")
+
+    # A load writes no word back, so nothing is flagged yet
+    check.expect("load sets no flag", [model.part_status(part) & 8 for part in range(8)], [0] * 8)
+
+    # The unload writes row 70 back into partition 3, and row 3 into partition 2
+    model.run(dm.unload_beats(1))
+    flags = [model.part_status(part) & 8 for part in range(8)]
+    check.expect("unload flags partition 3 alone", flags, [0, 0, 0, 8, 0, 0, 0, 0])
+    check.expect("PART_STATUS of partition 3", model.part_status(3), 0x18)
+
+    # A load of zeros and a token keep the flag until a core reset
+    model.run(dm.load_beats(1, [[0, 0, 0, 0]] * dm.WORDS) + dm.token_beats(1, E1, E1, ONES, fp.ONE))
+    check.expect("flag held after a clean pass", model.part_status(3), 0x2A)
+    model.reset()
+    check.expect("core reset clears the flag", model.part_status(3), 0)
+
+    # Revision A never reports the flag
+    model, results = run(dm.load_beats(1, state) + dm.unload_beats(1))
+    check.expect("revision A reads bit 3 as 0", model.part_status(3), 0x10)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the reference model against worked cases.")
     parser.add_argument("--fault", action="store_true",
                         help="perturb one model result to show that a check fails")
+    parser.add_argument("--revision", choices=("A", "B"), default="A",
+                        help="B adds the worked cases of the revision B exception flag")
     arguments = parser.parse_args()
     check = Checker(arguments.fault)
 
@@ -468,6 +497,8 @@ def main():
     check_load_unload(check)
     check_records(check)
     check_reset(check)
+    if arguments.revision == "B":
+        check_exception_flag(check)
 
     print(f"{check.passed} passed, {check.failed} failed")
     return 1 if check.failed else 0

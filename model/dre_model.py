@@ -278,7 +278,11 @@ class Head:
 
 
 class Slice:
-    """The slice as a function from token-stream beats to result records."""
+    """The slice as a function from token-stream beats to result records.
+
+    The first argument is the revision, "A" or "B". Revision B rounds the error
+    to nearest even and keeps the exception flag of each partition.
+    """
 
     def __init__(self, rounding="A", log=None):
         self.rounding = rounding
@@ -290,6 +294,21 @@ class Slice:
         self.heads = [Head() for _ in range(HEADS)]
         self.open = None
         self.malformed = 0
+        self.exceptions = [False] * (2 * HEADS)
+
+    def note_write_back(self, head_index):
+        """Set the exception flag of each half whose written-back rows hold an Inf or a NaN.
+
+        A token pass and an unload write back every word of the head, so the
+        state after the pass is what was written.
+        """
+        if self.rounding != "B":
+            return
+        state = self.heads[head_index].state
+        for half in range(2):
+            rows = state[64 * half:64 * half + 64]
+            if any(element & 0x7F800000 == 0x7F800000 for row in rows for element in row):
+                self.exceptions[2 * head_index + half] = True
 
     def send(self, beat):
         """Take one beat and return the result records that it completes."""
@@ -336,6 +355,7 @@ class Slice:
                 record.vector(record.values),
                 beta, rho_k, rho_q, gamma, self.rounding,
             )
+            self.note_write_back(record.head)
             beats = [join32(output[4 * m:4 * m + 4]) for m in range(ROWS // 4)]
             return [Result(record.head, OUTPUT_RECORD, beats)]
         if record.type == "load":
@@ -346,6 +366,7 @@ class Slice:
             return []
         if record.type == "unload":
             words = head.unload()
+            self.note_write_back(record.head)
             if self.log:
                 self.log(f"head {record.head} unload")
             return [Result(record.head, STATE_RECORD, [join32(word) for word in words])]
@@ -361,7 +382,8 @@ class Slice:
     def part_status(self, part):
         """PART_STATUS of partition part once the slice is idle."""
         head = self.heads[part // 2]
-        return (int(head.pending) << 1) | ((head.passes & 0xF) << 4)
+        exception = int(self.exceptions[part]) << 3
+        return (int(head.pending) << 1) | exception | ((head.passes & 0xF) << 4)
 
 
 # Build records

@@ -322,6 +322,160 @@ CASES = [
 ]
 
 
+# Revision B cases. Each returns its records in segments, and the status of
+# every partition is written after each segment.
+
+RHO_ONE = fp.invsqrt(fp.ONE)
+
+
+def unit_vector(column):
+    vector = [0] * 128
+    vector[column] = ONE_BF16
+    return vector
+
+
+def gate_for_scale(scale):
+    """A gate beta with mul(beta, rho_k) equal to scale, for a key of norm 1."""
+    for step in range(64):
+        for candidate in (scale + step, scale - step):
+            if fp.mul(candidate, RHO_ONE) == scale:
+                return candidate
+    raise SystemExit(f"no gate gives the scale {scale:08x}")
+
+
+# Scaled errors e32 for v = 1.0, each with its BF16 result in revision B
+ROUNDING_PATTERNS = (
+    [0x3F808000, 0x3F818000, 0x3F807FFF, 0x3F817FFF]
+    + [0x3F808000 | (1 << bit) for bit in range(15)]
+    + [0x3F7F8000, 0x3F7FFFFF, 0x3FFF7FFF, 0x3FFF8000, 0x3FFFFFFF]
+)
+ROUNDING_SPECIAL_VALUES = [0x7FC0, 0xFFC0, 0x7F81, 0x7F80, 0xFF80, 0x0000, 0x8000, 0x0001]
+ROUNDING_EXPONENTS = [0, 127, -1, 7, -19, 33, -64, 90, 126, -110, 12, 1]
+
+
+def rounding_values():
+    """Values v: signed powers of two on rows 0 to 119, NaN, Inf and zeros on rows 120 to 127."""
+    values = []
+    for row in range(120):
+        exponent = ROUNDING_EXPONENTS[row % len(ROUNDING_EXPONENTS)]
+        sign = 0x8000 if (row // len(ROUNDING_EXPONENTS)) % 2 else 0
+        values.append(sign | ((127 + exponent) << 7))
+    return values + ROUNDING_SPECIAL_VALUES
+
+
+def case_rounding():
+    """Six tokens on each head, each with its own scale, then an unload of each head.
+
+    With S = 0 in the token's key column, a = 0 and d = v, so e32 is the scale
+    times v. Each token uses the next unit key, which leaves the columns of the
+    earlier corrections out of a. Rows with v = 2^127 overflow the patterns
+    0x3FFF8000 and 0x3FFFFFFF to Inf when rounded.
+    """
+    values = rounding_values()
+    queues = [[] for _ in range(dm.HEADS)]
+    for index, scale in enumerate(ROUNDING_PATTERNS):
+        head = index % dm.HEADS
+        column = index // dm.HEADS
+        beta = gate_for_scale(scale)
+        key = unit_vector(column)
+        queues[head].append(dm.token_beats(head, key, key, values, beta))
+
+        # Check that the pattern rounds as intended
+        exact = fp.round_bf16(scale)
+        cut = fp.trunc(scale)
+        up = (scale >> 15) & 1 and ((scale >> 16) & 1 or scale & 0x7FFF)
+        if (exact != cut) != bool(up):
+            raise SystemExit(f"rounding: pattern {scale:08x} does not round as intended")
+    for head in range(dm.HEADS):
+        queues[head].append(dm.unload_beats(head))
+    records = []
+    for position in range(max(len(queue) for queue in queues)):
+        records.extend(queue[position] for queue in queues if position < len(queue))
+    return [records]
+
+
+def near_special(bit, sign):
+    """An element whose exponent is all ones but for one bit, with an all-ones fraction."""
+    return (sign << 31) | ((0xFF ^ (1 << bit)) << 23) | 0x7FFFFF
+
+
+def case_exception():
+    """Write-backs that must and must not set the exception flags.
+
+    Head 0 writes back elements whose exponent misses all ones by one bit, the
+    largest finite values among them, and sets no flag. Then, one partition at
+    a time: head 1 overflows the largest finite value to +Inf in row 10 (p2),
+    head 3 writes back a loaded -Inf in row 70 (p7), and head 2 spreads a NaN
+    correction over row 100 (p5). A load and an output that hold Inf or NaN set
+    nothing. Loads of zeros and a token on each of these heads then show the
+    flags held.
+    """
+    rng = random.Random(11)
+    largest = 0x7F7FFFFF
+    segments = []
+
+    # Write back near-special elements of every lane and group on head 0
+    state = [[0, 0, 0, 0] for _ in range(dm.WORDS)]
+    for half in range(2):
+        for element in range(4):
+            for bit in range(8):
+                row = 64 * half + 8 * element + bit
+                state[32 * row][element] = near_special(bit, (row // 3) % 2)
+        state[32 * (64 * half + 32)][0] = largest
+        state[32 * (64 * half + 33)][3] = largest | fp.SIGN
+    clear = gauss_vector(rng)
+    clear[0:4] = [0, 0, 0, 0]
+    other = gauss_vector(rng)
+    other[0:4] = [0, 0, 0, 0]
+    segments.append([
+        dm.load_beats(0, state),
+        dm.token_beats(0, clear, other, gauss_vector(rng), gate(rng)),
+        dm.token_beats(0, other, clear, gauss_vector(rng), gate(rng)),
+        dm.unload_beats(0),
+    ])
+
+    # Overflow the largest finite value to +Inf on head 1, row 10
+    state = [[0, 0, 0, 0] for _ in range(dm.WORDS)]
+    state[32 * 10][0] = largest
+    segments.append([dm.load_beats(1, state)])
+    segments.append([dm.token_beats(1, E1, E1, ZEROS, fp.SIGN | fp.ONE)])
+    segments.append([dm.token_beats(1, unit_vector(1), unit_vector(1), ZEROS, fp.ONE)])
+
+    # Write back a loaded -Inf on head 3, row 70, element 3
+    state = [[0, 0, 0, 0] for _ in range(dm.WORDS)]
+    state[32 * 70][3] = fp.NEG_INF
+    segments.append([dm.load_beats(3, state)])
+    segments.append([dm.unload_beats(3)])
+
+    # Spread a NaN correction over head 2, row 100
+    value = [0] * 128
+    value[100] = 0x7FC0
+    segments.append([dm.token_beats(2, E1, E1, value, fp.ONE)])
+    segments.append([dm.token_beats(2, unit_vector(1), unit_vector(1), ZEROS, fp.ONE)])
+
+    # Clear the state of heads 1 to 3 and run a token on each
+    zeros = [[0, 0, 0, 0] for _ in range(dm.WORDS)]
+    segments.append([dm.load_beats(head, zeros) for head in (1, 2, 3)] +
+                    [random_token(rng, head) for head in (1, 2, 3)])
+
+    # Check that each segment flags what it should
+    model = dm.Slice("B")
+    wanted = [set(), set(), set(), {2}, {2}, {2, 7}, {2, 7}, {2, 5, 7}, {2, 5, 7}]
+    for number, segment in enumerate(segments):
+        model.run([beat for record in segment for beat in record])
+        flagged = {part for part in range(8) if model.part_status(part) & 0x08}
+        if flagged != wanted[number]:
+            raise SystemExit(f"exception: segment {number} flags {sorted(flagged)}, "
+                             f"not {sorted(wanted[number])}")
+    return segments
+
+
+CASES_B = [
+    ("rounding", case_rounding),
+    ("exception", case_exception),
+]
+
+
 # Write the files
 
 def token_line(beat):
@@ -347,12 +501,25 @@ def read(path):
         return handle.read()
 
 
-def generate(name, build, output, revision, compare):
+def generate(name, build, output, revision, compare, segmented=False):
     """Write one case, or compare it with the files already written. Return False on a difference."""
     start = time.time()
-    beats = build()
     model = dm.Slice(revision)
-    results = model.run(beats)
+    if segmented:
+        beats = []
+        results = []
+        checkpoints = []
+        records = 0
+        for segment in build():
+            for record in segment:
+                beats.extend(record)
+                results.extend(model.run(record))
+            records += len(segment)
+            status = "".join(f"{model.part_status(part):02x}" for part in reversed(range(8)))
+            checkpoints.append(f"{records:04x}{status}")
+    else:
+        beats = build()
+        results = model.run(beats)
     if model.open is not None:
         raise SystemExit(f"{name}: the case ends inside an open record")
 
@@ -368,6 +535,8 @@ def generate(name, build, output, revision, compare):
         ".regs.hex": contents([f"{registers['MALFORMED']:04x}"] +
                               [f"{count:04x}" for count in registers["TOKENS"]]),
     }
+    if segmented:
+        files[".status.hex"] = contents(checkpoints)
 
     # Compare or write each file
     same = True
@@ -395,22 +564,28 @@ def main():
     parser = argparse.ArgumentParser(description="Write the token and result vectors of every case.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--revision", choices=("A", "B"), default="A",
-                        help="rounding of the error term (default: A, truncation)")
+                        help="revision of the cases that both revisions run (default: A); "
+                             "the revision B cases are always written for revision B")
     parser.add_argument("--output", default=OUTPUT, help="folder for the files")
     parser.add_argument("--check", action="store_true",
                         help="compare the files with the model instead of writing them")
     arguments = parser.parse_args()
 
     known = dict(CASES)
-    names = arguments.names or [name for name, _ in CASES]
+    known_b = dict(CASES_B)
+    names = arguments.names or [name for name, _ in CASES + CASES_B]
     for name in names:
-        if name not in known:
+        if name not in known and name not in known_b:
             raise SystemExit(f"unknown case {name}")
     if not arguments.check:
         os.makedirs(arguments.output, exist_ok=True)
     differences = 0
     for name in names:
-        if not generate(name, known[name], arguments.output, arguments.revision, arguments.check):
+        if name in known_b:
+            same = generate(name, known_b[name], arguments.output, "B", arguments.check, segmented=True)
+        else:
+            same = generate(name, known[name], arguments.output, arguments.revision, arguments.check)
+        if not same:
             differences += 1
     if arguments.check:
         print(f"{len(names) - differences} cases match, {differences} differ")
