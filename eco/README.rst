@@ -6,19 +6,19 @@ are kept here as patches against the frozen tree, so that ``rtl/`` and
 ``tb/`` still build revision A. The layout changes are scripts on revision A's
 routed partition in ``flow/revb/``.
 
-=========================== ==================================================================
-File                        Contents
-=========================== ==================================================================
-``rounding.patch``          ``dre_error_scale``: the increment input of the rounding
-                            incrementer takes the round-to-nearest-even bit in place of the
-                            round-up register, which stays without a load
-``exception.patch``         ``dre_bank_ctrl`` flags an Inf or NaN lane result that a
-                            write-back takes, and ``dre_partition`` holds it in bit 3 of
-                            ``sts_word`` until the partition's reset
-``bench.patch``             the testbench reads its cases from ``+cases=DIR`` (default
-                            ``tests/cases/``) and gains the run ``revision_b``
+============================ =================================================================
+File                         Contents
+============================ =================================================================
+``rounding.patch``           ``dre_error_scale``: the increment input of the rounding
+                             incrementer takes the round-to-nearest-even bit in place of the
+                             round-up register, which stays without a load
+``exception.patch``          ``dre_bank_ctrl`` flags an Inf or NaN lane result that a
+                             write-back takes, and ``dre_partition`` holds it in bit 3 of
+                             ``sts_word`` until the partition's reset
+``bench.patch``              the testbench reads its cases from ``+cases=DIR`` (default
+                             ``tests/cases/``) and gains the run ``revision_b``
 ``tb/dre_slice_tb_revb.svh`` the ``revision_b`` run, included by the patched testbench
-=========================== ==================================================================
+============================ =================================================================
 
 Building the patched copy
 -------------------------
