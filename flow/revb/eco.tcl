@@ -185,15 +185,17 @@ proc eco_logic {change operation a b {polarity ""}} {
   list [eco_gate $change $family $inputs] [expr {$inverting ? !$positive : $positive}]
 }
 
-# Reduce a list of signals pairwise, level by level
-proc eco_tree {change operation signals} {
+# Reduce a list of signals pairwise, level by level, and give the last gate
+# the polarity asked for
+proc eco_tree {change operation signals {polarity ""}} {
   while {[llength $signals] > 1} {
+    set last [expr {[llength $signals] == 2 ? $polarity : ""}]
     set next {}
     foreach {a b} $signals {
       if {$b eq ""} {
         lappend next $a
       } else {
-        lappend next [eco_logic $change $operation $a $b]
+        lappend next [eco_logic $change $operation $a $b $last]
       }
     }
     set signals $next
@@ -207,6 +209,106 @@ proc eco_polarity {change signal polarity} {
     set signal [eco_invert $change $signal]
   }
   lindex $signal 0
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc eco_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Nets that an AND of buffered inputs reaches back to, through AND cells,
+# buffers and pairs of inverters, which repair uses as buffers too
+proc eco_and_leaves {net} {
+  set driver [eco_driver $net]
+  if {$driver ne "" && [regexp {^INV} [[$driver getMaster] getName]]} {
+    set inner [eco_driver [eco_input_net $driver]]
+    if {$inner ne "" && [regexp {^INV} [[$inner getMaster] getName]]} {
+      return [eco_and_leaves [eco_input_net $inner]]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(AND|BUF|HB)} [[$driver getMaster] getName]]} {
+    return [list [$net getName]]
+  }
+  set leaves {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend leaves {*}[eco_and_leaves [$iterm getNet]]
+    }
+  }
+  lsort -unique $leaves
+}
+
+# Registers whose values a cell reads, through buffers and inverters
+proc eco_register_inputs {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [eco_driver [$iterm getNet]]
+    while {$driver ne "" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      set input ""
+      foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal]} {
+          set input [$pin getNet]
+        }
+      }
+      set driver [eco_driver $input]
+    }
+    if {$driver ne "" && [[$driver getMaster] isSequential]} {
+      lappend found [regsub {\$.*$} [eco_plain [$driver getName]] ""]
+    }
+  }
+  lsort -unique $found
+}
+
+# A net already in the layout that is the AND of the same values, if any. A
+# leaf matches when its driver is of the same kind as the given net's driver
+# and reads the same registers, as a copy that repair cloned does.
+proc eco_leaf_key {net} {
+  set driver [eco_driver $net]
+  if {$driver eq ""} {
+    return [$net getName]
+  }
+  list [[$driver getMaster] getName] [eco_register_inputs $driver]
+}
+
+proc eco_existing_and {nets} {
+  set wanted [lsort -unique [lmap net $nets {eco_leaf_key $net}]]
+  set waiting $nets
+  set seen {}
+  while {[llength $waiting] > 0} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]
+          || ![regexp {^(AND|BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set output [[eco_output $inst] getNet]
+      set leaves [lsort -unique [lmap leaf [eco_and_leaves $output] {eco_leaf_key [eco_net $leaf]}]]
+      if {$leaves eq $wanted} {
+        puts "eco: [$output getName] from [$inst getName] is already the AND of [join [lmap net $nets {$net getName}] {, }]"
+        return [list $output 1]
+      }
+      lappend waiting $output
+    }
+  }
+  return ""
 }
 
 # An input port's signal as a register at its pin takes it, after the hold
@@ -414,11 +516,20 @@ proc eco_timing {label nets} {
       with_output_to_variable text {report_checks -through $through -path_delay $delay -corner $corner \
         -format full_clock_expanded -fields {slew cap fanout} -digits 1}
       puts $text
-      if {[regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack state]} {
-        puts [format "eco: %s %s %s slack %.1f ps %s" $label $corner $check $slack $state]
-      } else {
+      if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack state]} {
         error "eco: no $check path through the $label nets at $corner"
       }
+
+      # Take the arrival at the first net's driver from the path
+      set driver [eco_plain [[eco_driver [lindex $nets 0]] getName]]
+      set arrival ""
+      foreach line [split $text "\n"] {
+        if {[regexp {(-?[0-9.]+)\s+[\^v]\s+(\S+)/\S+\s+\(} $line -> time pin] && $pin eq $driver} {
+          set arrival $time
+        }
+      }
+      puts [format "eco: %s %s %s slack %.1f ps %s, arrival at %s %s ps" $label $corner $check $slack $state \
+        [[lindex $nets 0] getName] $arrival]
     }
   }
 }

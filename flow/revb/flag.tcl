@@ -7,6 +7,8 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/revb/eco.tcl
 
 # Find each lane's result at its output multiplexer, exponent bits 30 to 23
+# Revision A detects an all-ones exponent there already for the reductions.
+# Spares build the detector only where it is missing.
 set special {}
 for {set lane 0} {![catch {eco_register "g_lane\[$lane\].u_lane.u_add.sum\[23\]"}]} {incr lane} {
   set exponent {}
@@ -14,10 +16,17 @@ for {set lane 0} {![catch {eco_register "g_lane\[$lane\].u_lane.u_add.sum\[23\]"
     lappend exponent [eco_common_load "g_lane\[$lane\].u_lane.u_add.sum\[$bit\]" \
       "g_lane\[$lane\].u_lane.state_delay\[3\]\[$bit\]"]
   }
-  lappend special [eco_tree flag and $exponent]
+  set found ""
+  if {[lsearch -index 1 $exponent 0] < 0} {
+    set found [eco_existing_and [lmap signal $exponent {lindex $signal 0}]]
+  }
+  if {$found eq ""} {
+    set found [eco_tree flag and $exponent]
+  }
+  lappend special $found
 }
 puts "eco: $lane lanes"
-set any_special [eco_tree flag or $special]
+set any_special [eco_tree flag or $special 1]
 
 # Qualify it by the two stages at which a pass's results are taken, the
 # bank controller's RESULT_STAGE (read stage 2, one cycle, four in the lane)
