@@ -1,0 +1,133 @@
+# Revision B in function: patched copy, bench, synthesis and equivalence
+
+REVB_DIR := build/revb
+REVB_PATCHES := eco/rounding.patch eco/exception.patch eco/bench.patch
+REVB_BENCH_INCLUDES := $(wildcard eco/tb/*.svh)
+REVB_RTL_FILES := $(addprefix $(REVB_DIR)/,$(RTL_FILES))
+REVB_TREE := $(REVB_DIR)/tree.done
+REVB_SOURCES := $(RTL_FILES) $(wildcard tb/* sim/* model/*.py tests/cases/*) \
+	$(REVB_PATCHES) $(REVB_BENCH_INCLUDES)
+
+# The ECO'd routed partition, written by the layout ECO
+REVB_NETLIST ?= build/layout/partition/results/asap7/partition/revb/6_final.v
+REVB_SYNTH_NETLIST := $(REVB_DIR)/synth/dre_partition.v
+
+.PHONY: revb-tree bench-revb sim-revb synth-partition-revb synth-revb-changes \
+	equiv-partition-revb equiv-partition-revb-synth equiv-partition-revb-demo
+
+# Copy the frozen tree, apply the patches in order and write the revision B cases
+revb-tree: $(REVB_TREE)
+
+$(REVB_TREE): $(REVB_SOURCES)
+	@echo "revision B: patching a copy of the tree in $(REVB_DIR)"
+	rm -rf $(REVB_DIR)/rtl $(REVB_DIR)/tb $(REVB_DIR)/sim $(REVB_DIR)/tests
+	mkdir -p $(REVB_DIR)
+	cp -r rtl tb sim tests $(REVB_DIR)/
+	for patch in $(REVB_PATCHES); do \
+		echo "revision B: $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch -d $(REVB_DIR) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	cp $(REVB_BENCH_INCLUDES) $(REVB_DIR)/tb/
+	python3 model/gen_cases.py --revision B --output $(REVB_DIR)/tests/cases
+	touch $@
+
+# Every bench run on the patched copy in Verilator, as sign-off runs it
+bench-revb: $(REVB_TREE)
+	BENCH_BUILD=$(CURDIR)/$(REVB_DIR)/bench $(REVB_DIR)/tb/run.sh
+
+# The revision B run in poppy, four-state
+sim-revb: $(REVB_TREE)
+	@echo "simulation: revision_b run of the patched copy, four-state"
+	mkdir -p $(REVB_DIR)/sim-run
+	cd $(REVB_DIR) && $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --top dre_slice_tb \
+		-f tb/files.f tb/dre_slice_tb.sv +test=revision_b +period_ns=1.176 \
+		> sim-run/revision_b.log 2>&1; status=$$?; \
+		grep "BENCH\|checkpoint [0-9]* PART_STATUS0:" sim-run/revision_b.log; \
+		tail -1 sim-run/revision_b.log | grep -q "BENCH PASS" && [ $$status -eq 0 ]
+
+# Synthesis of the patched partition
+synth-partition-revb: $(REVB_SYNTH_NETLIST)
+
+$(REVB_SYNTH_NETLIST): $(REVB_TREE) constraints/partition_func.sdc tools/synth.tcl
+	@echo "synthesis: dre_partition, revision B"
+	mkdir -p $(@D)
+	SYNTH_TOP=dre_partition SYNTH_RESETS=rst_n SYNTH_SOURCES="$(REVB_RTL_FILES)" \
+	SYNTH_SDC=constraints/partition_func.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	$(SYNTH_TOOL) --run-record $(@D)/run.json tools/synth.tcl > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
+	@grep -h "FLOW-040\|^synth:" $(@D).log
+
+# Each change alone on the frozen RTL, and the frozen RTL itself, for the cost of each
+REVB_CHANGE_PATCHES_frozen :=
+REVB_CHANGE_PATCHES_rounding := eco/rounding.patch
+REVB_CHANGE_PATCHES_exception := eco/exception.patch
+
+$(REVB_DIR)/change-%/synth/dre_partition.v: $(RTL_FILES) $(REVB_PATCHES) constraints/partition_func.sdc tools/synth.tcl
+	@echo "synthesis: dre_partition, $*"
+	rm -rf $(REVB_DIR)/change-$* && mkdir -p $(@D)
+	cp -r rtl $(REVB_DIR)/change-$*/
+	for patch in $(REVB_CHANGE_PATCHES_$*); do \
+		patch -p1 --forward --no-backup-if-mismatch -d $(REVB_DIR)/change-$* -i $(CURDIR)/$$patch || exit 1; \
+	done
+	SYNTH_TOP=dre_partition SYNTH_RESETS=rst_n SYNTH_SOURCES="$(addprefix $(REVB_DIR)/change-$*/,$(RTL_FILES))" \
+	SYNTH_SDC=constraints/partition_func.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	$(SYNTH_TOOL) --run-record $(@D)/run.json tools/synth.tcl > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
+
+synth-revb-changes: $(foreach change,frozen rounding exception,$(REVB_DIR)/change-$(change)/synth/dre_partition.v) \
+		$(REVB_SYNTH_NETLIST)
+	@for build in change-frozen/synth change-rounding/synth change-exception/synth synth; do \
+		printf 'synthesis: %-24s %s\n' $$build "$$(grep -h '^cells\|^area' $(REVB_DIR)/$$build/results.txt | tr '\n' ' ')"; \
+	done
+
+# Equivalence of a revision B netlist with the patched RTL. Hints come from the
+# patched synthesis. eqcheck refuses paths through a link and inputs in its
+# working folder, so it runs in the real build folder with its inputs one below.
+REVB_EQUIV_NAME ?= routed
+REVB_EQUIV_DIR = $(realpath build)/revb/equiv-$(REVB_EQUIV_NAME)
+
+equiv-partition-revb: $(REVB_TREE) $(REVB_SYNTH_NETLIST)
+	@test -f $(REVB_NETLIST) || { echo "equivalence: $(REVB_NETLIST) is missing"; exit 1; }
+	@echo "equivalence: $(REVB_NETLIST) against the revision B RTL of dre_partition"
+	rm -rf $(REVB_EQUIV_DIR) && mkdir -p $(REVB_EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top dre_partition $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		--findings $(REVB_EQUIV_DIR)/in/ref.findings -o $(REVB_EQUIV_DIR)/in/ref.v $(REVB_RTL_FILES) \
+		> $(REVB_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(REVB_EQUIV_DIR)/ref.log; exit 1)
+	python3 scripts/remove_ports.py $(REVB_NETLIST) $(REVB_EQUIV_DIR)/in/net.v dre_partition scan_out
+	cp -r $(REVB_DIR)/synth/stages $(REVB_EQUIV_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: 'dre_partition'" \
+		"verilog_design2_top: 'dre_partition'" \
+		"liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"unset_registers: chosen_after_reset" \
+		"coarse_cells: true" \
+		"clock: ['clk']" \
+		"reset: {rst_n: 0}" \
+		"reset_cycles: 4" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(SYNTH_THREADS)" \
+		"budget_wall_s: $(EQUIV_WALL_S)" \
+		"report_json: report.json" > $(REVB_EQUIV_DIR)/job.yaml
+	cd $(REVB_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+		echo $$status > exit_status; \
+		grep -h "Verdict" equiv.log || tail -20 equiv.log; \
+		echo "equivalence: exit $$status"; exit $$status
+
+# The patched synthesis must pass
+equiv-partition-revb-synth: $(REVB_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv-partition-revb REVB_NETLIST=$(REVB_SYNTH_NETLIST) REVB_EQUIV_NAME=synth
+
+# Revision A's synthesis is a bad input: the check passes only when the checker
+# finds the two designs different (exit 1), not on a pass or on no answer
+equiv-partition-revb-demo: $(REVB_DIR)/change-frozen/synth/dre_partition.v
+	rm -f build/revb/equiv-demo/exit_status
+	-@$(MAKE) --no-print-directory equiv-partition-revb REVB_NETLIST=$< REVB_EQUIV_NAME=demo
+	@status=$$(cat build/revb/equiv-demo/exit_status 2>/dev/null || echo none); \
+		if [ "$$status" = 1 ]; then echo "equivalence demo: revision A differs from revision B, as it must"; \
+		else echo "equivalence demo: exit $$status where 1 was expected"; exit 1; fi
