@@ -131,3 +131,51 @@ A pass walks local words 0 to 2047 in order. Each word is read, updated in
 the lanes and written back exactly ``D = 7`` cycles after its read, at both
 values of ``LANES``. The reads of ``k_prev``, ``k`` and ``q`` for a word issue
 in the same cycle as its bank read.
+
+Revision B
+----------
+
+Revision B changes one rounding and adds one flag. Everything else in this
+document holds for both revisions.
+
+Rounding of the error
+~~~~~~~~~~~~~~~~~~~~~
+
+Step 3 of the pass gives the rule for ``e[r]``. The increment is a 16-bit
+integer add on the upper half of ``e32``, so a carry out of the fraction
+raises the exponent, and one out of the largest finite value gives Inf.
+These values show each case:
+
+=============================== ================ =====================================
+``e32``                         ``e[r]``         Rule
+=============================== ================ =====================================
+``0x3F808000``                  ``0x3F80``       tie with lsb 0 stays
+``0x3F818000``                  ``0x3F82``       tie with lsb 1 rounds up
+``0x3F808001``                  ``0x3F81``       above the tie rounds up
+``0x3F817FFF``                  ``0x3F81``       below the tie stays
+``0x3F7F8000``                  ``0x3F80``       the carry raises the exponent
+``0x7F7F8000``, ``0x7F7FFFFF``  ``0x7F80``       rounds up to +Inf
+``0x7F7F7FFF``                  ``0x7F7F``       stays the largest finite BF16
+``0x7FC00000``, ``0xFF800000``  ``0x7FC0``,      NaN and Inf have bit 15 clear and
+                                ``0xFF80``       are not changed
+=============================== ================ =====================================
+
+The sign takes no part, so a negative ``e32`` rounds by the same rule on its
+magnitude. Because ``e32`` comes from ``mul``, it is never a subnormal and
+every NaN is the canonical one. The rounded ``e[r]`` is used wherever
+revision A uses ``trunc(e32)``: in the output ``o[r]`` of the same row and as
+the correction of the next pass or unload.
+
+Exception flag
+~~~~~~~~~~~~~~
+
+An FP32 element is special when its eight exponent bits (30 to 23) are all
+ones, that is when it is an Inf or a NaN of any payload. The largest finite
+value ``0x7F7FFFFF`` and every other value with an exponent bit clear are
+not special. The exception flag of partition ``p`` is set when a token pass
+or an unload writes back a word of that partition that holds a special
+element, whether the lanes formed it or passed it through unchanged. A load
+writes the state but does not write a word back, so a special element that a
+load stores sets the flag only when the next pass or unload writes it back.
+:doc:`interface` gives how the flag is read and cleared.
+

@@ -247,8 +247,8 @@ Bit   Name            Meaning
 7:4   ``passes``      passes completed, modulo 16
 ===== =============== ==================================================================
 
-In revision B, bit 3 is set when a word that the partition writes back into
-its state holds an Inf or a NaN element, and stays set until a core reset.
+In revision B, bit 3 is the partition's sticky exception flag, which section
+Revision B describes.
 
 A head whose ``HEAD_ENABLE`` bit is 0 finishes the pass that it is running
 and starts no other pass, load or unload until the bit is set again. Its
@@ -401,3 +401,48 @@ Reset of the partition
 
 While ``rst_n`` is low, and until the 256 cycles of clearing are done, the
 partition holds ``bc_ready`` and ``col_valid`` low and sets ``zeroing``.
+
+Revision B
+----------
+
+Revision B has the ports, registers and timing of revision A. It differs in
+two things that you can see: the rounding of the error term, which changes
+output records and unloaded state words as :doc:`arithmetic` gives, and bit 3
+of each ``PART_STATUS``.
+
+Exception flag
+~~~~~~~~~~~~~~
+
+Bit 3 (``exception``) of ``PART_STATUS`` of partition ``p`` is set when a
+token pass or an unload of head ``p div 2`` writes back a word of that
+partition's half with an Inf or a NaN element (see Exception flag in
+:doc:`arithmetic`). Every pass writes back every word of the half once, also
+when no correction is pending, so a special element that stays in the state
+sets the flag again at each pass. The flags of the other seven partitions are
+not touched.
+
+These do not set the flag:
+
+* a load, even of Inf or NaN words, until a pass or unload writes them back
+* the clearing of the state after a core reset
+* an Inf or a NaN in an output record, which is not written to the state
+* the largest finite value, or any value with an exponent bit clear
+
+Once set, the flag stays set until the partition's reset, which is the core
+reset. Nothing else clears it: not a ring reset, a load, an unload, a later
+pass without special elements, a read or a write of ``PART_STATUS`` (which
+is read-only), nor a change of ``HEAD_ENABLE``. While ``scan_mode`` is 1 the
+resets are held inactive, so the flag keeps its value. After a core reset the
+flag reads 0, with the other bits at their reset values.
+
+The flag is set in the core cycle after the lanes give the special element,
+no later than the word's write-back, and a ring read sees it within the
+status latency of Crossings between the domains. A read that the ring takes
+while the pass that writes the element runs may return the flag either set
+or clear. A core reset that comes in the same cycle as a write-back leaves
+the flag clear.
+
+The slice carries all eight bits of each partition's status word to
+``PART_STATUS`` in both revisions, so revision B changes only the partition.
+In revision A bit 3 always reads 0.
+
