@@ -431,9 +431,10 @@ These do not set the flag:
 Once set, the flag stays set until the partition's reset, which is the core
 reset. Nothing else clears it: not a ring reset, a load, an unload, a later
 pass without special elements, a read or a write of ``PART_STATUS`` (which
-is read-only), nor a change of ``HEAD_ENABLE``. While ``scan_mode`` is 1 the
-resets are held inactive, so the flag keeps its value. After a core reset the
-flag reads 0, with the other bits at their reset values.
+is read-only), nor a change of ``HEAD_ENABLE``. After a core reset the flag
+reads 0, with the other bits at their reset values. Scan shifting loads the
+flag's register like every other register, so after scan use it needs a core
+reset, as the rest of the state does.
 
 The flag is set in the core cycle after the lanes give the special element,
 no later than the word's write-back, and a ring read sees it within the
