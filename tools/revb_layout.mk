@@ -48,14 +48,18 @@ views-partition-revb:
 	done
 
 # The slice keeps revision A's database and streams it again with the
-# revision B partition
+# revision B partition. A partition that the merge finds no LEF for is placed
+# as an empty box, and mirrored copies then land one partition height off, with
+# only a warning: fail on it.
 slice-revb:
-	mkdir -p $(REVB_SLICE)
+	mkdir -p $(REVB_SLICE) $(LAYOUT_HOME)/slice/logs/asap7/slice/revb
 	rm -f $(REVB_SLICE)/6_*
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
 	  cp $(REVB_SLICE_START)/$$file $(REVB_SLICE)/$$file || exit 1; \
 	done
+	cp $(REVB_SLICE_START)/6_final.def $(REVB_SLICE)/6_start.def
 	cp $(REVB_SLICE_START)/6_final.gds $(REVB_SLICE)/6_start.gds
 	$(call layout_flow,slice,$(SLICE_INPUTS) FLOW_VARIANT=revb \
-	  ADDITIONAL_GDS=$(REVB_PARTITION)/6_final.gds ADDITIONAL_LEFS=$(REVB_VIEWS)/dre_partition.lef do-gds)
+	  ADDITIONAL_GDS=$(REVB_PARTITION)/6_final.gds do-gds)
 	test -s $(REVB_SLICE)/6_final.gds
+	! grep "Macro not found in LEF" $(LAYOUT_HOME)/slice/logs/asap7/slice/revb/6_1_merge.log
