@@ -25,3 +25,9 @@ slice-route-6,2026-12-25,slice,routed,,,,0,0,,,ring delay chain stops at the cor
 partition-route-4,2026-12-25,partition,routed,0.086,0.000,0.007,0,0,5503.9,51.8,core M5 straps at 1.35 um; whole sign-off: IR 0.221% VDD and 0.240% VSS; fails sdc and exceptions on a round-up register that the netlist predates
 slice-route-7,2026-12-25,slice,routed,,,,0,0,,,slice resynthesized from the current RTL (25554 cells); flat shift insertion 610 ps at SS: repairs rebuffered the scan clock entry and sized the core mux to AO22x1
 slice-route-8,2026-12-25,slice,routed,,,,0,0,,,scan clock entry and both muxes kept after the ring balance; flat insertion 503-555 ps func and 499-585 ps shift at SS; func max_delay miss -0.355 ns on the scan hop into u_ring.u_node.out_valid
+revb-synth-frozen-1,2026-12-25,partition,synthesis,0.002,,,,,4436.3,,Frozen RTL synthesized in build/revb as revision B's reference: 29183 cells with 7612 registers. SLVT 6.8%.
+revb-synth-rounding-1,2026-12-25,partition,synthesis,0.002,,,,,4438.9,,Frozen RTL with the rounding patch alone: 29148 cells with 7611 registers since the unloaded round-up register goes. The round-up bit is 7 cells.
+revb-synth-exception-1,2026-12-25,partition,synthesis,0.002,,,,,4435.7,,Frozen RTL with the exception patch alone: 29191 cells with 7612 registers. The flag adds an OA22 and an OA211 to the lanes' existing exponent tests.
+revb-synth-1,2026-12-25,partition,synthesis,0.000,,,,,4440.1,,Revision B with both changes: 29181 cells with 7611 registers. SLVT 6.6%.
+revb-bench-1,2026-12-25,partition,bench,,,,,,,,All 12 bench runs pass on the patched copy and revision_b passes four-state; revision_b fails on revision A's RTL and on each change alone and on 8 hand-made faults
+revb-equiv-1,2026-12-25,partition,equivalence,,,,,,,,revb-synth-1 proved equal to the patched RTL (exit 0); revision A's synthesis found different at sts_word[3] (exit 1)
