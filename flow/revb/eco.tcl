@@ -455,23 +455,55 @@ proc eco_count {change} {
   return $count
 }
 
-# Share of the cell area that the free spares still hold
+# Share of the cell area that the free spares still hold, and the farthest
+# cell from a cluster that still has a free spare
 proc eco_spare_share {} {
   set total 0.0
   set free 0.0
+  set cells {}
+  set clusters {}
   foreach inst [$::eco_block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
-        || [string match DECAP* [$master getName]]} {
+    if {![$master isCore] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       continue
     }
     set area [expr {[$master getWidth] * double([$master getHeight]) / ($::eco_dbu * $::eco_dbu)}]
     set total [expr {$total + $area}]
-    if {[string match spare_* [$inst getName]] && [eco_free $inst]} {
-      set free [expr {$free + $area}]
+    set centre [eco_centre $inst]
+    if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> cluster]} {
+      if {[eco_free $inst]} {
+        set free [expr {$free + $area}]
+        dict lappend clusters $cluster $centre
+      }
+    } elseif {![string match spare_* [$inst getName]]} {
+      lappend cells $centre
     }
   }
-  puts [format "eco: free spares %.1f of %.1f um2 of cells, %.2f%%" $free $total [expr {100.0 * $free / $total}]]
+
+  # Reach of the clusters, each at the mean place of its free spares
+  set sites {}
+  dict for {cluster centres} $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach centre $centres {
+      lassign $centre x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend sites [list [expr {$sum_x / [llength $centres]}] [expr {$sum_y / [llength $centres]}]]
+  }
+  set farthest 0.0
+  foreach centre $cells {
+    lassign $centre x y
+    set nearest 1e18
+    foreach site $sites {
+      lassign $site sx sy
+      set nearest [expr {min($nearest, hypot($x - $sx, $y - $sy))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  puts [format "eco: free spares %.1f of %.1f um2 of cells, %.2f%%, in %d clusters, farthest cell %.1f um from one" \
+    $free $total [expr {100.0 * $free / $total}] [llength $sites] [expr {$farthest / $::eco_dbu}]]
 }
 
 # Route the touched nets again and leave every other wire
