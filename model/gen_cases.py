@@ -294,6 +294,57 @@ def case_records():
     return beats
 
 
+def cancellation_rows(rng, head):
+    """Load, one token and an unload whose errors cancel to every depth.
+
+    The key is 1.0 in element 0 and 2^-20 in element 1, so rho_k is 1 - 2^-24
+    and the key sum of row i is x_i + y_i * 2^-20, where x_i and y_i are the
+    row's first two elements. With y_i = x_i * 2^(20 - n) and v_i = x_i, the
+    difference v - rho_k * a loses about n leading bits, for n = 1 to 23 across
+    the rows. Rows with y_i = 0 cancel exactly, and every 26th row takes a
+    random value and cancels little. The query equals the key, so the output
+    adds gamma * e back to rho_q * a and shows each error.
+    """
+    key = [ONE_BF16, fp.round_bf16(fp.from_float(2.0 ** -20))] + [0] * 126
+    state = [[0, 0, 0, 0] for _ in range(dm.WORDS)]
+    value = []
+    for row in range(dm.ROWS):
+        depth = row % 26
+        base = gauss_bf16(rng)
+        while base & 0x7F80 < 0x3000 or base & 0x7F80 > 0x4800:
+            base = gauss_bf16(rng)
+        state[32 * row][0] = fp.widen(base)
+        if 1 <= depth <= 23:
+            state[32 * row][1] = fp.widen(base + ((20 - depth) << 7))
+        value.append(gauss_bf16(rng) if depth == 0 else base)
+    records = [
+        dm.load_beats(head, state),
+        dm.token_beats(head, key, key, value, fp.ONE),
+        dm.unload_beats(head),
+    ]
+
+    # Check that every half meets cancellations of at least 20 depths in v - rho_k * a
+    rho = fp.invsqrt(fp.add(fp.ONE, fp.mul(fp.widen(key[1]), fp.widen(key[1]))))
+    for half in range(2):
+        depths = set()
+        for row in range(64 * half, 64 * half + 64):
+            first = state[32 * row][0]
+            second = fp.mul(state[32 * row][1], fp.widen(key[1]))
+            scaled = fp.mul(rho, fp.add(first, second))
+            difference = fp.sub(fp.widen(value[row]), scaled)
+            larger = max((fp.widen(value[row]) >> 23) & 0xFF, (scaled >> 23) & 0xFF)
+            if difference & 0x7FFFFFFF:
+                depths.add(larger - ((difference >> 23) & 0xFF))
+        if len(depths & set(range(1, 25))) < 20:
+            raise SystemExit(f"cancellation: half {half} of head {head} cancels to depths {sorted(depths)}")
+    return records
+
+
+def case_cancellation():
+    rng = random.Random(12)
+    return round_robin(*[cancellation_rows(rng, head) for head in range(dm.HEADS)])
+
+
 def case_reset_tail():
     rng = random.Random(6)
     beats = []
@@ -319,6 +370,7 @@ CASES = [
     ("records", case_records),
     ("reset_tail", case_reset_tail),
     ("short", case_short),
+    ("cancellation", case_cancellation),
 ]
 
 
