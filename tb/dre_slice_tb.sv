@@ -953,6 +953,8 @@ module dre_slice_tb;
     expected_tokens(tokens);
     check_counters("specials", 16'h0000, tokens);
     run_infinite_rows();
+    core_reset_and_wait("cancellation");
+    run_case("cancellation", longint'(PASS_CYCLES) * 20);
   endtask
 
   task automatic run_state();
@@ -1000,6 +1002,51 @@ module dre_slice_tb;
     ready_low_percent = 0;
     expected_tokens(tokens);
     check_counters("final", 16'h0000, tokens);
+    core_reset_and_wait("refill offsets");
+    run_refill_offsets();
+  endtask
+
+  task automatic wait_first_beat(input int head, input int record);
+    while (records_done[head] < record ||
+           (records_done[head] == record && beats_in_record[head] == 0))
+      @(posedge core_clk);
+  endtask
+
+  // Send each head's next token a stepped number of cycles after the previous output
+  // starts, so that its value beats reach the partitions in every phase of the
+  // correction writes of the running pass. A value beat that a partition took in the
+  // same cycle as a correction would lose half its word. The offsets step through
+  // 256 cycles, the period of the correction writes at LANES = 2.
+  localparam int REFILL_STEP = 11;
+
+  task automatic send_refill_tokens(input int head);
+    int record;
+    int sent;
+    sent = 0;
+    for (record = 0; record < record_total; record++) begin
+      if (record_head[record] != head)
+        continue;
+      if (sent > 0) begin
+        wait_first_beat(head, sent - 1);
+        wait_core((REFILL_STEP * sent + 37 * head) % 256);
+      end
+      enqueue_records(record, record + 1);
+      sent++;
+    end
+  endtask
+
+  task automatic run_refill_offsets();
+    load_case("workload");
+    progress_label = "refill offsets";
+    check_mode = CHECK_CASE;
+    restart_records();
+    fork
+      send_refill_tokens(0);
+      send_refill_tokens(1);
+      send_refill_tokens(2);
+      send_refill_tokens(3);
+    join
+    wait_records("refill offsets", longint'(PASS_CYCLES) * 6);
   endtask
 
   // Ring traffic during token traffic
@@ -1329,6 +1376,63 @@ module dre_slice_tb;
     wait_records("ring_reset", longint'(PASS_CYCLES) * 12);
     expected_tokens(tokens);
     check_counters("final", 16'h0000, tokens);
+    run_ring_reset_passes();
+  endtask
+
+  // Disable head 1 during each of its passes, then reset the ring so that the reset ends
+  // close to the start of the next pass, a little earlier each time. From the moment the
+  // core domain sees the ring reset it must hold the reset value of HEAD_ENABLE, so the
+  // next token, which waits in the buffers, starts back to back and its output follows
+  // one interval later. The leads place the end of the reset, and the resend of the
+  // settings that follows it, over the start of the next pass at LANES = 2.
+  localparam int RING_RESET_PASSES = 16;
+  localparam int RING_RESET_LEAD = 385;
+  localparam int RING_RESET_STEP = 3;
+
+  task automatic run_ring_reset_passes();
+    int head;
+    int record;
+    int boundary;
+    longint interval;
+    longint start;
+    longint gap;
+
+    core_reset_and_wait("ring reset passes");
+    load_case("workload");
+    for (head = 0; head < 4; head++)
+      if (head != 1)
+        expected_count[head] = 0;
+    restart_records();
+    progress_label = "ring reset passes";
+    check_mode = CHECK_CASE;
+    for (record = 0; record < record_total; record++)
+      if (record_head[record] == 1)
+        enqueue_records(record, record + 1);
+
+    // Measure the interval of back-to-back passes without a reset
+    wait_first_beat(1, 1);
+    interval = first_beat_cycle[1][1] - first_beat_cycle[1][0];
+    note($sformatf("head 1 passes start %0d cycles apart", interval));
+
+    for (boundary = 1; boundary <= RING_RESET_PASSES; boundary++) begin
+      wait_core(400);
+      set_head_enable(16'h000d);
+      start = first_beat_cycle[1][boundary] + interval -
+              longint'(RING_RESET_LEAD + RING_RESET_STEP * boundary);
+      while (cycle < start)
+        @(posedge core_clk);
+      #(core_period_ns * 0.41);
+      pulse_ring_reset(RESET_NS);
+      wait_first_beat(1, boundary + 1);
+      gap = first_beat_cycle[1][boundary + 1] - first_beat_cycle[1][boundary];
+      if (gap != interval)
+        fail($sformatf("ring reset %0d cycles before the next output was due: head 1 started its pass %0d cycles late",
+                       RING_RESET_LEAD + RING_RESET_STEP * boundary, gap - interval));
+      else
+        note($sformatf("ring reset %0d cycles before the next output was due: the pass followed at once",
+                       RING_RESET_LEAD + RING_RESET_STEP * boundary));
+    end
+    wait_records("ring reset passes", longint'(PASS_CYCLES) * 12);
   endtask
 
   // Reset in each cycle of a settings transfer and of a status read
@@ -1654,7 +1758,7 @@ module dre_slice_tb;
         run_workload();
       end
       "numerics": begin
-        watchdog_cycles = longint'(PASS_CYCLES) * 55;
+        watchdog_cycles = longint'(PASS_CYCLES) * 70;
         run_numerics();
       end
       "state": begin
@@ -1666,7 +1770,7 @@ module dre_slice_tb;
         run_records();
       end
       "backpressure": begin
-        watchdog_cycles = longint'(PASS_CYCLES) * 32;
+        watchdog_cycles = longint'(PASS_CYCLES) * 60;
         run_backpressure();
       end
       "ring": begin
@@ -1678,7 +1782,7 @@ module dre_slice_tb;
         run_core_reset();
       end
       "ring_reset": begin
-        watchdog_cycles = longint'(PASS_CYCLES) * 20;
+        watchdog_cycles = longint'(PASS_CYCLES) * 40;
         run_ring_reset();
       end
       "crossing": begin
