@@ -3,12 +3,17 @@
 # Slice, on the partition's views
 SLICE_NETLIST ?= $(CURDIR)/build/synth/slice/dre_slice.v
 SLICE_SDC     ?= $(CURDIR)/constraints/slice_func.sdc
-SLICE_INPUTS   = SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC)
+SLICE_INPUTS   = SYNTH_NETLIST_FILES=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) \
+                 PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_GDS=$(PARTITION_GDS)
 SLICE_KEEP     = -o $(call layout_results,slice)/1_2_yosys.v -o $(call layout_results,slice)/1_2_yosys.sdc
 
 .PHONY: floorplan-slice place-slice
 
-# Views and GDS of the partition that the slice needs, made if missing
+# Views and GDS of the partition that the slice needs, made if missing.
+# Give PARTITION_VIEWS and PARTITION_GDS to build on a copy of them, so that a
+# rebuild of the partition doesn't change the slice's inputs.
+PARTITION_GDS ?= $(LAYOUT_HOME)/partition/final.gds
+
 $(PARTITION_VIEWS)/dre_partition_slow.lib:
 	$(MAKE) -f $(LAYOUT_MK) place-partition
 	$(MAKE) -f $(LAYOUT_MK) views-partition
@@ -47,7 +52,7 @@ cts-slice: place-slice
 	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) 'CTS_ARGS=$(SLICE_CTS_ARGS)' cts)
 	$(call layout_def,slice,4_cts)
 
-route-slice: $(LAYOUT_HOME)/partition/final.gds cts-slice
+route-slice: $(PARTITION_GDS) cts-slice
 	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) 'CTS_ARGS=$(SLICE_CTS_ARGS)' route finish)
 	$(MAKE) -f $(LAYOUT_MK) eco-slice
 
