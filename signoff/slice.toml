@@ -2,6 +2,12 @@
 include = ["signoff/slice.limits.toml", "flow/slice/power_sources.toml"]
 design = "designs/slice.json"
 
+# The partition's views and GDS, from its own build unless a copy is given
+# with -D partition_views=... -D partition_gds=...
+[vars]
+partition_views = "build/layout/partition/views"
+partition_gds = "build/layout/partition/final.gds"
+
 [files]
 synth = "build/synth/slice/dre_slice.v"
 def = "build/layout/slice/final.def"
@@ -19,9 +25,9 @@ model = ["sim/fakeregfile_64x64.v"]
 # The hardened partition, placed eight times
 [[macro]]
 name = "dre_partition"
-lef = "build/layout/partition/views/dre_partition.lef"
-gds = "build/layout/partition/final.gds"
-lib = { slow = "build/layout/partition/views/dre_partition_slow.lib", typical = "build/layout/partition/views/dre_partition_typical.lib", fast = "build/layout/partition/views/dre_partition_fast.lib" }
+lef = "$partition_views/dre_partition.lef"
+gds = "$partition_gds"
+lib = { slow = "$partition_views/dre_partition_slow.lib", typical = "$partition_views/dre_partition_typical.lib", fast = "$partition_views/dre_partition_fast.lib" }
 
 [[mode]]
 name = "func"

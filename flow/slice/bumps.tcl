@@ -37,7 +37,8 @@ dict for {net start} $first {
     }
   }
 
-  # Put three points on every strap that passes under a pad
+  # Cover every strap that passes under a pad with points 1.6 um apart, since
+  # sign-off feeds each point over a square of 1.6 um
   set points {}
   set pads 0
   for {set x $start} {$x + $pad / 2 <= $width} {set x [expr {$x + $period}]} {
@@ -47,7 +48,7 @@ dict for {net start} $first {
         lassign $strap x0 y0 x1 y1
         set centre [expr {($x0 + $x1) / 2.0}]
         if {abs($centre - $x) <= $pad / 2 && $y0 <= $y - $pad / 2 && $y1 >= $y + $pad / 2} {
-          foreach shift {-5.0 0.0 5.0} {
+          for {set shift [expr {-$pad / 2 + 0.8}]} {$shift < $pad / 2} {set shift [expr {$shift + 1.6}]} {
             lappend points [format {["M9", %.3f, %.3f]} $centre [expr {$y + $shift}]]
           }
           incr under

@@ -2,7 +2,10 @@
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export FLOW_DIR = $(PROJECT_ROOT)/flow
-PARTITION_VIEWS = $(PROJECT_ROOT)/build/layout/partition/views
+
+# The partition's views and GDS, from its own build unless a copy is given
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/layout/partition/views
+export PARTITION_GDS   ?= $(PROJECT_ROOT)/build/layout/partition/final.gds
 
 export PLATFORM         = asap7
 export DESIGN_NAME      = dre_slice
@@ -17,7 +20,7 @@ export CORNER               = WC
 # Partitions, as their abstract and timing views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/dre_partition.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/dre_partition_slow.lib
-export ADDITIONAL_GDS   = $(PROJECT_ROOT)/build/layout/partition/final.gds
+export ADDITIONAL_GDS   = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Timing corners
@@ -26,14 +29,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/dre_partition_sl
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/dre_partition_fast.lib
 
 # Floorplan
-# Two rows of four partitions (175.92 x 200.34 um) with 10 um channels
-# and a 30 um spine need 733.68 x 430.68 um. The next whole multiples of
-# the 50 um bump period are 750 x 450, and 800 x 450 is nearer 2:1 and
-# leaves the distributor and the collector room at the ends of the spine.
-export DIE_AREA  = 0 0 800 450
-export CORE_AREA = 1.08 1.08 798.92 448.92
+# Two rows of four partitions (199.92 x 176.04 um) with 10 um channels need
+# 829.68 x 352.08 um. The next whole multiples of the 50 um bump period are
+# 850 x 400, which leaves 40 um for the spine and about 4 um at the north
+# and south edges.
+export DIE_AREA  = 0 0 850 400
+export CORE_AREA = 1.08 1.08 848.92 398.92
 export PARTITION_CHANNEL_UM = 10.0
-export SPINE_UM             = 30.0
+export SPINE_UM             = 40.0
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/slice/partitions.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/slice/pins.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
