@@ -11,6 +11,7 @@ import sys
 
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
 INVERTING = re.compile(r"^INV")
+LOCKUP = re.compile(r"^DLL")
 NET = re.compile(r"^\s*-\s+(\S+)(.*?)(?=\+|;)", re.M | re.S)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
@@ -38,7 +39,8 @@ class Layout:
                 self.net_of[(inst, pin)] = net
 
     def next_stage(self, net):
-        """The chain's next scan input, port or block pin from a net, through buffers and inverters."""
+        """The chain's next scan input, port or block pin from a net, through buffers, inverters and
+        lockup latches, which add no shift cycle."""
         queue = [(net, 0)]
         seen = set()
         found = []
@@ -53,6 +55,10 @@ class Layout:
                     found.append(("flop", inst, inverted))
                 elif pin.startswith("scan_in") and master == "dre_partition":
                     found.append(("block", (inst, pin), inverted))
+                elif pin == "D" and LOCKUP.match(master):
+                    out = self.net_of.get((inst, "Q"))
+                    if out and out not in seen:
+                        queue.append((out, inverted))
                 elif pin == "A" and (PASS_THROUGH.match(master) or INVERTING.match(master)):
                     out = self.net_of.get((inst, "Y"))
                     if out and out not in seen:

@@ -61,6 +61,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Lockup latches where a scan chain passes from the core tree to the ring tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds the last core flop's scan output for half a scan_clk period, so the hop onto the ring tree meets hold in shift"
+
 # scan_mode selects the clocks and holds the resets, and is fixed while the slice runs
 [[crossing]]
 scheme = "static"

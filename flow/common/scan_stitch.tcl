@@ -69,16 +69,49 @@ proc may_end {name patterns} {
   return 1
 }
 
-# Find the blocks whose own chains follow each chain, by their index
-set chain_ends {}
-if {[info exists ::env(SCAN_END_MASTER)]} {
+# Find the blocks whose own chains lead each chain, by their index
+set chain_starts {}
+if {[info exists ::env(SCAN_START_MASTER)]} {
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SCAN_END_MASTER)
+    if {[[$inst getMaster] getName] eq $::env(SCAN_START_MASTER)
         && [regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
-      dict set chain_ends $index $inst
+      dict set chain_starts $index $inst
     }
   }
 }
+
+# Name the clock source of a clock pin, through clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# A lockup latch goes where a chain passes from one clock tree to another.
+# It is clocked with the launching flop and opens half a period later, so the
+# hop meets hold in shift without buffers on a path that func times too.
+set lockup_master ""
+if {[info exists ::env(SCAN_LOCKUP_CELL)]} {
+  set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+}
+set lockups 0
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -87,48 +120,92 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set members [lrange $flops $first $last]
 
-  # Order them up and down stripes of fixed width
-  set x0 [lindex $members 0 1]
-  set keyed {}
-  foreach member $members {
-    lassign $member inst x y
-    set column [expr {($x - $x0) / $stripe}]
-    set key [expr {$column % 2 == 0 ? $y : -$y}]
-    lappend keyed [list $column $key $inst [lindex $member 3]]
+  # With lockup latches, each clock tree's flops form one group, and a block
+  # that leads the chain puts its own tree first
+  set previous_clock ""
+  if {[dict exists $chain_starts $chain]} {
+    set previous_clock [[dict get $chain_starts $chain] findITerm $::env(SCAN_START_CLOCK_PIN)]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-
-  # Move a flop that must not end the chain forward
-  set end [expr {[llength $ordered] - 1}]
-  set swap_with $end
-  while {$swap_with > 0 && ![may_end [lindex $ordered $swap_with 3] $not_last]} {
-    incr swap_with -1
-  }
-  if {$swap_with != $end} {
-    set tail [lindex $ordered $end]
-    lset ordered $end [lindex $ordered $swap_with]
-    lset ordered $swap_with $tail
+  set domains {all}
+  if {$lockup_master ne ""} {
+    set domains {}
+    if {$previous_clock ne ""} {
+      lappend domains [clock_root $previous_clock]
+    }
+    foreach member $members {
+      set root [clock_root [[lindex $member 0] findITerm CLK]]
+      if {$root ni $domains} {
+        lappend domains $root
+      }
+    }
+    puts "scan chain $chain: clock trees $domains"
   }
 
-  # Wire scan_in through the flops
-  set previous [port_net $block "scan_in\[$chain\]"]
+  # Order each clock tree's flops up and down stripes of fixed width
+  set ordered {}
+  foreach domain $domains {
+    set keyed {}
+    set x0 ""
+    foreach member $members {
+      lassign $member inst x y
+      if {$domain ne "all" && [clock_root [$inst findITerm CLK]] ne $domain} {
+        continue
+      }
+      if {$x0 eq ""} {
+        set x0 $x
+      }
+      set column [expr {($x - $x0) / $stripe}]
+      set key [expr {$column % 2 == 0 ? $y : -$y}]
+      lappend keyed [list $column $key $inst [lindex $member 3]]
+    }
+    set group [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+    # Move a flop that must not end the chain forward
+    if {$domain eq [lindex $domains end] && [llength $group] > 0} {
+      set end [expr {[llength $group] - 1}]
+      set swap_with $end
+      while {$swap_with > 0 && ![may_end [lindex $group $swap_with 3] $not_last]} {
+        incr swap_with -1
+      }
+      if {$swap_with != $end} {
+        set tail [lindex $group $end]
+        lset group $end [lindex $group $swap_with]
+        lset group $swap_with $tail
+      }
+    }
+    lappend ordered {*}$group
+  }
+
+  # Wire the chain through the flops, from scan_in or from the block's scan output
+  if {[dict exists $chain_starts $chain]} {
+    set start [dict get $chain_starts $chain]
+    set previous [output_net $start $::env(SCAN_START_PIN)]
+  } else {
+    set previous [port_net $block "scan_in\[$chain\]"]
+  }
   foreach entry $ordered {
     set inst [lindex $entry 2]
+    set clock [$inst findITerm CLK]
+    if {$lockup_master ne "" && $previous_clock ne ""
+        && [clock_root $previous_clock] ne [clock_root $clock]} {
+      set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
+      set lockup_out [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
+      [$lockup findITerm D] connect $previous
+      [$lockup findITerm CLK] connect [$previous_clock getNet]
+      [$lockup findITerm Q] connect $lockup_out
+      $lockup setLocation {*}[$inst getLocation]
+      $lockup setPlacementStatus PLACED
+      puts "scan chain $chain: lockup latch scan_lockup_$lockups from [clock_root $previous_clock] to [clock_root $clock] before [lindex $entry 3]"
+      set previous $lockup_out
+      incr lockups
+    }
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
       $si disconnect
     }
     $si connect $previous
     set previous [output_net $inst QN]
-  }
-
-  # End the chain on a block's scan input where the level has blocks
-  if {[dict exists $chain_ends $chain]} {
-    set end_pin [[dict get $chain_ends $chain] findITerm $::env(SCAN_END_PIN)]
-    $end_pin disconnect
-    $end_pin connect $previous
-    puts "scan chain $chain: [llength $ordered] flops, from [lindex $ordered 0 3] to [lindex $ordered end 3], then [[dict get $chain_ends $chain] getName]"
-    continue
+    set previous_clock $clock
   }
 
   # Drive scan_out from the last flop through a buffer of its own

@@ -56,14 +56,18 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-# Each slice chain runs through its share of the spine and then into the
-# two chains of partition i. No chain may end on a synchroniser's first stage.
+# Each slice chain runs through the two chains of partition i and then its
+# share of the spine, so the partition's first scan input stays on the slice
+# port as in the RTL. A lockup latch joins the core and ring trees. No chain
+# may end on a synchroniser's first stage.
 export PLACE_DENSITY       = 0.55
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS         = 8
-export SCAN_END_MASTER     = dre_partition
-export SCAN_END_PIN        = scan_in[0]
+export SCAN_START_MASTER   = dre_partition
+export SCAN_START_PIN      = scan_out[1]
+export SCAN_START_CLOCK_PIN = clk
+export SCAN_LOCKUP_CELL    = DLLx1_ASAP7_75t_L
 export SCAN_NOT_LAST       = *first_stage* *reset_sync.stages?0?*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/scan_enable_tree.tcl
