@@ -31,3 +31,8 @@ revb-synth-exception-1,2026-12-25,partition,synthesis,0.002,,,,,4435.7,,Frozen R
 revb-synth-1,2026-12-25,partition,synthesis,0.000,,,,,4440.1,,Revision B with both changes: 29181 cells with 7611 registers. SLVT 6.6%.
 revb-bench-1,2026-12-25,partition,bench,,,,,,,,All 12 bench runs pass on the patched copy and revision_b passes four-state; revision_b fails on revision A's RTL and on each change alone and on 8 hand-made faults
 revb-equiv-1,2026-12-25,partition,equivalence,,,,,,,,revb-synth-1 proved equal to the patched RTL (exit 0); revision A's synthesis found different at sts_word[3] (exit 1)
+slice-grid-1,2026-12-25,slice,floorplan,,,,,,,,route 8's grid at 850 x 400 um with the reshaped partition: drop 5.06% VDD by the layer analysis; M8 14 mV and M7 15 mV of it
+slice-grid-2,2026-12-25,slice,floorplan,,,,,,,,M8 and M9 meshes of 1.6 um at 5.2 um and M7 at 2.16 um over the partitions: drop 1.66% VDD and 1.77% VSS
+slice-grid-3,2026-12-25,slice,floorplan,,,,,,,,M8 and M9 meshes of 2 um at 6 um and M7 at 1.44 um over the partitions: drop 1.40% VDD and 1.62% VSS
+slice-grid-4,2026-12-25,slice,floorplan,,,,,,,,grid 3 with each bump pad feeding its straps over 16 um: drop 1.32% VDD and 1.55% VSS
+slice-route-9,2026-12-25,slice,routed,0.049,0.000,0.009,15,0,,85.2,850 x 400 um on the reshaped partition's first routed pass; chains through the partitions first and two lockup latches onto the ring; flat insertion 491-565 ps at SS in both modes; flat setup +49.4 ps and hold +8.9 ps; drop 1.32% VDD and 1.55% VSS by the layer analysis
