@@ -344,20 +344,19 @@ Slice
 ~~~~~
 
 The slice has two rows of four partitions either side of a horizontal spine
-30 um tall, with channels of 10 um between the partitions of a row.
+40 um tall, with channels of 10 um between the partitions of a row.
 Partition ``p = 2h + half`` stands in column h, counted from west to east.
 Even partitions form the upper row, placed R0 with the pin edge down, and odd
 partitions form the lower row, the same block mirrored MX with the pin edge
 up. The two partitions of a head thus face each other across the spine.
 
-The partitions need 4 x 175.92 + 3 x 10 = 733.68 um of width and
-2 x 200.34 + 30 = 430.68 um of height. The outline must be a whole multiple
-of the 50 um bump period in both directions, so that all copies of the slice
-in the chip's array sit on the same bump sites (DR-20). The next multiples
-are 750 x 450 um. The slice is 800 x 450 um, which leaves about 33 um at the
-west and east ends of the spine for the distributor, the collector and the
-stream port registers, and brings the ratio to 1.78:1, nearer 2:1. The rows
-are centred, with about 10 um left at the north and south edges.
+The partitions need 4 x 199.92 + 3 x 10 = 829.68 um of width and
+2 x 176.04 = 352.08 um of height. The outline must be a whole multiple of the
+50 um bump period in both directions, so that all copies of the slice in the
+chip's array sit on the same bump sites (DR-20). The next multiples are
+850 x 400 um, 340,000 um² at a ratio of 2.13:1. The rows are centred, which
+leaves 10.2 um at the west and east ends of the spine and 4 um at the north
+and south edges. Of the 400 um height, 40 um is then left for the spine.
 
 The spine does not count as a channel. Its contents, from west to east, are:
 
@@ -367,7 +366,7 @@ The spine does not count as a channel. Its contents, from west to east, are:
 
 The broadcast and the merge chain each run the length of the spine on M4 and
 M6, with a register stage about every 250 um. Each bus has about 150 wires,
-and the spine offers about 625 M4 tracks and 468 M6 tracks. The two buses
+and the spine offers about 830 M4 tracks and 620 M6 tracks. The two buses
 use less than a third of them.
 
 ================ ============================================================
@@ -384,6 +383,33 @@ vertical tracks on M5 and 150 on M7, far more than those 41 signals need, and
 stays below the limit of 12 um. The other channels hold only the partitions'
 halos and spare cells. The slice routes on M1 to M7, and M8 and M9 carry
 power only.
+
+Each partition draws about 140 mA from each rail, and enters it over its M6
+supply straps (0.288 um wide, 5.4 um apart). The slice brings the current
+down to them as follows.
+
+======= ======================================================== =================
+Layer   Straps                                                   Share of a rail
+======= ======================================================== =================
+M9      2 um wide, 6 um pitch, vertical, over the whole slice    33%
+M8      2 um wide, 6 um pitch, horizontal, over the whole slice  33%
+M7      0.544 um wide, 1.44 um pitch over the partitions,        38% over a
+        10.8 um pitch in the spine and channels                  partition
+======= ======================================================== =================
+
+M8 and M9 use the deck's widest strap (2 um), which must stand 1 um from
+its neighbour. The deck allows M7 no wider than 0.64 um, so M7 is made dense
+over the partitions instead, where the slice routes nothing. A via array
+joins every crossing of two straps of a rail. Each bump pad of 16 um feeds
+the M9 straps under it over its whole length. Pads on the slice edge are
+shared with the neighbouring slice and are not counted as feeds, so VDD has
+136 pads and VSS 112.
+
+Of the slice's 1.7% share of the static drop, most is taken in the M8 and
+M9 meshes between the bumps and the middle of each partition, where the
+analysis draws the partition's current onto its supply straps. The grids
+that were tried, and the drop on each layer, are recorded in ``runs/``
+(runs slice-grid-1 to slice-grid-4 and slice-route-9).
 
 Clock tree
 ----------
