@@ -48,6 +48,8 @@ def main():
     layout = db.Layout()
     layout.read(args.slice)
     print(f"gds: read {args.slice}")
+    carried = layout.cell("dre_partition")
+    carried_box = carried.dbbox() if carried is not None else None
     partition_layout = db.Layout()
     partition_layout.read(args.partition)
     if abs(partition_layout.dbu - layout.dbu) > 1e-12:
@@ -87,6 +89,10 @@ def main():
         print(f"gds: dre_partition {box.width():.3f} x {box.height():.3f} um, abstract {size[0]} x {size[1]} um")
         if abs(box.width() - size[0]) > 0.01 or abs(box.height() - size[1]) > 0.01:
             failed.append("the partition's extent differs from its abstract")
+
+        # A copy whose extent moved would shift the mirrored partitions of the lower row
+        if carried_box is None or carried_box != box:
+            failed.append(f"the partition's extent {box} differs from the copy in the slice GDS ({carried_box})")
         source = partition_layout.cell("dre_partition")
         if shape_counts(merged, partition) != shape_counts(partition_layout, source):
             failed.append("the merged partition's shapes differ from its own GDS")
