@@ -4,35 +4,137 @@ Chip integration
 ORCAS-DRE is one slice of the decode accelerator. It keeps the recurrent state
 of four attention heads and returns one output vector for each token that it
 receives. The chip places 96 copies of the slice in an array. Each copy is a
-hard block of 800 x 450 um in ASAP7 that you connect to the token
-fabric, the result fabric, the register ring, the clocks, the resets and the
-bump array. The behaviour at the ports is defined in :doc:`interface`.
+hard block of 850 x 400 um in ASAP7 that you connect to the token fabric, the
+result fabric, the register ring, the clocks, the resets, the scan chains and
+the bump array. The slice holds eight copies of one hardened partition, two for
+each head, on either side of a horizontal spine. The behaviour at the ports is
+defined in :doc:`interface`.
 
-Views
------
+The design is not signed off yet. The items that are still open stand in
+``signoff/pending`` and in :doc:`release`.
 
-Both levels are built from the repository by ``make signoff``, which runs
-synthesis, layout and sign-off from a clean checkout. The synthesized
-netlists are placed under ``build/synth/`` and the layouts under
-``build/layout/``, with the partition's abstract and Liberty views in
-``build/layout/partition/views/``. Nothing that the flow builds is
-committed.
+Hand-off views
+--------------
 
-========== ================================================================
-View       Contents
-========== ================================================================
-GDS        the slice with its eight partitions and 96 macros merged
-LEF        abstract of the slice: outline, pins, routing blockages on M1 to
-           M7, supply pins on M9
-Liberty    one file for each corner (SS, TT, FF)
-netlist    the final Verilog netlist of the slice, with the partition kept as
-           a separate block
-SPEF       parasitics extracted from the routed slice and partitions
-SDC        the constraints of the two modes, ``func`` and ``shift``
-========== ================================================================
+``make handoff`` builds the views of both revisions from the routed
+databases, revision A into ``build/handoff/A`` and revision B into
+``build/handoff/B``. It reads the final partition and slice of each revision
+from the layout build, and you can name other databases with
+``HANDOFF_A_PARTITION``, ``HANDOFF_A_SLICE``, ``HANDOFF_B_PARTITION`` and
+``HANDOFF_B_SLICE`` (a path without its extension). A revision whose
+database, netlist, DEF or GDS is missing fails, and the other revision is
+still built. Each revision folder contains the following files, a
+``summary.txt`` of the figures and a ``SHA256SUMS`` of every file.
 
-The two macros have typical Liberty views only, and their timing carries a
-10% derate. Any timing figure that involves them is therefore an estimate.
+================================================ ===============================================
+File                                             Contents
+================================================ ===============================================
+``gds/dre_slice.gds``                            the slice, with this revision's partition
+                                                 layout merged into the eight partition places
+``abstract/dre_partition.lef``                   abstract of the partition: outline, signal
+                                                 pins on M5, supply pins on M6, blockages
+``abstract/dre_partition_slow.lib``,             timing views of the partition at SS, TT and FF,
+``_typical.lib``, ``_fast.lib``                  from its extracted layout
+``netlist/dre_partition.v``,                     the final netlists. The slice instantiates
+``netlist/dre_slice.v``                          ``dre_partition`` eight times
+``spef/dre_partition_<corner>.spef``,            parasitics of each level for each corner
+``spef/dre_slice_<corner>.spef``
+``sdc/dre_slice_func.sdc``,                      constraints of each level and mode, as applied
+``dre_slice_shift.sdc``, and the partition's     on the routed layout, with no file sourced
+``reports/timing/<level>_<mode>_<corner>.rpt``   worst paths, slew, load and fanout violators
+                                                 and clock skew
+``reports/ir/<level>_<rail>.rpt`` and ``.png``   static IR drop of each rail and its map
+``reports/spares/<level>.rpt``                   every spare cell, free or in use
+``reports/spares/share_and_reach.rpt``           spare share of the cell area and the distance
+                                                 from every cell to its nearest spare
+================================================ ===============================================
+
+The step checks what it writes. KLayout reads the merged GDS back and
+compares its outline with the DEF, the partition cell with the partition's
+own GDS and abstract, and counts the eight partitions. The router reads the
+abstract and each Liberty view, finds every abstract pin in each view, and
+links the slice netlist on them. Each SDC is read again on the netlists that
+it was written from, and a warning fails the step.
+
+To time the slice, link ``dre_slice.v`` with ``dre_partition.v``, read
+``dre_slice_<corner>.spef`` for the slice and ``dre_partition_<corner>.spef``
+with ``read_spef -path`` for each of the eight partition instances, and
+read the slice SDC of the mode. This is how the reports in
+``reports/timing`` are made. The port delays in the SDC are counted from a
+named register clock pin (``-reference_pin``), which only the flat netlists
+contain. Timing the slice on the partition's Liberty views is quicker, but
+the views carry the partition's clock latency as a fixed figure, so use them
+only for estimates.
+
+Supplies and bumps
+------------------
+
+The supply pins are ``VDD`` and ``VSS`` on M9. The slice takes its power from
+micro-bumps. Each rail has its own bump grid with a period of 50 um, and the
+VSS grid is offset from the VDD grid by 25 um in x and in y. Each bump lands
+on a pad of 16 um over the M9 straps. The outline is a whole multiple of
+50 um in both directions, so every copy of the slice sits on the same bump
+sites, 136 of each rail.
+
+Timing is signed off at 0.63 V (SS, 100 C). The drop analysis uses the
+typical corner at 0.7 V.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 2% on each rail, from the bumps to
+every cell. The drops of the two levels add, so the budget is shared.
+
+============ ========== ==========================================
+Level        Share      Counted
+============ ========== ==========================================
+slice        1.7%       from the bumps to the partitions' M6 pins
+partition    0.3%       from its M6 pins to each cell
+============ ========== ==========================================
+
+The drop in the package and in the bumps themselves is not part of the
+budget. Each state macro is taken to draw 5 mW and each token-buffer macro
+1.5 mW, or 46 mW for a partition and 368 mW for the slice.
+
+The hand-off IR reports are estimates made this way. The partition's logic
+switches at 10% of its inputs' clock rate at the typical corner, its macros
+draw the figures above, and it is fed over the whole of its M6 supply pins.
+At the slice, each partition draws what the partition analysis found, taken
+at one node of its abstract, and the grid is fed only at the bump points in
+``flow/slice/power_sources.toml``. A slice report gives the worst drop at a
+partition and at a cell of the spine apart, with the 20 worst of each, and
+its map shows the drop on M1 over the spine. The drop that signs off the
+design is the one of the sign-off command's IR check.
+
+Clocks
+------
+
+============= ============ =======================================================
+Clock         Period       Use
+============= ============ =======================================================
+``core_clk``  1.176 ns     the streams and all processing
+``ring_clk``  10 ns        the register ring
+``scan_clk``  10 ns        scan shift, while ``scan_mode`` is 1
+============= ============ =======================================================
+
+The three clocks are asynchronous to each other, and you need not relate
+their phases. Their pins are on the south edge. The insertion
+delay from each clock pin to each flop and macro in the slice is at most
+590 ps at SS, with at most 100 ps of skew. The plan allows 250 ps of it in the
+partition and 300 ps in the spine, 550 ps in all.
+
+The chip's clock spine balances all slices and the fabric to one latency.
+Balance it to the mean clock arrival at the slice's port registers, since the
+port budgets below are counted from that arrival. All 96 copies are the same
+layout and have the same insertion delay. On the last measured slice
+(slice-route-8, before the outline changed to 850 x 400 um) the flat
+insertion delay at SS was 503 to 555 ps in ``func`` and 499 to 585 ps in
+``shift``. The figure of the released layout is in :doc:`release`.
+
+``scan_mode`` is static. Hold it at 0 in normal operation. Set it to 1, with
+``scan_en`` at 1, to shift the chains at 100 MHz on ``scan_clk``. In that mode
+``scan_clk`` clocks both the core and the ring domains, and the resets are
+held inactive.
 
 Ports
 -----
@@ -56,17 +158,14 @@ south          ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,             scan_cl
                ``scan_out[7:0]``
 ============== ========================================================= ===========
 
-Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver, and outputs
-with a load of 5 fF. If your fabric drives harder or loads more, give the
-figures so that the slice can be timed with them.
-
 Port budgets
 ~~~~~~~~~~~~
 
 The budgets are the delays outside the slice, counted from the mean clock
-arrival at the slice's port registers. The chip's clock spine balances all
-slices and the fabric to one latency, which is why the budgets refer to the
-mean arrival and not to the clock pin.
+arrival at the slice's port registers. Inputs are timed with a
+``BUFx4_ASAP7_75t_L`` driver and outputs with a load of 5 fF. If your fabric
+drives more weakly or loads more, give the figures so that the slice can be
+timed with them.
 
 ====================================== ======= ========= =====================
 Ports                                  Mode    Input     Output
@@ -74,35 +173,15 @@ Ports                                  Mode    Input     Output
 ``tok_`` (token stream)                func    590 ps    530 ps
 ``res_`` (result stream)               func    590 ps    530 ps
 ``ring_in_``, ``ring_out_``            func    4.0 ns    4.0 ns
-``scan_in``, ``scan_out``              shift   4.0 ns    4.0 ns
+``scan_in``, ``scan_out``              func    590 ps    530 ps
+every port                             shift   4.0 ns    4.0 ns
 ====================================== ======= ========= =====================
 
-The token fabric crosses the die, so the inputs of the token stream leave the
-slice only 586 ps of the 1,176 ps period. The ring and scan budgets assume
-that ``ring_out_`` and ``scan_out`` drive the adjacent slice directly.
-
-Clocks
-------
-
-============= ============ =======================================================
-Clock         Period       Use
-============= ============ =======================================================
-``core_clk``  1.176 ns     the streams and all processing
-``ring_clk``  10 ns        the register ring
-``scan_clk``  10 ns        scan shift, while ``scan_mode`` is 1
-============= ============ =======================================================
-
-The three clocks are asynchronous to each other, and you need not relate
-their phases. The insertion delay from each clock pin to each flop and
-macro pin in the slice is at most 590 ps at SS (550 ps planned), with at
-most 100 ps of skew. The slice's Liberty views give the latency as measured
-on the layout. Balance your clock spine so that the fabric registers that
-face a slice are clocked together with that slice's port registers, whose
-clock arrives at the ``core_clk`` pin plus the slice's insertion delay. All
-96 copies are the same layout and have the same insertion delay.
-
-``scan_mode`` is static. Hold it at 0 in normal operation, and at 1 with
-``scan_en`` at 1 to shift the chains at 100 MHz on ``scan_clk``.
+The token fabric crosses the die, which leaves the slice 551 ps of the
+1,176 ps period on its token inputs once the 35 ps of setup uncertainty is
+taken. ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously, and a
+period of their own clock bounds their paths to the outputs that they hold
+low.
 
 Resets
 ------
@@ -116,49 +195,43 @@ Reset          Effect
 ============== =============================================================
 core reset     Ends all passes, loads and unloads, clears the buffers, pending
                corrections and counters, and withdraws a presented result.
-               After it, the slice clears the state of all heads to zero, which
+               The slice then clears the state of all heads to zero, which
                takes 256 core cycles, before ``tok_ready`` rises.
 ring reset     Returns the ring settings to their reset values in both
                domains. The state, the passes and the counters continue.
 ============== =============================================================
 
 No stream accepts a beat while the logic behind it is in reset. After a core
-reset the slice discards token beats until one has ``tok_first`` set. An
-interrupted record therefore needs no action from the host beyond sending
-the next record with ``tok_first`` on its first beat. Section Resets
-of :doc:`interface` gives the full rules.
+reset the slice discards token beats until one has ``tok_first`` set, so an
+interrupted record needs no action beyond sending the next record with
+``tok_first`` on its first beat. Section Resets of :doc:`interface` gives the
+full rules.
 
-Register ring
--------------
+Ring and scan connections
+-------------------------
 
 The ring is an 8-bit bus on ``ring_clk`` that runs through all 96 slices.
 Connect ``ring_out_valid`` and ``ring_out_data`` of each slice to
 ``ring_in_valid`` and ``ring_in_data`` of the next, and close the chain at
 the host. A byte spends one ring cycle in each slice, and a packet comes
 round the whole chain in 96 ring cycles (960 ns) plus the packet's length.
+The 4.0 ns budgets assume that each slice drives the next one directly. If
+the wire between two slices needs repeaters, they must fit in the 4.0 ns of
+the sending slice's output budget.
 
-The host addresses a slice by hop count. A request whose hop count is the
-number of slices between the host and the target is executed by the target,
-which returns it as a response that the rest of the chain passes on
-unchanged. The hop count field has seven bits, so it reaches all
-96 slices. The packet format and the register map are in section
-Register ring of :doc:`interface`.
+The host addresses a slice by hop count, the number of slices between the
+host and the target. The hop count field has seven bits, which reaches all
+96 slices. The packet format and the register map are in section Register
+ring of :doc:`interface`.
 
-Power
------
-
-The supply pins are ``VDD`` and ``VSS``, on M9. The slice takes its power
-from micro-bumps. Each rail has a separate bump grid with a period of 50 um,
-and the VSS grid is offset by 25 um in x and in y from the VDD grid. Each
-bump lands on a pad of 16 um. Because the outline is a whole multiple of
-50 um in both directions, all copies of the slice sit on the same bump
-sites, with 144 bumps of each rail.
-
-The slice is designed for a static IR drop of at most 2% on each rail,
-measured from the bumps to each cell, with 1.7% in the slice grid and 0.3%
-in each partition. The drop in the package and in the bumps themselves is
-not part of that budget. For IR analysis, each state macro draws 5 mW and
-each token-buffer macro 1.5 mW, or 368 mW for the 96 macros of the slice.
+The slice has eight scan chains. Chain ``i`` runs from ``scan_in[i]``
+through the spine's share of the flops and the two chains of partition ``i``
+to ``scan_out[i]``. You can join the chains of neighbouring slices, from
+``scan_out[i]`` of one to ``scan_in[i]`` of the next, or bring each to the
+tester. In ``shift`` every scan port has a budget of 4.0 ns on each side, so
+a direct connection to the neighbouring slice meets it. The scan flops are
+ASAP7 cells with only an inverted output, so a chain can invert the data
+that it shifts. Take the expected values from a simulation of the netlist.
 
 Host obligations
 ----------------
@@ -169,18 +242,52 @@ can wait behind a pass that waits on ``res_ready``. A host that reads
 results only after it has sent its tokens can therefore deadlock.
 
 For full throughput, send each head's next token while its current pass
-runs. A head then takes one token in ``8192/LANES`` core cycles, with all
-four heads running side by side.
+runs. A head then takes one token in ``8192/LANES`` core cycles (4,096 at
+``LANES`` = 2), with all four heads running side by side.
 
-Open items
+What the views leave out
+------------------------
+
+* The state banks and token buffers are the kit's ``fakeram_256x128`` and
+  ``fakeregfile_64x64``. The kit gives them a typical Liberty view only, and
+  no layout, so they are empty cells in the GDS. The constraints derate them
+  by 10% in place of 5%, and every timing figure of a path through a macro,
+  at any corner, is an estimate. Chip-level DRC and LVS must treat them as
+  black boxes.
+* The kit's extraction rules hold one RC corner, so the three SPEF files of a
+  level are the same extraction.
+* The partition's Liberty views carry no power data, and the partition's
+  clock latency in them is fixed at the figure of its own layout. Each view
+  was written in a session of its own corner, without the clock pin's
+  driving cell.
+* There is no abstract or Liberty view of the whole slice. You integrate it
+  from its GDS, netlists, SPEF and SDC.
+* The IR figures rest on a fixed switching activity and on the macro budgets
+  above, not on a simulated workload.
+
+Revision B
 ----------
 
-* The outline of 800 x 450 um follows the first placement of the partition,
-  and is fixed at RTL freeze from the measured cell area.
-* ``LANES`` is 2, the value nearest the cell estimate at the first
-  synthesis, and is fixed at RTL freeze.
-* The insertion delay, the skew and the IR drop are not yet measured.
-* The make target that writes the slice's own LEF, Liberty, SPEF and
-  netlist for hand-off is not yet written.
-* Revision B is a metal-only change of the partition. Its views replace
-  revision A's, with the same pins, outline and clock latency.
+Revision B is a metal-only stepping of revision A. Both of its changes are
+inside the partition and are built from revision A's spare cells. No cell
+moves, the clock tree stays as it is, and no layer below M1 changes. The
+outline, pins, bump sites, clock latency and port budgets are those of
+revision A, so the same chip-level wiring serves both.
+
+================================== ==============================================
+Change                             What you see
+================================== ==============================================
+rounding of the scaled error       The BF16 rounding of the scaled error term
+                                   on the path into the update lanes changes from
+                                   truncation to round to nearest even. Output
+                                   vectors and the state differ from revision A
+                                   in their low bits. This change waits on the
+                                   accuracy qualification.
+exception flag                     Bit 3 of ``PART_STATUS`` (``exception``),
+                                   which reads 0 in revision A, is set when a
+                                   word that the partition writes back holds an
+                                   Inf or a NaN, and stays set until a core reset.
+================================== ==============================================
+
+Take revision B's views from ``build/handoff/B``, whose figures come from its
+own layout.
