@@ -311,6 +311,29 @@ proc eco_existing_and {nets} {
   return ""
 }
 
+# The input of a register's next-state gate that a tie cell holds, and the
+# polarity in which a signal must replace it: 1 for a tie low, which stands
+# for the value 0, and 0 for a tie high
+proc eco_tied_input {register} {
+  set driver [eco_driver [[$register findITerm D] getNet]]
+  while {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    set driver [eco_driver [eco_input_net $driver]]
+  }
+  if {$driver eq ""} {
+    error "eco: [$register getName]/D has no driver"
+  }
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set tie [eco_driver [$iterm getNet]]
+    if {$tie ne "" && [regexp {^TIE(LO|HI)} [[$tie getMaster] getName] -> level]} {
+      return [list $iterm [expr {$level eq "LO"}]]
+    }
+  }
+  error "eco: no tie cell in front of [$register getName]/D"
+}
+
 # An input port's signal as a register at its pin takes it, after the hold
 # buffers that repair gave that path
 proc eco_port_at_register {port name} {

@@ -6,27 +6,31 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 source $::env(FLOW_DIR)/revb/eco.tcl
 
-proc error_bit {bit} {
-  eco_register_signal "u_error_scale.error_whole\[$bit\]"
+# The layout of revision A has no registers for bits 15 to 0 of the scaled
+# error, since nothing reads them. The round-up bit is therefore formed from
+# the multiplier's product register, which error_whole copies on the same
+# edge, and taken into the tied round-up register in place of its tie.
+proc product_bit {bit} {
+  eco_register_signal "u_error_scale.u_mul.product\[$bit\]"
 }
 
-# Find the incrementer's input, which revision A drives from a tied register
 set round_register [eco_register u_error_scale.round_up]
-lassign [eco_register_signal u_error_scale.round_up] increment increment_polarity
-puts "eco: incrementer input [$increment getName] from [$round_register getName]"
-eco_timing round-before [list $increment]
+lassign [eco_register_signal u_error_scale.round_up] increment
+lassign [eco_tied_input $round_register] tied_pin tied_polarity
+puts "eco: round-up register [$round_register getName], tied at [[$tied_pin getInst] getName]/[[$tied_pin getMTerm] getName]"
+eco_timing increment [list $increment]
 
 # OR the lsb and the sticky bits 14 to 0
-set bits [list [error_bit 16]]
+set bits [list [product_bit 16]]
 for {set bit 14} {$bit >= 0} {incr bit -1} {
-  lappend bits [error_bit $bit]
+  lappend bits [product_bit $bit]
 }
 set lower [eco_tree round or $bits]
 
-# Round up when the guard bit is set too, in the polarity that the incrementer reads
-set round_up [eco_logic round and [error_bit 15] $lower $increment_polarity]
-set round_up_net [eco_polarity round $round_up $increment_polarity]
-eco_move_loads $increment $round_up_net
+# Round up when the guard bit is set too, in the polarity of the tie it replaces
+set round_up [eco_logic round and [product_bit 15] $lower $tied_polarity]
+set round_up_net [eco_polarity round $round_up $tied_polarity]
+eco_rewire $tied_pin $round_up_net
 eco_count round
 eco_spare_share
 
@@ -37,5 +41,6 @@ eco_check_route $drc_report
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-eco_timing round-after [list $round_up_net]
+eco_timing round [list $round_up_net]
+eco_timing increment [list $increment]
 write_db $::env(RESULTS_DIR)/6_eco_round.odb
