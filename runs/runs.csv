@@ -36,3 +36,4 @@ slice-grid-2,2026-12-25,slice,floorplan,,,,,,,,M8 and M9 meshes of 1.6 um at 5.2
 slice-grid-3,2026-12-25,slice,floorplan,,,,,,,,M8 and M9 meshes of 2 um at 6 um and M7 at 1.44 um over the partitions: drop 1.40% VDD and 1.62% VSS
 slice-grid-4,2026-12-25,slice,floorplan,,,,,,,,grid 3 with each bump pad feeding its straps over 16 um: drop 1.32% VDD and 1.55% VSS
 slice-route-9,2026-12-25,slice,routed,0.049,0.000,0.009,15,0,,85.2,850 x 400 um on the reshaped partition's first routed pass; chains through the partitions first and two lockup latches onto the ring; flat insertion 491-565 ps at SS in both modes; flat setup +49.4 ps and hold +8.9 ps; drop 1.32% VDD and 1.55% VSS by the layer analysis
+handoff-1,2026-12-25,slice,handoff,-0.363,-0.363,0.010,,,,,make handoff-A on partition-route-4 and slice-route-8: every view read back; flat func SS -363.4 ps on the scan hop; IR in OpenROAD 0.49% VDD and 0.46% VSS in the partition and 4.55% VDD and 4.90% VSS at the slice partition nodes; revision B inputs missing
