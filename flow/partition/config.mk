@@ -32,7 +32,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DIE_AREA  = 0 0 199.92 176.04
 export CORE_AREA = 1.08 1.08 198.84 174.96
 export BANK_CHANNEL_UM = 16.0
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/partition/keep_round_inputs.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/partition/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/partition/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
