@@ -37,3 +37,7 @@ slice-grid-3,2026-12-25,slice,floorplan,,,,,,,,M8 and M9 meshes of 2 um at 6 um 
 slice-grid-4,2026-12-25,slice,floorplan,,,,,,,,grid 3 with each bump pad feeding its straps over 16 um: drop 1.32% VDD and 1.55% VSS
 slice-route-9,2026-12-25,slice,routed,0.049,0.000,0.009,15,0,,85.2,850 x 400 um on the reshaped partition's first routed pass; chains through the partitions first and two lockup latches onto the ring; flat insertion 491-565 ps at SS in both modes; flat setup +49.4 ps and hold +8.9 ps; drop 1.32% VDD and 1.55% VSS by the layer analysis
 handoff-1,2026-12-25,slice,handoff,-0.363,-0.363,0.010,,,,,make handoff-A on partition-route-4 and slice-route-8: every view read back; flat func SS -363.4 ps on the scan hop; IR in OpenROAD 0.49% VDD and 0.46% VSS in the partition and 4.55% VDD and 4.90% VSS at the slice partition nodes; revision B inputs missing
+partition-synth-3,2026-12-25,partition,synthesis,0.002,,,,,4436.3,,Synthesis of the frozen RTL with the round-up register: 29183 cells with 7612 registers. SLVT 6.8%. Slack by the synthesis estimate.
+partition-place-5,2026-12-25,partition,placed,0.086,0.000,0.000,3,,5272.3,51.2,outline 199.92 x 176.04 um with 16 um bank channels; stock pin placement; logic clumped west of the middle with the output stage in it and the east end empty
+partition-place-6,2026-12-25,partition,placed,0.062,0.000,0.001,0,,5269.2,51.2,pins in name order; port registers held at their pins and the output stage in a region in the east through global placement; check_floorplan fails only bank_channels (band 8 to 12 um)
+partition-route-5,2026-12-25,partition,routed,0.054,0.000,0.009,0,0,5571.7,52.0,whole sign-off PASS with --record; tree 264-286 ps at SS; 1658 hold buffers; IR 0.22% VDD and 0.21% VSS; spares 2.83% and 17.6 um
