@@ -284,59 +284,101 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 175.92 x 200.34 um, with all pins on the edge that faces
-the spine. In the partition's frame that edge is at the bottom. From the top
-edge down, the partition has three bands:
+The partition is 199.92 x 176.04 um, with all pins on its long edge, which
+faces the spine. In the partition's frame that edge is at the bottom. From the
+top edge down, the partition has three bands:
 
 * The bank row, 84 um tall. The eight banks stand in one row as four facing
   pairs. Each pair is a bank mirrored MY (pins to the right), a pin-access
-  channel of 10 um and a bank at R0 (pins to the left).
-* The lane band, about 75 um tall. It contains the lanes, the reductions and
+  channel of 16 um and a bank at R0 (pins to the left). Soft blockages keep
+  global placement out of the channels, so that they hold only the hold and
+  repair buffers of the bank pins.
+* The lane band, about 51 um tall. It contains the lanes, the reductions and
   the error-and-scale unit, with the bank controller's read select and write
-  fan-out spread along it below the channels.
-* The spine-edge band, about 40 um tall. The four token buffers stand in its
-  west half, each with a 6 um channel on its pin side for hold buffers, and
-  the output stage in its east half. The port registers lie in a strip of
-  10 um along the edge.
+  fan-out below the channels.
+* The spine-edge band, about 38 um tall. The four token buffers stand west of
+  the middle, each with a 6 um channel on its pin side for hold buffers. The
+  output stage is kept in a region in the east of the band, and the port
+  registers stand in its lowest eight rows, each in front of its pin.
 
-Bank signals run down the pin-access channels and over the banks on M5 into
-the lane band. Pins are on M5. The broadcast pins stand in front of the token
-buffers, the collector pins in front of the output stage, and ``clk`` at the
-centre of the edge.
+The units follow the data flow along the spine edge. The broadcast comes in
+at the west, passes its port registers and the token buffer controller into
+the token buffers, and rises from them into the lanes and reductions. The
+results of the error-and-scale unit go down to the output stage in the east
+and leave at the collector pins. The bank signals run down the pin-access
+channels and over the banks on M5 into the lane band.
 
-The bank row sets the width. Four pairs of 16.72 + 10 + 16.72 = 43.44 um
-make 173.76 um, and a core margin of 1.08 um on each side gives 175.92 um.
-The height follows from the cell area at a utilisation of 52%. Utilisation
-is cells, taps and macros over the core, as the flow reports it. The plan
-started from an estimate of 24,000 cells, which gave about 180 x 170 um. The
-synthesized partition is larger, and the outline follows it.
+================ ====== =============== ==============================================
+Pins             Count  x (um)          Placement
+================ ====== =============== ==============================================
+``bc_*``         147    13.9 to 90.8    in front of the token buffers, from 24 um
+                                        west of the first to 2 um east of the last
+other inputs     8      91.5 to 98.5    ``cfg_enable``, ``part_id``, ``rst_n``,
+                                        ``scan_en``, ``scan_in``
+``clk``          1      99.95           centre of the edge
+other outputs    10     101.5 to 111.4  ``scan_out``, ``sts_word``
+``col_*``        143    112.2 to 195.6  in front of the output stage, from 12 um east
+                                        of the centre to 4 um from the corner
+================ ====== =============== ==============================================
 
-============================ ======================= =========================
-Quantity                     Estimate                Placed at ``LANES`` = 2
-============================ ======================= =========================
-cells after synthesis        24,000                  29,114
-cell area                    3,600 um²               5,263 um²
-tap area                     not counted             158 um²
-macro area                   12,172 um²              12,172 um²
-outline                      180 x 170 um            175.92 x 200.34 um
-core area                    30,600 um²              34,427 um²
-utilisation                  52%                     51.1%
-============================ ======================= =========================
+Pins are on M5. A script places each group evenly over its span in name
+order, so every copy of the partition has the same pin map whatever the
+placement, and each bus keeps its bit order along the spine. The broadcast
+pins stand 0.527 um apart and the collector pins 0.587 um, which is 11 and
+12 M5 tracks (0.048 um pitch).
 
-The macro area is 8 x 1,404.5 um² for the banks and 4 x 234.1 um² for the
-token buffers. Both the count and the average cell came out larger than
-estimated, because registers and the inverters behind ASAP7's QN-only scan
-flops make up nearly half of the cells. The first synthesis record in
-``runs/`` gives the figures (finding DR-16 of the :doc:`design_review`). At
-the estimated area, a partition of 180 x 160 um would have been 55%
-utilised (DR-15). The height of 200.34 um was set from the first, larger
-netlist, and at 52% the present one would need a core 194.8 um tall. The
-outline is fixed at RTL freeze from the measured cell area.
+Before global placement, the register behind each pin is found by following
+the pin's net through buffers and inverters, placed in the lowest of the
+eight port rows with room within 3 um of the pin, and held there until global
+placement ends. Repair and legalisation then treat it like any other cell. The
+output stage is kept in the east of the spine-edge band, from 8 um west of the
+first collector pin to the core edge, in the lowest 16 um. Without these two
+steps the placer drew the logic into one clump west of the middle, with the
+output stage in it, and left the east of both bands empty (run
+partition-place-5 in ``runs/``). With a density target of 0.62 and about 35%
+of the free rows in use, nothing else ties the logic to the east end.
+
+The sizes are derived as follows:
+
+* Width. The slice needs partitions of about 200 um, so that four columns
+  and three channels fit its width. The bank row takes 8 x 16.72 = 133.76 um
+  of the 197.76 um core width, and the remaining 64 um give four pin-access
+  channels of 16 um. A core margin of 1.08 um on each side gives 199.92 um.
+* Height. Utilisation is cells, taps and macros over the core, as the flow
+  reports it. The routed partition before the reshape (partition-route-4)
+  had 17,834 um² of them, which at 52% needs 34,296 um² of core, or 173.42 um
+  at the core width. Rounded up to 644 rows of 0.27 um, the core is 173.88 um
+  tall and the die 176.04 um, so the die area is 35,194 um².
+* Bands. The banks stand at the top of the core (y 90.96 to 174.96 um) and the
+  token buffers 10 um above its bottom (y 11.04 to 39.04 um). The lane band
+  between them is 51.9 um tall, 24 um less than before the reshape, and is
+  24 um wider.
+
+============================ ================= ======================= =======================
+Quantity                     Estimate          Placed                  Routed
+============================ ================= ======================= =======================
+cells after synthesis        24,000            29,183                  29,183
+cell area                    3,600 um²         5,269 um²               5,572 um²
+tap area                     not counted       150 um²                 150 um²
+macro area                   12,172 um²        12,172 um²              12,172 um²
+outline                      180 x 170 um      199.92 x 176.04 um      199.92 x 176.04 um
+core area                    30,600 um²        34,384 um²              34,384 um²
+utilisation                  52%               51.2%                   52.0%
+============================ ================= ======================= =======================
+
+The placed column is run partition-place-6 and the routed one
+partition-route-5. The macro area is 8 x 1,404.5 um² for the banks and
+4 x 234.1 um² for the token buffers. Both the cell count and the average cell
+came out larger than estimated, because registers and the inverters behind
+ASAP7's QN-only scan flops make up nearly half of the cells. The first
+synthesis record in ``runs/`` gives the figures (finding DR-16 of the
+:doc:`design_review`). At the estimated area, a partition of 180 x 160 um
+would have been 55% utilised (DR-15).
 
 Each pin-access channel serves two banks with 2 x 138 input pins. At five
 hold buffers an input and 0.073 um² a buffer, they take about 100 um², or
-12% of the channel's 840 um². The 309 signal pins need about 60 um of the
-176 um edge at one pin per four M5 tracks (0.048 um pitch).
+7.5% of the channel's 1,344 um². A channel is 333 M5 tracks wide, against 208
+before the reshape, for the 532 signal pins of its two banks.
 
 The partition routes on M1 to M6.
 
