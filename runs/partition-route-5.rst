@@ -80,6 +80,16 @@ the cell area, the farthest cell is 17.6 um from one, every cell of the
 error-and-scale unit is within 16.4 um and every driver of the write-back bus
 within 13.7 um (``make check-spares`` and a query on the final database).
 
+The views are written from 6_final, each corner in a session of its own,
+with the clock pin's driving cell left out of the SDC. A fast view written
+from a copy of the SDC without any ``set_driving_cell`` was byte for byte the
+same, so the input drivers do not reach the timing model.
+
+The committed scripts, run again from the same netlist into a scratch
+folder, gave placed, clock-tree and final DEF files equal byte for byte to
+the ones signed off. The early sign-off on the placed DEF passes lock,
+placement, exceptions, constrained and sdc.
+
 Sign-off's own notes still apply. Paths through the macros and the IR drop
 are estimates, because both macros have typical views only and draw the
 power that the limits state. LVS traced metal to the cells' pins without
