@@ -70,7 +70,7 @@ proc driving_register {net depth} {
 set pairs {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match {clk} [$bterm getName]]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"
       || [string match scan_* [$bterm getName]]} {
     continue
   }
