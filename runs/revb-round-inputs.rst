@@ -69,11 +69,21 @@ Left to do
 ----------
 
 The second way changes which register holds the round-up bit, so the patched
-RTL must say the same for the equivalence and RTL checks: in
-``dre_error_scale``, ``round_up`` takes
-``mul_out[15] && (mul_out[16] || mul_out[14:0] != 15'd0)`` in place of the
-tie, and ``error`` adds ``round_up`` as in revision A. Revision B's patch
-still rounds from ``error_whole`` in front of the incrementer. The routed
-netlist's equivalence with RTL so patched was tried with the project's
-equivalence target, and ended without an answer after its 1,200 s budget
-(413 registers undecided), as the same check did on the first way's netlist.
+RTL must say the same for the equivalence and RTL checks. In
+``dre_error_scale``, ``round_up`` takes the round-up bit of ``mul_out`` in
+place of the tie, and ``error`` adds ``round_up`` as in revision A::
+
+   -      round_up <= round_low;
+   +      round_up <= round_low || (mul_out[15] && (mul_out[16] || mul_out[14:0] != 15'd0));
+
+Revision B's patch in ``eco/`` still rounds from ``error_whole`` in front of
+the incrementer. With the line above in its place (a copy of the patches in
+the build folder, run with the sign-off configuration's copy pointed at it),
+sign-off passed on the routed revision B netlist::
+
+   PASS  equiv        6 of 6 items passed, 40 s
+   PASS  rtl          7 of 7 items passed, 281 s
+
+The project's own equivalence target on the same netlist ended without an
+answer after its 1,200 s budget (413 registers undecided), as it did on the
+first way's netlist, so it decides nothing either way.

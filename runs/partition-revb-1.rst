@@ -1,0 +1,77 @@
+Revision B 1: both changes on the routed partition
+==================================================
+
+Both change scripts ran on revision A's routed partition of 09:09, the one
+whose whole sign-off passed (``make eco-partition-revb`` with
+``REVB_START`` at that database, then ``views-partition-revb`` and
+``slice-revb`` on the slice of 09:40). Each script finds its spares by query
+next to the inputs of each gate, rewires them, routes only the touched nets
+again and leaves the fill as it was. Neither change moved, added or removed a
+cell.
+
+Rounding
+--------
+
+The scaled error's low half is not in the layout (``runs/revb-round-inputs.rst``),
+so the round-up bit is formed from ``u_error_scale.u_mul.product[16:0]`` and
+replaces the tie in front of ``u_error_scale.round_up``::
+
+   eco: round-up register u_error_scale.round_up$_SDFF_PP0_, tied at _52416_/A
+   eco: round gate 16 spare_26_7 (NOR2xp33_ASAP7_75t_L) from _01955_, round_14, 14.9 um from its inputs
+   eco: _52416_/A now on round_15
+   eco: round uses 16 spare gates (at most 30)
+   eco: round slow setup slack 916.0 ps MET, arrival at round_15 368.7 ps
+   eco: increment slow setup slack 324.6 ps MET, arrival at _07430_ 271.3 ps
+
+The tree is eight NAND2, four NOR2, two NAND2 and one NOR2 on the product's
+complement outputs, and a NOR2 with the guard bit. The incrementer's paths
+from the round-up register are the same as in revision A, with 324.6 ps to
+spare against the 926 ps bound.
+
+Exception flag
+--------------
+
+Revision A already detects an all-ones exponent in each lane's result, for
+the reductions. The script finds both detectors by their inputs, the lanes'
+output multiplexers, through the buffers and inverter pairs that repair put
+in front of them::
+
+   eco: _28478_ from _50188_ is already the AND of _09304_, _09303_, ...
+   eco: _28822_ from _50482_ is already the AND of _09703_, _09706_, ...
+   eco: flag uses 6 spare gates (at most 30)
+   eco: flag-after slow setup slack 81.4 ps MET, arrival at flag_5 1194.6 ps
+   eco: flag-after slow hold slack 55.4 ps MET, arrival at flag_5 242.3 ps
+
+``rst_n`` is taken where ``rst_q`` reads it, behind that path's hold buffers.
+Taken at the port, the first try missed hold by 14.3 ps at SS, because the
+port has no minimum input delay.
+
+Results
+-------
+
+========================================== ==============================
+Figure                                     Revision B
+========================================== ==============================
+spare gates used, rounding / flag          16 / 6
+free spares, share of cell area            2.81% (2.83% before)
+farthest cell from a free spare cluster    18.9 um
+nets routed again                          56
+router violations                          0
+cells added, removed or moved              0
+base layers, partition and slice           no difference
+flat timing, func, SS setup / hold         +49.4 / +27.6 ps
+flat timing, func, FF setup / hold         +270.9 / +8.9 ps
+flat timing, shift, SS / FF hold           +27.6 / +8.9 ps
+slice insertion and skew, func, SS         493.0 to 564.8 ps, 71.9 ps
+SLVT share, partition / slice              3.0% / 3.4%
+scan chains of the partition               2 of 3,798 flops, shift
+========================================== ==============================
+
+The free spares are counted by the change scripts, which leave out the 22
+spares in use. The project's ``make check-spares`` counts every spare by its
+name and reads 2.83% on both revisions, with the farthest cell 17.6 um from a
+spare. The base-layer comparison read every layer below M1 of both GDS files,
+flattened: 16 layers, 11.7 million shapes in the partition and 231 million in
+the slice, with no shape on one side only. The flat timing, clock tree, SLVT
+and scan checks ran on revision B's partition inside revision A's slice
+(``make checks`` with both ``*_FINAL`` names pointed at revision B).
