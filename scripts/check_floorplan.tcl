@@ -119,11 +119,11 @@ if {$level eq "partition"} {
   }
   set channel_ok [expr {[llength $widths] == 4}]
   foreach width $widths {
-    if {$width < 8.0 || $width > 12.0} {
+    if {$width < 14.0 || $width > 18.0} {
       set channel_ok 0
     }
   }
-  item $channel_ok bank_channels "widths $widths um (8 to 12)"
+  item $channel_ok bank_channels "widths $widths um (14 to 18)"
 
   # Token buffers in the band at the pin edge
   set buffers [masters_named $block fakeregfile_64x64]
