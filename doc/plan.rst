@@ -470,7 +470,8 @@ spine registers are balanced to the partitions' leaf latency, and the skew
 budgets of the two levels add.
 
 The core-clock port registers at the west end (``tok_``) and at the east end
-(``res_``) are about 740 um apart. Sign-off holds them within 5% of the
+(``res_``) are about 840 um apart, each about 425 um from the central clock
+mux. Sign-off holds them within 5% of the
 period, 59 ps, of their mean arrival, which is tighter than the skew limit.
 The slice tree therefore balances them as one group (DR-18).
 
@@ -536,23 +537,26 @@ slice            M7 straps landed on the partitions' M6 straps, M8 and M9 above 
 
 Power enters from micro-bumps on M9. Each rail has a separate bump grid with a
 period of 50 um, and the VSS grid is offset by 25 um in x and in y from the
-VDD grid. Each bump feeds the straps under a 16 um pad. The 800 x 450 um
-outline holds 144 bump sites of each rail.
+VDD grid. Each bump feeds the straps under a 16 um pad. Pads on the slice
+edge are shared with the next slice, so the 850 x 400 um outline counts 136
+VDD pads and 112 VSS pads as feeds.
 
-Static IR drop is at most 2% of 0.63 V on each rail. Because the drops of
+Static IR drop is at most 2% on each rail, as a share of the nominal supply
+of 0.7 V, which is the supply of the static analysis. Because the drops of
 the two levels add, the budget is split between them.
 
 ============ ========== ==========
 Level        Share      Drop
 ============ ========== ==========
-slice        1.7%       10.7 mV
-partition    0.3%       1.9 mV
+slice        1.7%       11.9 mV
+partition    0.3%       2.1 mV
 ============ ========== ==========
 
 For IR analysis, each state macro draws 5 mW and each token-buffer macro
 1.5 mW. A partition's macros then draw 46 mW, or 73 mA, which enters over
 its M6 straps. The slice's 96 macros draw 368 mW, or 584 mA, which is about
-4.1 mA for each bump before the logic is counted. The logic's share comes from
+5.2 mA for each VSS bump, the rail with fewer feeds, before the logic is
+counted. The logic's share comes from
 the activity of the testbench's workload run.
 
 Test
@@ -578,8 +582,11 @@ Spare cells
 -----------
 
 Spare gates, muxes and scan flops make up at least 2% of the cell area at
-each level, which is about 105 um² of the 5,263 um² in a partition. They are
-placed in clusters no more than 40 um apart. On a square grid with that
+each level, which is about 111 um² of the 5,572 um² of cells in the routed
+partition (run partition-route-5). The flow aims at 2.2%, because the 2% must
+hold on the final database, which grows in repair after the spares are placed.
+The distance of a cell from a spare is the straight-line distance between
+their centres. Clusters stand no more than 40 um apart. On a square grid with that
 pitch, no point is more than 40/√2 = 28.3 um from a cluster, so every placed
 cell is within 30 um of a spare. The flow uses a pitch of 38 um to leave
 room for legalisation, and places the spares after repair, so that buffers
