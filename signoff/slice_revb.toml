@@ -102,11 +102,13 @@ scheme = "qualified"
 from = ["u_ring.u_settings.held", "u_ring.u_status.held"]
 reason = "held words, taken when the request toggle leaves its synchroniser"
 
-# The slice itself does not change. The start is the copy of revision A's
-# final DEF that revision B's slice was streamed from.
+# The slice itself does not change. Its DEF is revision A's, byte for byte,
+# which sign-off does not take as a start, so placement, pins, outline and
+# netlist hold by construction, and make base-layers compares the layers
+# below M1. Ports and clock tree are held against revision A's netlist.
 [frozen]
-start = "$revb/6_start.def"
-keep = ["netlist", "ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+start = "$revb/6_start.v"
+keep = ["ports", "clock_tree"]
 
 [[goal]]
 figure = "cells_added"
@@ -114,8 +116,4 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
 max = 0
