@@ -57,8 +57,8 @@ slice-revb:
 	for file in 6_final.odb 6_final.def 6_final.spef; do \
 	  cp $(REVB_SLICE_START)/$$file $(REVB_SLICE)/$$file || exit 1; \
 	done
-	if [ -f $(REVB_SLICE_START)/6_final.v ]; then cp $(REVB_SLICE_START)/6_final.v $(REVB_SLICE)/; fi
-	cp $(REVB_SLICE_START)/6_final.def $(REVB_SLICE)/6_start.def
+	cp $(REVB_SLICE_START)/6_final.v $(REVB_SLICE)/6_final.v
+	cp $(REVB_SLICE_START)/6_final.v $(REVB_SLICE)/6_start.v
 	cp $(REVB_SLICE_START)/6_final.gds $(REVB_SLICE)/6_start.gds
 	$(call layout_flow,slice,$(SLICE_INPUTS) FLOW_VARIANT=revb \
 	  ADDITIONAL_GDS=$(REVB_PARTITION)/6_final.gds do-gds)
