@@ -41,3 +41,7 @@ partition-synth-3,2026-12-25,partition,synthesis,0.002,,,,,4436.3,,Synthesis of 
 partition-place-5,2026-12-25,partition,placed,0.086,0.000,0.000,3,,5272.3,51.2,outline 199.92 x 176.04 um with 16 um bank channels; stock pin placement; logic clumped west of the middle with the output stage in it and the east end empty
 partition-place-6,2026-12-25,partition,placed,0.062,0.000,0.001,0,,5269.2,51.2,pins in name order; port registers held at their pins and the output stage in a region in the east through global placement; check_floorplan fails only bank_channels (band 8 to 12 um)
 partition-route-5,2026-12-25,partition,routed,0.054,0.000,0.009,0,0,5571.7,52.0,whole sign-off PASS with --record; tree 264-286 ps at SS; 1658 hold buffers; IR 0.22% VDD and 0.21% VSS; spares 2.83% and 17.6 um
+partition-mutants-1,2026-12-25,partition,mutants,,,,,,,,29 of 30 and 18 of 20 caught before the directed tests. Survivors 17 and 95 and 104 show at no slice port
+slice-mutants-1,2026-12-25,slice,mutants,,,,,,,,26 of 30 and 16 of 20 caught before the directed tests. Survivors 18 22 23 24 91 95 107 and 109
+partition-mutants-2,2026-12-25,partition,mutants,,,,,,,,29 of 30 and 18 of 20 caught with the directed tests. Lines 99.6% and branches 99.2%. All 11 runs in 21.5 s
+slice-mutants-2,2026-12-25,slice,mutants,,,,,,,,27 of 30 and 18 of 20 caught: 23 91 and 107 now caught. Lines 99.8% and branches 99.4%. All 11 runs in 23.1 s
