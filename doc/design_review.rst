@@ -194,9 +194,17 @@ A finding marked open is not yet covered by a run that passes.
        increment input is a constant, so revision B might not close.
      - The increment input is a register fed by the kept tie cell, so timing
        sees it switch, and its paths are bounded to 926 ps, which keeps
-       250 ps for the spare gates and their wires.
+       250 ps for the spare gates and their wires. The layout drops the
+       scaled error's low half, so revision B forms the round-up bit from
+       the multiplier's product register into that register, and the gates
+       sit in front of the register, not of the incrementer.
      - ``make check-incrementer``, the 926 ps bound in the partition's
-       constraints. Open: a trial revision B on the routed database
+       constraints, and revision B on the routed partition (run
+       partition-revb-1): 916 ps of setup slack at SS through the 16 gates,
+       and the incrementer's paths unchanged at 325 ps against the bound.
+       The same gates in front of the incrementer, on a partition that kept
+       the low half (run partition-revb-trial-1), delayed its input by 92 ps
+       of the 250 ps
    * - R2-2
      - serious
      - The ready signals at the partition boundary are registered, so plain

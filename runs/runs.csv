@@ -45,3 +45,6 @@ partition-mutants-1,2026-12-25,partition,mutants,,,,,,,,29 of 30 and 18 of 20 ca
 slice-mutants-1,2026-12-25,slice,mutants,,,,,,,,26 of 30 and 16 of 20 caught before the directed tests. Survivors 18 22 23 24 91 95 107 and 109
 partition-mutants-2,2026-12-25,partition,mutants,,,,,,,,29 of 30 and 18 of 20 caught with the directed tests. Lines 99.6% and branches 99.2%. All 11 runs in 21.5 s
 slice-mutants-2,2026-12-25,slice,mutants,,,,,,,,27 of 30 and 18 of 20 caught: 23 91 and 107 now caught. Lines 99.8% and branches 99.4%. All 11 runs in 23.1 s
+partition-revb-trial-1,2026-12-25,partition,eco,,,,0,0,5532.8,,both changes on a partition rebuilt with the scaled error's low half kept: 16 spare gates in front of the incrementer delay its input by 92 ps at SS (484.8 ps of slack) and the flag takes 6; base layers equal
+partition-revb-1,2026-12-25,partition,eco,,,,0,0,5571.7,,on the routed partition of 09:09: round-up bit from the product register into the tied round-up register with 16 spare gates (916.0 ps of slack at SS) and the flag with 6 on the lanes' exponent detectors; 56 nets routed again; free spares 2.81%; base layers equal
+slice-revb-1,2026-12-25,slice,streamed,0.049,0.000,0.009,0,0,,,revision A's slice of 09:40 streamed with partition-revb-1; flat timing at SS and FF in both modes and the clock tree check pass (insertion 493.0 to 564.8 ps in func at SS); base layers equal
