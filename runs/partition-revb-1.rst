@@ -64,7 +64,7 @@ flat timing, func, FF setup / hold         +270.9 / +8.9 ps
 flat timing, shift, SS / FF hold           +27.6 / +8.9 ps
 slice insertion and skew, func, SS         493.0 to 564.8 ps, 71.9 ps
 SLVT share, partition / slice              3.0% / 3.4%
-scan chains of the partition               2 of 3,798 flops, shift
+scan chains, partition / slice             2 and 8, every chain shifts
 ========================================== ==============================
 
 The free spares are counted by the change scripts, which leave out the 22
@@ -72,6 +72,8 @@ spares in use. The project's ``make check-spares`` counts every spare by its
 name and reads 2.83% on both revisions, with the farthest cell 17.6 um from a
 spare. The base-layer comparison read every layer below M1 of both GDS files,
 flattened: 16 layers, 11.7 million shapes in the partition and 231 million in
-the slice, with no shape on one side only. The flat timing, clock tree, SLVT
-and scan checks ran on revision B's partition inside revision A's slice
-(``make checks`` with both ``*_FINAL`` names pointed at revision B).
+the slice, with no shape on one side only. Every project check passed on revision B's partition inside revision A's
+slice (``make checks`` with both ``*_FINAL`` names pointed at revision B, in
+31 minutes): flat timing, clock tree, spares, SLVT, scan and the four-state
+run. The base-layer demonstration moved one cell in a copy of revision B's
+partition GDS (a DECAPx10) and failed on 13 of the 16 layers, as it should.
