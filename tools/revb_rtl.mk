@@ -80,28 +80,35 @@ synth-revb-changes: $(foreach change,frozen rounding exception,$(REVB_DIR)/chang
 		printf 'synthesis: %-24s %s\n' $$build "$$(grep -h '^cells\|^area' $(REVB_DIR)/$$build/results.txt | tr '\n' ' ')"; \
 	done
 
-# Equivalence of a revision B netlist with the patched RTL. Hints come from the
-# patched synthesis. eqcheck refuses paths through a link and inputs in its
-# working folder, so it runs in the real build folder with its inputs one below.
+# Equivalence of a revision B netlist with the patched RTL, in two steps. The
+# patched synthesis is proved against the RTL with synthesis's stages as hints,
+# then the netlist against the patched synthesis. A direct proof of an ECO'd
+# netlist ran out of its budget: no synthesis stage lies near the ECO's
+# structure, while two netlists that share their registers compare at once.
+# eqcheck refuses paths through a link and inputs in its working folder, so it
+# runs in the real build folder with its inputs one folder below.
 REVB_EQUIV_NAME ?= routed
 REVB_EQUIV_DIR = $(realpath build)/revb/equiv-$(REVB_EQUIV_NAME)
+REVB_SYNTH_PROOF := $(REVB_DIR)/equiv-synth/proved
+REVB_EQUIV_LIBS = liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
 
-equiv-partition-revb: $(REVB_TREE) $(REVB_SYNTH_NETLIST)
-	@test -f $(REVB_NETLIST) || { echo "equivalence: $(REVB_NETLIST) is missing"; exit 1; }
-	@echo "equivalence: $(REVB_NETLIST) against the revision B RTL of dre_partition"
-	rm -rf $(REVB_EQUIV_DIR) && mkdir -p $(REVB_EQUIV_DIR)/in
+equiv-partition-revb-synth: $(REVB_SYNTH_PROOF)
+
+$(REVB_SYNTH_PROOF): $(REVB_TREE) $(REVB_SYNTH_NETLIST)
+	@echo "equivalence: $(REVB_SYNTH_NETLIST) against the revision B RTL of dre_partition"
+	rm -rf $(@D) && mkdir -p $(realpath build)/revb/equiv-synth/in
 	$(SYNTH_TOOL) ref --top dre_partition $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		--findings $(REVB_EQUIV_DIR)/in/ref.findings -o $(REVB_EQUIV_DIR)/in/ref.v $(REVB_RTL_FILES) \
-		> $(REVB_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(REVB_EQUIV_DIR)/ref.log; exit 1)
-	python3 scripts/remove_ports.py $(REVB_NETLIST) $(REVB_EQUIV_DIR)/in/net.v dre_partition scan_out
-	cp -r $(REVB_DIR)/synth/stages $(REVB_EQUIV_DIR)/in/stages
+		--findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(REVB_RTL_FILES) \
+		> $(@D)/ref.log 2>&1 || (tail -20 $(@D)/ref.log; exit 1)
+	python3 scripts/remove_ports.py $(REVB_SYNTH_NETLIST) $(@D)/in/net.v dre_partition scan_out
+	cp -r $(REVB_DIR)/synth/stages $(@D)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
 		"  - ['in/net.v', 'in/ref.v.boxes']" \
 		"verilog_design1_top: 'dre_partition'" \
 		"verilog_design2_top: 'dre_partition'" \
-		"liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+		"$(REVB_EQUIV_LIBS)" \
 		"mode: replace" \
 		"golden_x: dont_care" \
 		"unset_registers: chosen_after_reset" \
@@ -113,19 +120,43 @@ equiv-partition-revb: $(REVB_TREE) $(REVB_SYNTH_NETLIST)
 		"hints: ['in/stages']" \
 		"threads: $(SYNTH_THREADS)" \
 		"budget_wall_s: $(EQUIV_WALL_S)" \
+		"report_json: report.json" > $(@D)/job.yaml
+	cd $(realpath build)/revb/equiv-synth && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+		grep -h "Verdict" equiv.log || tail -20 equiv.log; \
+		echo "equivalence: exit $$status"; [ $$status -eq 0 ] && touch proved
+
+# The second step: a revision B netlist against the patched synthesis
+equiv-partition-revb: $(REVB_SYNTH_PROOF)
+	@test -f $(REVB_NETLIST) || { echo "equivalence: $(REVB_NETLIST) is missing"; exit 1; }
+	@echo "equivalence: $(REVB_NETLIST) against the revision B synthesis of dre_partition"
+	rm -rf $(REVB_EQUIV_DIR) && mkdir -p $(REVB_EQUIV_DIR)/in
+	python3 scripts/remove_ports.py $(REVB_SYNTH_NETLIST) $(REVB_EQUIV_DIR)/in/synth.v dre_partition scan_out
+	python3 scripts/remove_ports.py $(REVB_NETLIST) $(REVB_EQUIV_DIR)/in/net.v dre_partition scan_out
+	cp $(REVB_DIR)/equiv-synth/in/ref.v.boxes $(REVB_EQUIV_DIR)/in/boxes
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/synth.v', 'in/boxes']" \
+		"  - ['in/net.v', 'in/boxes']" \
+		"verilog_design1_top: 'dre_partition'" \
+		"verilog_design2_top: 'dre_partition'" \
+		"$(REVB_EQUIV_LIBS)" \
+		"mode: replace" \
+		"unset_registers: chosen_after_reset" \
+		"clock: ['clk']" \
+		"reset: {rst_n: 0}" \
+		"reset_cycles: 4" \
+		"constants: {scan_en: 0}" \
+		"threads: $(SYNTH_THREADS)" \
+		"budget_wall_s: $(EQUIV_WALL_S)" \
 		"report_json: report.json" > $(REVB_EQUIV_DIR)/job.yaml
 	cd $(REVB_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 		echo $$status > exit_status; \
 		grep -h "Verdict" equiv.log || tail -20 equiv.log; \
 		echo "equivalence: exit $$status"; exit $$status
 
-# The patched synthesis must pass
-equiv-partition-revb-synth: $(REVB_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory equiv-partition-revb REVB_NETLIST=$(REVB_SYNTH_NETLIST) REVB_EQUIV_NAME=synth
-
 # Revision A's synthesis is a bad input: the check passes only when the checker
 # finds the two designs different (exit 1), not on a pass or on no answer
-equiv-partition-revb-demo: $(REVB_DIR)/change-frozen/synth/dre_partition.v
+equiv-partition-revb-demo: $(REVB_DIR)/change-frozen/synth/dre_partition.v $(REVB_SYNTH_PROOF)
 	rm -f build/revb/equiv-demo/exit_status
 	-@$(MAKE) --no-print-directory equiv-partition-revb REVB_NETLIST=$< REVB_EQUIV_NAME=demo
 	@status=$$(cat build/revb/equiv-demo/exit_status 2>/dev/null || echo none); \
