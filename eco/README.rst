@@ -39,7 +39,8 @@ Command                                   Result
 ``make synth-partition-revb``             the patched partition, synthesized into ``build/revb/synth``
 ``make synth-revb-changes``               revision A and each change alone, synthesized, with
                                           their cell counts
-``make equiv-partition-revb``             the ECO'd routed partition against the patched RTL
+``make equiv-partition-revb``             the ECO'd routed partition against the patched RTL,
+                                          by way of the patched synthesis
                                           (``REVB_NETLIST=FILE`` names another netlist)
 ``make equiv-partition-revb-synth``       the same check on the patched synthesis
 ``make equiv-partition-revb-demo``        the same check on revision A's synthesis, which must

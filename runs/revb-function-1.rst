@@ -132,34 +132,62 @@ patched RTL in about three minutes::
 
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
 
-``make equiv-partition-revb-demo`` ran the same job on revision A's
-synthesis, which the checker found different at the flag::
+The same job on revision A's synthesis found it different at the flag::
 
    Verdict: NOT-EQUIVALENT (exit 1)
    Found difference for PO: sts_word[3] (index 0)
 
 A netlist with the flag but without the rounding (``revb-synth-exception-1``)
-was also found different, but only after 17 of the 20 minutes of the budget,
-because the checker has to reach the rounding through the multiplier::
+was found different only after 17 of the 20 minutes of the budget, because
+the checker has to reach the rounding through the multiplier::
 
-   Found difference for PO: g_buffer[3].u_buffer.u_ram.wdata_in[32] (index 0)
    diagnosis: suspect: u_error_scale.round_up$_SDFF_PP0_ (DFFHQNx1_ASAP7_75t_L) net _07431_,
    should be the complement of the golden's u_error_scale.round_even
    Verdict: NOT-EQUIVALENT (exit 1)
 
-A fault in the ECO's rounding may therefore end as no answer (exit 2) on a
-slower or busier machine. That still fails the target, since only exit 0
-passes, and the bench run ``revision_b`` on the ECO'd netlist catches such a
-fault in seconds.
+The layout ECO's first trial (``build/revb-layout/trial``, 09:37) differs from
+its revision A base in exactly the 25 instances of the two changes. The base
+itself is equivalent to the frozen RTL (exit 0 in two minutes). The same job
+on the trial against the patched RTL did not end::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its
+   share at 1085 s; no-proof no relation between the registers was found
+
+It stayed so with hints from revision A's synthesis, with both sets of hints,
+without the unloaded round-up register, and with each change alone against
+its own RTL. The checker's hints are synthesis's intermediate netlists, and
+no synthesis made the ECO's structure, so it has no near design to step
+from. The trial against the patched synthesis, netlist against netlist with
+no hints, was proved at once::
+
+   Verdict: EQUIVALENT (exit 0) ... (14 s)
+
+``make equiv-partition-revb`` therefore proves a netlist in two steps: the
+patched synthesis against the patched RTL, kept once proved, then the netlist
+against the patched synthesis. The netlist step on the wrong inputs:
+
+=========================================== ================== ==============
+Netlist against the patched synthesis       Verdict            Time
+=========================================== ================== ==============
+the trial ECO                               EQUIVALENT (0)     14 s
+the trial's revision A base                 NOT-EQUIVALENT (1) 3 min
+the trial with only its rounding gates      NOT-EQUIVALENT (1) 3 min
+the trial with only its flag gates          NOT-EQUIVALENT (1) 10.5 min
+revision A's synthesis (the demo)           NOT-EQUIVALENT (1) 2 min
+=========================================== ================== ==============
+
+The first three failures point at ``sts_word[3]`` and the fourth at
+``u_error_scale.round_up``. A fault in the rounding alone takes longest to
+show and could end as no answer (exit 2) on a busier machine. That still
+fails the target, since only exit 0 passes, and ``revision_b`` catches such
+a fault in seconds.
 
 What is open
 ------------
 
-* The ECO'd routed partition does not exist yet, so ``make
-  equiv-partition-revb`` and the gate-level runs of ``revision_b`` on it have
-  not run. The older routed snapshot partition-route-4 was accepted as input
-  by the same job, which shows that the routed netlist's fill, tap and spare
-  cells read.
+* Only the layout ECO's trial was checked. The final ECO'd partition does
+  not exist yet, and ``revision_b`` has not run on any ECO'd netlist, which
+  revision B's sign-off (gate-level runs) will do.
 * The names above come from synthesis of the frozen RTL. The routed revision A
   of 09:09 keeps all of them except ``error_whole[15:0]``, which its floorplan
   step removed before the hook that now keeps them. On the current hook the

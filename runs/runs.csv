@@ -48,3 +48,4 @@ slice-mutants-2,2026-12-25,slice,mutants,,,,,,,,27 of 30 and 18 of 20 caught: 23
 partition-revb-trial-1,2026-12-25,partition,eco,,,,0,0,5532.8,,both changes on a partition rebuilt with the scaled error's low half kept: 16 spare gates in front of the incrementer delay its input by 92 ps at SS (484.8 ps of slack) and the flag takes 6; base layers equal
 partition-revb-1,2026-12-25,partition,eco,,,,0,0,5571.7,,on the routed partition of 09:09: round-up bit from the product register into the tied round-up register with 16 spare gates (916.0 ps of slack at SS) and the flag with 6 on the lanes' exponent detectors; 56 nets routed again; free spares 2.81%; base layers equal
 slice-revb-1,2026-12-25,slice,streamed,0.049,0.000,0.009,0,0,,,revision A's slice of 09:40 streamed with partition-revb-1; flat timing at SS and FF in both modes and the clock tree check pass (insertion 493.0 to 564.8 ps in func at SS); base layers equal
+revb-equiv-2,2026-12-25,partition,equivalence,,,,,,,,layout ECO trial (09:37) proved equal to revb-synth-1 netlist against netlist in 14 s; the direct proof against the patched RTL ran out of its 1200 s budget
