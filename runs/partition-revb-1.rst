@@ -28,6 +28,14 @@ complement outputs, and a NOR2 with the guard bit. The incrementer's paths
 from the round-up register are the same as in revision A, with 324.6 ps to
 spare against the 926 ps bound.
 
+Revision B therefore keeps revision A's constraint files. The bound on
+``u_error_scale.round_up*`` still names the register at the incrementer's
+input, which now carries the rounding, and the new gates lie on an ordinary
+path of one period from the product register into it. Had the gates gone in
+front of the incrementer, as planned, the register would have kept only its
+scan hop, and revision B would have needed its own func constraints without
+that bound.
+
 Exception flag
 --------------
 
