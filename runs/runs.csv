@@ -49,3 +49,4 @@ partition-revb-trial-1,2026-12-25,partition,eco,,,,0,0,5532.8,,both changes on a
 partition-revb-1,2026-12-25,partition,eco,,,,0,0,5571.7,,on the routed partition of 09:09: round-up bit from the product register into the tied round-up register with 16 spare gates (916.0 ps of slack at SS) and the flag with 6 on the lanes' exponent detectors; 56 nets routed again; free spares 2.81%; base layers equal
 slice-revb-1,2026-12-25,slice,streamed,0.049,0.000,0.009,0,0,,,revision A's slice of 09:40 streamed with partition-revb-1; flat timing at SS and FF in both modes and the clock tree check pass (insertion 493.0 to 564.8 ps in func at SS); base layers equal
 revb-equiv-2,2026-12-25,partition,equivalence,,,,,,,,layout ECO trial (09:37) proved equal to revb-synth-1 netlist against netlist in 14 s; the direct proof against the patched RTL ran out of its 1200 s budget
+handoff-2,2026-12-25,slice,handoff,0.049,0.000,0.009,,,,,make handoff of both revisions on partition-route-5 and slice-route-9: every view read back; revision B partition alone -23.0 ps at SS from rst_n to sts_word[3] against its port budget and met flat; IR in OpenROAD 0.46% VDD and 0.54% VSS in the partition and 1.23% VDD and 1.43% VSS at the slice partition nodes; 22 spares in use in revision B
