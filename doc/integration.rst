@@ -103,8 +103,12 @@ At the slice, each partition draws what the partition analysis found, taken
 at one node of its abstract, and the grid is fed only at the bump points in
 ``flow/slice/power_sources.toml``. A slice report gives the worst drop at a
 partition and at a cell of the spine apart, with the 20 worst of each, and
-its map shows the drop on M1 over the spine. The drop that signs off the
-design is the one of the sign-off command's IR check.
+its map shows the drop on M1 over the spine. On slice-route-9 and
+partition-route-5 (run handoff-2) these estimates were 1.23% on VDD and
+1.43% on VSS at the partitions of the slice, and 0.46% and 0.54% in the
+partition, where sign-off read 0.22% and 0.21% on partition-route-5. The
+drop that signs off the design is the one of the sign-off command's IR
+check.
 
 Clocks
 ------
@@ -126,10 +130,10 @@ partition and 300 ps in the spine, 550 ps in all.
 The chip's clock spine balances all slices and the fabric to one latency.
 Balance it to the mean clock arrival at the slice's port registers, since the
 port budgets below are counted from that arrival. All 96 copies are the same
-layout and have the same insertion delay. On the last measured slice
-(slice-route-8, before the outline changed to 850 x 400 um) the flat
-insertion delay at SS was 503 to 555 ps in ``func`` and 499 to 585 ps in
-``shift``. The figure of the released layout is in :doc:`release`.
+layout and have the same insertion delay. On slice-route-9, the first
+routed slice at 850 x 400 um, the flat insertion delay at SS was 491 to
+565 ps in both modes. The figure of the released layout is in
+:doc:`release`.
 
 ``scan_mode`` is static. Hold it at 0 in normal operation. Set it to 1, with
 ``scan_en`` at 1, to shift the chains at 100 MHz on ``scan_clk``. In that mode
