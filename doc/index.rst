@@ -13,3 +13,4 @@ of four attention heads in SRAM and updates it once for every token.
    integration
    verification
    design_review
+   release
