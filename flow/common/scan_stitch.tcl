@@ -176,6 +176,33 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend ordered {*}$group
   }
 
+  # End the chain on the leading block's tree, so that scan_out keeps the
+  # clock that its port is timed against. The flop of that tree nearest the
+  # chain's last flop moves to the end, behind a latch of its own.
+  if {[llength $domains] > 1 && $previous_clock ne ""} {
+    set lead [lindex $domains 0]
+    lassign [[lindex $ordered end 2] getLocation] end_x end_y
+    set nearest -1
+    set best 0
+    for {set index 0} {$index < [llength $ordered]} {incr index} {
+      set inst [lindex $ordered $index 2]
+      if {[clock_root [$inst findITerm CLK]] ne $lead || ![may_end [lindex $ordered $index 3] $not_last]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$nearest < 0 || $distance < $best} {
+        set nearest $index
+        set best $distance
+      }
+    }
+    if {$nearest >= 0} {
+      set entry [lindex $ordered $nearest]
+      set ordered [lreplace $ordered $nearest $nearest]
+      lappend ordered $entry
+    }
+  }
+
   # Wire the chain through the flops, from scan_in or from the block's scan output
   if {[dict exists $chain_starts $chain]} {
     set start [dict get $chain_starts $chain]
@@ -218,6 +245,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       if {[$iterm isInputSignal]} {
         incr loads
       }
+    }
+
+    # A net that keeps the port's name after the port leaves it would write
+    # a second driver of the port into the Verilog netlist
+    if {$loads > 0 && [$old_net getName] eq [$out_port getName]} {
+      $old_net rename "scan_chain_${chain}_start"
     }
 
     # Remove the tie cell that held the port low
