@@ -8,6 +8,21 @@ applied them to a copy in ``build/revb/`` and wrote every case again with
 the model's revision B switch. Synthesis ran on the frozen RTL, on each
 change alone and on both, with the same script and constraints as revision A.
 
+The rounding patch went through two forms. The first formed the round-up bit
+from ``error_whole[16:0]`` and fed it to the incrementer in place of the
+round-up register. Revision A's routed partition has no ``error_whole[15:0]``,
+because its floorplan step removes them as dead logic, and revision A is not
+built again. The second and final form therefore takes the bit from the
+multiplier's product into the round-up register, at the edge at which
+``error_whole`` takes the product, and the incrementer adds it in the next
+step as it added the tie::
+
+   round_up <= round_low || (mul_out[15] && (mul_out[16] || mul_out[14:0] != 15'd0));
+
+Both forms give the same results at every port, so the cases, the model and
+the bench did not change. The figures below are the final form's unless a
+row says otherwise.
+
 Where the exception flag lives
 ------------------------------
 
@@ -30,63 +45,69 @@ Synthesis
 Cell counts include the 12 macros, and cell area leaves them out. Slack is
 the synthesis estimate of the layout at 1,176 ps.
 
-======================= ======= ========= ============= ========= ==========================
+======================= ======= ========= ============= ========= ==============================
 Run                     Cells   Registers Cell area um² Slack ps  Build
-======================= ======= ========= ============= ========= ==========================
+======================= ======= ========= ============= ========= ==============================
 revb-synth-frozen-1     29,183  7,612     4,436.3       +2        frozen RTL
-revb-synth-rounding-1   29,148  7,611     4,438.9       +2        rounding alone
+revb-synth-rounding-2   29,337  7,612     4,449.0       +1        rounding alone
 revb-synth-exception-1  29,191  7,612     4,435.7       +2        exception flag alone
-revb-synth-1            29,181  7,611     4,440.1       0         both changes
-======================= ======= ========= ============= ========= ==========================
+revb-synth-2            29,194  7,612     4,439.7       +1        both changes
+revb-synth-rounding-1   29,148  7,611     4,438.9       +2        rounding alone, first form
+revb-synth-1            29,181  7,611     4,440.1       0         both changes, first form
+======================= ======= ========= ============= ========= ==============================
 
 The totals move by less than synthesis moves between runs, so the cost of
 each change was read from the cells that build it:
 
-* Rounding: the round-up bit is two OR4, two OR5, an AND2, an AO221 and an
-  inverter (7 cells), which synthesis merges into the incrementer's first
-  stage. The 17 inverters that give ``error_whole[16:0]`` in true polarity
-  already exist in revision A, where they feed the registers' hold
-  multiplexers. The round-up register loses its load and synthesis drops it
-  (7,611 registers); the routed database keeps it.
+* Rounding: the round-up bit is two AND4 and two AND5 on the product
+  registers' QN outputs, a NAND2 and an inverter, and an AO32 that takes the
+  place of revision A's AND2 of the tie and the reset (6 cells more than
+  revision A). The first form built the bit from ``error_whole`` with two
+  OR4, two OR5, an AND2, an AO221 and an inverter, merged into the
+  incrementer, and left the round-up register without a load.
 * Exception flag: an OA22 and an OA211 (2 cells). The two exponent tests are
   the AND4 and AND5 of each lane that revision A already has for the
   reductions' Inf and NaN handling.
 
-From the spare cells, which hold only two-input gates, half adders, an AO22
-and inverters, the changes take about 16 gates (rounding) and 5 gates
-(flag), or 19 if the layout does not find the exponent tests. Both are under
-the limit of 30.
+The spare cells hold only two-input gates, half adders, an AO22 and
+inverters. The layout ECO (run partition-revb-1) built the rounding from 16
+of them and the flag from 6, both under the limit of 30.
 
 Nets in revision A
 ------------------
 
-The names are those of ``build/revb/change-frozen/synth/dre_partition.v``.
-A second run from another folder gave the same netlist byte for byte.
+The ECO'd partition of run partition-revb-1 differs from its revision A base
+(the routed partition of 09:09) in 25 instances: the 22 spare gates, the D
+pin of ``sts_word[3]`` and the A pin of ``_52416_``. The nets that the
+changes read and drive there:
 
-======================= ===================================== ==============================================
-Change                  Net in revision A                     Role
-======================= ===================================== ==============================================
-rounding                ``_07430_``, the QN of                the increment input today, on pin A of
-                        ``u_error_scale.round_up``            ``_41266_`` (OR2) and pin B of ``_41267_``
-                                                              (NAND2). The new bit goes there in the
-                                                              same polarity, active low.
-rounding                ``u_error_scale.error_whole[0]``      inputs, true polarity, from the inverters on
-                        to ``[16]``                           the registers' QN
-exception               ``_31296_`` at ``sts_word[3]``/D      the tie that the D pin leaves. It also ties
-                                                              17 other D pins.
-exception               ``_28478_``, ``_28822_``              lane 0 and lane 1 exponent all ones (AND5
-                                                              ``_50188_`` and ``_50482_``)
-exception               ``_07379_``, ``_07393_``              QN of ``u_bank_ctrl.pipe_valid[7]`` and
-                                                              ``[8]``
-exception               ``_19017_``                           the status register's reset, NAND2
-                                                              ``_40994_`` of ``rst_n`` and ``rst_q``
-exception               ``_07486_``                           QN of ``sts_word[3]``
-======================= ===================================== ==============================================
+========== ============================================= =====================================================
+Change     Net in revision A                             Role
+========== ============================================= =====================================================
+rounding   ``_01940_`` to ``_01956_``                    QN of ``u_error_scale.u_mul.product[0]`` to
+                                                         ``[16]``, the inputs in complement
+rounding   ``net19`` at ``_52416_``/A                    the tie that the AND2 in front of
+                                                         ``u_error_scale.round_up``/D leaves, for the bit
+                                                         ``round_15``
+exception  ``net1`` at ``sts_word[3]``/D                 the tie that the D pin leaves, for ``flag_5``
+exception  ``_28478_``, ``_28822_``                      lane 0 and lane 1 exponent all ones (AND5
+                                                         ``_50188_`` and ``_50482_``)
+exception  ``_07379_``, ``_07393_``                      QN of ``u_bank_ctrl.pipe_valid[7]`` and ``[8]``
+exception  ``_07486_``                                   QN of ``sts_word[3]``
+exception  ``net4533``, ``_07373_``                      ``rst_n`` at ``rst_q``/D behind its hold buffers,
+                                                         and the QN of ``rst_q``
+========== ============================================= =====================================================
+
+The same names, apart from the tie nets, are in the synthesis of the frozen
+RTL (``build/revb/change-frozen/synth``). A second synthesis from another
+folder gave that netlist byte for byte.
 
 Bench
 -----
 
-``make bench-revb`` ran all twelve runs on the patched copy in Verilator::
+``make bench-revb`` ran all twelve runs on the patched copy in Verilator,
+with each form of the rounding and with the runs that the frozen bench gained
+since::
 
    bench: workload                 pass    2.18 s
    FIGURE cycles_per_token 4096
@@ -100,7 +121,8 @@ bench checks passed at both levels with ``designs/partition_revb.json`` and
 configurations in ``build/``. ``python3 model/check.py --revision B`` gave
 112 passed, 0 failed.
 
-To see that ``revision_b`` catches a fault, it ran on copies of the tree:
+To see that ``revision_b`` catches a fault, it ran on copies of the tree. The
+three faults of the rounding gave the same first failures in both forms.
 
 ==================================== ============================================================
 Copy                                 First failure of ``revision_b``
@@ -127,44 +149,40 @@ flag set outside a write-back        exception checkpoint 0, after the core rese
 Equivalence
 -----------
 
-``make equiv-partition-revb-synth`` proved the patched synthesis equal to the
-patched RTL in about three minutes::
+``make equiv-partition-revb`` proves a netlist in two steps: the patched
+synthesis against the patched RTL, kept once proved, then the netlist
+against the patched synthesis. On the final form::
 
+   equivalence: build/revb/synth/dre_partition.v against the revision B RTL of dre_partition
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+   equivalence: build/layout/partition/results/asap7/partition/revb/6_final.v against the revision B synthesis of dre_partition
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
 
-The same job on revision A's synthesis found it different at the flag::
+The first step took 13 s and the second 5 s (run revb-equiv-3).
+``make equiv-partition-revb-demo`` sends revision A's synthesis through the
+second step::
 
-   Verdict: NOT-EQUIVALENT (exit 1)
    Found difference for PO: sts_word[3] (index 0)
-
-A netlist with the flag but without the rounding (``revb-synth-exception-1``)
-was found different only after 17 of the 20 minutes of the budget, because
-the checker has to reach the rounding through the multiplier::
-
-   diagnosis: suspect: u_error_scale.round_up$_SDFF_PP0_ (DFFHQNx1_ASAP7_75t_L) net _07431_,
-   should be the complement of the golden's u_error_scale.round_even
    Verdict: NOT-EQUIVALENT (exit 1)
 
-The layout ECO's first trial (``build/revb-layout/trial``, 09:37) differs from
-its revision A base in exactly the 25 instances of the two changes. The base
-itself is equivalent to the frozen RTL (exit 0 in two minutes). The same job
-on the trial against the patched RTL did not end::
+Why two steps
+~~~~~~~~~~~~~
+
+On the first form, the layout ECO's first trial (``build/revb-layout/trial``,
+09:37) against the patched RTL did not end::
 
    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its
    share at 1085 s; no-proof no relation between the registers was found
 
-It stayed so with hints from revision A's synthesis, with both sets of hints,
-without the unloaded round-up register, and with each change alone against
-its own RTL. The checker's hints are synthesis's intermediate netlists, and
-no synthesis made the ECO's structure, so it has no near design to step
-from. The trial against the patched synthesis, netlist against netlist with
-no hints, was proved at once::
-
-   Verdict: EQUIVALENT (exit 0) ... (14 s)
-
-``make equiv-partition-revb`` therefore proves a netlist in two steps: the
-patched synthesis against the patched RTL, kept once proved, then the netlist
-against the patched synthesis. The netlist step on the wrong inputs:
+The trial differs from its revision A base in exactly the 25 instances of
+the two changes, and the base is equivalent to the frozen RTL (exit 0 in two
+minutes). The direct proof stayed undecided with hints from revision A's
+synthesis, with both sets of hints, without the unloaded round-up register,
+and with each change alone against its own RTL. The checker's hints are
+synthesis's intermediate netlists, and no synthesis made the ECO's
+structure, so it has no near design to step from. The trial against the
+patched synthesis, netlist against netlist, was proved in 14 s (run
+revb-equiv-2). The netlist step on wrong inputs, all on the first form:
 
 =========================================== ================== ==============
 Netlist against the patched synthesis       Verdict            Time
@@ -185,12 +203,9 @@ a fault in seconds.
 What is open
 ------------
 
-* Only the layout ECO's trial was checked. The final ECO'd partition does
-  not exist yet, and ``revision_b`` has not run on any ECO'd netlist, which
-  revision B's sign-off (gate-level runs) will do.
-* The names above come from synthesis of the frozen RTL. The routed revision A
-  of 09:09 keeps all of them except ``error_whole[15:0]``, which its floorplan
-  step removed before the hook that now keeps them. On the current hook the
-  rounding's inputs must be found again in the rebuilt database.
+* ``revision_b`` has not run here on an ECO'd netlist. Revision B's
+  sign-off runs every bench run on its netlists.
+* The direct proof of an ECO'd netlist against the patched RTL was not tried
+  again on the final form, since the two steps decide it.
 * ``make signoff`` builds neither ``build/revb`` nor its synthesis yet, which
   both revision B configurations read.

@@ -50,3 +50,6 @@ partition-revb-1,2026-12-25,partition,eco,,,,0,0,5571.7,,on the routed partition
 slice-revb-1,2026-12-25,slice,streamed,0.049,0.000,0.009,0,0,,,revision A's slice of 09:40 streamed with partition-revb-1; flat timing at SS and FF in both modes and the clock tree check pass (insertion 493.0 to 564.8 ps in func at SS); base layers equal
 revb-equiv-2,2026-12-25,partition,equivalence,,,,,,,,layout ECO trial (09:37) proved equal to revb-synth-1 netlist against netlist in 14 s; the direct proof against the patched RTL ran out of its 1200 s budget
 handoff-2,2026-12-25,slice,handoff,0.049,0.000,0.009,,,,,make handoff of both revisions on partition-route-5 and slice-route-9: every view read back; revision B partition alone -23.0 ps at SS from rst_n to sts_word[3] against its port budget and met flat; IR in OpenROAD 0.46% VDD and 0.54% VSS in the partition and 1.23% VDD and 1.43% VSS at the slice partition nodes; 22 spares in use in revision B
+revb-synth-rounding-2,2026-12-25,partition,synthesis,0.001,,,,,4449.0,,Frozen RTL with the final rounding patch alone: 29337 cells with 7612 registers. The round-up bit into the round-up register is 6 cells more than revision A.
+revb-synth-2,2026-12-25,partition,synthesis,0.001,,,,,4439.7,,Revision B with the final rounding and the flag: 29194 cells with 7612 registers. SLVT 6.5%.
+revb-equiv-3,2026-12-25,partition,equivalence,,,,,,,,revb-synth-2 proved equal to the patched RTL in 13 s and the ECO'd partition of partition-revb-1 equal to revb-synth-2 in 5 s; revision A's synthesis found different at sts_word[3]
