@@ -9,9 +9,9 @@ routed partition in ``flow/revb/``.
 ============================ =================================================================
 File                         Contents
 ============================ =================================================================
-``rounding.patch``           ``dre_error_scale``: the increment input of the rounding
-                             incrementer takes the round-to-nearest-even bit in place of the
-                             round-up register, which stays without a load
+``rounding.patch``           ``dre_error_scale``: the round-up register, which feeds the
+                             rounding incrementer, takes the round-to-nearest-even bit of the
+                             product in place of the tie
 ``exception.patch``          ``dre_bank_ctrl`` flags an Inf or NaN lane result that a
                              write-back takes, and ``dre_partition`` holds it in bit 3 of
                              ``sts_word`` until the partition's reset
