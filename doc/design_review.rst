@@ -5,6 +5,9 @@ The design review worked concrete cases through the plan and recomputed its
 budgets. Each finding below is given with the case that failed. The plan was
 corrected for all findings except DR-16, whose reason is given. Rows R2-1 to
 R2-3 are cases found after the plan was corrected, settled in the same way.
+Rows R3-1 to R3-8 come from the review of the reshaped floorplan (a partition
+of 199.92 x 176.04 um and a slice of 850 x 400 um), which got only the
+requirements and the changed plan.
 
 A finding marked open is not yet covered by a run that passes.
 
@@ -39,6 +42,73 @@ A finding marked open is not yet covered by a run that passes.
      - After a core reset the partitions clear the whole state before
        ``tok_ready`` rises, and each head restarts from S = 0.
      - bench run core_reset
+   * - R3-1
+     - medium
+     - The spine's 300 ps was not derived for the longer spine. The slice clock
+       pin is about 200 um from the central mux and the mux about 335 um from
+       each partition's ``clk``. On M6 and M7 with repeaters that is about
+       287 ps, and with the default clock-wire resistance about 504 ps, which
+       with the partition's 250 ps would exceed 590 ps.
+     - The spine tree is built with the clock wire resistance of M5 and BUFx24
+       and BUFx12f trunk cells, and its latency is measured on the flat layout
+       rather than taken from the budget.
+     - ``make check-clock-tree`` on slice-route-9: 491 to 565 ps at SS in
+       both modes against 590 ps
+   * - R3-2
+     - medium
+     - The IR shares were stated on 0.63 V in one section and on 0.7 V in
+       another, so a slice built to 11.9 mV with a partition at 1.9 mV would
+       exceed 2% of 0.63 V.
+     - The plan states both shares once, on the nominal 0.7 V that the static
+       analysis uses: 11.9 mV for the slice and 2.1 mV for the partition.
+     - sign-off ir at both levels (partition-route-5: 0.22% and 0.21%;
+       slice-route-9: 1.32% and 1.55% by the project's layer analysis)
+   * - R3-3
+     - medium
+     - The die height was sized to exactly 52% from the previous route, and
+       the plan's own rule of five hold buffers on each macro input would add
+       more area than routing added.
+     - No change. Utilisation is measured on the routed database, hold
+       buffers included, and the outline goal bounds the die at 34,000 to
+       35,400 um².
+     - sign-off on partition-route-5: 52.0% routed, 35,194 um², 1,658 hold
+       buffers
+   * - R3-4
+     - medium
+     - The spares were sized as 2% of the placed cell area, which is 1.88% of
+       the routed area.
+     - The flow places 2.2% after repair, and the share is measured on the
+       final database.
+     - ``make check-spares`` and the floorplan check on partition-route-5:
+       2.83% routed, 2.81% free after revision B
+   * - R3-5
+     - low
+     - Partition origins centred in the slice at 10.16, 430.00 and 639.92 um
+       leave the partitions' M5 pins off the slice's 0.048 um track grid.
+     - The slice's partition placement snaps every origin to 0.048 um.
+     - the slice's routed runs from slice-route-9, with no router violation
+   * - R3-6
+     - low
+     - The power section still counted the bump sites of the 800 x 450 um
+       outline, so the current for each bump was 28% low on the rail with
+       fewer feeds.
+     - The plan counts 136 VDD and 112 VSS feed pads and 5.2 mA for each VSS
+       bump.
+     - sign-off ir on the slice, fed at the bump points
+   * - R3-7
+     - low
+     - The port registers at the two ends were placed about 740 um apart in
+       the plan, against about 840 um in the new outline.
+     - The plan gives 840 um and 425 um from the mux to each group.
+     - sign-off clocks (port registers within 59 ps of their mean) on
+       slice-route-9
+   * - R3-8
+     - low
+     - On a 38 um grid the farthest cell is 38 um from a spare by Manhattan
+       distance, so the 30 um rule depends on the measure.
+     - The plan names the straight-line distance between centres, which the
+       project's spare check measures.
+     - ``make check-spares``: farthest cell 17.6 um (partition)
    * - DR-4
      - serious
      - A reset of one domain after an odd number of ring writes left the
