@@ -121,6 +121,13 @@ bench checks passed at both levels with ``designs/partition_revb.json`` and
 configurations in ``build/``. ``python3 model/check.py --revision B`` gave
 112 passed, 0 failed.
 
+Sign-off's coverage and mutants checks of revision B's partition
+configuration (run revb-mutants-1) passed on the patched copy, with 99.6% of
+lines, 99.2% of branches, and 29 of 30 and 18 of 20 mutants caught. The
+three survivors lie in revision A's code (``dre_reduction``,
+``dre_token_ctrl``), and no mutant was drawn in the lines that the patches
+change.
+
 To see that ``revision_b`` catches a fault, it ran on copies of the tree. The
 three faults of the rounding gave the same first failures in both forms.
 
