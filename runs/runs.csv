@@ -54,3 +54,4 @@ revb-synth-rounding-2,2026-12-25,partition,synthesis,0.001,,,,,4449.0,,Frozen RT
 revb-synth-2,2026-12-25,partition,synthesis,0.001,,,,,4439.7,,Revision B with the final rounding and the flag: 29194 cells with 7612 registers. SLVT 6.5%.
 revb-equiv-3,2026-12-25,partition,equivalence,,,,,,,,revb-synth-2 proved equal to the patched RTL in 13 s and the ECO'd partition of partition-revb-1 equal to revb-synth-2 in 5 s; revision A's synthesis found different at sts_word[3]
 revb-mutants-1,2026-12-25,partition,mutants,,,,,,,,revision B's configuration with the patched copy: lines 99.6% and branches 99.2%; 29 of 30 and 18 of 20 mutants caught; the three survivors lie in revision A's code
+slice-route-10,2026-12-25,slice,routed,0.072,0.000,0.014,15,0,6341.1,,every chain ends on the core tree behind a second lockup latch; sign-off structure crossings slack equiv rtl clocks grid routing lvs and ir pass (1.31% VDD and 1.55% VSS); flat insertion 527-571 ps func and 540-584 ps shift at SS

@@ -88,6 +88,8 @@ in the partition would take more vias at each crossing and lower it.
 Unchecked
 ---------
 
-The new via arrays between M6 and M7, M7 and M8, and M8 and M9 had not been
-through the rule deck when this record was written. Sign-off's own IR
-figure for route 9 is in the record of the slice's whole run.
+Sign-off's IR check on route slice-route-10, which has the same grid,
+passed with 1.31% on VDD and 1.55% on VSS (``runs/slice-route-10.rst``),
+within 0.01 points of the layer analysis. The new via arrays between M6 and
+M7, M7 and M8, and M8 and M9 had been through the rule deck only in the
+spine's windows when this record was written (``runs/slice-drc.rst``).
