@@ -334,6 +334,55 @@ proc eco_tied_input {register} {
   error "eco: no tie cell in front of [$register getName]/D"
 }
 
+# A net back through buffers to the output of the cell that makes it
+proc eco_source {net} {
+  set driver [eco_driver $net]
+  while {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    set net [eco_input_net $driver]
+    set driver [eco_driver $net]
+  }
+  return $net
+}
+
+# The clear that several registers share: the one net that reaches the gate
+# in front of each D pin. It is active high, the complement of the kept
+# value, where those gates are NOR or AOI cells.
+proc eco_shared_clear {names} {
+  set common ""
+  set masters {}
+  foreach name $names {
+    set gate [eco_driver [eco_source [[[eco_register $name] findITerm D] getNet]]]
+    lappend masters [[$gate getMaster] getName]
+    set sources {}
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sources [[eco_source [$iterm getNet]] getName]
+      }
+    }
+    if {$common eq ""} {
+      set common $sources
+    } else {
+      set shared {}
+      foreach source $common {
+        if {$source in $sources} {
+          lappend shared $source
+        }
+      }
+      set common $shared
+    }
+  }
+  if {[llength $common] != 1} {
+    error "eco: [join $names {, }] share [llength $common] nets in front of their D pins, expected one"
+  }
+  set inverting [llength [lsearch -all -regexp $masters {^(NOR|AOI|OAI|NAND)}]]
+  if {$inverting != 0 && $inverting != [llength $masters]} {
+    error "eco: the gates in front of [join $names {, }] differ in kind: [join $masters {, }]"
+  }
+  set net [eco_net [lindex $common 0]]
+  puts "eco: [$net getName] clears [join $names {, }] through [join [lsort -unique $masters] {, }]"
+  list $net [expr {$inverting == 0}]
+}
+
 # An input port's signal as a register at its pin takes it, after the hold
 # buffers that repair gave that path
 proc eco_port_at_register {port name} {

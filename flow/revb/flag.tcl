@@ -36,14 +36,13 @@ set taken [eco_logic flag or [eco_register_signal "u_bank_ctrl.pipe_valid\[$resu
   [eco_register_signal "u_bank_ctrl.pipe_valid\[[expr {$result_stage + 1}]\]"]]
 set exception [eco_logic flag and $taken $any_special]
 
-# Hold the flag until either reset input is low. rst_n is taken where its
-# own port register reads it, behind that path's hold buffers, since the
-# port has no minimum input delay.
+# Hold the flag, and clear it with the net that clears the other status
+# bits, which meets setup and hold at the port. rst_n taken behind its port
+# register's hold buffers missed setup by 18 ps at SS.
 set flag_register [eco_register {sts_word[3]}]
-set sticky [eco_logic flag or [eco_register_signal {sts_word[3]}] $exception]
-set reset_port [eco_port_at_register rst_n rst_q]
-set kept [eco_logic flag and $reset_port $sticky]
-set next [eco_logic flag and $kept [eco_register_signal rst_q] 1]
+set sticky [eco_logic flag or [eco_register_signal {sts_word[3]}] $exception 0]
+set kept [eco_shared_clear {sts_word[4] sts_word[5] sts_word[6] sts_word[7]}]
+set next [eco_logic flag and $sticky $kept 1]
 eco_rewire [$flag_register findITerm D] [eco_polarity flag $next 1]
 eco_count flag
 eco_spare_share
