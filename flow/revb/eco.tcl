@@ -7,6 +7,11 @@ set ::eco_used {}
 set ::eco_gates {}
 set ::eco_limit 30
 
+# Time with the project's constraints, read with the tree built, as
+# sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+
 # Names as the netlist writes them, with the escapes of the database removed
 proc eco_plain {name} {
   string map {\\ ""} $name
