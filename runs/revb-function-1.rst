@@ -165,7 +165,10 @@ against the patched synthesis. On the final form::
    equivalence: build/layout/partition/results/asap7/partition/revb/6_final.v against the revision B synthesis of dre_partition
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
 
-The first step took 13 s and the second 5 s (run revb-equiv-3).
+The first step took 13 s and the second 5 s (run revb-equiv-3). The ECO's
+later form, which clears the flag through ``_19017_`` as revision A clears
+the other status bits and so builds it from 5 gates, was proved the same way
+in 5 s (run revb-equiv-4).
 ``make equiv-partition-revb-demo`` sends revision A's synthesis through the
 second step::
 

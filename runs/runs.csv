@@ -56,3 +56,4 @@ revb-equiv-3,2026-12-25,partition,equivalence,,,,,,,,revb-synth-2 proved equal t
 revb-mutants-1,2026-12-25,partition,mutants,,,,,,,,revision B's configuration with the patched copy: lines 99.6% and branches 99.2%; 29 of 30 and 18 of 20 mutants caught; the three survivors lie in revision A's code
 slice-route-10,2026-12-25,slice,routed,0.072,0.000,0.014,15,0,6341.1,,every chain ends on the core tree behind a second lockup latch; sign-off structure crossings slack equiv rtl clocks grid routing lvs and ir pass (1.31% VDD and 1.55% VSS); flat insertion 527-571 ps func and 540-584 ps shift at SS
 slice-revb-2,2026-12-25,slice,streamed,,,,0,0,,,revision A's slice of 10:40 streamed with partition-revb-1 (make slice-revb); make base-layers finds no shape that differs below M1 at either level
+revb-equiv-4,2026-12-25,partition,equivalence,,,,,,,,the ECO with the flag cleared through _19017_ (build/revb-layout/realC of 11:30) proved equal to revb-synth-2 in 5 s and so to the patched RTL
