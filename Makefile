@@ -96,7 +96,7 @@ ci:
 # even after an earlier one failed, and the target fails at the end if any did.
 # A sign-off run counts as passed only with SIGNOFF PASS. For the release run,
 # give SIGNOFF_FLAGS=--release.
-SIGNOFF_BUILD   = build-partition build-slice revb-layout
+SIGNOFF_BUILD   = build-partition build-slice revb-tree synth-partition-revb revb-layout
 SIGNOFF_CONFIGS = partition slice partition_revb slice_revb
 SIGNOFF_CHECKS  = checks base-layers
 SIGNOFF_FLAGS  ?=
