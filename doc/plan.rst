@@ -619,15 +619,19 @@ comparison of the two slice GDS files must show no difference below M1.
 A 15-bit ripple increment built from spares would cost about 30 cells,
 because the ASAP7 half adder gives only NAND and XNOR outputs and SDFH gives
 only QN. With the sticky bit and the round decision it would need about 35.
-Revision A therefore keeps the FP32 scaled error e32 whole in a register and
-follows it with the BF16 rounding incrementer. Its increment input is driven
-low by a kept tie cell, with the reason written beside it in the RTL.
-Revision B builds only the round-up bit, guard AND (lsb OR sticky), which is
-``e32[15]`` AND (``e32[16]`` OR any of ``e32[14:0]``), and connects it to
-that input. With wide OR gates among the spares it takes about six cells:
-three five-input ORs and a three-input OR for the sticky bit, then the OR
-with the lsb and the AND with the guard bit. With two-input gates alone it
-takes about 16, which still fits the limit of 30.
+Revision A therefore follows the scaled error with the BF16 rounding
+incrementer, whose increment input is the register ``round_up``. In
+revision A that register loads a kept tie cell, with the reason written
+beside it in the RTL.
+
+The scaled error register ``e32`` loads the multiplier's product, and the
+register ``round_up`` is clocked on the same edge. The floorplan step of
+revision A removes the low half of ``e32`` as dead logic, since truncation
+never reads it, so revision B forms the round-up bit, guard AND (lsb OR
+sticky), from the product itself: ``p[15]`` AND (``p[16]`` OR any of
+``p[14:0]``). It replaces the tie cell at the input of ``round_up``, which
+then holds the round-up bit of ``e32`` when the incrementer reads it. With
+two-input spare gates it takes 16 cells, within the limit of 30.
 
 The exception flag needs the write-back data and the reserved bit 3 of
 ``sts_word``, which the slice already carries to ``PART_STATUS`` on the ring.
@@ -641,17 +645,15 @@ Timing of the rounding incrementer
 
 Because the increment input is a constant in revision A, a timer would leave
 the incrementer's carry path untimed, and revision B might then fail timing.
-Revision A must therefore close timing with the increment input treated as
-switching. The input is taken to rise or fall 250 ps after the error
-register's output changes, and all paths from there through the incrementer
-must meet the period with the uncertainty and derates of revision A.
+Revision A therefore closes timing with the increment input treated as
+switching: ``round_up`` is a real register, so the incrementer is timed from
+it, and the constraints of the partition bound every path from ``round_up``
+to 926 ps, which keeps 250 ps of the period for revision B.
 
-The 250 ps covers the deeper form of the round-up bit, six levels of
-two-input spare gates at about 30 ps each at SS, and two wires of up to
-30 um, from the error register to the spare cluster and back to the
-incrementer, at about 25 ps each. The remaining 20 ps is margin. The form
-with wide OR gates has three levels and needs less.
-
-The check of this rule is a trial revision B change on the routed revision A
-database, timed with the input switching. It is future work and runs after
-the first full pass.
+The 250 ps covers the deeper form of the round-up bit in front of the
+incrementer, six levels of two-input spare gates at about 30 ps each at SS,
+and two wires of up to 30 um at about 25 ps each, with 20 ps of margin. In
+the form that revision B takes, the gates stand in front of ``round_up``
+instead, in the multiplier's cycle, and the incrementer's paths stay as they
+are in revision A. The trial of both forms on the routed partition is
+recorded in ``runs/`` (runs partition-revb-trial-1 and partition-revb-1).
