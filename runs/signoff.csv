@@ -14,3 +14,18 @@ partition,setup_slack_ns,0.05447
 partition,synth_cells,29171
 partition,timed_endpoints,33520
 partition,wire_length_um,353434
+partition_revb,bench_cycles_per_token,4096
+partition_revb,bench_lanes,2
+partition_revb,cell_area_um2,5571.73
+partition_revb,core_area_um2,34384.4
+partition_revb,die_area_um2,35193.9
+partition_revb,excepted_endpoints,17
+partition_revb,exceptions,3
+partition_revb,hold_slack_ns,0.008622
+partition_revb,max_delays_ns,0.926
+partition_revb,period_ns,1.176
+partition_revb,power_mw,98.3596
+partition_revb,setup_slack_ns,-0.018434
+partition_revb,synth_cells,29182
+partition_revb,timed_endpoints,33524
+partition_revb,wire_length_um,354015
