@@ -85,3 +85,35 @@ slice (``make checks`` with both ``*_FINAL`` names pointed at revision B, in
 31 minutes): flat timing, clock tree, spares, SLVT, scan and the four-state
 run. The base-layer demonstration moved one cell in a copy of revision B's
 partition GDS (a DECAPx10) and failed on 13 of the 16 layers, as it should.
+
+Sign-off
+--------
+
+The whole run of ``signoff/partition_revb.toml`` on this layout (51 minutes
+under the lock, ``--record``) passed 28 checks, among them frozen (7 of 7:
+ports, placement, base layers, clock tree, pins, pin order, outline), equiv
+and rtl against the patched RTL, gatesim (24 runs), lvs, drc, ir, mutants and
+goals, and failed one::
+
+   FAIL  slack        35 of 36 items passed, 265 s
+         fail setup/func/SS: -0.018434 ns (at least 0), rst_n to sts_word[3]$_DFF_P_/D; 1 of 16609 endpoints miss
+
+The flag's clear took ``rst_n`` behind the four hold buffers of ``rst_q``'s
+path and then two spare gates, 10 um apart. Sign-off counts the port's
+850 ps from the mean arrival of the port registers (282 ps at SS), where the
+change script's own report counted from 188 ps, so the script read +81 ps on
+the same path. The status bits 4 to 7 clear through one NAND of ``rst_n``
+and ``rst_q`` ahead of their hold buffers, with 54.5 ps to spare in the same
+run. The flag now takes that net (run partition-revb-2): the script finds it
+as the one input that the D gates of ``sts_word[7:4]`` share, and the flag
+needs 5 gates in place of 6.
+
+======================================== ================= =================
+Flag's reset path, SS, func              partition-revb-1  partition-revb-2
+======================================== ================= =================
+clear taken from                         ``rst_q``'s D     shared clear
+gates                                    6                 5
+setup slack, script's own report         +81.4 ps          +150.3 ps
+setup slack, sign-off                    -18.4 ps          not run yet
+hold slack at FF, script's own report    +29.6 ps          +15.5 ps
+======================================== ================= =================

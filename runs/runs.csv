@@ -46,7 +46,7 @@ slice-mutants-1,2026-12-25,slice,mutants,,,,,,,,26 of 30 and 16 of 20 caught bef
 partition-mutants-2,2026-12-25,partition,mutants,,,,,,,,29 of 30 and 18 of 20 caught with the directed tests. Lines 99.6% and branches 99.2%. All 11 runs in 21.5 s
 slice-mutants-2,2026-12-25,slice,mutants,,,,,,,,27 of 30 and 18 of 20 caught: 23 91 and 107 now caught. Lines 99.8% and branches 99.4%. All 11 runs in 23.1 s
 partition-revb-trial-1,2026-12-25,partition,eco,,,,0,0,5532.8,,both changes on a partition rebuilt with the scaled error's low half kept: 16 spare gates in front of the incrementer delay its input by 92 ps at SS (484.8 ps of slack) and the flag takes 6; base layers equal
-partition-revb-1,2026-12-25,partition,eco,,,,0,0,5571.7,,on the routed partition of 09:09: round-up bit from the product register into the tied round-up register with 16 spare gates (916.0 ps of slack at SS) and the flag with 6 on the lanes' exponent detectors; 56 nets routed again; free spares 2.81%; base layers equal
+partition-revb-1,2026-12-25,partition,eco,-0.018,,0.009,0,0,5571.7,,on the routed partition of 09:09: round-up bit from the product register into the tied round-up register with 16 spare gates (916.0 ps of slack at SS) and the flag with 6 on the lanes' exponent detectors; 56 nets routed again; free spares 2.81%; base layers equal; whole sign-off passes 28 checks and fails slack by 18 ps at SS on rst_n to sts_word[3] through the flag's clear
 slice-revb-1,2026-12-25,slice,streamed,0.049,0.000,0.009,0,0,,,revision A's slice of 09:40 streamed with partition-revb-1; flat timing at SS and FF in both modes and the clock tree check pass (insertion 493.0 to 564.8 ps in func at SS); sign-off slack clocks and LVS pass (setup +0.064 and hold +0.013 ns); base layers equal
 revb-equiv-2,2026-12-25,partition,equivalence,,,,,,,,layout ECO trial (09:37) proved equal to revb-synth-1 netlist against netlist in 14 s; the direct proof against the patched RTL ran out of its 1200 s budget
 handoff-2,2026-12-25,slice,handoff,0.049,0.000,0.009,,,,,make handoff of both revisions on partition-route-5 and slice-route-9: every view read back; revision B partition alone -23.0 ps at SS from rst_n to sts_word[3] against its port budget and met flat; IR in OpenROAD 0.46% VDD and 0.54% VSS in the partition and 1.23% VDD and 1.43% VSS at the slice partition nodes; 22 spares in use in revision B
@@ -57,3 +57,4 @@ revb-mutants-1,2026-12-25,partition,mutants,,,,,,,,revision B's configuration wi
 slice-route-10,2026-12-25,slice,routed,0.072,0.000,0.014,15,0,6341.1,,every chain ends on the core tree behind a second lockup latch; sign-off structure crossings slack equiv rtl clocks grid routing lvs and ir pass (1.31% VDD and 1.55% VSS); flat insertion 527-571 ps func and 540-584 ps shift at SS
 slice-revb-2,2026-12-25,slice,streamed,,,,0,0,,,revision A's slice of 10:40 streamed with partition-revb-1 (make slice-revb); make base-layers finds no shape that differs below M1 at either level
 revb-equiv-4,2026-12-25,partition,equivalence,,,,,,,,the ECO with the flag cleared through _19017_ (build/revb-layout/realC of 11:30) proved equal to revb-synth-2 in 5 s and so to the patched RTL
+partition-revb-2,2026-12-25,partition,eco,,,,0,0,5571.7,,flag cleared through the net that clears sts_word[7:4] (5 gates): the script's own report gives +150.3 ps setup at SS and +15.5 ps hold at FF on that path; flat timing in revision A's slice passes (+49.4 ps setup at SS and +8.9 ps hold at FF); base layers equal

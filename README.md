@@ -35,7 +35,7 @@ are in `doc/images/`.
 | Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.70% and 19.7 um, slice 2.71% and 20.2 um | `make check-spares` |
 | DRC and LVS | no error beyond a stock block's | partition clean | sign-off, partition-route-4 |
 | Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | bench run workload, `make bench-lanes4` |
-| Revision B | at most 30 gates a change, no change below M1 | 16 spare gates for the rounding and 6 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | partition-revb-1, slice-revb-1, `make base-layers` |
+| Revision B | at most 30 gates a change, no change below M1 | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | partition-revb-2, slice-revb-2, `make base-layers` |
 
 ## Tools
 
