@@ -388,34 +388,6 @@ proc eco_shared_clear {names} {
   list $net [expr {$inverting == 0}]
 }
 
-# An input port's signal as a register at its pin takes it, after the hold
-# buffers that repair gave that path
-proc eco_port_at_register {port name} {
-  set net [[[eco_register $name] findITerm D] getNet]
-  set walk $net
-  while {1} {
-    foreach bterm [$walk getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return [list $net 1]
-      }
-    }
-    set driver ""
-    foreach iterm [$walk getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      error "eco: $name/D is not $port through buffers"
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set walk [$iterm getNet]
-      }
-    }
-  }
-}
-
 # Loads of a register's value through buffers and inverters, with the
 # polarity of the value at each load
 proc eco_reached {net polarity} {
@@ -468,46 +440,6 @@ proc eco_common_load {first second} {
     error "eco: $first and $second meet in [$inst getName] ($master), which is no multiplexer"
   }
   list [[eco_output $inst] getNet] $polarity
-}
-
-# A load that reaches only scan inputs, through buffers and inverters if need be
-proc eco_scan_only {iterm} {
-  if {[[$iterm getMTerm] getName] in {SI SE}} {
-    return 1
-  }
-  set inst [$iterm getInst]
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set net [[eco_output $inst] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ![eco_scan_only $load]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Move a net's functional loads onto another net and leave the scan chain
-proc eco_move_loads {from to} {
-  set moved 0
-  foreach iterm [$from getITerms] {
-    if {![$iterm isInputSignal] || [eco_scan_only $iterm]} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $to
-    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$from getName] to [$to getName]"
-    incr moved
-  }
-  if {$moved == 0} {
-    error "eco: [$from getName] has no loads to move"
-  }
-  eco_touch $from
-  eco_touch $to
 }
 
 proc eco_rewire {iterm to} {
