@@ -65,25 +65,25 @@ setup slack through the new bit        484.8 ps                 916.0 ps
 incrementer input, revision A and B    253.2 and 345.0 ps       271.3 and 271.3 ps
 ====================================== ======================== ========================
 
-Left to do
-----------
+The RTL
+-------
 
 The second way changes which register holds the round-up bit, so the patched
-RTL must say the same for the equivalence and RTL checks. In
-``dre_error_scale``, ``round_up`` takes the round-up bit of ``mul_out`` in
-place of the tie, and ``error`` adds ``round_up`` as in revision A::
+RTL says the same. In ``dre_error_scale``, ``round_up`` takes the round-up
+bit of ``mul_out`` in place of the tie, and ``error`` adds ``round_up`` as in
+revision A::
 
    -      round_up <= round_low;
    +      round_up <= round_low || (mul_out[15] && (mul_out[16] || mul_out[14:0] != 15'd0));
 
-Revision B's patch in ``eco/`` still rounds from ``error_whole`` in front of
-the incrementer. With the line above in its place (a copy of the patches in
-the build folder, run with the sign-off configuration's copy pointed at it),
-sign-off passed on the routed revision B netlist::
+Tried first on a copy of the patches in the build folder, sign-off passed on
+the routed revision B netlist::
 
    PASS  equiv        6 of 6 items passed, 40 s
    PASS  rtl          7 of 7 items passed, 281 s
 
-The project's own equivalence target on the same netlist ended without an
-answer after its 1,200 s budget (413 registers undecided), as it did on the
-first way's netlist, so it decides nothing either way.
+The rounding patch in ``eco/`` now has this form, and the whole revision B
+run passed equiv and rtl on it (``runs/partition-revb-1.rst``). The
+project's own equivalence target, run straight against the patched RTL,
+ended without an answer after its 1,200 s budget (413 registers undecided),
+as it did on the first way's netlist.
