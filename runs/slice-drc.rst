@@ -44,3 +44,26 @@ margin of its window, outside the window itself, and sign-off counts only
 markers that touch the window. They sit on the edges of cells that the
 window's margin cuts through, such as a GCUT shape at a cell's edge whose
 gate lies beyond the cut, so they need no fix.
+
+Route 10, in the whole run
+--------------------------
+
+The whole run on route slice-route-10 checked all 680 windows in 52
+minutes at ``-j 12`` and passed::
+
+   pass gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   pass gds/cells: 0 cells differ between the GDS and the database
+   pass deck: ran 258 rules
+   note: 2446853 markers lie in 16 rules that stock blocks break too, and are not judged
+
+====================================== ==================== ====================
+Figure                                 Route 9, stopped     Route 10, whole run
+====================================== ==================== ====================
+windows checked                        41 of 680            680 of 680
+markers of other classes, in a window  0                    0
+stock markers                          55,659               2,446,853
+====================================== ==================== ====================
+
+The stock markers are mostly V7.M8.AUX.2 in the via arrays under the M8
+mesh and the via rules under the partitions' own straps. No class needed a
+fix.
