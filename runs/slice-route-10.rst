@@ -81,3 +81,8 @@ mean of 604 ps against 573), with less skew, so shift at SS keeps only
 flop of partition 3, 277.7 ps behind its ``clk`` pin, which the spine reaches
 at 285 to 294 ps in func and 299 to 307 ps in shift. The tree settings
 were not changed between the two routes. The hold ECO added 1,007 buffers.
+
+``make check-scan`` shifted every chain of route 10 in exactly its length
+(8,667 or 8,668 flops, chains 4 and 5 through two latches each). The spares
+take 3.18% of the slice's cell area with every cell within 22.3 um of one,
+SLVT is 5.1% of the slice and 3.3% flat, and the four-state run passes.
