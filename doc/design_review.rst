@@ -140,9 +140,9 @@ A finding marked open is not yet covered by a run that passes.
        1.5% share.
      - Each rail has a separate 50 um grid, offset by 25 um, with 16 um pads.
        The budget is 1.7% in the slice and 0.3% in a partition.
-     - sign-off's IR check: the partition drops 0.22% on VDD and 0.24% on
-       VSS (run partition-route-4). The slice's first run gave 4.67% and
-       5.03% against 1.7%, which stays open in ``signoff/pending``
+     - sign-off's IR check: the partition drops 0.22% on VDD and 0.21% on
+       VSS (partition-route-5), and the slice 1.31% and 1.55% with the
+       partitions drawing their own run's power (slice-signoff-2)
    * - DR-8
      - minor
      - At ``LANES`` = 4 one key macro was read twice in a cycle at a pass
@@ -158,7 +158,7 @@ A finding marked open is not yet covered by a run that passes.
      - With no correction pending, the lanes write each word back as read.
      - sign-off's gate-level runs of every bench run from all-ones and three
        random starts, on the synthesized and final partition netlists (run
-       partition-route-4)
+       partition-route-5)
    * - DR-10
      - minor
      - A refill released at the last issue overwrote v, β and ρk, which the
@@ -219,15 +219,17 @@ A finding marked open is not yet covered by a run that passes.
        for 90 ps of skew between the levels and OCV, and failed flat by about
        105 ps.
      - The partition side gets about 150 ps and the spine side about 850 ps.
-     - ``make check-flat-timing`` (run slice-route-8): every path across the
-       boundary meets setup and hold at both corners in both modes
+     - ``make check-flat-timing`` (run slice-route-10): every path across the
+       boundary meets setup and hold at both corners in both modes, with
+       +49.4 ps of setup at SS and +8.9 ps of hold at FF
    * - DR-18
      - minor
-     - The ``tok_`` and ``res_`` port registers, about 740 um apart, must lie
+     - The ``tok_`` and ``res_`` port registers, about 740 um apart (840 um
+       in the 850 x 400 um slice), must lie
        within 59 ps of their mean clock arrival, tighter than the skew limit.
      - The slice tree balances them as one group.
-     - sign-off's clocks check at the slice: port skew 28.8 ps (run
-       slice-route-5)
+     - sign-off's clocks check at the slice: port registers within 10.2 ps
+       of their mean (slice-signoff-2)
    * - DR-19
      - serious
      - Round to nearest even built from spares as a 15-bit ripple increment
@@ -242,15 +244,15 @@ A finding marked open is not yet covered by a run that passes.
      - An outline that is not a multiple of the bump period puts slice copies
        at other offsets, where VSS bumps can land on VDD feed areas.
      - The outline is a whole multiple of 50 um in both directions.
-     - the slice outline of 800 x 450 um (``make floorplan-check``). The
-       slice IR run is open, as for DR-7
+     - sign-off goals on slice-route-10: 850 x 400 um, 340,000 um²; the
+       slice's ir check in the same whole run (slice-signoff-2)
    * - DR-21
      - minor
      - In ``shift``, ``scan_clk`` reached the ring flops after about 150 ps
        and the core leaves after about 550 ps, a skew of 400 ps.
      - The ring flops are balanced to the latency of the core leaves.
-     - ``make check-clock-tree`` in ``shift``: 85.5 ps of skew and at most
-       585 ps of insertion at SS (run slice-route-8)
+     - ``make check-clock-tree`` in ``shift``: 44.3 ps of skew and at most
+       584.3 ps of insertion at SS (run slice-route-10)
    * - DR-22
      - minor
      - Read as the largest interval, one collision at the collector gave

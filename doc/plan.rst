@@ -565,10 +565,13 @@ Test
 Scan flops are ASAP7's SDFH cells, which have only a QN output and no reset.
 They are swapped in after the floorplan and stitched by location after a
 first global placement. Each partition has two chains. Slice chain i runs
-from ``scan_in[i]`` through the spine's share of flops and the two chains of
-partition i to ``scan_out[i]``. The slice has eight chains. No chain ends
-on the first stage of a synchroniser. A scan hop between the core and ring
-trees in ``shift`` gets hold buffers or a lockup latch.
+from ``scan_in[i]`` into the two chains of partition i, so that the
+partition's first scan input stays on the slice port as in the RTL, and then
+through the spine's share of flops to ``scan_out[i]``. The slice has eight
+chains. No chain ends on the first stage of a synchroniser. Where a chain
+passes from the core tree onto the ring tree, a lockup latch clocked by the
+ring tree stands between them, and a second latch brings the chain back to a
+core flop, so that every chain starts and ends on the core tree.
 
 Clock gates are the kit's integrated clock-gate cells behind the
 ``dre_clock_gate`` wrapper, with ``scan_en`` on their test input, so gated
