@@ -114,6 +114,12 @@ Flag's reset path, SS, func              partition-revb-1  partition-revb-2
 clear taken from                         ``rst_q``'s D     shared clear
 gates                                    6                 5
 setup slack, script's own report         +81.4 ps          +150.3 ps
-setup slack, sign-off                    -18.4 ps          not run yet
+worst setup slack, sign-off              -18.4 ps          +25.7 ps
 hold slack at FF, script's own report    +29.6 ps          +15.5 ps
 ======================================== ================= =================
+
+On the second layout, sign-off's slack, frozen and equiv checks were run
+alone (19 minutes with the wait for the lock): every timing item passes,
+with +25.7 ps of setup and +8.6 ps of hold as the partition's worst, and
+frozen and equiv pass as in the whole run. The second layout has not had a
+whole run.
