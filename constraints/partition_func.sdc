@@ -53,7 +53,8 @@ set_output_delay {*}$outside -min 0 $outputs
 
 
 # Revision B round-up input
-# Revision B replaces this register's output with a round-up bit built from
-# spare gates, which arrives about 250 ps later, so the incrementer's paths
-# from it keep 250 ps of slack now. A tighter bound within the clock.
+# Revision B loads this register with a round-up bit built from spare gates
+# on the product. The bound keeps 250 ps of the incrementer's paths free, so
+# that the bit could also be wired past the register to the incrementer. A
+# tighter bound within the clock.
 set_max_delay 926 -from [get_cells {u_error_scale.round_up*}]
