@@ -121,5 +121,13 @@ hold slack at FF, script's own report    +29.6 ps          +15.5 ps
 On the second layout, sign-off's slack, frozen and equiv checks were run
 alone (19 minutes with the wait for the lock): every timing item passes,
 with +25.7 ps of setup and +8.6 ps of hold as the partition's worst, and
-frozen and equiv pass as in the whole run. The second layout has not had a
-whole run.
+frozen and equiv pass as in the whole run.
+
+The whole run of ``signoff/partition_revb.toml`` on the second layout
+(``-j 12``, ``--record``, about 22 minutes) then ended::
+
+   SIGNOFF PASS partition_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with +25.7 ps of setup at SS, +8.6 ps of hold at FF, gatesim 24 of 24, drc,
+lvs, ir, mutants, frozen and the goals of no added, removed or moved cell
+passing, and 54 nets routed again.

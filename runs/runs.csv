@@ -59,3 +59,4 @@ slice-revb-2,2026-12-25,slice,streamed,,,,0,0,,,revision A's slice of 10:40 stre
 revb-equiv-4,2026-12-25,partition,equivalence,,,,,,,,the ECO with the flag cleared through _19017_ (build/revb-layout/realC of 11:30) proved equal to revb-synth-2 in 5 s and so to the patched RTL
 partition-revb-2,2026-12-25,partition,eco,0.026,,0.009,0,0,5571.7,,flag cleared through the net that clears sts_word[7:4] (5 gates): the script's own report gives +150.3 ps setup at SS and +15.5 ps hold at FF on that path; every project check passes in revision A's slice (flat timing +49.4 ps setup at SS and +8.9 ps hold at FF); sign-off slack frozen and equiv run alone pass (+0.026 ns setup and +0.009 ns hold); base layers equal
 slice-signoff-2,2026-12-25,slice,signoff,0.072,0.000,0.014,,0,6341.1,86.1,whole sign-off of slice-route-10 with --record: SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC 0 beyond stock on 680 windows; mutants 27 of 30 and 18 of 20
+partition-revb-signoff-2,2026-12-25,partition,signoff,0.026,0.000,0.009,,0,5571.7,52.0,whole sign-off of partition-revb-2 (revision B: rounding 16 gates and flag 5 gates) with --record: SIGNOFF PASS; frozen placement base layers clock tree pins and outline; 54 nets routed again

@@ -25,10 +25,10 @@ partition_revb,hold_slack_ns,0.008622
 partition_revb,max_delays_ns,0.926
 partition_revb,period_ns,1.176
 partition_revb,power_mw,98.3596
-partition_revb,setup_slack_ns,-0.018434
+partition_revb,setup_slack_ns,0.02566
 partition_revb,synth_cells,29182
 partition_revb,timed_endpoints,33524
-partition_revb,wire_length_um,354015
+partition_revb,wire_length_um,353996
 slice,bench_cycles_per_token,4096
 slice,bench_lanes,2
 slice,cell_area_um2,6341.12
