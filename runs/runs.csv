@@ -60,3 +60,4 @@ revb-equiv-4,2026-12-25,partition,equivalence,,,,,,,,the ECO with the flag clear
 partition-revb-2,2026-12-25,partition,eco,0.026,,0.009,0,0,5571.7,,flag cleared through the net that clears sts_word[7:4] (5 gates): the script's own report gives +150.3 ps setup at SS and +15.5 ps hold at FF on that path; every project check passes in revision A's slice (flat timing +49.4 ps setup at SS and +8.9 ps hold at FF); sign-off slack frozen and equiv run alone pass (+0.026 ns setup and +0.009 ns hold); base layers equal
 slice-signoff-2,2026-12-25,slice,signoff,0.072,0.000,0.014,,0,6341.1,86.1,whole sign-off of slice-route-10 with --record: SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC 0 beyond stock on 680 windows; mutants 27 of 30 and 18 of 20
 partition-revb-signoff-2,2026-12-25,partition,signoff,0.026,0.000,0.009,,0,5571.7,52.0,whole sign-off of partition-revb-2 (revision B: rounding 16 gates and flag 5 gates) with --record: SIGNOFF PASS; frozen placement base layers clock tree pins and outline; 54 nets routed again
+slice-route-11,2026-12-25,slice,routed,0.049,0.000,0.009,,0,6518.0,,clean-checkout rebuild: slice synthesized against the reshaped partition's view (25835 cells); flat insertion 517-566 ps func and 518-577 ps shift at SS; flat setup +49.4 ps and hold +8.9 ps; spares 3.00%; SLVT 6.8%; every chain shifts
