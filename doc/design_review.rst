@@ -219,7 +219,7 @@ A finding marked open is not yet covered by a run that passes.
        for 90 ps of skew between the levels and OCV, and failed flat by about
        105 ps.
      - The partition side gets about 150 ps and the spine side about 850 ps.
-     - ``make check-flat-timing`` (run slice-route-10): every path across the
+     - ``make check-flat-timing`` (run slice-route-11): every path across the
        boundary meets setup and hold at both corners in both modes, with
        +49.4 ps of setup at SS and +8.9 ps of hold at FF
    * - DR-18
@@ -251,8 +251,8 @@ A finding marked open is not yet covered by a run that passes.
      - In ``shift``, ``scan_clk`` reached the ring flops after about 150 ps
        and the core leaves after about 550 ps, a skew of 400 ps.
      - The ring flops are balanced to the latency of the core leaves.
-     - ``make check-clock-tree`` in ``shift``: 44.3 ps of skew and at most
-       584.3 ps of insertion at SS (run slice-route-10)
+     - ``make check-clock-tree`` in ``shift``: 59.1 ps of skew and at most
+       576.7 ps of insertion at SS (run slice-route-11)
    * - DR-22
      - minor
      - Read as the largest interval, one collision at the collector gave

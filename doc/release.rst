@@ -38,33 +38,33 @@ files
 Results
 -------
 
-=============================== =============================== ========================== ========================== ==========================
-Target                          Specification                   Revision A                 Revision B                 Run
-=============================== =============================== ========================== ========================== ==========================
-sign-off verdict                SIGNOFF PASS at every level     PASS, partition and slice  partition: see below       partition-route-5,
-                                                                                                                      slice-signoff-2
-core clock, setup and hold      850 MHz at SS, 0.63 V, 100 C    partition +54.5 / +8.6 ps, partition +25.7 / +8.6 ps  the same, partition-revb-2
-                                                                slice +72.2 / +13.6 ps
-flat timing of the slice        setup at SS, hold at FF         +49.4 / +8.9 ps            +49.4 / +8.9 ps            ``make checks``
-clock insertion delay           at most 590 ps at SS            571 ps func, 584 ps shift  unchanged (frozen tree)    slice-route-10
-clock skew                      at most 100 ps                  44.3 ps                    unchanged                  slice-route-10
-SLVT cells                      at most 25%                     3.0% partition, 5.1% slice 3.0% partition             ``make check-slvt``
-slice outline                   about 2:1                       850 x 400 um, 2.125:1      the same                   slice-signoff-2
-channels between partitions     at most 12 um                   10 um                      the same                   slice-route-10
-partition utilisation           52%                             52.0%                      the same                   partition-route-5
-static IR drop, slice grid      1.7% a rail                     1.31% VDD, 1.55% VSS       the same grid              slice-signoff-2
-static IR drop, partition grid  0.3% a rail                     0.22% VDD, 0.21% VSS       the same grid              partition-route-5
-spare cells                     2% of cell area, every cell     2.83% and 17.6 um          2.81% free after the       ``make check-spares``,
-                                within 30 um                    (partition), 3.18% and     changes, 18.9 um           partition-revb-2
-                                                                22.3 um (slice)
-DRC and LVS                     no error beyond a stock block's pass at both levels        pass (partition, first     the whole runs
-                                                                                           layout)
-revision B changes              at most 30 gates each, from     --                         16 (rounding), 5 (flag)    partition-revb-2
-                                spares only
-base layers                     no difference below M1          --                         none at either level       ``make base-layers``
-throughput                      8192/LANES cycles a token       4,096 cycles at            the same                   bench run workload
-                                for each head                   ``LANES`` = 2
-=============================== =============================== ========================== ========================== ==========================
+============================== =============================== ========================== ========================== ==========================
+Target                         Specification                   Revision A                 Revision B                 Run
+============================== =============================== ========================== ========================== ==========================
+sign-off verdict               SIGNOFF PASS at every level     PASS, partition and slice  PASS, partition; slice not partition-route-5, slice-
+                                                                                          run whole                  signoff-3, partition-revb-
+                                                                                                                     signoff-2
+core clock, setup and hold     850 MHz at SS, 0.63 V, 100 C    partition +54.5 / +8.6 ps, partition +25.7 / +8.6 ps  the same
+                                                               slice +76.7 / +13.7 ps
+flat timing of the slice       setup at SS, hold at FF         +49.4 / +8.9 ps            +49.4 / +8.9 ps            make checks
+clock insertion delay          at most 590 ps at SS            566 ps func, 577 ps shift  unchanged (frozen tree)    slice-route-11
+clock skew                     at most 100 ps                  49.5 ps func, 59.1 ps      unchanged                  slice-route-11
+                                                               shift
+SLVT cells                     at most 25%                     3.0% partition, 6.8% slice 3.0% partition             make check-slvt
+slice outline                  about 2:1                       850 x 400 um, 2.125:1      the same                   slice-signoff-3
+channels between partitions    at most 12 um                   10 um                      the same                   slice-route-11
+partition utilisation          52%                             52.0%                      the same                   partition-route-5
+static IR drop, slice grid     1.7% a rail                     1.31% VDD, 1.55% VSS       the same grid              slice-signoff-3
+static IR drop, partition grid 0.3% a rail                     0.22% VDD, 0.21% VSS       the same grid              partition-route-5
+spare cells                    2% of cell area, every cell     partition 2.83%, 17.6 um;  2.81% free after the       make check-spares,
+                               within 30 um                    slice 3.00%, 21.2 um       changes, 18.9 um           partition-revb-2
+DRC and LVS                    no error beyond a stock block's pass at both levels        pass (partition)           the whole runs
+revision B changes             at most 30 gates each, from     --                         16 (rounding), 5 (flag)    partition-revb-2
+                               spares only
+base layers                    no difference below M1          --                         none at either level       make base-layers
+throughput                     8192/LANES cycles a token for   4,096 cycles at LANES = 2  the same                   bench run workload
+                               each head
+============================== =============================== ========================== ========================== ==========================
 
 Open items
 ----------
@@ -72,18 +72,14 @@ Open items
 ``signoff/pending`` lists each open item with its figure and cause. As this
 is written they are:
 
-* Revision B's partition: the whole run of its first layout
-  (partition-revb-1) missed setup by 18 ps on the exception flag's clear.
-  The second layout passes the slack, frozen and equivalence checks run
-  alone, and its whole run is the next step.
-* Revision B's slice: no whole run yet. Its frozen, slack, clock and LVS
-  checks pass on the first build.
+* Revision B's slice: no whole run yet. Its single checks, run on the
+  slice streamed from route slice-route-11, pass, and its DRC has not run.
 * The release run of both revisions from a clean checkout.
 
 Known limits
 ------------
 
-* The shift insertion delay at SS is 584.3 ps against 590 ps, 5.7 ps of
+* The shift insertion delay at SS is 576.7 ps against 590 ps, 13.3 ps of
   margin.
 * The state banks and token buffers are the kit's ``fakeram_256x128`` and
   ``fakeregfile_64x64``, which have a typical Liberty view only and no

@@ -61,3 +61,4 @@ partition-revb-2,2026-12-25,partition,eco,0.026,,0.009,0,0,5571.7,,flag cleared 
 slice-signoff-2,2026-12-25,slice,signoff,0.072,0.000,0.014,,0,6341.1,86.1,whole sign-off of slice-route-10 with --record: SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC 0 beyond stock on 680 windows; mutants 27 of 30 and 18 of 20
 partition-revb-signoff-2,2026-12-25,partition,signoff,0.026,0.000,0.009,,0,5571.7,52.0,whole sign-off of partition-revb-2 (revision B: rounding 16 gates and flag 5 gates) with --record: SIGNOFF PASS; frozen placement base layers clock tree pins and outline; 54 nets routed again
 slice-route-11,2026-12-25,slice,routed,0.049,0.000,0.009,,0,6518.0,,clean-checkout rebuild: slice synthesized against the reshaped partition's view (25835 cells); flat insertion 517-566 ps func and 518-577 ps shift at SS; flat setup +49.4 ps and hold +8.9 ps; spares 3.00%; SLVT 6.8%; every chain shifts
+slice-signoff-3,2026-12-25,slice,signoff,0.077,0.000,0.014,,0,6518.0,,whole sign-off of slice-route-11 (clean-checkout rebuild) with --record: SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC pass on 680 windows; mutants pass

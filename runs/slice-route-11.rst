@@ -71,3 +71,24 @@ The first whole run of ``signoff/slice.toml`` on route 11 was killed by the
 kernel for lack of memory 9 minutes in, while a run of revision B's slice
 checks and the scan check's flat build ran beside it, with every check that
 had ended passing. It was started again alone.
+
+The second whole run, alone on the machine with ``-j 12`` and ``--record``
+(run slice-signoff-3, 46 minutes), ended::
+
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================ ================== ==================
+Figure                       slice-signoff-2    slice-signoff-3
+                             (route 10)         (route 11)
+============================ ================== ==================
+setup slack                  +72.2 ps           +76.7 ps
+hold slack                   +13.6 ps           +13.7 ps
+IR drop, VDD and VSS         1.31%, 1.55%       1.31%, 1.55%
+cell area                    6,341 um²          6,518 um²
+DRC                          pass, 680 windows  pass, 680 windows
+power                        793.3 mW           793.5 mW
+============================ ================== ==================
+
+The DRC deck ran on 680 of the 3,400 windows of 10 um, as sign-off draws them,
+and found no marker of a rule that stock blocks keep.
+
