@@ -130,10 +130,9 @@ partition and 300 ps in the spine, 550 ps in all.
 The chip's clock spine balances all slices and the fabric to one latency.
 Balance it to the mean clock arrival at the slice's port registers, since the
 port budgets below are counted from that arrival. All 96 copies are the same
-layout and have the same insertion delay. On slice-route-9, the first
-routed slice at 850 x 400 um, the flat insertion delay at SS was 491 to
-565 ps in both modes. The figure of the released layout is in
-:doc:`release`.
+layout and have the same insertion delay. On slice-route-11, the layout
+whose sign-off run passed, the flat insertion delay at SS is 517 to 566 ps in
+``func`` and 518 to 577 ps in ``shift``.
 
 ``scan_mode`` is static. Hold it at 0 in normal operation. Set it to 1, with
 ``scan_en`` at 1, to shift the chains at 100 MHz on ``scan_clk``. In that mode
