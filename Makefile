@@ -95,11 +95,13 @@ ci:
 # The whole flow and sign-off, both levels and both revisions. Every step runs
 # even after an earlier one failed, and the target fails at the end if any did.
 # A sign-off run counts as passed only with SIGNOFF PASS. For the release run,
-# give SIGNOFF_FLAGS=--release.
+# give SIGNOFF_FLAGS=--release: sign-off then compares each configuration's
+# figures with runs/signoff.csv and writes none, so --record is left out.
 SIGNOFF_BUILD   = build-partition build-slice revb-tree synth-partition-revb revb-layout
 SIGNOFF_CONFIGS = partition slice partition_revb slice_revb
 SIGNOFF_CHECKS  = checks base-layers
 SIGNOFF_FLAGS  ?=
+SIGNOFF_RECORD  = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 SIGNOFF_LOGS    = build/signoff-logs
 
 .PHONY: build-partition build-slice
@@ -118,7 +120,7 @@ signoff:
 	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		echo "== signoff: signoff/$$config.toml"; \
-		signoff run -j $(SIGNOFF_CORES) signoff/$$config.toml --record $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$config.log; \
+		signoff run -j $(SIGNOFF_CORES) signoff/$$config.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$config.log; \
 		tail -1 $(SIGNOFF_LOGS)/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/$$config"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
