@@ -46,3 +46,20 @@ slice,setup_slack_ns,0.076667
 slice,synth_cells,25835
 slice,timed_endpoints,37135
 slice,wire_length_um,489948
+slice_revb,bench_cycles_per_token,4096
+slice_revb,bench_lanes,2
+slice_revb,cell_area_um2,6518.02
+slice_revb,core_area_um2,334889
+slice_revb,die_area_um2,340000
+slice_revb,die_aspect,2.125
+slice_revb,excepted_endpoints,360
+slice_revb,exceptions,14
+slice_revb,hold_slack_ns,0.013723
+slice_revb,lane_cycles_per_token,8192
+slice_revb,max_delays_ns,11.176
+slice_revb,period_ns,1.176
+slice_revb,power_mw,6.5439
+slice_revb,setup_slack_ns,0.076667
+slice_revb,synth_cells,25835
+slice_revb,timed_endpoints,37135
+slice_revb,wire_length_um,489948
