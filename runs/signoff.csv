@@ -58,7 +58,7 @@ slice_revb,hold_slack_ns,0.013723
 slice_revb,lane_cycles_per_token,8192
 slice_revb,max_delays_ns,11.176
 slice_revb,period_ns,1.176
-slice_revb,power_mw,6.5439
+slice_revb,power_mw,793.421
 slice_revb,setup_slack_ns,0.076667
 slice_revb,synth_cells,25835
 slice_revb,timed_endpoints,37135
