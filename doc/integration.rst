@@ -10,8 +10,9 @@ the bump array. The slice holds eight copies of one hardened partition, two for
 each head, on either side of a horizontal spine. The behaviour at the ports is
 defined in :doc:`interface`.
 
-The design is not signed off yet. The items that are still open stand in
-``signoff/pending`` and in :doc:`release`.
+Both revisions are signed off at both levels: the release run of 1.0 ended
+SIGNOFF PASS in all four sign-off configurations (the run record "Release run of 1.0" in ``runs/``).
+The known limits of the views stand in :doc:`release`.
 
 Hand-off views
 --------------

@@ -8,12 +8,14 @@ round to nearest even and adds a sticky exception flag in ``PART_STATUS``.
 Both revisions are built from this repository by ``make signoff`` and handed
 off by ``make handoff``, as :doc:`integration` describes.
 
-Release 1.0 is not made yet. Its release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout followed by ``make handoff``,
-has not been run, because the whole sequence takes about five hours. Until it
-runs, the figures below come from the whole sign-off runs of each
-configuration, made one at a time on layouts built from the committed
-scripts, and each names its run in ``runs/runs.csv``.
+The release run of 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` in a
+fresh clone at commit 64daf1e, followed by ``make handoff`` on the same
+build. It built both levels and both revisions from nothing, including
+revision B's change scripts, ran ``signoff run --release`` on the four
+configurations one after the other, and ran every project check and the
+base-layer comparison. Its verdicts, figures and the two attempts before it
+are in the run record "Release run of 1.0" in ``runs/``. Every figure below comes from that
+run unless its row names another.
 
 Contents
 --------
@@ -29,9 +31,9 @@ netlists, SPEF and SDC of both levels ``build/handoff/<revision>/netlist``, ``sp
 timing, IR and spare-cell reports     ``build/handoff/<revision>/reports``
 revision B change scripts             ``flow/revb/``
 revision B RTL and bench changes      ``eco/``, patches against the frozen tree
-equivalence results of the changes    sign-off reports of the revision B configurations,
-                                      *release run*
-base-layer comparison of the two GDS  ``make base-layers``, *release run*
+equivalence results of the changes    sign-off reports of the revision B configurations
+                                      (equiv and rtl), release run
+base-layer comparison of the two GDS  ``make base-layers``, release run
 files
 ===================================== =======================================================
 
@@ -41,40 +43,46 @@ Results
 ============================== =============================== ========================== ========================== ==========================
 Target                         Specification                   Revision A                 Revision B                 Run
 ============================== =============================== ========================== ========================== ==========================
-sign-off verdict               SIGNOFF PASS at every level     PASS, partition and slice  PASS, partition; slice not partition-route-5, slice-
-                                                                                          run whole                  signoff-3, partition-revb-
-                                                                                                                     signoff-2
-core clock, setup and hold     850 MHz at SS, 0.63 V, 100 C    partition +54.5 / +8.6 ps, partition +25.7 / +8.6 ps  the same
-                                                               slice +76.7 / +13.7 ps
-flat timing of the slice       setup at SS, hold at FF         +49.4 / +8.9 ps            +49.4 / +8.9 ps            make checks
-clock insertion delay          at most 590 ps at SS            566 ps func, 577 ps shift  unchanged (frozen tree)    slice-route-11
-clock skew                     at most 100 ps                  49.5 ps func, 59.1 ps      unchanged                  slice-route-11
+sign-off verdict, --release    SIGNOFF PASS at every level     PASS, partition and slice  PASS, partition and slice  release run
+core clock, setup and hold     850 MHz at SS, 0.63 V, 100 C    partition +54.5 / +8.6 ps, partition +25.7 / +8.6 ps, release run, sign-off
+                                                               slice +76.7 / +13.7 ps     slice +76.7 / +13.7 ps     slack
+flat timing of the slice       setup at SS, hold at FF         +49.4 / +8.9 ps            +49.4 / +8.9 ps            release run: make checks
+                                                                                                                     (A), make handoff (B)
+clock insertion delay          at most 590 ps at SS            566 ps func, 577 ps shift  unchanged (frozen tree)    release run: make checks,
+                                                                                                                     sign-off frozen
+clock skew                     at most 100 ps                  49.5 ps func, 59.1 ps      unchanged                  release run, make checks
                                                                shift
-SLVT cells                     at most 25%                     3.0% partition, 6.8% slice 3.0% partition             make check-slvt
-slice outline                  about 2:1                       850 x 400 um, 2.125:1      the same                   slice-signoff-3
+SLVT cells                     at most 25%                     3.0% partition, 6.8% slice no cell added              release run, make checks
+slice outline                  about 2:1                       850 x 400 um, 2.125:1      the same                   release run, sign-off
+                                                                                                                     goals
 channels between partitions    at most 12 um                   10 um                      the same                   slice-route-11
-partition utilisation          52%                             52.0%                      the same                   partition-route-5
-static IR drop, slice grid     1.7% a rail                     1.31% VDD, 1.55% VSS       the same grid              slice-signoff-3
-static IR drop, partition grid 0.3% a rail                     0.22% VDD, 0.21% VSS       the same grid              partition-route-5
-spare cells                    2% of cell area, every cell     partition 2.83%, 17.6 um;  2.81% free after the       make check-spares,
-                               within 30 um                    slice 3.00%, 21.2 um       changes, 18.9 um           partition-revb-2
-DRC and LVS                    no error beyond a stock block's pass at both levels        pass (partition)           the whole runs
-revision B changes             at most 30 gates each, from     --                         16 (rounding), 5 (flag)    partition-revb-2
-                               spares only
-base layers                    no difference below M1          --                         none at either level       make base-layers
-throughput                     8192/LANES cycles a token for   4,096 cycles at LANES = 2  the same                   bench run workload
-                               each head
+partition utilisation          52%                             52.0%                      the same                   release run, sign-off
+                                                                                                                     goals
+static IR drop, slice grid     1.7% a rail                     1.31% VDD, 1.55% VSS       1.31% VDD, 1.55% VSS       release run, sign-off ir
+static IR drop, partition grid 0.3% a rail                     0.22% VDD, 0.21% VSS       0.22% VDD, 0.21% VSS       release run, sign-off ir
+spare cells                    2% of cell area, every cell     partition 2.83%, 17.6 um;  21 spares in use, 2.81%    release run, make checks;
+                               within 30 um                    slice 3.00%, 21.2 um       free                       partition-revb-2
+DRC and LVS                    no error beyond a stock block's pass at both levels        pass at both levels        release run, sign-off drc
+                                                                                                                     and lvs
+mutants                        85% of 30, 70% of 20            partition 29/30, 18/20;    partition 29/30, 18/20;    release run, sign-off
+                                                               slice 27/30, 18/20         slice 27/30, 18/20         mutants
+revision B changes             at most 30 gates each, from     --                         16 (rounding), 5 (flag),   partition-revb-2; sign-off
+                               spares only                                                no cell moved              frozen and goals
+base layers                    no difference below M1          --                         none at either level       release run, make
+                                                                                                                     base-layers
+throughput                     8192/LANES cycles a token for   4,096 cycles at LANES = 2  the same                   release run, sign-off
+                               each head                                                                             bench and goals
 ============================== =============================== ========================== ========================== ==========================
+
+The slice is timed at sign-off with the partition's Liberty views; the flat
+figures read both levels' netlists and parasitics together. The spare share
+of revision B counts the spare cells left free after the two changes.
 
 Open items
 ----------
 
-``signoff/pending`` lists each open item with its figure and cause. As this
-is written they are:
-
-* Revision B's slice: no whole run yet. Its single checks, run on the
-  slice streamed from route slice-route-11, pass, and its DRC has not run.
-* The release run of both revisions from a clean checkout.
+``signoff/pending`` lists no open item: every configuration ended SIGNOFF
+PASS in the release run, and every project check passed.
 
 Known limits
 ------------
@@ -97,3 +105,14 @@ Known limits
   Revision A ships first.
 * ``LANES`` is 2. A build at ``LANES`` = 4 passes the testbench, but it has
   no layout.
+* The slice's DRC runs on 680 of the die's 3,400 windows, the ones that the
+  sign-off command draws; the rest of the slice was not checked by the deck.
+* The rtl check of the sign-off command proves all but 93 of the partition's
+  and 161 of the slice's 24,627 and 27,170 compare points; those, in the
+  multipliers' high product bits, rest on 20,000 random cycles.
+* The project's own equivalence run of revision B's netlist directly against
+  the patched RTL does not decide within its 20 minutes; it is proved in two
+  steps through the patched RTL's synthesis.
+* Mutants that survive (one of 30 and two of 20 in the partition, three of 30
+  and two of 20 in the slice) are listed with their reasons in
+  :doc:`verification`.

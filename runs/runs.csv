@@ -62,3 +62,9 @@ slice-signoff-2,2026-12-25,slice,signoff,0.072,0.000,0.014,,0,6341.1,86.1,whole 
 partition-revb-signoff-2,2026-12-25,partition,signoff,0.026,0.000,0.009,,0,5571.7,52.0,whole sign-off of partition-revb-2 (revision B: rounding 16 gates and flag 5 gates) with --record: SIGNOFF PASS; frozen placement base layers clock tree pins and outline; 54 nets routed again
 slice-route-11,2026-12-25,slice,routed,0.049,0.000,0.009,,0,6518.0,,clean-checkout rebuild: slice synthesized against the reshaped partition's view (25835 cells); flat insertion 517-566 ps func and 518-577 ps shift at SS; flat setup +49.4 ps and hold +8.9 ps; spares 3.00%; SLVT 6.8%; every chain shifts
 slice-signoff-3,2026-12-25,slice,signoff,0.077,0.000,0.014,,0,6518.0,,whole sign-off of slice-route-11 (clean-checkout rebuild) with --record: SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC pass on 680 windows; mutants pass
+release-1-attempt-1,2026-12-25,both,signoff,,,,,,,,make signoff SIGNOFF_FLAGS=--release at 5e7009e: builds and every project check passed but each sign-off run stopped (--record with --release is refused); make handoff passed
+slice-revb-signoff-1,2026-12-25,slice,signoff,0.077,0.000,0.014,,0,6518.0,,whole run of slice_revb with --record on the attempt-1 build: 29 checks passed incl. DRC on 680 windows; levels failed as no run of revision B's partition had judged that build; the partition's power was not counted (6.5 mW) so power_mw was recorded again after partition_revb's run (793.4 mW)
+release-1-partition,2026-12-25,partition,release,0.054,0.000,0.009,,0,5571.7,52.0,release run at 64daf1e (signoff run --release): SIGNOFF PASS; record within 2%; IR 0.22% VDD and 0.21% VSS
+release-1-slice,2026-12-25,slice,release,0.077,0.000,0.014,,0,6518.0,,release run at 64daf1e (signoff run --release): SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC pass on 680 windows; levels pass
+release-1-partition_revb,2026-12-25,partition,release,0.026,0.000,0.009,,0,5571.7,52.0,release run at 64daf1e (signoff run --release): SIGNOFF PASS; frozen against revision A with no change; 16 and 5 spare gates
+release-1-slice_revb,2026-12-25,slice,release,0.077,0.000,0.014,,0,6518.0,,release run at 64daf1e (signoff run --release): SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC pass on 680 windows; levels pass on partition_revb's run

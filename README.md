@@ -11,36 +11,39 @@ the spine logic between them.
 
 ## Targets and results
 
-Figures come from the runs named beside them (`runs/runs.csv`, with a record
-of each in `runs/`). Revision A's figures are from the whole sign-off runs of
-both levels, which ended SIGNOFF PASS: the partition on route
-partition-route-5 and the slice on route slice-route-11 (run
-slice-signoff-3), each run alone with `signoff run ... --record`
-(`runs/signoff.csv`), and from `make checks` on the same layouts. Both
-layouts were built from a clean clone (commits c763924 and 59b4df0), whose
-scripts, constraints and RTL are those of this commit but for a comment. Pictures of both routed
-levels are in `doc/images/`.
+Figures come from the release run of 1.0: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone at commit 64daf1e, which built
+both levels and both revisions from nothing, ran `signoff run --release` on
+the four configurations (partition, slice, partition_revb, slice_revb) one
+after the other, then `make checks` and `make base-layers`; `make handoff`
+ran on the same build. The run is recorded in the run record "Release run of 1.0" in `runs/`; the
+commits after 64daf1e change only documents and run records. The release
+build's DEF files equal byte for byte those of routes partition-route-5 and
+slice-route-11 and of revision B's layout partition-revb-2. Pictures of both routed levels are in
+`doc/images/`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | sign-off, partition-route-5 and slice-signoff-3; `make check-flat-timing`, slice-route-11 |
-| Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,729 ps at SS | the same runs |
-| Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same runs, `make early` in CI |
-| Token and result streams | 590 ps input, 530 ps output delay | constrained as specified and met | sign-off slack, slice-signoff-3 |
-| Register ring | 4.0 ns input and output delay | constrained as specified and met | sign-off slack, slice-signoff-3 |
-| Clock insertion delay | at most 590 ps | 517 to 566 ps in func, 518 to 577 ps in shift, at SS | `make check-clock-tree`, slice-route-11 |
-| Clock skew | at most 100 ps | 49.5 ps in func and 59.1 ps in shift at SS | `make check-clock-tree`, slice-route-11; sign-off clocks, slice-signoff-3 |
-| SLVT cells | at most 25% | partition 3.0%, slice 6.8%, flat 3.5% | `make check-slvt` |
-| Slice outline | about 2:1 | 850 x 400 um, 2.125:1, 340,000 um² | sign-off goals, slice-signoff-3 |
-| Channels between partitions | at most 12 um | 10 um | slice-route-11 |
-| Partition | 52% utilisation, ports on the spine edge | 199.92 x 176.04 um (35,194 um²), 52.0% routed, every signal pin on the bottom edge | sign-off, partition-route-5; `make floorplan-check` |
-| Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | sign-off routing at both levels |
-| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | sign-off ir, partition-route-5 and slice-signoff-3 |
-| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.83% and 17.6 um, slice 3.00% and 21.2 um | `make check-spares` |
-| DRC and LVS | no error beyond a stock block's | both levels pass (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | sign-off drc and lvs, both runs |
-| Scan | every chain shifts | every chain of both levels shifts its length | `make check-scan` |
-| Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | bench run workload, `make bench-lanes4` |
-| Revision B | at most 30 gates a change, no change below M1 | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | partition-revb-1, `make base-layers` |
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | release run |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | sign-off slack; `make check-flat-timing` |
+| Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,729 ps at SS | the same | the same runs |
+| Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | sign-off sdc |
+| Token and result streams | 590 ps input, 530 ps output delay | constrained as specified and met | the same | sign-off slack |
+| Register ring | 4.0 ns input and output delay | constrained as specified and met | the same | sign-off slack |
+| Clock insertion delay | at most 590 ps | 517 to 566 ps in func, 518 to 577 ps in shift, at SS | the tree is frozen: no change | `make check-clock-tree`; sign-off frozen |
+| Clock skew | at most 100 ps | 49.5 ps in func and 59.1 ps in shift at SS | no change | `make check-clock-tree`; sign-off clocks |
+| SLVT cells | at most 25% | partition 3.0%, slice 6.8%, flat 3.5% | no cell added | `make check-slvt` |
+| Slice outline | about 2:1 | 850 x 400 um, 2.125:1, 340,000 um² | the same | sign-off goals |
+| Channels between partitions | at most 12 um | 10 um | the same | slice-route-11 |
+| Partition | 52% utilisation, ports on the spine edge | 199.92 x 176.04 um (35,194 um²), 52.0% routed, every signal pin on the bottom edge | the same, pins frozen | sign-off goals and size; `make floorplan-check` |
+| Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | the same | sign-off routing |
+| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | sign-off ir |
+| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.83% and 17.6 um, slice 3.00% and 21.2 um | 21 of the partition's 1,456 spares in use, 2.81% free | `make check-spares`, `make handoff` |
+| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | pass at both levels (the slice on the same 680 windows) | sign-off drc and lvs |
+| Scan | every chain shifts | every chain of both levels shifts its length | chains unchanged (frozen) | `make check-scan` |
+| Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | sign-off mutants |
+| Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | the same | bench run workload, `make bench-lanes4` |
+| Revision B changes | at most 30 gates a change, no change below M1 | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | partition-revb-2, `make base-layers` |
 
 ## Tools
 
@@ -64,8 +67,15 @@ This is what CI runs. It checks the reference model, runs the testbench
 under sign-off at both levels, synthesizes both levels, runs the four-state
 simulation after reset, takes the partition through global placement,
 proves its netlist equal to the RTL and checks the floorplan. It ends with a
-line that counts the steps passed and failed. `make signoff` builds both levels from a clean
-checkout to GDS and runs the full sign-off, outside CI. Build outputs go
+line that counts the steps passed and failed.
+
+Outside CI, `make signoff` builds both levels and both revisions from a clean
+checkout to GDS, runs sign-off on the four configurations with `--record`,
+then the project checks and the base-layer comparison; it takes about two
+hours and a half at `SIGNOFF_CORES=11`. The release run is `make signoff
+SIGNOFF_FLAGS=--release`, which compares each configuration's figures with
+`runs/signoff.csv` instead of writing them. `make handoff` then builds the
+hand-off views of both revisions into `build/handoff/`. Build outputs go
 under `build/` and are not committed.
 
 ## Repository
@@ -87,30 +97,43 @@ under `build/` and are not committed.
 
 ## Status
 
-Revision A is signed off level by level. The partition's whole sign-off run
-on route partition-route-5 and the slice's on route slice-route-11 (run
-slice-signoff-3) each ended SIGNOFF PASS, and every project check passes on
-those layouts: flat timing in both modes at SS and FF, clock insertion and
-skew, spares, SLVT, scan shift through every chain and the four-state run.
-Both layouts were rebuilt from a clean clone of the repository. The runs were
-made one configuration at a time. `make signoff` from a clean checkout,
-which rebuilds both levels and both revisions and runs every configuration in
-one go, has not been run whole: in sequence it takes about five hours, most
-of it in the slice's DRC. The release run of 1.0 is therefore open too.
+Release 1.0 is made at commit 64daf1e. Its release run (`make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone, recorded in the run record "Release run of 1.0" in `runs/`) built both
+levels and both revisions from nothing and ended SIGNOFF PASS in all four configurations: revision A's partition and slice, and revision B's partition and slice. Every project
+check passed on that build: flat timing in both modes at SS and FF, clock
+insertion and skew, spares, SLVT, scan shift through every chain, the
+four-state run, and the base-layer comparison of the two revisions at both
+levels. `make handoff` built every hand-off view of both revisions from the
+same build.
+
+Two attempts came before it. The first ran no configuration, since `make
+signoff` passed `--record` together with `--release`, which sign-off refuses;
+the Makefile now leaves `--record` out of a release run. Revision B's slice
+then had no figures in `runs/signoff.csv` to be compared with; its first
+record came from a build in which no run of revision B's partition had been
+made, so that the partition's power was not counted, and was written again
+once it had been (the same record).
 
 An earlier slice layout, route slice-route-10, also passed its whole run, but
 its netlist had been synthesized against the partition's view from before the
-reshape, so it cannot be rebuilt from the repository (`runs/slice-route-11.rst`).
+reshape, so it cannot be rebuilt from the repository (the run record "Slice
+route 11: the slice rebuilt from a clean checkout" in `runs/`).
 
 Revision B is built by its two scripts on revision A's routed partition
 with 16 and 5 spare gates, proved equal to the patched RTL by sign-off's
 equiv and rtl checks, and its GDS matches revision A's below M1 at both
-levels. The partition's revision B configuration ended SIGNOFF PASS
-(partition-revb-signoff-2). The slice's revision B configuration has passed
-its single checks but has had no whole run.
+levels. The project's own equivalence run of the revision B netlist directly
+against the patched RTL does not decide within its 20 minutes; it proves in
+two steps through the patched RTL's synthesis (`make equiv-partition-revb`).
 
-Every open item is listed with its figure and cause in `signoff/pending`,
-and `runs/` holds a record of each run that decided something.
+`signoff/pending` lists no open item. What sign-off leaves out or estimates
+is stated in its notes and in the known limits of `doc/release.rst`: the
+state banks and token buffers are kit macros with a typical timing view only
+and no layout, so figures through them are estimates; the slice's DRC deck
+runs on 680 of the die's 3,400 windows, as sign-off draws them; the rtl
+check rests 93 of the partition's and 161 of the slice's compare points on
+random simulation rather than proof; the shift insertion delay keeps 13.3 ps
+of margin at SS. `runs/` holds a record of each run that decided something.
 
 The RTL is frozen at commit 24bdbfb. From there on an RTL change needs a
 reason from a report, a review or a failing test, and CI holds coverage at
