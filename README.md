@@ -16,11 +16,11 @@ SIGNOFF_FLAGS=--release` in a fresh clone at commit 64daf1e, which built
 both levels and both revisions from nothing, ran `signoff run --release` on
 the four configurations (partition, slice, partition_revb, slice_revb) one
 after the other, then `make checks` and `make base-layers`; `make handoff`
-ran on the same build. The run is recorded in the run record "Release run of 1.0" in `runs/`; the
+ran on the same build. Its record is "Release run of 1.0" in `runs/`. The
 commits after 64daf1e change only documents and run records. The release
 build's DEF files equal byte for byte those of routes partition-route-5 and
-slice-route-11 and of revision B's layout partition-revb-2. Pictures of both routed levels are in
-`doc/images/`.
+slice-route-11 and of revision B's layout partition-revb-2. Pictures of both
+routed levels are in `doc/images/`.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
@@ -39,7 +39,7 @@ slice-route-11 and of revision B's layout partition-revb-2. Pictures of both rou
 | Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | the same | sign-off routing |
 | Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | sign-off ir |
 | Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.83% and 17.6 um, slice 3.00% and 21.2 um | 21 of the partition's 1,456 spares in use, 2.81% free | `make check-spares`, `make handoff` |
-| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | pass at both levels (the slice on the same 680 windows) | sign-off drc and lvs |
+| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | sign-off drc and lvs |
 | Scan | every chain shifts | every chain of both levels shifts its length | chains unchanged (frozen) | `make check-scan` |
 | Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | sign-off mutants |
 | Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | the same | bench run workload, `make bench-lanes4` |
@@ -97,10 +97,11 @@ under `build/` and are not committed.
 
 ## Status
 
-Release 1.0 is made at commit 64daf1e. Its release run (`make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone, recorded in the run record "Release run of 1.0" in `runs/`) built both
-levels and both revisions from nothing and ended SIGNOFF PASS in all four configurations: revision A's partition and slice, and revision B's partition and slice. Every project
-check passed on that build: flat timing in both modes at SS and FF, clock
+Release 1.0 is made at commit 64daf1e (tag v1.0). Its release run (`make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone, recorded as "Release run of 1.0"
+in `runs/`) built both levels and both revisions from nothing and ended
+SIGNOFF PASS in all four configurations: revision A's partition and slice,
+and revision B's partition and slice. Every project check passed on that build: flat timing in both modes at SS and FF, clock
 insertion and skew, spares, SLVT, scan shift through every chain, the
 four-state run, and the base-layer comparison of the two revisions at both
 levels. `make handoff` built every hand-off view of both revisions from the
