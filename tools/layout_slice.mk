@@ -22,7 +22,7 @@ $(LAYOUT_HOME)/partition/final.gds:
 	$(MAKE) -f $(LAYOUT_MK) route-partition
 
 floorplan-slice: $(PARTITION_VIEWS)/dre_partition_slow.lib
-	mkdir -p $(LAYOUT_HOME)/slice $(CURDIR)/build/slice
+	mkdir -p $(LAYOUT_HOME)/slice $(PLACED_HOME)/slice
 	$(call layout_flow,slice,$(SLICE_INPUTS) floorplan)
 	$(call layout_def,slice,2_floorplan)
 
@@ -30,13 +30,13 @@ place-slice: floorplan-slice
 	$(call layout_flow,slice,$(SLICE_INPUTS) $(SLICE_KEEP) place 3_6_place_repair_timing)
 	$(call layout_def,slice,3_place)
 	$(call layout_def,slice,3_6_place_repair_timing)
-	cp $(call layout_results,slice)/3_6_place_repair_timing.def $(CURDIR)/build/slice/placed.def
+	cp $(call layout_results,slice)/3_6_place_repair_timing.def $(PLACED_HOME)/slice/placed.def
 	grep FIGURE $(LAYOUT_HOME)/slice/logs/asap7/slice/base/3_6_place_repair_timing.log
 
 # Bump feed points for the slice's IR analysis
 .PHONY: power-sources
 power-sources:
-	TECH_LEF=$(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef BUMP_DEF=build/slice/placed.def \
+	TECH_LEF=$(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef BUMP_DEF=$(PLACED_HOME)/slice/placed.def \
 	  BUMP_LEFS="$(PICTURE_CELLS) $(PARTITION_VIEWS)/dre_partition.lef" BUMP_TOML=flow/slice/power_sources.toml \
 	  openroad -exit flow/slice/bumps.tcl
 
