@@ -23,6 +23,9 @@ include scripts/checks.mk
 -include scripts/base_layers.mk
 -include tools/handoff.mk
 
+# Cell counts by level, stage and kind
+include scripts/census.mk
+
 model-check:
 	python3 model/check.py
 
@@ -130,6 +133,20 @@ signoff:
 	done; \
 	echo "== signoff: $$((SECONDS - start)) s, failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+# The 1.0 GHz speed grade: the same RTL, scripts and constraints with the core
+# clock at 1000 ps, the grade's flow settings (flow/*/grade_1ghz.mk) and build
+# folders of its own. Any target runs at the grade as TARGET-1ghz, for example
+# make build-partition-1ghz build-slice-1ghz checks-1ghz.
+GRADE_1GHZ = SPEED_GRADE=1ghz CORE_PERIOD_PS=1000 PERIOD_NS=1.0 \
+	SYNTH_DIR=build/synth-1ghz LAYOUT_HOME=$(CURDIR)/build/layout-1ghz CHECKS_DIR=build/checks-1ghz \
+	PARTITION_VIEW=build/layout-1ghz/partition/views/dre_partition_slow.lib \
+	PARTITION_FINAL=build/layout-1ghz/partition/results/asap7/partition/base/6_final \
+	SLICE_FINAL=build/layout-1ghz/slice/results/asap7/slice/eco/6_final \
+	PLACED_HOME=$(CURDIR)/build/placed-1ghz PICTURE_SUFFIX=_1ghz BENCH_BUILD=build/bench-1ghz
+
+%-1ghz:
+	$(MAKE) --no-print-directory $* $(GRADE_1GHZ)
 
 clean:
 	rm -rf build/synth build/sim build/equiv build/layout build/partition build/signoff

@@ -1,7 +1,9 @@
 # Partition timing in mode func
 
-# Core clock
-create_clock -name core_clk -period 1176 [get_ports clk]
+# Core clock, 1176 ps (850 MHz). The 1.0 GHz speed grade sets
+# CORE_PERIOD_PS = 1000 in the environment; nothing else in this file differs.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1176}]
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -38,23 +40,26 @@ if {!([info exists ::writing_views] && $::writing_views)} {
 }
 
 # Boundary budget
-# Of the 1176 ps period, 35 ps go to setup uncertainty, 90 ps to clock skew
-# between the levels (50 ps in the partition and 40 ps in the spine) and 51 ps
-# to 5% OCV on the unshared clock branches (2 x 5% of 510 ps, the planned
-# 550 ps insertion less the 40 ps from the slice pin to the clock mux).
-# That leaves 1000 ps, of which the partition side, a register at the pin,
-# gets 150 ps and the spine side 850 ps. The spine side is the port delay.
+# Of the period, 35 ps go to setup uncertainty, 90 ps to clock skew between
+# the levels (50 ps in the partition and 40 ps in the spine) and 51 ps to 5%
+# OCV on the unshared clock branches (2 x 5% of 510 ps, the planned 550 ps
+# insertion less the 40 ps from the slice pin to the clock mux). The
+# partition side, a register at the pin, gets 150 ps of the rest and the
+# spine side all that remains: 850 ps of 1176, 674 ps of 1000. The spine
+# side is the port delay.
+set spine_side [expr {$core_period - 35 - 90 - 51 - 150}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 850 $inputs
+set_input_delay {*}$outside -max $spine_side $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 850 $outputs
+set_output_delay {*}$outside -max $spine_side $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 
 # Revision B round-up input
 # Revision B loads this register with a round-up bit built from spare gates
-# on the product. The bound keeps 250 ps of the incrementer's paths free, so
-# that the bit could also be wired past the register to the incrementer. A
-# tighter bound within the clock.
-set_max_delay 926 -from [get_cells {u_error_scale.round_up*}]
+# on the product. The bound keeps 250 ps of the period free on the
+# incrementer's paths (926 ps of 1176, 750 ps of 1000), so that the bit could
+# also be wired past the register to the incrementer. A tighter bound within
+# the clock.
+set_max_delay [expr {$core_period - 250}] -from [get_cells {u_error_scale.round_up*}]

@@ -1,7 +1,9 @@
 # Slice timing in mode func
 
-# Clocks, asynchronous to each other
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# Clocks, asynchronous to each other. The core clock is 1176 ps (850 MHz);
+# the 1.0 GHz speed grade sets CORE_PERIOD_PS = 1000 in the environment.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1176}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -61,7 +63,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # through one gate, the valid and ready outputs of its domain, which it holds
 # low at once. One period of the reset's own clock bounds these paths, and hold
 # is cut because the release is synchronised inside.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1176
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
@@ -70,7 +72,7 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # travels. One core period bounds each crossing, so the held word settles
 # before the toggle leaves its synchroniser, and hold is cut because the
 # clocks have no phase relation.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1176
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1176
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -83,3 +83,8 @@ export HOLD_SLACK_MARGIN  = 10
 
 # Placed report
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
+
+# A speed grade's settings, which override those above (make TARGET-1ghz)
+ifneq ($(SPEED_GRADE),)
+include $(FLOW_DIR)/partition/grade_$(SPEED_GRADE).mk
+endif

@@ -106,3 +106,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/slice/layer_rc.tcl
 
 # Placed report
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
+
+# A speed grade's settings, which override those above (make TARGET-1ghz)
+ifneq ($(SPEED_GRADE),)
+include $(FLOW_DIR)/slice/grade_$(SPEED_GRADE).mk
+endif
