@@ -2,6 +2,41 @@
 
 source $::env(FLOW_DIR)/common/scan_reorder.tcl
 
+# Move clock buffers out of the channels west of the named macros
+# A leaf buffer in such a channel draws its current from a few short rails
+# between two macros, so it goes just above the macro row instead.
+if {[info exists ::env(CLOCK_BUFFER_KEEPOUT_MACROS)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set keepout [expr {round($::env(CLOCK_BUFFER_KEEPOUT_UM) * $dbu)}]
+  set channels {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(CLOCK_BUFFER_KEEPOUT_MACROS)} {
+      set box [$inst getBBox]
+      lappend channels [list [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        $inst setLocation [$box xMin] [expr {$y1 + $keepout / 4}]
+        incr moved
+        break
+      }
+    }
+  }
+  puts "clock: $moved clock buffers moved out of the channels beside $::env(CLOCK_BUFFER_KEEPOUT_MACROS)"
+  detailed_placement
+}
+
 # Read the constraints again, so that the clocks are propagated and the port
 # budgets count from the mean arrival at the port registers
 set ::clock_tree_built 1

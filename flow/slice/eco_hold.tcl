@@ -12,10 +12,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Free the rows that the fill cells hold
 remove_fillers
 
-# Note each cell's place before the repair
+# Note each cell's place and master before the repair
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair hold on the extracted layout, in each mode
@@ -27,6 +27,18 @@ set ::clock_tree_built 1
 set spef $::env(RESULTS_DIR)/6_eco.spef
 extract_parasitics -ext_model_file $rules
 write_spef $spef
+
+# Repair setup first where the settings give a margin for it
+# The estimates before routing read the long spine wires some 100 ps worse
+# than the extracted layout, so the last few setup misses are repaired here.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  read_sdc $::env(PROJECT_SDC)
+  read_spef $spef
+  report_worst_slack -max -digits 4
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size,buffer,vt_swap"
+  report_worst_slack -max -digits 4
+}
+
 foreach sdc [list $::env(PROJECT_SHIFT_SDC) $::env(PROJECT_SDC)] {
   read_sdc $sdc
   read_spef $spef
@@ -43,10 +55,13 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || [string match FILLER* $name]} {
     continue
   }
+  set master [[$inst getMaster] getName]
   if {![dict exists $before $name]} {
-    puts "eco: added $name ([[$inst getMaster] getName])"
-  } elseif {[dict get $before $name] eq [$inst getLocation]} {
+    puts "eco: added $name ($master)"
+  } elseif {[dict get $before $name] eq [list [$inst getLocation] $master]} {
     continue
+  } elseif {[lindex [dict get $before $name] 1] ne $master} {
+    puts "eco: resized $name ($master)"
   } else {
     puts "eco: moved $name"
   }

@@ -44,6 +44,21 @@ set band [format %.3f-%.3f $spine_y0 $spine_y1]
 set_io_pin_constraint -pin_names $token -region left:$band
 set_io_pin_constraint -pin_names $result -region right:$band
 
+# Scan inputs in the channel beside their partition's column
+# Each scan_in[i] feeds partition i directly, and from the centre channel the
+# wire to an outer column is about 500 um, more than a 1000 ps clock leaves
+# it. Columns 0 and 3 take the channels west and east of the centre.
+if {[info exists ::env(SCAN_INPUTS_BESIDE_PARTITIONS)] && $::env(SCAN_INPUTS_BESIDE_PARTITIONS)} {
+  foreach column {0 3} channel {0 2} {
+    set x0 [expr {[lindex $lower $channel 1] + 1.0}]
+    set x1 [expr {[lindex $lower [expr {$channel + 1}] 0] - 1.0}]
+    set inputs [list "scan_in\[[expr {2 * $column}]\]" "scan_in\[[expr {2 * $column + 1}]\]"]
+    set_io_pin_constraint -pin_names $inputs -region bottom:[format %.3f-%.3f $x0 $x1]
+    set south [lmap name $south {if {$name in $inputs} continue; set name}]
+    puts [format "pins: %s at %.1f-%.1f um" $inputs $x0 $x1]
+  }
+}
+
 # Ring, clocks, resets and scan come up the centre channel of the lower row
 set_io_pin_constraint -pin_names $south -region bottom:[format %.3f-%.3f $channel_x0 $channel_x1]
 
