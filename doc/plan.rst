@@ -357,7 +357,7 @@ The sizes are derived as follows:
 ============================ ================= ======================= =======================
 Quantity                     Estimate          Placed                  Routed
 ============================ ================= ======================= =======================
-cells after synthesis        24,000            29,183                  29,183
+standard cells               24,000            32,738                  34,731
 cell area                    3,600 um²         5,269 um²               5,572 um²
 tap area                     not counted       150 um²                 150 um²
 macro area                   12,172 um²        12,172 um²              12,172 um²
@@ -367,7 +367,8 @@ utilisation                  52%               51.2%                   52.0%
 ============================ ================= ======================= =======================
 
 The placed column is run partition-place-6 and the routed one
-partition-route-5. The macro area is 8 x 1,404.5 um² for the banks and
+partition-route-5. Cell counts leave out taps, fillers and decaps; synthesis
+gives 29,171. Section Size as placed counts them by kind. The macro area is 8 x 1,404.5 um² for the banks and
 4 x 234.1 um² for the token buffers. Both the cell count and the average cell
 came out larger than estimated, because registers and the inverters behind
 ASAP7's QN-only scan flops make up nearly half of the cells. The first
@@ -660,3 +661,205 @@ the form that revision B takes, the gates stand in front of ``round_up``
 instead, in the multiplier's cycle, and the incrementer's paths stay as they
 are in revision A. The trial of both forms on the routed partition is
 recorded in ``runs/`` (runs partition-revb-trial-1 and partition-revb-1).
+
+Speed grade of 1.0 GHz
+----------------------
+
+The 1.0 GHz grade is the same slice, from the same RTL, macros, outline, pin
+edges and port names, closed with a core clock of 1,000 ps at SS (0.63 V,
+100 C). Every other target is unchanged. The grade is built by the same
+scripts and constraints, which take the core period from the variable
+``CORE_PERIOD_PS`` (1,176 ps when it is not given), and by the settings in
+``flow/partition/grade_1ghz.mk`` and ``flow/slice/grade_1ghz.mk``. Any make
+target runs at the grade as ``TARGET-1ghz`` and builds into folders of its
+own (``build/synth-1ghz``, ``build/layout-1ghz``), so the 850 MHz layouts are
+not touched.
+
+Boundary timing at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split of a boundary path is derived as at 850 MHz. The skew and OCV
+terms stay as they are, because the trees at the grade are no longer than
+at 850 MHz (see below), so the whole cut of 176 ps falls on the spine side.
+
+================================================================ =========== ===========
+Item                                                             850 MHz     1.0 GHz
+================================================================ =========== ===========
+clock period                                                     1,176       1,000
+setup uncertainty                                                -35         -35
+skew between the levels (50 in the partition, 40 in the spine)   -90         -90
+OCV on the unshared clock branches (2 x 5% of 510 ps)            -51         -51
+left for data                                                    1,000       824
+partition side (the port register and its pin)                   150         150
+spine side                                                       850         674
+================================================================ =========== ===========
+
+The constraints compute the spine side as the period less 326 ps, and the
+partition's configuration for the grade holds its port budgets at 674 ps. A
+partition port path therefore keeps the slack that it had at 850 MHz. The
+spine side is the partition's output register through the spine to a spine
+register, or a spine register to a partition's input register. The longest of
+them is the broadcast from the spine pipeline to the far partition of a
+column, about 300 um with repeaters, which takes about 200 ps at SS, so the
+674 ps still leave most of the spine side as margin. For hold a boundary path
+must still be at least about 149 ps long, as at 850 MHz.
+
+The bound on the paths from the revision B round-up register follows the
+period too: 750 ps at the grade, which keeps the same 250 ps free.
+
+Stream ports at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream budgets are fixed in time, so the slice's own share of each
+stream path shrinks by the whole 176 ps.
+
+=================================== =========== =========== ===========
+Path                                Budget      850 MHz     1.0 GHz
+=================================== =========== =========== ===========
+token and ``res_ready`` inputs      590 ps      551 ps      375 ps
+result and ``tok_ready`` outputs    530 ps      611 ps      435 ps
+=================================== =========== =========== ===========
+
+The last two columns are the period less the budget and the 35 ps of setup
+uncertainty. OCV between the mean clock arrival and the register takes about
+50 ps more. Every stream port has a register within a few microns of its pin
+except ``res_ready``, which reaches the occupancy count of the collector's
+last merge node through an inverter, a gate, two full adders and another gate
+(about 190 ps at SS behind the port buffers), so it is the tightest stream
+path of the grade.
+
+The registers on the port paths must be clocked within 5% of the period, 50
+ps, of their mean arrival (59 ps at 850 MHz). The ``tok_`` and ``res_``
+registers stand about 840 um apart at the two ends of the spine, about 425 um
+each from the central clock mux. The slice tree balances them as one group
+with the rest of its registers (DR-18), and at 850 MHz their spread was
+21 ps (run slice-signoff-3), so the tighter bar leaves about 29 ps.
+
+The scan ports keep the stream budgets in ``func``, where ``scan_en`` is 0.
+``scan_in[i]`` feeds partition i directly. From the centre channel of the
+lower row the wire to a partition in an outer column is about 500 um, which
+takes about 220 ps at SS and missed the grade's 375 ps by 21 ps in the first
+layout (run slice-1ghz-route-1). At the grade, ``scan_in[0]`` and
+``scan_in[1]`` therefore come up the channel west of the centre and
+``scan_in[6]`` and ``scan_in[7]`` the channel east of it, beside their
+partitions. The pins stay on the south edge, and the channels keep less than
+a tenth of their tracks in use.
+
+Clock trees at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of the trees are unchanged: 590 ps of insertion and 100 ps of
+skew, flat, at SS. The OCV term on the unshared branches is 5% of about
+510 ps for each register, 51 ps in all, which is 5.1% of the grade's period
+against 4.3% at 850 MHz. A shorter tree is therefore worth more at the
+grade, which is why it gets no more than the 850 MHz tree.
+
+====================== ===================== ===================== =====================
+Tree at SS             Budget                850 MHz (release)     1.0 GHz
+====================== ===================== ===================== =====================
+partition, insertion   250 ps from ``clk``   264 to 286 ps         232 to 258 ps
+partition, skew        50 ps                 22 ps                 26 ps
+slice flat, func       590 ps, skew 100 ps   517 to 566 ps         494 to 541 ps
+slice flat, shift      590 ps, skew 100 ps   518 to 577 ps         498 to 545 ps
+====================== ===================== ===================== =====================
+
+The partition figures are the tree builder's, and the slice figures come from
+``make check-clock-tree`` on the flat layout (runs partition-route-5,
+slice-route-11, partition-1ghz-route-1 and slice-1ghz-route-1). The
+partition's tree at the grade has 17,678 um of clock wire against 19,442 um
+and comes out about 30 ps shorter, still 8 ps over its own budget of 250 ps. The slice tree keeps 45 ps of the insertion limit in both modes, against
+13 ps at 850 MHz in shift.
+
+Threshold voltages at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps for the grade's period with LVT and SLVT cells, and repair
+swaps cells to SLVT only on paths that miss. Synthesis stops when SLVT passes
+a quarter of the cells. The critical cones of the grade are the lanes' FP32
+adders and BF16 multipliers and the reductions in the partition, and at the
+slice the distributor's norm multipliers, the collector's merge nodes and
+the repeaters on the spine. The first layouts of the grade use far less than
+the limit of 25%.
+
+=================== ============ ===================== ==============
+Level               850 MHz      1.0 GHz, synthesis    1.0 GHz, routed
+=================== ============ ===================== ==============
+partition           3.0%         7.3%                  4.4%
+slice top           6.8%         --                    9.2%
+slice, flat         3.5%         --                    5.0%
+=================== ============ ===================== ==============
+
+The routed figures are ``make check-slvt`` on routes partition-1ghz-route-2
+and slice-1ghz-route-2.
+
+Power and IR drop at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power rises with the clock, and SLVT leakage adds a little. Sign-off counts
+the partition at 98.4 mW at 850 MHz and 107.1 mW at the grade (run
+partition-1ghz-route-1), 9% more, less than the 18% of the clock, because 46
+mW of it is the fixed macro power that the specification gives for the IR
+analysis. The rest rises by 15 to 18%, and leakage stays at 1.6 mW. The slice
+counts each partition at its own figure, so its power and drop rise by about
+the same 9%. From the 850 MHz drops, the grade gives about 0.24% in the
+partition against 0.3%, and about 1.43% VDD and 1.69% VSS at the slice
+against 1.7%. The slice's VSS drop then keeps almost no margin, and the
+measured figures decide whether the grid must change (run
+slice-1ghz-ir-1).
+
+Size as placed
+--------------
+
+The slice was sized at about 204,000 standard cells, eight partitions of
+24,000 and a top of 12,000, with 96 SRAM macros. ``make cell-census``
+(``scripts/cell_census.py``) counts the cells of a build by level, stage and
+kind from the synthesized netlists and the DEF files. Release 1.0's build
+gives the following. Counts leave out taps, fillers and decaps, as ``make
+check-slvt`` does.
+
+=================== ========= ============ ============= ============ ===========
+Level               Macros    Estimate     Synthesis     Placed       Routed
+=================== ========= ============ ============= ============ ===========
+partition           12        24,000       29,171        32,738       34,731
+slice top           8 blocks  12,000       25,835        31,177       41,414
+slice, flat         96        204,000      259,203       293,081      319,262
+=================== ========= ============ ============= ============ ===========
+
+Placed is the database after placement and its repair, routed the final one
+(for the slice top, after its hold ECO). Between synthesis and the routed
+partition, layout adds 564 clock-tree buffers, 1,658 hold buffers, 1,260
+repair buffers and repeaters, 306 port buffers, 178 scan-enable buffers, 275
+tie cells and 1,508 spare cells. The slice top adds 884 clock-tree cells,
+7,907 hold buffers, 4,275 repair buffers and repeaters, 183 port buffers, 310
+scan-enable buffers, 4 lockup latches, 73 tie cells and 1,935 spare cells.
+Taps and row ends (5,127 in a partition and 15,705 at the top) come on top
+of these counts.
+
+The slice top is over three times its estimate. By unit it holds:
+
+=========================================== ============ ============
+Unit                                        Synthesis    Routed
+=========================================== ============ ============
+token distributor (``u_distributor``)       15,886       15,890
+result collector (``u_collector``)          8,323        8,329
+register ring (``u_ring``)                  810          810
+spine pipeline                              775          775
+clock muxes and reset synchronisers         38           38
+hold buffers                                --           7,907
+repeaters and repair buffers                --           4,275
+clock tree                                  --           884
+spares, port and scan-enable buffers,       3            2,505
+lockups, tie cells and one shared gate
+=========================================== ============ ============
+
+Registers and named cells belong to the unit in their name. Every other
+logic cell belongs to the unit whose registers its fan-out cone reaches, or
+failing that its fan-in cone; one cell reaches two units. The distributor
+alone is larger than the whole estimate: its 3,015 registers hold the token
+queue and the norm pipeline, and 3,250 of its 12,871 logic cells are
+inverters behind the QN-only scan flops. The hold buffers are the largest
+addition of layout. 5,127 of them stand on the paths from the partitions'
+``col_`` output registers to the collector, about 4.5 for each of the 1,136
+pins, and 4,362 of those were added after global routing. Of the repeaters, about 1,600 carry the broadcast to
+the partitions' pins and 1,306 run along the merge chain. ``LANES`` is at its
+lowest accepted value, so the size is not changed to meet the estimate.

@@ -47,6 +47,9 @@ foreach sdc [list $::env(PROJECT_SHIFT_SDC) $::env(PROJECT_SDC)] {
 }
 
 # Place the new buffers and reroute every net that they touch
+# A cell that hold repair resizes in place keeps its wires, as in the layout
+# signed off at 850 MHz, where sign-off's LVS passed with them. Setup repair
+# resizes across footprints, so with it those cells are routed again too.
 detailed_placement
 global_route -congestion_iterations 30
 set touched {}
@@ -58,12 +61,15 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $before $name]} {
     puts "eco: added $name ($master)"
-  } elseif {[dict get $before $name] eq [list [$inst getLocation] $master]} {
-    continue
-  } elseif {[lindex [dict get $before $name] 1] ne $master} {
-    puts "eco: resized $name ($master)"
   } else {
-    puts "eco: moved $name"
+    lassign [dict get $before $name] location original
+    if {$original ne $master && [info exists ::env(ECO_SETUP_MARGIN)]} {
+      puts "eco: resized $name ($master)"
+    } elseif {$location eq [$inst getLocation]} {
+      continue
+    } else {
+      puts "eco: moved $name"
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
