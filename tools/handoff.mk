@@ -35,11 +35,11 @@ HANDOFF_DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(LAYOUT_COR
 
 .PHONY: handoff
 
-# Both revisions. Each runs even if the other failed, and the target fails
-# at the end if either did.
+# Both revisions and the 1.0 GHz grade of revision A, into build/handoff-1ghz.
+# Each runs even if another failed, and the target fails at the end if any did.
 handoff:
 	@failed=""; \
-	for revision in A B; do \
+	for revision in A B A-1ghz; do \
 		echo "== handoff: revision $$revision"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-$$revision || failed="$$failed $$revision"; \
 	done; \
