@@ -53,6 +53,12 @@ check-slice:
 check-sources:
 	$(MAKE) --no-print-directory -j 2 check-partition check-slice
 
+# The lock check of the 1.0 GHz grade's configurations
+.PHONY: lock-1ghz
+lock-1ghz:
+	signoff run -j $(SIGNOFF_CORES) signoff/partition_1ghz.toml --only lock --out build/signoff/lock-partition_1ghz
+	signoff run -j $(SIGNOFF_CORES) signoff/slice_1ghz.toml --only lock --out build/signoff/lock-slice_1ghz
+
 mutants-partition:
 	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only mutants
 
@@ -82,7 +88,7 @@ floorplan-check: build/partition/placed.def
 # Every landing runs these. A step that can't run counts as failed.
 CI_STEPS = model-check check-sources synth-partition check-incrementer sim-4state \
 	place-partition flow-check floorplan-check equiv-partition early-partition \
-	views-partition synth-slice early-slice
+	views-partition synth-slice early-slice lock-1ghz
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$SECONDS; \
@@ -95,14 +101,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole flow and sign-off, both levels and both revisions. Every step runs
+# The whole flow and sign-off, both levels, both revisions and the 1.0 GHz grade. Every step runs
 # even after an earlier one failed, and the target fails at the end if any did.
 # A sign-off run counts as passed only with SIGNOFF PASS. For the release run,
 # give SIGNOFF_FLAGS=--release: sign-off then compares each configuration's
 # figures with runs/signoff.csv and writes none, so --record is left out.
-SIGNOFF_BUILD   = build-partition build-slice revb-tree synth-partition-revb revb-layout
-SIGNOFF_CONFIGS = partition slice partition_revb slice_revb
-SIGNOFF_CHECKS  = checks base-layers
+SIGNOFF_BUILD   = build-partition build-slice revb-tree synth-partition-revb revb-layout \
+	build-partition-1ghz build-slice-1ghz
+SIGNOFF_CONFIGS = partition slice partition_revb slice_revb partition_1ghz slice_1ghz
+SIGNOFF_CHECKS  = checks base-layers checks-1ghz
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RECORD  = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 SIGNOFF_LOGS    = build/signoff-logs
@@ -143,7 +150,8 @@ GRADE_1GHZ = SPEED_GRADE=1ghz CORE_PERIOD_PS=1000 PERIOD_NS=1.0 \
 	PARTITION_VIEW=build/layout-1ghz/partition/views/dre_partition_slow.lib \
 	PARTITION_FINAL=build/layout-1ghz/partition/results/asap7/partition/base/6_final \
 	SLICE_FINAL=build/layout-1ghz/slice/results/asap7/slice/eco/6_final \
-	PLACED_HOME=$(CURDIR)/build/placed-1ghz PICTURE_SUFFIX=_1ghz BENCH_BUILD=build/bench-1ghz
+	PLACED_HOME=$(CURDIR)/build/placed-1ghz PICTURE_SUFFIX=_1ghz BENCH_BUILD=build/bench-1ghz \
+	HANDOFF_HOME=$(CURDIR)/build/handoff-1ghz
 
 %-1ghz:
 	$(MAKE) --no-print-directory $* $(GRADE_1GHZ)
