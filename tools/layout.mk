@@ -111,9 +111,7 @@ pictures-routed-slice:
 	$(call draw_level,slice_routed,build/layout/slice/final.def,$(SLICE_PICTURE_LEFS),0.25,960,pictures-routed-slice)
 
 # Clock tree of the partition, with the skew bounded at the partition's budget
-# A speed grade's settings may add trunk cells (PARTITION_CTS_TRUNK).
--include $(CURDIR)/flow/partition/grade_$(SPEED_GRADE).mk
-PARTITION_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40 $(PARTITION_CTS_TRUNK)
+PARTITION_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40
 
 .PHONY: cts-partition
 cts-partition: place-partition
