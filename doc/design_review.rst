@@ -7,7 +7,11 @@ corrected for all findings except DR-16, whose reason is given. Rows R2-1 to
 R2-3 are cases found after the plan was corrected, settled in the same way.
 Rows R3-1 to R3-8 come from the review of the reshaped floorplan (a partition
 of 199.92 x 176.04 um and a slice of 850 x 400 um), which got only the
-requirements and the changed plan.
+requirements and the changed plan. Rows R4-1 to R4-14 come from the review of
+the 1.0 GHz grade's budgets, which got only the requirements, the grade's
+limits and the changed plan, and worked release 1.0's worst paths, the
+boundary split, the spine's port skew, the trees and the slice drop at the
+grade's power through it.
 
 A finding marked open is not yet covered by a run that passes.
 
@@ -294,6 +298,76 @@ A finding marked open is not yet covered by a run that passes.
      - ``tok_first`` marks the first beat of each record, and the distributor
        discards beats until one carries it.
      - bench run core_reset
+   * - R4-1
+     - serious
+     - At 1,000 ps, with the path delays of release 1.0, the lanes' adders and multipliers (+56 ps at 850 MHz), the flat slice (+49.4 ps) and the slice (+76.7 ps) lose the whole 176 ps, and the plan argued only the partition's port path.
+     - The grade is synthesized for its own period, and the plan now gives each level's measured slack at the grade beside the 850 MHz figure, with the change that closed each miss.
+     - partition-1ghz-route-1 (sign-off slack +42.3 ps), slice-1ghz-route-2 (+20.5 ps, flat +22.4 ps), whole runs partition-1ghz-signoff-1 and slice-1ghz-signoff-1
+   * - R4-2
+     - serious
+     - The 674 ps port delay leaves the partition 291 ps of the period, not the 150 ps of the split, because neither level's constraints hold back the 141 ps of skew and OCV between the levels.
+     - The partition's constraints give it 291 ps, and its own skew and OCV are taken inside them. The plan now says that the split sets the partition's target and that flat timing judges every boundary path end to end, with both trees as built.
+     - ``make check-flat-timing-1ghz`` on slice-1ghz-route-2 and the final route
+   * - R4-3
+     - serious
+     - ``scan_in[i]`` reaches partition i's pin in ``func`` with no register, at 590 ps plus about 220 ps of wire against the partition's 674 ps, and missed by 21 ps (slice-1ghz-route-1).
+     - The scan inputs of the outer columns come up the channels beside them. The plan's slice floorplan names those channels, and the measured slack replaces the estimate.
+     - slice-1ghz-route-2: sign-off slack passes on every ``func`` path at SS
+   * - R4-4
+     - serious
+     - The slice's VSS drop was scaled from 850 MHz by the partitions' 9% to 1.69% against 1.7%, the top's own logic rises by about 17%, and no change of grid was named for a miss.
+     - The drop is measured at the grade's power by sign-off and by layer, and the plan names the change of grid if it misses.
+     - slice-1ghz-ir-1
+   * - R4-5
+     - serious
+     - The slice top's 41,414 routed cells pass the limit's 24,000 at every stage.
+     - The limit bounds the synthesized logic cells, buffers and ties aside, with sign-off's own tolerance: 25,833 against at most 36,000. The plan now says which count the limit bounds. The routed count is given in the size table, with its cause.
+     - sign-off size in the whole runs
+   * - R4-6
+     - serious
+     - Revision B's gates stand in front of ``round_up`` in the multiplier's cycle, where no margin is reserved, and that cycle is 176 ps shorter at the grade.
+     - At 850 MHz those gates had 916 ps of setup slack (R2-1), which leaves about 740 ps at the grade. Revision B on the grade's database is not part of release 1.1, and the release notes list it as untried.
+     - open: no revision B run at the grade
+   * - R4-7
+     - medium
+     - The 50 ps port-skew bar was argued from the 850 MHz tree's 21 ps.
+     - The grade's spread is measured by sign-off's clocks check.
+     - slice-1ghz-route-2: 22.6 ps against 50 ps
+   * - R4-8
+     - medium
+     - The partition's tree misses its 250 ps budget at both grades, and the budgets were not split again.
+     - The partition's budget is 260 ps and the spine's 290 ps, from the trees as built, and the flat limit of 590 ps is judged on the flat layout.
+     - ``make check-clock-tree-1ghz`` on the final route
+   * - R4-9
+     - medium
+     - The hold bound of 149 ps comes from budgets, not from the trees, while the routed levels hold thousands of hold buffers.
+     - The plan now gives where the hold buffers stand and why, from the census and the grade's partition.
+     - ``make cell-census``; partition-1ghz-route-3
+   * - R4-10
+     - medium
+     - SLVT falls from synthesis to routing although repair was said to only add it, and the stop rule allowed a share over 25%.
+     - The text now gives the figures without the rule of repair, and synthesis fails above 25%.
+     - ``make check-slvt-1ghz``
+   * - R4-11
+     - medium
+     - Sweeping the low half of ``e32`` may remove product bits that revision B needs.
+     - At 850 MHz revision B found the product bits that it reads in the routed netlist (partition-revb-1). At the grade it is untried, as in R4-6.
+     - open with R4-6
+   * - R4-12
+     - minor
+     - Currents were worked at 0.63 V in some places and 0.7 V in others, and leakage was said to stay level while SLVT grew.
+     - The grade's figures use 0.7 V, as the static analysis does, and give leakage as measured.
+     - partition-1ghz-route-1 power
+   * - R4-13
+     - minor
+     - The stream table's first column held the external delays, and the slack of ``res_ready`` was not given.
+     - The column is named external delay, and the measured worst slack is given.
+     - slice-1ghz-route-2
+   * - R4-14
+     - minor
+     - The size additions did not add up, and 5,127 stood both for hold buffers and taps.
+     - The additions now list every kind, and both counts are named.
+     - ``make cell-census``
 
 The review also checked these parts of the plan and found them sound: the
 bank map and rotation with D = 7 at both ``LANES`` values and across stalls,

@@ -6,7 +6,3 @@
 # buffers on one rail there dropped 0.32% on VSS at 1.0 GHz.
 export CLOCK_BUFFER_KEEPOUT_MACROS = fakeregfile_64x64
 export CLOCK_BUFFER_KEEPOUT_UM = 6.0
-
-# A BUFx24 root and BUFx12f trunk, as at the slice, for margin on the 250 ps
-# insertion budget.
-PARTITION_CTS_TRUNK = -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L

@@ -31,11 +31,14 @@ write_spef $spef
 # Repair setup first where the settings give a margin for it
 # The estimates before routing read the long spine wires some 100 ps worse
 # than the extracted layout, so the last few setup misses are repaired here.
+# Cells may be sized, swapped in Vt, buffered and moved, which the reroute
+# below follows. Pin swaps, rebuilt logic and removed buffers would leave
+# old wires on nets whose cells stay put, so they are left out.
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   read_sdc $::env(PROJECT_SDC)
   read_spef $spef
   report_worst_slack -max -digits 4
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size,buffer,vt_swap"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   report_worst_slack -max -digits 4
 }
 

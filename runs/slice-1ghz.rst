@@ -1,0 +1,67 @@
+Slice at 1.0 GHz: routes slice-1ghz-route-1 to -5
+=================================================
+
+The grade's slice is synthesized for 1,000 ps against the grade partition's
+slow view and laid out by the 850 MHz scripts with the settings of
+``flow/slice/grade_1ghz.mk`` (``make build-slice-1ghz``). Each route was
+judged by ``signoff run --only`` with the grade's configuration and by the
+project's flat timing and clock tree checks (``make check-flat-timing-1ghz
+check-clock-tree-1ghz``).
+
+Route 1: the 850 MHz settings at 1,000 ps
+-----------------------------------------
+
+On partition-1ghz-route-1, with no other change, sign-off missed by 21 ps on
+four endpoints and flat timing by 32 ps::
+
+   FAIL  slack        47 of 48 items passed
+           fail setup/func/SS: -0.02067 ns (at least 0), scan_in[7] to g_part[7].u_part/scan_in[0]; 4 of 18388 endpoints miss, by 0.05286 ns in all
+   flat: slow  func  setup worst slack    -31.9 ps  FAIL from res_ready to u_collector.g_node[3].u_node.u_buffer.count[2]$_SDFF_PP0_/D
+
+The four endpoints were ``scan_in[6]`` and ``scan_in[7]`` into their
+partitions, and ``res_ready`` into the collector. ``scan_in[7]`` leaves the
+centre channel of the lower row at x = 426.6 um and reaches partition 7's pin
+at about x = 740 um through eight BUFx12f repeaters (220 ps at SS). The
+input delay of 590 ps and the partition's own setup leave that wire 215 ps.
+``res_ready`` is the only stream input without a register at its pin: it
+passes three repeaters and about 190 ps of logic before the collector's
+registers and clock gate. The clock trees met their limits with room (494 to
+541 ps in ``func`` and 498 to 545 ps in ``shift``, at SS).
+
+Route 2: scan inputs beside their partitions, and setup in the ECO
+------------------------------------------------------------------
+
+``scan_in[0]``, ``scan_in[1]``, ``scan_in[6]`` and ``scan_in[7]`` now come up
+the channels west and east of the centre (``SCAN_INPUTS_BESIDE_PARTITIONS``),
+about 300 um from their partitions in place of about 530 um. The slice's ECO
+stage repairs setup on the extracted layout before hold
+(``ECO_SETUP_MARGIN``, 20 ps). It started at +5.4 ps and ended at +22.5 ps
+after seven Vt swaps, and hold repair then added 969 buffers::
+
+   PASS  slack        48 of 48 items passed
+   PASS  electrical   13 of 13 items passed
+   figures: setup_slack_ns=0.020457 hold_slack_ns=0.012749 port_skew_ns=0.022637
+   flat timing: PASS (slow func setup +22.4 ps, fast func hold +10.0 ps)
+   clock_tree: PASS (509.4 to 563.1 ps in func, 519.7 to 573.4 ps in shift, at SS)
+
+Route 3 was built on partition-1ghz-route-2 and not judged, since that
+partition was replaced.
+
+Route 4: the same settings on partition-1ghz-route-3
+----------------------------------------------------
+
+On the next partition, with the same settings, the ECO started at -47.9 ps
+and its setup repair resized two cells and left -47.6 ps. The whole sign-off
+run (slice-1ghz-signoff-1) failed its slack check on ten endpoints, all from
+``res_ready``::
+
+   FAIL  slack        47 of 48 items passed
+           fail setup/func/SS: -0.045613 ns (at least 0), res_ready to u_collector.u_result_gate.u_icg/ENA; 10 of 18388 endpoints miss, by 0.1949 ns in all
+
+The path leaves the pin at x = 850 um through three BUFx12f repeaters to an
+OA22 and an OR2 at x = 633 um, where the collector's other inputs to the
+result gate stand, and comes back 76 um to the clock gate at x = 710 um. The
+clock gate is clocked at the root of its own subtree, about 215 ps before its
+registers, so its enable has that much less time than a register's input.
+Sizing alone could not mend it: every cell on the path was already the
+largest SLVT cell of its kind.
