@@ -68,3 +68,13 @@ release-1-partition,2026-12-25,partition,release,0.054,0.000,0.009,,0,5571.7,52.
 release-1-slice,2026-12-25,slice,release,0.077,0.000,0.014,,0,6518.0,,release run at 64daf1e (signoff run --release): SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC pass on 680 windows; levels pass
 release-1-partition_revb,2026-12-25,partition,release,0.026,0.000,0.009,,0,5571.7,52.0,release run at 64daf1e (signoff run --release): SIGNOFF PASS; frozen against revision A with no change; 16 and 5 spare gates
 release-1-slice_revb,2026-12-25,slice,release,0.077,0.000,0.014,,0,6518.0,,release run at 64daf1e (signoff run --release): SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC pass on 680 windows; levels pass on partition_revb's run
+partition-1ghz-route-1,2026-12-26,partition,routed,0.042,0.000,0.010,,0,,,1.0 GHz grade with the 850 MHz settings (28752 cells at synthesis): sign-off slack and clocks pass; IR 0.318% VSS at two clock leaf buffers on one rail west of token buffer 3; power 107.07 mW
+partition-1ghz-route-2,2026-12-26,partition,routed,0.044,0.000,0.010,,0,,,clock buffers kept out of the token buffers' channels (13 moved) and a BUFx24 root with BUFx12f trunk: VSS passes; VDD 0.306% at two repeaters at the edge of a pin-access channel; tree 230.9-270.8 ps so the trunk was dropped
+partition-1ghz-route-3,2026-12-26,partition,routed,0.044,0.000,0.010,,0,5602.1,52.1,keep-out alone (11 clock buffers moved); tree 232.2-258.0 ps
+partition-1ghz-route-4,2026-12-26,partition,routed,,,,74,0,,,fallback with M5 straps at 1.08 um: 2006 hold buffers against 1702; not judged (IR check stopped for memory) and not used
+partition-1ghz-signoff-1,2026-12-26,partition,signoff,0.044,0.000,0.010,,0,5602.1,52.1,whole sign-off of partition-1ghz-route-3 with --record: SIGNOFF PASS; IR 0.25% VDD and 0.24% VSS; power 107.15 mW; mutants 29 of 30 and 18 of 20
+slice-1ghz-route-1,2026-12-26,slice,routed,-0.021,-0.053,0.013,,0,,,1.0 GHz grade with the 850 MHz settings on partition-1ghz-route-1: 4 endpoints miss (scan_in[6] and [7] into their partitions and res_ready into the collector); flat -31.9 ps setup and +4.5 ps hold; tree 494-541 ps func and 498-545 ps shift
+slice-1ghz-route-2,2026-12-26,slice,routed,0.020,0.000,0.013,,0,,,scan_in of the outer columns beside their partitions and setup repair in the ECO (+5.4 to +22.5 ps): slack passes; flat +22.4 ps setup and +10.0 ps hold; tree 509-563 ps func and 520-573 ps shift; port skew 22.6 ps
+slice-1ghz-route-4,2026-12-26,slice,routed,-0.046,-0.195,0.013,,0,,,route 2's settings on partition-1ghz-route-3: the ECO started at -47.9 ps and sizing left -47.6 ps; 10 endpoints from res_ready miss (clock gate enable, last node's count, token counters 400 um away at the middle of the spine)
+slice-1ghz-signoff-1,2026-12-26,slice,signoff,-0.046,-0.195,0.013,,,,,whole sign-off of slice-1ghz-route-4 with --record: slack fails on res_ready; the other checks as listed in the run record
+slice-1ghz-route-5,2026-12-26,slice,routed,-0.042,,0.013,,0,,,40 ps of setup margin before routing and cell moves allowed in the ECO: the ECO started at -51.5 ps and ended at -42.1 ps with no cell moved

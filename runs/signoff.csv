@@ -14,6 +14,21 @@ partition,setup_slack_ns,0.05447
 partition,synth_cells,29171
 partition,timed_endpoints,33520
 partition,wire_length_um,353434
+partition_1ghz,bench_cycles_per_token,4096
+partition_1ghz,bench_lanes,2
+partition_1ghz,cell_area_um2,5602.15
+partition_1ghz,core_area_um2,34384.4
+partition_1ghz,die_area_um2,35193.9
+partition_1ghz,excepted_endpoints,17
+partition_1ghz,exceptions,3
+partition_1ghz,hold_slack_ns,0.009836
+partition_1ghz,max_delays_ns,0.75
+partition_1ghz,period_ns,1
+partition_1ghz,power_mw,107.148
+partition_1ghz,setup_slack_ns,0.043886
+partition_1ghz,synth_cells,28752
+partition_1ghz,timed_endpoints,33520
+partition_1ghz,wire_length_um,355230
 partition_revb,bench_cycles_per_token,4096
 partition_revb,bench_lanes,2
 partition_revb,cell_area_um2,5571.73
