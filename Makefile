@@ -26,6 +26,9 @@ include scripts/checks.mk
 # Cell counts by level, stage and kind
 include scripts/census.mk
 
+# The slice's drop by layer
+include flow/slice/ir_layers.mk
+
 model-check:
 	python3 model/check.py
 

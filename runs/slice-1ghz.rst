@@ -65,3 +65,48 @@ clock gate is clocked at the root of its own subtree, about 215 ps before its
 registers, so its enable has that much less time than a register's input.
 Sizing alone could not mend it: every cell on the path was already the
 largest SLVT cell of its kind.
+
+Attempts on res_ready
+---------------------
+
+Route 5 kept 40 ps of setup in hand in the repairs before routing
+(``SETUP_SLACK_MARGIN``) and let the ECO's setup repair move cells as well as
+size and buffer them. Nothing moved: the ECO started at -51.5 ps and ended
+at -42.1 ps on the same paths. The paths leave ``res_ready`` for registers
+that stand where the rest of their logic is, and repair cannot move a
+register 400 um.
+
+Routes 6 to 8 kept the registers that take ``res_ready`` in an inclusive
+placement region at the east end of the spine. The region also kept every
+other cell of the spine out of it, so the spine's own logic crowded round
+it:
+
+================ ============================== ===================================
+Route            Region                         Result
+================ ============================== ===================================
+slice-1ghz-      east 130 um, 505 cells (with   global route overflow 360 tracks,
+route-6          the result registers and the   1,630 router violations
+                 last node's whole buffer)
+slice-1ghz-      east 130 um, 70 cells          2,387 router violations, all in
+route-7                                         the 10 um east of partition 6
+slice-1ghz-      east 210 um, 70 cells          placed -97 ps, after the tree
+route-8                                         -398 ps, overflow 1,551 tracks
+================ ============================== ===================================
+
+Route 9 holds the same 70 cells (the token counters, ``res_valid``, the
+result registers' clock gate and the last merge node's count and read index)
+in two columns 8 to 14 um west of the result pins through global placement
+(``flow/slice/placement.tcl``), and releases them before repair
+(``flow/common/release.tcl``, which the partition uses for its port
+registers), so that no other cell is kept out. The placer built their logic
+beside them. The ECO then started at +21.0 ps, the first route on this
+partition to meet setup before hold repair. Hold repair inserted 1,068
+buffers, four of them on the input of the node's ``count[1]``, and after
+routing them the path ended 10.8 ps short::
+
+   FAIL  slack        47 of 48 items passed
+           fail setup/func/SS: -0.010818 ns (at least 0), res_ready to u_collector.g_node[3].u_node.u_buffer.count[1]$_SDFF_PP0_/D; 1 of 18388 endpoints miss, by 0.01082 ns in all
+   flat: slow  func  setup worst slack     -7.2 ps  FAIL from res_ready to u_collector.g_node[3].u_node.u_buffer.count[1]$_SDFF_PP0_/D
+
+The ECO's hold repair now keeps the setup margin of its setup repair in
+hand (``-setup_margin``), where the settings ask for a setup repair.

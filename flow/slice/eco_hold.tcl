@@ -49,6 +49,17 @@ foreach sdc [list $::env(PROJECT_SHIFT_SDC) $::env(PROJECT_SDC)] {
   repair_timing -hold -hold_margin $margin
 }
 
+# Repair setup once more where hold buffers took it
+# A hold buffer on an input pin that a port path shares delays that path as
+# well, so the same repair runs again on the new buffers and their drivers.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  read_sdc $::env(PROJECT_SDC)
+  report_worst_slack -max -digits 4
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+}
+
 # Place the new buffers and reroute every net that they touch
 # A cell that hold repair resizes in place keeps its wires, as in the layout
 # signed off at 850 MHz, where sign-off's LVS passed with them. Setup repair

@@ -1,4 +1,4 @@
-# Release the port registers
+# Release the cells held through global placement
 
 # Global placement has built the logic around them. Repair and
 # legalisation may now size and move them like any other cell.
@@ -9,4 +9,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
-puts "port registers: $released released"
+puts "held cells: $released released"

@@ -1,0 +1,63 @@
+# Result stage at the east end of the spine
+
+# Hold the collector's registers that take res_ready next to the result pins
+# through global placement, where the settings ask for it. res_ready is the
+# one stream input without a register at its pin, and the token counters
+# otherwise sit beside the ring at the middle of the spine, 400 um from it.
+# The placer then builds their logic there, and repair and legalisation
+# treat them like any other cell once they are released.
+if {[info exists ::env(RESULT_STAGE_CELLS)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+
+  # Find the spine between the two rows of partitions
+  set spine_y0 [$core yMin]
+  set spine_y1 [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dre_partition"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+    } else {
+      set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+    }
+  }
+
+  # Gather the cells named by the settings
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern [regexp -all -inline {\S+} $::env(RESULT_STAGE_CELLS)] {
+      if {[string match $pattern $name] && ![$inst isFixed]} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+
+  # Stack them in columns west of the result pins, on every fourth row of
+  # the spine, and hold them there
+  set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+  set pitch_y [expr {4 * $row_h}]
+  set pitch_x [expr {round(3.0 * $dbu)}]
+  set per_column [expr {int(($spine_y1 - $spine_y0 - 2 * $row_h) / $pitch_y)}]
+  set x1 [expr {[$core xMax] - round($::env(RESULT_STAGE_UM) * $dbu)}]
+  set y0 [expr {$spine_y0 + $row_h}]
+  set index 0
+  foreach inst $cells {
+    set column [expr {$index / $per_column}]
+    set row [expr {$index % $per_column}]
+    set x [expr {($x1 - ($column + 1) * $pitch_x) / $site_w * $site_w}]
+    set y [expr {$y0 + $row * $pitch_y}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "result stage: %d cells held in %d columns west of x %.1f um, y %.1f-%.1f um" \
+    [llength $cells] [expr {($index + $per_column - 1) / $per_column}] [expr {$x1 / double($dbu)}] \
+    [expr {$y0 / double($dbu)}] [expr {$spine_y1 / double($dbu)}]]
+}
