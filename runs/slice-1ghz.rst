@@ -110,3 +110,32 @@ routing them the path ended 10.8 ps short::
 
 The ECO's hold repair now keeps the setup margin of its setup repair in
 hand (``-setup_margin``), where the settings ask for a setup repair.
+
+With the second setup repair in the ECO (route 9, its ECO run again), the
+setup repair after hold repair mended the ``count[1]`` path (160 buffers,
+40 cells resized), and sign-off's slack check and flat timing passed (+15.6
+ps at SS). Two other checks failed::
+
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst u_ring_clock_mux.u_mux/A2 0.3412 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: res_ready
+   clocks: slow  shift scan_clk  70595 sinks  insertion 573.9 to 625.4 ps  skew  51.5 ps  FAIL
+
+The token counters feed the ring's status word, and the placer had drawn
+the ring after them: the ring's registers from a mean x of 450 um to 665 um
+and its clock mux from 462 um to 591 um. The scan clock's buffer at the
+south pins then drove both clock muxes over 330 um of wire. The repairs
+before routing with 40 ps in hand had also rebuilt the logic behind
+``res_ready`` so that the port drove a gate directly.
+
+Route 10 dropped the 40 ps margin, which route 5 had shown not to help, and
+held the two clock muxes at the middle of the spine through global
+placement. Slack, electrical and flat timing passed (+8.1 ps at SS), and the
+clock tree missed by 0.7 ps in shift::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        48 of 48 items passed
+   clocks: slow  shift scan_clk  70598 sinks  insertion 531.2 to 590.7 ps  skew  59.5 ps  FAIL
+
+Repair had moved the ring's clock mux 200 um east again once it was
+released, so route 11 fixes both muxes in place for the whole flow.

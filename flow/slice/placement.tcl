@@ -60,4 +60,28 @@ if {[info exists ::env(RESULT_STAGE_CELLS)]} {
   puts [format "result stage: %d cells held in %d columns west of x %.1f um, y %.1f-%.1f um" \
     [llength $cells] [expr {($index + $per_column - 1) / $per_column}] [expr {$x1 / double($dbu)}] \
     [expr {$y0 / double($dbu)}] [expr {$spine_y1 / double($dbu)}]]
+
+  # Fix the clock muxes at the middle of the spine, above the clock pins
+  # The token counters feed the ring's status word, and without this the
+  # placer drew the ring and its clock mux 130 to 200 um east after them,
+  # which lengthened the scan clock's wire to both muxes and the trees behind
+  # them. Held only through global placement, the ring's mux still moved
+  # 200 um east in repair.
+  set pins_x {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {core_clk ring_clk scan_clk}} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set centre_x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
+  set centre_y [expr {($spine_y0 + $spine_y1) / 2 / $row_h * $row_h}]
+  set offset [expr {-round(2.0 * $dbu)}]
+  foreach name {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {($centre_x + $offset) / $site_w * $site_w}] $centre_y
+    $inst setPlacementStatus LOCKED
+    set offset [expr {-$offset}]
+  }
+  puts [format "clock muxes: fixed at x %.1f um, y %.1f um" [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 }
