@@ -295,3 +295,46 @@ exception flag                     Bit 3 of ``PART_STATUS`` (``exception``),
 
 Take revision B's views from ``build/handoff/B``, whose figures come from its
 own layout.
+
+Speed grade of 1.0 GHz
+----------------------
+
+The 1.0 GHz grade is revision A closed with a core clock of 1.0 ns at SS,
+0.63 V, 100 C. It has the same RTL, macros, outline, pin edges, port names,
+port budgets, bump sites and supplies as the 850 MHz part, and its own
+layouts, so its views are its own. ``make handoff`` builds them into
+``build/handoff-1ghz/A`` with the same files as revision A at 850 MHz, and
+``make handoff-A-1ghz`` builds them alone. The SDC files there carry the
+1.0 ns period.
+
+================================== ============================ ============================
+Item                               850 MHz                      1.0 GHz
+================================== ============================ ============================
+``core_clk`` period                1.176 ns                     1.0 ns
+slice's share of a token input     551 ps                       375 ps
+slice's share of a result output   611 ps                       435 ps
+flat insertion at SS, ``func``     517 to 566 ps                505 to 559 ps
+flat insertion at SS, ``shift``    518 to 577 ps                493 to 558 ps
+power of a partition               98.4 mW                      107.1 mW
+power of the slice                 793.5 mW                     SLICE_POWER
+static drop in the partition       0.22% VDD, 0.21% VSS         0.25% VDD, 0.24% VSS
+static drop at the slice           1.31% VDD, 1.55% VSS         SLICE_DROP
+================================== ============================ ============================
+
+The port budgets are those of the 850 MHz part, counted from the mean clock
+arrival at the port registers, so at 1.0 GHz the fabric keeps the same time
+outside the slice and the slice takes 176 ps less inside it. The flat
+figures of the 1.0 GHz column come from routes partition-1ghz-route-3 and
+slice-1ghz-route-11, and the power and drop from their whole sign-off runs
+(partition-1ghz-signoff-1 and slice-1ghz-signoff-2).
+
+Four pins stand elsewhere on the south edge. ``scan_in[0]`` and
+``scan_in[1]`` come up the channel between columns 0 and 1, and
+``scan_in[6]`` and ``scan_in[7]`` the channel between columns 2 and 3,
+beside the partitions that they feed. The other south pins stay in the
+centre channel. The scan chains and their order are unchanged.
+
+The slice's static drop at the grade's power keeps little of its 1.7% share
+on VSS. If your package or bump model adds drop inside that share, the grid
+needs the change that the plan names (wider M7 straps over the partitions
+and more via cuts between M7 and M8).

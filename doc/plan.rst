@@ -771,13 +771,13 @@ Tree at SS             Budget                850 MHz (release)     1.0 GHz
 ====================== ===================== ===================== =====================
 partition, insertion   260 ps from ``clk``   264 to 286 ps         232 to 258 ps
 partition, skew        50 ps                 22 ps                 26 ps
-slice flat, func       590 ps, skew 100 ps   517 to 566 ps         494 to 541 ps
-slice flat, shift      590 ps, skew 100 ps   518 to 577 ps         498 to 545 ps
+slice flat, func       590 ps, skew 100 ps   517 to 566 ps         505 to 559 ps
+slice flat, shift      590 ps, skew 100 ps   518 to 577 ps         493 to 558 ps
 ====================== ===================== ===================== =====================
 
 The partition figures are the tree builder's, and the slice figures come from
 ``make check-clock-tree`` on the flat layout (runs partition-route-5,
-slice-route-11, partition-1ghz-route-1 and slice-1ghz-route-1). The
+slice-route-11, partition-1ghz-route-3 and slice-1ghz-route-11). The
 partition's tree at the grade has 17,678 um of clock wire against 19,442 um
 and comes out about 30 ps shorter. A BUFx24 root and BUFx12f trunk, which
 served the slice, gave the partition 231 to 271 ps (run
@@ -825,13 +825,13 @@ decaps apart.
 =================== ============ ===================== ==============
 Level               850 MHz      1.0 GHz, synthesis    1.0 GHz, routed
 =================== ============ ===================== ==============
-partition           3.0%         7.3%                  4.4%
-slice top           6.8%         --                    9.2%
-slice, flat         3.5%         --                    5.0%
+partition           3.0%         7.3%                  5.5%
+slice top           6.8%         7.6%                  11.0%
+slice, flat         3.5%         --                    6.3%
 =================== ============ ===================== ==============
 
-The routed figures are ``make check-slvt`` on routes partition-1ghz-route-2
-and slice-1ghz-route-2.
+The routed figures are ``make check-slvt`` on routes partition-1ghz-route-3
+and slice-1ghz-route-11.
 
 Power and IR drop at 1,000 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -935,19 +935,18 @@ Hold buffers
 Hold repair aims at 10 ps beyond the 8 ps of hold uncertainty, at FF with 5%
 OCV. A path whose two registers share only the trunk of a tree then needs
 about 5% of twice the unshared branch, some 30 ps at FF, on top. In the
-grade's partition (run partition-1ghz-route-2) the 1,476 hold buffers stand
-as follows:
+grade's routed partition (run partition-1ghz-route-3),
+``scripts/hold_buffers.py`` finds the 1,702 hold buffers as follows:
 
-=============================================== ==========
+=============================================== ============
 Path                                            Hold buffers
-=============================================== ==========
-inputs from the spine to their registers        590
-scan hops between registers                     367
-registers to the token buffers' inputs          220
-registers to the state banks' inputs            90
-other register-to-register paths                197
-other ports                                     12
-=============================================== ==========
+=============================================== ============
+inputs from the spine to their registers        548
+scan hops between registers, and ``scan_in``    405
+registers to the token buffers' inputs          413
+registers to the state banks' inputs            121
+other paths into registers                      215
+=============================================== ============
 
 The inputs take them because the partition's constraints give every input a
 minimum delay of 0 from the mean clock arrival, although the spine side of a
