@@ -104,11 +104,13 @@ pictures-slice:
 .PHONY: pictures-routed pictures-routed-partition pictures-routed-slice
 pictures-routed: pictures-routed-partition pictures-routed-slice
 
+LAYOUT_DIR = $(patsubst $(CURDIR)/%,%,$(LAYOUT_HOME))
+
 pictures-routed-partition:
-	$(call draw_level,partition_routed,build/layout/partition/final.def,$(PARTITION_PICTURE_LEFS),0.08,480,pictures-routed-partition)
+	$(call draw_level,partition_routed,$(LAYOUT_DIR)/partition/final.def,$(PARTITION_PICTURE_LEFS),0.08,480,pictures-routed-partition)
 
 pictures-routed-slice:
-	$(call draw_level,slice_routed,build/layout/slice/final.def,$(SLICE_PICTURE_LEFS),0.25,960,pictures-routed-slice)
+	$(call draw_level,slice_routed,$(LAYOUT_DIR)/slice/final.def,$(SLICE_PICTURE_LEFS),0.25,960,pictures-routed-slice)
 
 # Clock tree of the partition, with the skew bounded at the partition's budget
 PARTITION_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40
