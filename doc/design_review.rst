@@ -302,12 +302,12 @@ A finding marked open is not yet covered by a run that passes.
      - serious
      - At 1,000 ps, with the path delays of release 1.0, the lanes' adders and multipliers (+56 ps at 850 MHz), the flat slice (+49.4 ps) and the slice (+76.7 ps) lose the whole 176 ps, and the plan argued only the partition's port path.
      - The grade is synthesized for its own period, and the plan now gives each level's measured slack at the grade beside the 850 MHz figure, with the change that closed each miss.
-     - partition-1ghz-route-1 (sign-off slack +42.3 ps), slice-1ghz-route-2 (+20.5 ps, flat +22.4 ps), whole runs partition-1ghz-signoff-1 and slice-1ghz-signoff-1
+     - whole runs partition-1ghz-signoff-1 (setup +43.9 ps) and slice-1ghz-signoff-2 (+4.6 ps, flat +17.8 ps)
    * - R4-2
      - serious
      - The 674 ps port delay leaves the partition 291 ps of the period, not the 150 ps of the split, because neither level's constraints hold back the 141 ps of skew and OCV between the levels.
      - The partition's constraints give it 291 ps, and its own skew and OCV are taken inside them. The plan now says that the split sets the partition's target and that flat timing judges every boundary path end to end, with both trees as built.
-     - ``make check-flat-timing-1ghz`` on slice-1ghz-route-2 and the final route
+     - ``make check-flat-timing-1ghz`` on slice-1ghz-route-11: +17.8 ps at SS
    * - R4-3
      - serious
      - ``scan_in[i]`` reaches partition i's pin in ``func`` with no register, at 590 ps plus about 220 ps of wire against the partition's 674 ps, and missed by 21 ps (slice-1ghz-route-1).
@@ -317,7 +317,7 @@ A finding marked open is not yet covered by a run that passes.
      - serious
      - The slice's VSS drop was scaled from 850 MHz by the partitions' 9% to 1.69% against 1.7%, the top's own logic rises by about 17%, and no change of grid was named for a miss.
      - The drop is measured at the grade's power by sign-off and by layer, and the plan names the change of grid if it misses.
-     - slice-1ghz-ir-1
+     - slice-1ghz-ir-1 and slice-1ghz-signoff-2: 1.43% VDD and 1.69% VSS
    * - R4-5
      - serious
      - The slice top's 41,414 routed cells pass the limit's 24,000 at every stage.
@@ -332,17 +332,17 @@ A finding marked open is not yet covered by a run that passes.
      - medium
      - The 50 ps port-skew bar was argued from the 850 MHz tree's 21 ps.
      - The grade's spread is measured by sign-off's clocks check.
-     - slice-1ghz-route-2: 22.6 ps against 50 ps
+     - slice-1ghz-signoff-2: 25.6 ps against 50 ps
    * - R4-8
      - medium
      - The partition's tree misses its 250 ps budget at both grades, and the budgets were not split again.
      - The partition's budget is 260 ps and the spine's 290 ps, from the trees as built, and the flat limit of 590 ps is judged on the flat layout.
-     - ``make check-clock-tree-1ghz`` on the final route
+     - ``make check-clock-tree-1ghz`` on slice-1ghz-route-11: 559 ps at most
    * - R4-9
      - medium
      - The hold bound of 149 ps comes from budgets, not from the trees, while the routed levels hold thousands of hold buffers.
      - The plan now gives where the hold buffers stand and why, from the census and the grade's partition.
-     - ``make cell-census``; partition-1ghz-route-3
+     - ``make cell-census``; ``scripts/hold_buffers.py`` on partition-1ghz-route-3
    * - R4-10
      - medium
      - SLVT falls from synthesis to routing although repair was said to only add it, and the stop rule allowed a share over 25%.

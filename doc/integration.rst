@@ -316,9 +316,9 @@ slice's share of a result output   611 ps                       435 ps
 flat insertion at SS, ``func``     517 to 566 ps                505 to 559 ps
 flat insertion at SS, ``shift``    518 to 577 ps                493 to 558 ps
 power of a partition               98.4 mW                      107.1 mW
-power of the slice                 793.5 mW                     SLICE_POWER
+power of the slice                 793.5 mW                     864.7 mW
 static drop in the partition       0.22% VDD, 0.21% VSS         0.25% VDD, 0.24% VSS
-static drop at the slice           1.31% VDD, 1.55% VSS         SLICE_DROP
+static drop at the slice           1.31% VDD, 1.55% VSS         1.43% VDD, 1.69% VSS
 ================================== ============================ ============================
 
 The port budgets are those of the 850 MHz part, counted from the mean clock

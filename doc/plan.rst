@@ -801,13 +801,20 @@ partitions' views (+76.7 ps). The grade closes them as follows.
   the spine side of the boundary shrinks with the period.
 * The scan inputs of the outer columns enter beside their partitions (see
   Stream ports at 1,000 ps).
-* The slice's ECO repairs setup on the extracted layout before it repairs
-  hold, and the slice's repair keeps 40 ps in hand before routing, for the
-  paths from ``res_ready`` into the collector, the one stream input without
-  a register at its pin.
+* ``res_ready`` is the one stream input without a register at its pin, and
+  it reaches the token counters, ``res_valid``, the result registers' clock
+  gate and the last merge node's count. The counters sat beside the ring at
+  the middle of the spine, 400 um from the pin. These 70 registers are held
+  next to the result pins through global placement, and the two clock muxes
+  are fixed at the middle of the spine, where the ring would otherwise
+  follow the counters east. The slice's ECO repairs setup on the extracted
+  layout before and after it repairs hold.
 
-The measured figures of the final layouts are in the targets table of the
-README and in the release notes.
+The final layouts (routes partition-1ghz-route-3 and slice-1ghz-route-11)
+pass sign-off with 43.9 ps of setup slack in the partition and +4.6 ps at the
+slice, and flat timing with 17.8 ps at SS, on ``res_ready`` into the last
+merge node's count. The run records "Partition at 1.0 GHz" and "Slice at 1.0
+GHz" in ``runs/`` give each round.
 
 Threshold voltages at 1,000 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,92 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds a speed grade of 1.0 GHz to release 1.0: revision A from
+the same RTL, with the same macros, outline, pin edges and port names,
+closed with a core clock of 1.0 ns at SS, 0.63 V, 100 C. Every other target
+of the specification is unchanged. The grade is built by the same scripts
+and constraints with the settings of ``flow/partition/grade_1ghz.mk`` and
+``flow/slice/grade_1ghz.mk`` (``make build-partition-1ghz
+build-slice-1ghz``), signed off by ``signoff/partition_1ghz.toml`` and
+``signoff/slice_1ghz.toml`` against the grade's locked limits, and handed
+off into ``build/handoff-1ghz`` by ``make handoff``. Release 1.0's four
+configurations are built as before.
+
+What it adds
+~~~~~~~~~~~~
+
+* The two grade configurations and their build targets (``TARGET-1ghz``),
+  with the core period taken by the constraints from ``CORE_PERIOD_PS``.
+* In the partition, clock buffers kept out of the channels beside the token
+  buffers, for the IR drop at the grade's power.
+* In the slice, the outer columns' scan inputs beside their partitions, the
+  registers that take ``res_ready`` held next to the result pins through
+  global placement, the clock muxes fixed at the middle of the spine, and a
+  setup repair on the extracted layout before and after the hold ECO.
+* ``make signoff`` over six configurations and the project checks of both
+  builds, the lock check of the grade in CI, the cell census
+  (``make cell-census``), the drop by layer (``make ir-layers``) and the hold
+  buffers by path (``scripts/hold_buffers.py``).
+
+Results of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has no release run yet, so these figures come from the grade's
+whole sign-off runs with ``--record`` and from ``make checks-1ghz`` on the
+same build (runs partition-1ghz-signoff-1 and slice-1ghz-signoff-2).
+
+============================== =============================== ==================================
+Target                         Specification                   1.0 GHz grade
+============================== =============================== ==================================
+sign-off verdict               SIGNOFF PASS at every level     PASS, partition and slice
+core clock, setup and hold     1.0 GHz at SS, 0.63 V, 100 C    partition +43.9 / +9.8 ps,
+                                                               slice +4.6 / +12.8 ps
+flat timing of the slice       setup at SS, hold at FF         +17.8 / +8.3 ps
+clock insertion delay          at most 590 ps at SS            559 ps func, 558 ps shift
+clock skew                     at most 100 ps                  54.1 ps func, 64.7 ps shift
+port skew                      5% of the period, 50 ps         25.6 ps
+SLVT cells                     at most 25%                     5.5% partition, 11.0% slice,
+                                                               6.3% flat
+static IR drop, slice grid     1.7% a rail                     1.43% VDD, 1.69% VSS
+static IR drop, partition grid 0.3% a rail                     0.25% VDD, 0.24% VSS
+power                          --                              107.1 mW a partition,
+                                                               864.7 mW the slice
+spare cells                    2% of cell area, every cell     partition 2.98%, 17.9 um;
+                               within 30 um                    slice 3.13%, 20.8 um
+DRC and LVS                    no error beyond a stock block's pass at both levels, the slice's
+                                                               deck on 680 of 3,400 windows
+scan                           every chain shifts              every chain of both levels
+                                                               shifts its length
+mutants                        85% of 30, 70% of 20            partition 29/30, 18/20;
+                                                               slice 27/30, 18/20
+============================== =============================== ==================================
+
+Open items
+~~~~~~~~~~
+
+* The release run of 1.1, ``make signoff SIGNOFF_FLAGS=--release`` over all
+  six configurations in a fresh clone, has not been made. It is listed in
+  ``signoff/pending``. Until it is made, release 1.1 is not made, and the
+  grade is signed off only by its own whole runs.
+
+Known limits
+~~~~~~~~~~~~
+
+* The slice's VSS drop at the grade is 1.69% against 1.7%, 0.1 mV of
+  margin. The plan names the change of grid for a miss, and it was not tried.
+* The grade's slice keeps 4.6 ps of setup slack at SS on the partitions'
+  views, and flat timing 17.8 ps, both on paths from ``res_ready``.
+* Revision B's scripts have not been run on the grade's database. The
+  grade keeps its spares (2.98% in the partition, 3.13% at the slice), and
+  at 850 MHz revision B's gates had 916 ps of setup slack, but neither change
+  is tried at 1.0 GHz.
+* The limits of release 1.0 below apply to the grade too.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 delivers the ORCAS-DRE slice in ASAP7 at 850 MHz in two
 revisions. Revision A is the design as frozen at RTL freeze. Revision B is a
@@ -18,7 +105,7 @@ are in the run record "Release run of 1.0" in ``runs/``. Every figure below come
 run unless its row names another.
 
 Contents
---------
+~~~~~~~~
 
 ===================================== =======================================================
 Item                                  Where
@@ -38,7 +125,7 @@ files
 ===================================== =======================================================
 
 Results
--------
+~~~~~~~
 
 ============================== =============================== ========================== ========================== ==========================
 Target                         Specification                   Revision A                 Revision B                 Run
@@ -79,13 +166,13 @@ figures read both levels' netlists and parasitics together. The spare share
 of revision B counts the spare cells left free after the two changes.
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` lists no open item: every configuration ended SIGNOFF
 PASS in the release run, and every project check passed.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The shift insertion delay at SS is 576.7 ps against 590 ps, 13.3 ps of
   margin.

@@ -78,3 +78,12 @@ slice-1ghz-route-2,2026-12-26,slice,routed,0.020,0.000,0.013,,0,,,scan_in of the
 slice-1ghz-route-4,2026-12-26,slice,routed,-0.046,-0.195,0.013,,0,,,route 2's settings on partition-1ghz-route-3: the ECO started at -47.9 ps and sizing left -47.6 ps; 10 endpoints from res_ready miss (clock gate enable, last node's count, token counters 400 um away at the middle of the spine)
 slice-1ghz-signoff-1,2026-12-26,slice,signoff,-0.046,-0.195,0.013,,,,,whole sign-off of slice-1ghz-route-4 with --record: slack fails on res_ready; the other checks as listed in the run record
 slice-1ghz-route-5,2026-12-26,slice,routed,-0.042,,0.013,,0,,,40 ps of setup margin before routing and cell moves allowed in the ECO: the ECO started at -51.5 ps and ended at -42.1 ps with no cell moved
+slice-1ghz-route-6,2026-12-26,slice,routed,,,,360,1630,,,the registers that take res_ready with the result registers and the last node's output buffer (505 cells) in an inclusive region in the east 130 um of the spine: global route overflow and router violations
+slice-1ghz-route-7,2026-12-26,slice,routed,,,,5,2387,,,the same region with 70 cells: the region kept the spine's other cells out and the router failed in the 10 um east of partition 6
+slice-1ghz-route-8,2026-12-26,slice,cts,-0.398,-37.208,0.010,1551,,,,region widened to 210 um: placed -97 ps and -398 ps after the tree; stopped
+slice-1ghz-route-9,2026-12-26,slice,routed,0.016,0.000,0.012,,0,,,the 70 cells held next to the result pins through global placement and released before repair: ECO start +21.0 ps; with the setup repair after hold repair sign-off slack and flat timing pass (+15.6 ps) but the ring's clock mux moved 130 um east (scan clock slew 341 ps and shift insertion 625 ps) and res_ready lost its port buffer
+slice-1ghz-route-10,2026-12-26,slice,routed,0.008,0.000,0.010,,0,,,no setup margin before routing and the clock muxes held at the middle through global placement: slack and electrical pass; shift insertion 590.7 ps as the ring's mux moved 200 um east in repair
+slice-1ghz-route-11,2026-12-26,slice,routed,0.005,0.000,0.013,,0,6494.1,,clock muxes fixed at the middle for the whole flow: sign-off slack +4.6 ps and hold +12.8 ps; flat +17.8 ps setup at SS and +8.3 ps hold at FF; insertion 505-559 ps func and 493-558 ps shift; port skew 25.6 ps
+slice-1ghz-signoff-2,2026-12-26,slice,signoff,0.005,0.000,0.013,,0,6494.1,,whole sign-off of slice-1ghz-route-11 with --record after partition-1ghz-signoff-1: SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; power 864.7 mW; DRC pass on 680 windows; mutants 27 of 30 and 18 of 20
+slice-1ghz-checks-1,2026-12-26,slice,checks,0.018,,0.008,,,,,make checks-1ghz on routes partition-1ghz-route-3 and slice-1ghz-route-11: flat timing (+17.8 ps setup at SS; hold +8.3 ps at FF in shift) clock trees (559 ps) spares (2.98% and 3.13%) SLVT (5.5% 11.0% 6.3%) scan through all ten chains and the four-state run pass
+slice-1ghz-ir-1,2026-12-26,slice,ir,,,,,,,,drop by layer with make ir-layers at both speeds: 1.0 GHz VSS 11.86 mV (1.695%) and VDD 10.06 mV (1.437%) against 10.89 and 9.23 mV at 850 MHz

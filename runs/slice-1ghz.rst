@@ -139,3 +139,48 @@ clock tree missed by 0.7 ps in shift::
 
 Repair had moved the ring's clock mux 200 um east again once it was
 released, so route 11 fixes both muxes in place for the whole flow.
+
+Route 11: the clock muxes fixed in place
+----------------------------------------
+
+With both clock muxes fixed at the middle of the spine for the whole flow,
+the ECO started at -7.3 ps, its first setup repair reached -2.4 ps, hold
+repair added 1,266 buffers, and its second setup repair and the routing of
+the 3,000-odd touched nets left +2.2 ps on its own timer. The checks then
+passed::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        48 of 48 items passed
+   figures: setup_slack_ns=0.004605 hold_slack_ns=0.012841 port_skew_ns=0.025643
+   flat: slow  func  setup worst slack     17.8 ps  ok   from res_ready to u_collector.g_node[3].u_node.u_buffer.count[2]$_SDFF_PP0_/D
+   flat: fast  shift hold  worst slack      8.3 ps  ok   from tok_data[100] to u_distributor.in_beat[100]$_DFF_P_/D
+   clocks: slow  func  core_clk  70396 sinks  insertion 504.6 to 558.7 ps  skew  54.1 ps  ok
+   clocks: slow  shift scan_clk  70598 sinks  insertion 492.8 to 557.5 ps  skew  64.7 ps  ok
+
+The whole run with ``--record`` (slice-1ghz-signoff-2, 48 minutes at ``-j
+12``, after the partition's own run had ended) passed every check::
+
+   PASS  ir           2 of 2 items passed, 1168 s
+   PASS  drc          3 of 3 items passed, 2541 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make checks-1ghz`` passed on the same build: flat timing, the clock trees,
+spares (3.13%, every cell within 20.8 um), SLVT (11.0% at the slice), scan
+shift through all ten chains and the four-state run.
+
+============================ ================ ================ =================
+Figure                       Route 1          Route 4          Route 11
+============================ ================ ================ =================
+sign-off setup at SS         -20.7 ps         -45.6 ps         +4.6 ps
+sign-off hold                +12.6 ps         +13.0 ps         +12.8 ps
+flat setup at SS             -31.9 ps         not run          +17.8 ps
+insertion at SS, func        494 to 541 ps    --               505 to 559 ps
+insertion at SS, shift       498 to 545 ps    --               493 to 558 ps
+port skew                    17.4 ps          --               25.6 ps
+routed cells                 --               --               41,463
+============================ ================ ================ =================
+
+The setup slack on the partitions' views is thin, and flat timing, which
+reads both levels' own netlists, keeps 17.8 ps. Both stand on paths from
+``res_ready``.

@@ -4,46 +4,60 @@ ORCAS-DRE is one slice of a decode accelerator for hybrid language models.
 It keeps the delta-rule recurrent state of four attention heads, each a
 128 x 128 FP32 matrix, in 96 SRAM macros and updates each head once for
 each token, returning the head's output in the same pass. The slice is
-built in ASAP7 at 850 MHz from eight copies of one hardened partition and
-the spine logic between them.
+built in ASAP7 at 850 MHz, with a speed grade at 1.0 GHz, from eight copies
+of one hardened partition and the spine logic between them.
 
 ![The routed slice: eight partitions in two rows either side of the spine, token pins on the west edge, result pins on the east edge, clocks, resets, ring and scan at the south edge](doc/images/slice_routed.png)
 
 ## Targets and results
 
-Figures come from the release run of 1.0: `make signoff
+The 850 MHz columns come from the release run of 1.0: `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone at commit 64daf1e, which built
 both levels and both revisions from nothing, ran `signoff run --release` on
 the four configurations (partition, slice, partition_revb, slice_revb) one
 after the other, then `make checks` and `make base-layers`; `make handoff`
 ran on the same build. Its record is "Release run of 1.0" in `runs/`. The
-commits after 64daf1e change only documents and run records. The release
-build's DEF files equal byte for byte those of routes partition-route-5 and
-slice-route-11 and of revision B's layout partition-revb-2. Pictures of both
-routed levels are in `doc/images/`.
+release build's DEF files equal byte for byte those of routes
+partition-route-5 and slice-route-11 and of revision B's layout
+partition-revb-2, and a rebuild of both levels from commit COMMIT_CMP gave the
+same DEF files again.
 
-| Target | Specification | Revision A | Revision B | Run |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | release run |
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | sign-off slack; `make check-flat-timing` |
-| Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,729 ps at SS | the same | the same runs |
-| Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | sign-off sdc |
-| Token and result streams | 590 ps input, 530 ps output delay | constrained as specified and met | the same | sign-off slack |
-| Register ring | 4.0 ns input and output delay | constrained as specified and met | the same | sign-off slack |
-| Clock insertion delay | at most 590 ps | 517 to 566 ps in func, 518 to 577 ps in shift, at SS | the tree is frozen: no change | `make check-clock-tree`; sign-off frozen |
-| Clock skew | at most 100 ps | 49.5 ps in func and 59.1 ps in shift at SS | no change | `make check-clock-tree`; sign-off clocks |
-| SLVT cells | at most 25% | partition 3.0%, slice 6.8%, flat 3.5% | no cell added | `make check-slvt` |
-| Slice outline | about 2:1 | 850 x 400 um, 2.125:1, 340,000 um² | the same | sign-off goals |
-| Channels between partitions | at most 12 um | 10 um | the same | slice-route-11 |
-| Partition | 52% utilisation, ports on the spine edge | 199.92 x 176.04 um (35,194 um²), 52.0% routed, every signal pin on the bottom edge | the same, pins frozen | sign-off goals and size; `make floorplan-check` |
-| Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | the same | sign-off routing |
-| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | sign-off ir |
-| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.83% and 17.6 um, slice 3.00% and 21.2 um | 21 of the partition's 1,456 spares in use, 2.81% free | `make check-spares`, `make handoff` |
-| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | sign-off drc and lvs |
-| Scan | every chain shifts | every chain of both levels shifts its length | chains unchanged (frozen) | `make check-scan` |
-| Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | sign-off mutants |
-| Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | the same | bench run workload, `make bench-lanes4` |
-| Revision B changes | at most 30 gates a change, no change below M1 | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | partition-revb-2, `make base-layers` |
+The 1.0 GHz column is the speed grade of release 1.1, revision A closed at a
+1.0 ns core clock. Its figures come from whole sign-off runs with `--record`
+on routes partition-1ghz-route-3 and slice-1ghz-route-11 (runs
+partition-1ghz-signoff-1 and slice-1ghz-signoff-2) and from `make
+checks-1ghz` on the same build, at commit 5363f86. Release 1.1's own
+release run has not been made (see Status). Pictures of the routed levels
+are in `doc/images/`.
+
+| Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz grade | Run |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS (without `--release`) | release run; grade's whole runs |
+| Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +4.6 ps, hold +12.8 ps. Flat slice: setup +17.8 ps at SS, hold +8.3 ps at FF | sign-off slack; `make check-flat-timing` |
+| Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,729 ps at SS | the same | met at both levels; flat shift setup +4,566 ps at SS | the same runs |
+| Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | sign-off sdc |
+| Token and result streams | 590 ps input, 530 ps output delay | constrained as specified and met | the same | constrained as specified and met | sign-off slack |
+| Register ring | 4.0 ns input and output delay | constrained as specified and met | the same | the same | sign-off slack |
+| Clock insertion delay | at most 590 ps | 517 to 566 ps in func, 518 to 577 ps in shift, at SS | the tree is frozen: no change | 505 to 559 ps in func, 493 to 558 ps in shift, at SS | `make check-clock-tree`; sign-off frozen |
+| Clock skew | at most 100 ps | 49.5 ps in func and 59.1 ps in shift at SS | no change | 54.1 ps in func and 64.7 ps in shift at SS | `make check-clock-tree`; sign-off clocks |
+| SLVT cells | at most 25% | partition 3.0%, slice 6.8%, flat 3.5% | no cell added | partition 5.5%, slice 11.0%, flat 6.3% | `make check-slvt` |
+| Size as placed | about 204,000 cells and 96 SRAM macros | macros 12 a partition, 96 flat. Cells at synthesis, placed and routed: partition 29,171, 32,738, 34,731; slice top 25,835, 31,177, 41,414; flat 259,203, 293,081, 319,262 | the same, with 21 spares in use | partition 28,752, 32,556, 34,637; slice top 26,349, 32,397, 41,463; flat 256,365, 292,845, 318,559 | `make cell-census` |
+| Slice outline | about 2:1 | 850 x 400 um, 2.125:1, 340,000 um² | the same | the same | sign-off goals |
+| Channels between partitions | at most 12 um | 10 um | the same | the same | slice-route-11 |
+| Partition | 52% utilisation, ports on the spine edge | 199.92 x 176.04 um (35,194 um²), 52.0% routed, every signal pin on the bottom edge | the same, pins frozen | the same outline and pins, 52.1% routed | sign-off goals and size; `make floorplan-check` |
+| Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | the same | the same | sign-off routing |
+| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.25% VDD, 0.24% VSS. Slice 1.43% VDD, 1.69% VSS | sign-off ir; `make ir-layers` |
+| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.83% and 17.6 um, slice 3.00% and 21.2 um | 21 of the partition's 1,456 spares in use, 2.81% free | partition 2.98% and 17.9 um, slice 3.13% and 20.8 um | `make check-spares`, `make handoff` |
+| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | sign-off drc and lvs |
+| Scan | every chain shifts | every chain of both levels shifts its length | chains unchanged (frozen) | every chain of both levels shifts its length | `make check-scan` |
+| Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | sign-off mutants |
+| Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | the same | the same, at 1.0 GHz | bench run workload, `make bench-lanes4` |
+| Revision B changes | at most 30 gates a change, no change below M1 | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | not applied at the grade | partition-revb-2, `make base-layers` |
+
+Cells are standard cells less taps, fillers and decaps, as `make check-slvt`
+counts them: the routed counts hold the clock tree, hold buffers, repeaters,
+port and scan-enable buffers, tie cells and spares. The plan's section
+"Size as placed" breaks them down by kind, and the slice top by unit.
 
 ## Tools
 
@@ -66,16 +80,20 @@ make ci
 This is what CI runs. It checks the reference model, runs the testbench
 under sign-off at both levels, synthesizes both levels, runs the four-state
 simulation after reset, takes the partition through global placement,
-proves its netlist equal to the RTL and checks the floorplan. It ends with a
-line that counts the steps passed and failed.
+proves its netlist equal to the RTL and checks the floorplan. It also runs the lock check of the
+grade's two configurations. It ends with a line that counts the steps passed
+and failed.
 
-Outside CI, `make signoff` builds both levels and both revisions from a clean
-checkout to GDS, runs sign-off on the four configurations with `--record`,
-then the project checks and the base-layer comparison; it takes about two
-hours and a half at `SIGNOFF_CORES=11`. The release run is `make signoff
+Outside CI, `make signoff` builds both levels and both revisions at 850 MHz
+and both levels of the 1.0 GHz grade from a clean checkout to GDS, runs
+sign-off on the six configurations with `--record`, then the project checks
+of both builds and the base-layer comparison; at `SIGNOFF_CORES=11` it takes
+about four hours. Any target runs at the grade as `TARGET-1ghz` (for example
+`make build-slice-1ghz checks-1ghz`), into build folders of its own. The release run is `make signoff
 SIGNOFF_FLAGS=--release`, which compares each configuration's figures with
 `runs/signoff.csv` instead of writing them. `make handoff` then builds the
-hand-off views of both revisions into `build/handoff/`. Build outputs go
+hand-off views of both revisions into `build/handoff/` and those of the grade
+into `build/handoff-1ghz/`. Build outputs go
 under `build/` and are not committed.
 
 ## Repository
@@ -105,15 +123,35 @@ and revision B's partition and slice. Every project check passed on that build: 
 insertion and skew, spares, SLVT, scan shift through every chain, the
 four-state run, and the base-layer comparison of the two revisions at both
 levels. `make handoff` built every hand-off view of both revisions from the
-same build.
+same build. The 850 MHz part stays signed off: the scripts that the grade
+added act only under the grade's settings, and a rebuild of both levels at
+COMMIT_CMP gave release 1.0's DEF files byte for byte.
 
-Two attempts came before it. The first ran no configuration, since `make
-signoff` passed `--record` together with `--release`, which sign-off refuses;
-the Makefile now leaves `--record` out of a release run. Revision B's slice
-then had no figures in `runs/signoff.csv` to be compared with; its first
-record came from a build in which no run of revision B's partition had been
-made, so that the partition's power was not counted, and was written again
-once it had been (the same record).
+Release 1.1 adds the 1.0 GHz speed grade of revision A. Both of its levels
+are signed off at 1.0 GHz by whole sign-off runs with `--record`: the
+partition (partition-1ghz-signoff-1) and the slice (slice-1ghz-signoff-2)
+ended SIGNOFF PASS, and `make checks-1ghz` passed on the same build (flat
+timing in both modes at SS and FF, clock insertion and skew, spares, SLVT,
+scan shift through every chain, the four-state run). What is open for
+release 1.1 stands in `signoff/pending`: its release run, `make signoff
+SIGNOFF_FLAGS=--release` over all six configurations in a fresh clone, has
+not been made, so the grade is signed off run by run but release 1.1 is not
+made. The grade's slice keeps 0.1 mV of its 11.9 mV drop share on VSS (1.69%
+against 1.7%), and its setup slack at SS is 4.6 ps on the partitions' views
+and 17.8 ps flat. Revision B's
+scripts have not been run on the grade's database; the grade's spares are
+2.98% in the partition and 3.13% at the slice, with every cell within 21 um
+of one.
+
+The grade closed in rounds recorded in `runs/` ("Partition at 1.0 GHz",
+"Slice at 1.0 GHz" and "Slice drop at 1.0 GHz by layer"): clock buffers kept
+out of the channels beside the token buffers (two leaf buffers on one rail
+there dropped 0.32%), the outer columns' scan inputs brought in beside their
+partitions, the registers that take `res_ready` held next to the result pins
+through global placement with the clock muxes fixed at the middle of the
+spine, and setup repaired on the extracted slice before and after its hold
+ECO. The plan's section "Speed grade of 1.0 GHz" derives its budgets, and
+the design review's rows R4-1 to R4-14 give the review of them.
 
 An earlier slice layout, route slice-route-10, also passed its whole run, but
 its netlist had been synthesized against the partition's view from before the
@@ -127,19 +165,20 @@ levels. The project's own equivalence run of the revision B netlist directly
 against the patched RTL does not decide within its 20 minutes; it proves in
 two steps through the patched RTL's synthesis (`make equiv-partition-revb`).
 
-`signoff/pending` lists no open item. What sign-off leaves out or estimates
-is stated in its notes and in the known limits of `doc/release.rst`: the
-state banks and token buffers are kit macros with a typical timing view only
-and no layout, so figures through them are estimates; the slice's DRC deck
-runs on 680 of the die's 3,400 windows, as sign-off draws them; the rtl
-check rests 93 of the partition's and 161 of the slice's compare points on
-random simulation rather than proof; the shift insertion delay keeps 13.3 ps
-of margin at SS. `runs/` holds a record of each run that decided something.
+What sign-off leaves out or estimates is stated in its notes and in the
+known limits of `doc/release.rst`: the state banks and token buffers are kit
+macros with a typical timing view only and no layout, so figures through
+them are estimates; the slice's DRC deck runs on 680 of the die's 3,400
+windows, as sign-off draws them; the rtl check rests some compare points on
+random simulation rather than proof; the 850 MHz shift insertion delay keeps
+13.3 ps of margin at SS. `runs/` holds a record of each run that decided
+something.
 
-The RTL is frozen at commit 24bdbfb. From there on an RTL change needs a
-reason from a report, a review or a failing test, and CI holds coverage at
-90% of lines and branches at both levels (over 99% now). Mutants: the
-partition catches 29 of 30 and 18 of 20, the slice 27 of 30 and 18 of 20;
-`doc/verification.rst` gives each survivor with its reason.
+The RTL is frozen at commit 24bdbfb, and the grade uses it unchanged. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, and CI holds coverage at 90% of lines and branches at both levels
+(over 99% now). Mutants at 850 MHz: the partition catches 29 of 30 and 18 of
+20, the slice 27 of 30 and 18 of 20; `doc/verification.rst` gives each
+survivor with its reason.
 
 The tools that run each step are listed in `tools/README.rst`.
