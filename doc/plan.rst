@@ -421,7 +421,8 @@ south            register ring, clocks, resets and scan
 ================ ============================================================
 
 The 41 south pins come up the central channel of the lower row, between
-columns 1 and 2, to the spine centre. A channel of 10 um offers about 200
+columns 1 and 2, to the spine centre. At the 1.0 GHz grade, four scan inputs
+come up the channels beside it instead (section Stream ports at 1,000 ps). A channel of 10 um offers about 200
 vertical tracks on M5 and 150 on M7, far more than those 41 signals need, and
 stays below the limit of 12 um. The other channels hold only the partitions'
 halos and spare cells. The slice routes on M1 to M7, and M8 and M9 carry
