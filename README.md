@@ -19,7 +19,7 @@ after the other, then `make checks` and `make base-layers`; `make handoff`
 ran on the same build. Its record is "Release run of 1.0" in `runs/`. The
 release build's DEF files equal byte for byte those of routes
 partition-route-5 and slice-route-11 and of revision B's layout
-partition-revb-2, and a rebuild of both levels from commit COMMIT_CMP gave the
+partition-revb-2, and a rebuild of both levels from commit 0d7ef04 gave the
 same DEF files again.
 
 The 1.0 GHz column is the speed grade of release 1.1, revision A closed at a
@@ -125,7 +125,7 @@ four-state run, and the base-layer comparison of the two revisions at both
 levels. `make handoff` built every hand-off view of both revisions from the
 same build. The 850 MHz part stays signed off: the scripts that the grade
 added act only under the grade's settings, and a rebuild of both levels at
-COMMIT_CMP gave release 1.0's DEF files byte for byte.
+0d7ef04 gave release 1.0's DEF files byte for byte.
 
 Release 1.1 adds the 1.0 GHz speed grade of revision A. Both of its levels
 are signed off at 1.0 GHz by whole sign-off runs with `--record`: the
