@@ -87,3 +87,6 @@ slice-1ghz-route-11,2026-12-26,slice,routed,0.005,0.000,0.013,,0,6494.1,,clock m
 slice-1ghz-signoff-2,2026-12-26,slice,signoff,0.005,0.000,0.013,,0,6494.1,,whole sign-off of slice-1ghz-route-11 with --record after partition-1ghz-signoff-1: SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; power 864.7 mW; DRC pass on 680 windows; mutants 27 of 30 and 18 of 20
 slice-1ghz-checks-1,2026-12-26,slice,checks,0.018,,0.008,,,,,make checks-1ghz on routes partition-1ghz-route-3 and slice-1ghz-route-11: flat timing (+17.8 ps setup at SS; hold +8.3 ps at FF in shift) clock trees (559 ps) spares (2.98% and 3.13%) SLVT (5.5% 11.0% 6.3%) scan through all ten chains and the four-state run pass
 slice-1ghz-ir-1,2026-12-26,slice,ir,,,,,,,,drop by layer with make ir-layers at both speeds: 1.0 GHz VSS 11.86 mV (1.695%) and VDD 10.06 mV (1.437%) against 10.89 and 9.23 mV at 850 MHz
+rebuild-850-1,2026-12-26,both,routed,,,,,,,,clean clone at 0d7ef04: make build-partition build-slice gave release 1.0's final DEF files byte for byte (partition c304b9c5 and slice 53bc1520)
+handoff-1ghz-1,2026-12-26,both,handoff,0.018,,0.008,,,,,make handoff-A-1ghz on routes partition-1ghz-route-3 and slice-1ghz-route-11: views GDS and netlists pass; timing slice func SS +17.8 ps and FF hold +8.3 ps; hand-off IR estimates partition 0.60% and slice 1.37% VDD 1.59% VSS
+rebuild-1ghz-1,2026-12-26,both,routed,,,,,,,,clean clone at 0d7ef04: make build-partition-1ghz build-slice-1ghz gave the final DEF files of partition-1ghz-route-3 (c85db6c7) and slice-1ghz-route-11 (734db030) byte for byte

@@ -20,13 +20,15 @@ ran on the same build. Its record is "Release run of 1.0" in `runs/`. The
 release build's DEF files equal byte for byte those of routes
 partition-route-5 and slice-route-11 and of revision B's layout
 partition-revb-2, and a rebuild of both levels from commit 0d7ef04 gave the
-same DEF files again.
+same DEF files again (the run record "Rebuilds from a clean clone at 0d7ef04"
+in `runs/`).
 
 The 1.0 GHz column is the speed grade of release 1.1, revision A closed at a
 1.0 ns core clock. Its figures come from whole sign-off runs with `--record`
 on routes partition-1ghz-route-3 and slice-1ghz-route-11 (runs
 partition-1ghz-signoff-1 and slice-1ghz-signoff-2) and from `make
-checks-1ghz` on the same build, at commit 5363f86. Release 1.1's own
+checks-1ghz` on the same build, at commit 5363f86. A clean clone at
+0d7ef04 rebuilt both of the grade's final DEF files byte for byte. Release 1.1's own
 release run has not been made (see Status). Pictures of the routed levels
 are in `doc/images/`.
 
