@@ -812,7 +812,7 @@ partitions' views (+76.7 ps). The grade closes them as follows.
   layout before and after it repairs hold.
 
 The final layouts (routes partition-1ghz-route-3 and slice-1ghz-route-11)
-pass sign-off with 43.9 ps of setup slack in the partition and +4.6 ps at the
+pass sign-off with 43.9 ps of setup slack in the partition and 4.6 ps at the
 slice, and flat timing with 17.8 ps at SS, on ``res_ready`` into the last
 merge node's count. The run records "Partition at 1.0 GHz" and "Slice at 1.0
 GHz" in ``runs/`` give each round.
@@ -850,17 +850,20 @@ partition-1ghz-route-1), 9% more, less than the 18% of the clock, because 46
 mW of it is the fixed macro power that the specification gives for the IR
 analysis. The rest rises by 15 to 18%. Sign-off gives leakage at 1.60 mW
 at both speeds. At the 0.7 V of the static analysis a partition draws about
-153 mA at the grade. The slice
-counts each partition at its own figure, so its power and drop rise by about
-the same 9%. From the 850 MHz drops, the grade gives about 0.24% in the
+153 mA at the grade. The slice counts each partition at its own figure, so
+its power and drop rise by about the same 9%. From the 850 MHz drops, the grade gives about 0.24% in the
 partition against 0.3%, and about 1.43% VDD and 1.69% VSS at the slice
 against 1.7%. The slice top's own logic rises by about 17%, but it draws
 about 1% of the slice's power. The slice's VSS drop then keeps almost no
-margin, and the measured figure decides (run slice-1ghz-ir-1). M8 and M9 are
-already at the deck's widest straps and closest spacing, so a miss is
-mended where the partitions' current enters the slice grid: M7 over the
-partitions at 0.64 um (the deck's widest) in place of 0.544 um, and via
-arrays with more cuts between M7 and M8.
+margin, and the measured figure decides. The slice draws 864.7 mW at the
+grade, and sign-off reads 1.43% on VDD and 1.69% on VSS (run
+slice-1ghz-signoff-2), so the grid stays as it is, with 0.1 mV left on VSS.
+The drop by layer at both speeds is in run slice-1ghz-ir-1: three quarters of
+the worst VSS drop lies in the M8 and M9 meshes. M8 and M9 are already at the
+deck's widest straps and closest spacing, so a miss would be mended where the
+partitions' current enters the slice grid: M7 over the partitions at 0.64 um
+(the deck's widest) in place of 0.544 um, and via arrays with more cuts
+between M7 and M8. Neither has been tried.
 
 The partition's drop is set by hot spots rather than by the total. In the
 first layout of the grade two clock leaf buffers on one rail in a channel
