@@ -56,11 +56,12 @@ check-slice:
 check-sources:
 	$(MAKE) --no-print-directory -j 2 check-partition check-slice
 
-# The lock check of the 1.0 GHz grade's configurations
+# The lock check of the 1.0 GHz grade's configurations, with its design
+# description, so that a run judges something where no lock is present
 .PHONY: lock-1ghz
 lock-1ghz:
-	signoff run -j $(SIGNOFF_CORES) signoff/partition_1ghz.toml --only lock --out build/signoff/lock-partition_1ghz
-	signoff run -j $(SIGNOFF_CORES) signoff/slice_1ghz.toml --only lock --out build/signoff/lock-slice_1ghz
+	signoff run -j $(SIGNOFF_CORES) signoff/partition_1ghz.toml --only lock,design --out build/signoff/lock-partition_1ghz
+	signoff run -j $(SIGNOFF_CORES) signoff/slice_1ghz.toml --only lock,design --out build/signoff/lock-slice_1ghz
 
 mutants-partition:
 	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only mutants

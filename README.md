@@ -82,8 +82,8 @@ make ci
 This is what CI runs. It checks the reference model, runs the testbench
 under sign-off at both levels, synthesizes both levels, runs the four-state
 simulation after reset, takes the partition through global placement,
-proves its netlist equal to the RTL and checks the floorplan. It also runs the lock check of the
-grade's two configurations. It ends with a line that counts the steps passed
+proves its netlist equal to the RTL and checks the floorplan. It also runs the lock and design
+checks of the grade's two configurations. It ends with a line that counts the steps passed
 and failed.
 
 Outside CI, `make signoff` builds both levels and both revisions at 850 MHz
