@@ -1,5 +1,5 @@
-Slice at 1.0 GHz: routes slice-1ghz-route-1 to -5
-=================================================
+Slice at 1.0 GHz: routes slice-1ghz-route-1 to -11
+==================================================
 
 The grade's slice is synthesized for 1,000 ps against the grade partition's
 slow view and laid out by the 850 MHz scripts with the settings of
