@@ -811,6 +811,12 @@ partitions' views (+76.7 ps). The grade closes them as follows.
   follow the counters east. The slice's ECO repairs setup on the extracted
   layout before and after it repairs hold.
 
+The partition met the grade at its first layout, so its placement (the
+placed picture still shows empty rows west and east of the lane band), the
+macros' clock latency and its hold buffers were left as at 850 MHz, and no
+path needed a pipeline change. Neither level needed SLVT beyond what
+synthesis and repair chose.
+
 The final layouts (routes partition-1ghz-route-3 and slice-1ghz-route-11)
 pass sign-off with 43.9 ps of setup slack in the partition and 4.6 ps at the
 slice, and flat timing with 17.8 ps at SS, on ``res_ready`` into the last
