@@ -134,11 +134,12 @@ are signed off at 1.0 GHz by whole sign-off runs with `--record`: the
 partition (partition-1ghz-signoff-1) and the slice (slice-1ghz-signoff-2)
 ended SIGNOFF PASS, and `make checks-1ghz` passed on the same build (flat
 timing in both modes at SS and FF, clock insertion and skew, spares, SLVT,
-scan shift through every chain, the four-state run). What is open for
-release 1.1 stands in `signoff/pending`: its release run, `make signoff
-SIGNOFF_FLAGS=--release` over all six configurations in a fresh clone, has
-not been made, so the grade is signed off run by run but release 1.1 is not
-made. The grade's slice keeps 0.1 mV of its 11.9 mV drop share on VSS (1.69%
+scan shift through every chain, the four-state run). Release 1.1's
+release run, `make signoff SIGNOFF_FLAGS=--release` over all six
+configurations in a fresh clone, is made at this commit; until its record
+stands in `runs/` (as "Release run of 1.1"), the grade is signed off run by
+run but release 1.1 is not made. A release run allows nothing open, so
+`signoff/pending` holds no row while it runs. The grade's slice keeps 0.1 mV of its 11.9 mV drop share on VSS (1.69%
 against 1.7%), and its setup slack at SS is 4.6 ps on the partitions' views
 and 17.8 ps flat. Revision B's
 scripts have not been run on the grade's database; the grade's spares are
