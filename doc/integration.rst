@@ -10,8 +10,10 @@ the bump array. The slice holds eight copies of one hardened partition, two for
 each head, on either side of a horizontal spine. The behaviour at the ports is
 defined in :doc:`interface`.
 
-Both revisions are signed off at both levels: the release run of 1.0 ended
-SIGNOFF PASS in all four sign-off configurations (the run record "Release run of 1.0" in ``runs/``).
+Both revisions are signed off at both levels at 850 MHz, and revision A at
+1.0 GHz: the release run of 1.1 ended SIGNOFF PASS in all six sign-off
+configurations (the run record "Release run of 1.1" in ``runs/``), as the
+release run of 1.0 had in its four ("Release run of 1.0").
 The known limits of the views stand in :doc:`release`.
 
 Hand-off views
@@ -326,7 +328,8 @@ arrival at the port registers, so at 1.0 GHz the fabric keeps the same time
 outside the slice and the slice takes 176 ps less inside it. The flat
 figures of the 1.0 GHz column come from routes partition-1ghz-route-3 and
 slice-1ghz-route-11, and the power and drop from their whole sign-off runs
-(partition-1ghz-signoff-1 and slice-1ghz-signoff-2).
+(partition-1ghz-signoff-1 and slice-1ghz-signoff-2); the release run of 1.1
+gave the same figures on the same DEF files.
 
 Four pins stand elsewhere on the south edge. ``scan_in[0]`` and
 ``scan_in[1]`` come up the channel between columns 0 and 1, and

@@ -34,9 +34,16 @@ What it adds
 Results of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 has no release run yet, so these figures come from the grade's
-whole sign-off runs with ``--record`` and from ``make checks-1ghz`` on the
-same build (runs partition-1ghz-signoff-1 and slice-1ghz-signoff-2).
+These figures come from the release run of 1.1: ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone at commit fd3838c (tag v1.1),
+recorded as "Release run of 1.1" in ``runs/``. It built all six
+configurations from nothing, and each ended SIGNOFF PASS with ``"release":
+true``; ``make checks``, ``make base-layers`` and ``make checks-1ghz``
+passed on the same build, and ``make handoff`` built the views of both
+revisions at 850 MHz and of the grade. The 850 MHz levels came out with
+release 1.0's DEF files byte for byte and its figures, and the grade's levels
+with the DEF files of its signed-off routes (partition-1ghz-route-3 and
+slice-1ghz-route-11).
 
 ============================== =============================== ==================================
 Target                         Specification                   1.0 GHz grade
@@ -67,10 +74,11 @@ mutants                        85% of 30, 70% of 20            partition 29/30, 
 Open items
 ~~~~~~~~~~
 
-* The release run of 1.1, ``make signoff SIGNOFF_FLAGS=--release`` over all
-  six configurations in a fresh clone, has not been made. It is listed in
-  ``signoff/pending``. Until it is made, release 1.1 is not made, and the
-  grade is signed off only by its own whole runs.
+None: ``signoff/pending`` holds no row. The release run's first two
+sign-off runs, partition and slice at 850 MHz, gave the lock check as not
+applicable, since the clone had no lock folder beside it; the four later
+runs judged the lock and passed it, and ``signoff lock`` in the clone passed
+after the run.
 
 Known limits
 ~~~~~~~~~~~~

@@ -90,3 +90,10 @@ slice-1ghz-ir-1,2026-12-26,slice,ir,,,,,,,,drop by layer with make ir-layers at 
 rebuild-850-1,2026-12-26,both,routed,,,,,,,,clean clone at 0d7ef04: make build-partition build-slice gave release 1.0's final DEF files byte for byte (partition c304b9c5 and slice 53bc1520)
 handoff-1ghz-1,2026-12-26,both,handoff,0.018,,0.008,,,,,make handoff-A-1ghz on routes partition-1ghz-route-3 and slice-1ghz-route-11: views GDS and netlists pass; timing slice func SS +17.8 ps and FF hold +8.3 ps; hand-off IR estimates partition 0.60% and slice 1.37% VDD 1.59% VSS
 rebuild-1ghz-1,2026-12-26,both,routed,,,,,,,,clean clone at 0d7ef04: make build-partition-1ghz build-slice-1ghz gave the final DEF files of partition-1ghz-route-3 (c85db6c7) and slice-1ghz-route-11 (734db030) byte for byte
+release-1-1-partition,2026-12-26,partition,release,0.054,0.000,0.009,,0,5571.7,52.0,release run of 1.1 at fd3838c (signoff run --release): SIGNOFF PASS; record within bounds; IR 0.22% VDD and 0.21% VSS; lock not applicable (no lock beside the clone; signoff lock in the clone passed after the run)
+release-1-1-slice,2026-12-26,slice,release,0.077,0.000,0.014,,0,6518.0,,release run of 1.1 at fd3838c (signoff run --release): SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC pass on 680 windows; levels pass; lock not applicable as for the partition
+release-1-1-partition_revb,2026-12-26,partition,release,0.026,0.000,0.009,,0,5571.7,52.0,release run of 1.1 at fd3838c (signoff run --release): SIGNOFF PASS; frozen against revision A with no change; lock pass
+release-1-1-slice_revb,2026-12-26,slice,release,0.077,0.000,0.014,,0,6518.0,,release run of 1.1 at fd3838c (signoff run --release): SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; DRC pass on 680 windows; levels pass on partition_revb's run
+release-1-1-partition_1ghz,2026-12-26,partition,release,0.044,0.000,0.010,,0,5602.1,52.1,release run of 1.1 at fd3838c (signoff run --release) at 1.0 ns: SIGNOFF PASS; IR 0.25% VDD and 0.24% VSS; 107.1 mW
+release-1-1-slice_1ghz,2026-12-26,slice,release,0.005,0.000,0.013,,0,6494.1,,release run of 1.1 at fd3838c (signoff run --release) at 1.0 ns: SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; 864.7 mW; DRC pass on 680 windows; levels pass on partition_1ghz's run; make checks-1ghz passed
+release-1-1-handoff,2026-12-26,both,handoff,,,,,,,,make handoff on the release build of 1.1 (revisions A and B at 850 MHz and A at 1.0 GHz): failed none; flat slice func setup at SS +49.4 ps (850 MHz) and +17.8 ps (1.0 GHz)

@@ -11,30 +11,24 @@ of one hardened partition and the spine logic between them.
 
 ## Targets and results
 
-The 850 MHz columns come from the release run of 1.0: `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone at commit 64daf1e, which built
-both levels and both revisions from nothing, ran `signoff run --release` on
-the four configurations (partition, slice, partition_revb, slice_revb) one
-after the other, then `make checks` and `make base-layers`; `make handoff`
-ran on the same build. Its record is "Release run of 1.0" in `runs/`. The
-release build's DEF files equal byte for byte those of routes
-partition-route-5 and slice-route-11 and of revision B's layout
-partition-revb-2, and a rebuild of both levels from commit 0d7ef04 gave the
-same DEF files again (the run record "Rebuilds from a clean clone at 0d7ef04"
-in `runs/`).
-
-The 1.0 GHz column is the speed grade of release 1.1, revision A closed at a
-1.0 ns core clock. Its figures come from whole sign-off runs with `--record`
-on routes partition-1ghz-route-3 and slice-1ghz-route-11 (runs
-partition-1ghz-signoff-1 and slice-1ghz-signoff-2) and from `make
-checks-1ghz` on the same build, at commit 5363f86. A clean clone at
-0d7ef04 rebuilt both of the grade's final DEF files byte for byte. Release 1.1's own
-release run has not been made (see Status). Pictures of the routed levels
-are in `doc/images/`.
+Every column comes from the release run of 1.1: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone at commit fd3838c (tag v1.1),
+which built both levels and both revisions at 850 MHz and both levels of the
+1.0 GHz grade from nothing, ran `signoff run --release` on the six
+configurations (partition, slice, partition_revb, slice_revb,
+partition_1ghz, slice_1ghz) one after the other, then `make checks`, `make
+base-layers` and `make checks-1ghz`; `make handoff` ran on the same build.
+All six ended SIGNOFF PASS. Its record is "Release run of 1.1" in `runs/`.
+The release build's DEF files equal byte for byte those of release 1.0
+(routes partition-route-5 and slice-route-11, revision B's layout
+partition-revb-2) and those of the grade's signed-off routes
+(partition-1ghz-route-3 and slice-1ghz-route-11), and the 850 MHz figures
+equal those of release 1.0's own release run (at commit 64daf1e, "Release
+run of 1.0"). Pictures of the routed levels are in `doc/images/`.
 
 | Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz grade | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS (without `--release`) | release run; grade's whole runs |
+| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | release run of 1.1 |
 | Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +4.6 ps, hold +12.8 ps. Flat slice: setup +17.8 ps at SS, hold +8.3 ps at FF | sign-off slack; `make check-flat-timing` |
 | Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,729 ps at SS | the same | met at both levels; flat shift setup +4,566 ps at SS | the same runs |
 | Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | sign-off sdc |
@@ -56,8 +50,10 @@ are in `doc/images/`.
 | Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | the same | the same, at 1.0 GHz | bench run workload, `make bench-lanes4` |
 | Revision B changes | at most 30 gates a change, no change below M1 | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | not applied at the grade | partition-revb-2, `make base-layers` |
 
-Cells are standard cells less taps, fillers and decaps, as `make check-slvt`
-counts them: the routed counts hold the clock tree, hold buffers, repeaters,
+The size row comes from `make cell-census` on builds whose DEF files are
+those of the release build; its routed counts equal those that the release
+run's `make check-slvt` printed. Cells are standard cells less taps, fillers
+and decaps, as `make check-slvt` counts them: the routed counts hold the clock tree, hold buffers, repeaters,
 port and scan-enable buffers, tie cells and spares. The plan's section
 "Size as placed" breaks them down by kind, and the slice top by unit.
 
@@ -117,34 +113,34 @@ under `build/` and are not committed.
 
 ## Status
 
-Release 1.0 is made at commit 64daf1e (tag v1.0). Its release run (`make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone, recorded as "Release run of 1.0"
-in `runs/`) built both levels and both revisions from nothing and ended
-SIGNOFF PASS in all four configurations: revision A's partition and slice,
-and revision B's partition and slice. Every project check passed on that build: flat timing in both modes at SS and FF, clock
-insertion and skew, spares, SLVT, scan shift through every chain, the
-four-state run, and the base-layer comparison of the two revisions at both
-levels. `make handoff` built every hand-off view of both revisions from the
-same build. The 850 MHz part stays signed off: the scripts that the grade
-added act only under the grade's settings, and a rebuild of both levels at
-0d7ef04 gave release 1.0's DEF files byte for byte.
+Release 1.1 is made at commit fd3838c (tag v1.1). Its release run (`make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone, recorded as "Release run
+of 1.1" in `runs/`, 15,375 s) built everything from nothing and ended
+SIGNOFF PASS in all six configurations:
 
-Release 1.1 adds the 1.0 GHz speed grade of revision A. Both of its levels
-are signed off at 1.0 GHz by whole sign-off runs with `--record`: the
-partition (partition-1ghz-signoff-1) and the slice (slice-1ghz-signoff-2)
-ended SIGNOFF PASS, and `make checks-1ghz` passed on the same build (flat
-timing in both modes at SS and FF, clock insertion and skew, spares, SLVT,
-scan shift through every chain, the four-state run). Release 1.1's
-release run, `make signoff SIGNOFF_FLAGS=--release` over all six
-configurations in a fresh clone, is made at this commit; until its record
-stands in `runs/` (as "Release run of 1.1"), the grade is signed off run by
-run but release 1.1 is not made. A release run allows nothing open, so
-`signoff/pending` holds no row while it runs. The grade's slice keeps 0.1 mV of its 11.9 mV drop share on VSS (1.69%
-against 1.7%), and its setup slack at SS is 4.6 ps on the partitions' views
-and 17.8 ps flat. Revision B's
-scripts have not been run on the grade's database; the grade's spares are
-2.98% in the partition and 3.13% at the slice, with every cell within 21 um
-of one.
+* at 850 MHz, revision A's partition and slice and revision B's partition
+  and slice, as in release 1.0 (tag v1.0, commit 64daf1e, whose own release
+  run is "Release run of 1.0"), with the same DEF files byte for byte and
+  the same figures;
+* at 1.0 GHz, the grade's partition and slice (revision A).
+
+Every project check passed on that build, for both speeds: flat timing in
+both modes at SS and FF, clock insertion and skew, spares, SLVT, scan shift
+through every chain, the four-state run, and the base-layer comparison of
+the two revisions at both levels. `make handoff` built every hand-off view
+of both revisions at 850 MHz and of the grade from the same build.
+`signoff/pending` holds no row.
+
+The release run's first two sign-off runs (partition and slice at 850 MHz)
+found no lock folder beside the clone and gave the lock check as not
+applicable; the four later runs judged the lock and passed it, and `signoff
+lock` in the clone passed after the run. The run record says so.
+
+Weaknesses at the grade, though it is signed off: the slice keeps 0.1 mV of its 11.9 mV
+drop share on VSS (1.69% against 1.7%), and its setup slack at SS is 4.6 ps
+on the partitions' views and 17.8 ps flat. Revision B's scripts have not
+been run on the grade's database; the grade's spares are 2.98% in the
+partition and 3.13% at the slice, with every cell within 21 um of one.
 
 The grade closed in rounds recorded in `runs/` ("Partition at 1.0 GHz",
 "Slice at 1.0 GHz" and "Slice drop at 1.0 GHz by layer"): clock buffers kept
