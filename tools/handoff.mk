@@ -35,11 +35,12 @@ HANDOFF_DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(LAYOUT_COR
 
 .PHONY: handoff
 
-# Both revisions and the 1.0 GHz grade of revision A, into build/handoff-1ghz.
-# Each runs even if another failed, and the target fails at the end if any did.
+# Both revisions at 850 MHz, and both at the 1.0 GHz grade into
+# build/handoff-1ghz. Each runs even if another failed, and the target fails
+# at the end if any did.
 handoff:
 	@failed=""; \
-	for revision in A B A-1ghz; do \
+	for revision in A B A-1ghz B-1ghz; do \
 		echo "== handoff: revision $$revision"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-$$revision || failed="$$failed $$revision"; \
 	done; \
@@ -59,10 +60,12 @@ HANDOFF_$(1)_INPUTS = $$(addprefix $$(HANDOFF_$(1)_PARTITION),.odb .v .def .gds)
 handoff-$(1): handoff-$(1)-inputs
 	rm -rf $$(HANDOFF_$(1))
 	$$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-$(1)-views handoff-$(1)-netlists \
-	  handoff-$(1)-spef handoff-$(1)-gds handoff-$(1)-timing handoff-$(1)-check handoff-$(1)-ir handoff-$(1)-spares
+	  handoff-$(1)-spef handoff-$(1)-gds handoff-$(1)-timing handoff-$(1)-check handoff-$(1)-ir handoff-$(1)-spares \
+	  $$(HANDOFF_$(1)_EXTRA)
 	cd $$(HANDOFF_$(1)) && { cat work/timing/summary.txt; grep -h "^ir: .* worst drop" work/ir/*.log; \
 	  grep -h "^spares:" work/spares_*.log reports/spares/share_and_reach.rpt; \
-	  grep -h "^gds: PASS" work/gds.log; grep -h "^views: PASS" work/read_views.log; } > summary.txt
+	  grep -h "^gds: PASS" work/gds.log; grep -h "^views: PASS" work/read_views.log; \
+	  cat work/changes.txt 2>/dev/null || true; } > summary.txt
 	cd $$(HANDOFF_$(1)) && find . -type f ! -path './work/*' ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff $(1): summary"; cat $$(HANDOFF_$(1))/summary.txt
 	@echo "handoff $(1): done, $$(HANDOFF_$(1))"
@@ -210,3 +213,27 @@ endef
 
 $(eval $(call handoff_revision,A))
 $(eval $(call handoff_revision,B))
+
+# Revision B also hands off its two change scripts with their patches, the
+# lines that each script printed on the routed partition, and the
+# equivalence of its routed partition with the patched RTL, in two steps
+HANDOFF_B_EXTRA = handoff-B-changes
+HANDOFF_B_LOGS ?= $(dir $(HANDOFF_B_PARTITION))../../../../logs/asap7/partition/revb
+
+.PHONY: handoff-B-changes
+handoff-B-changes: handoff-B-inputs
+	mkdir -p $(HANDOFF_B)/changes $(HANDOFF_B)/reports/changes $(HANDOFF_B)/work
+	cp flow/revb/eco.tcl flow/revb/round.tcl flow/revb/flag.tcl eco/rounding.patch eco/exception.patch \
+	  $(HANDOFF_B)/changes/
+	@for change in round flag; do \
+	  grep "^eco:" $(HANDOFF_B_LOGS)/6_0_eco_$$change.log > $(HANDOFF_B)/reports/changes/$$change.rpt || exit 1; \
+	  grep "^eco: $$change uses" $(HANDOFF_B)/reports/changes/$$change.rpt || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-partition-revb \
+	  REVB_NETLIST=$(HANDOFF_B_PARTITION).v REVB_EQUIV_NAME=handoff > $(HANDOFF_B)/work/equivalence.log 2>&1 \
+	  || { tail -5 $(HANDOFF_B)/work/equivalence.log; exit 1; }
+	grep -h "^equivalence:\|Verdict" $(HANDOFF_B)/work/equivalence.log > $(HANDOFF_B)/reports/changes/equivalence.rpt
+	grep -c "Verdict: EQUIVALENT (exit 0)" $(HANDOFF_B)/reports/changes/equivalence.rpt | grep -qx 2
+	{ grep -h "^eco: .* uses" $(HANDOFF_B)/reports/changes/*.rpt; \
+	  echo "equivalence: routed partition against the patched RTL, 2 of 2 steps EQUIVALENT"; } \
+	  | tee $(HANDOFF_B)/work/changes.txt

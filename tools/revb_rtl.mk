@@ -1,6 +1,8 @@
 # Revision B in function: patched copy, bench, synthesis and equivalence
 
-REVB_DIR := build/revb
+# The grade gives its own folder (REVB_DIR=build/revb-1ghz), so that its
+# synthesis at 1.0 ns and its proofs stand beside those at 850 MHz.
+REVB_DIR ?= build/revb
 REVB_PATCHES := eco/rounding.patch eco/exception.patch eco/bench.patch
 REVB_BENCH_INCLUDES := $(wildcard eco/tb/*.svh)
 REVB_RTL_FILES := $(addprefix $(REVB_DIR)/,$(RTL_FILES))
@@ -8,8 +10,8 @@ REVB_TREE := $(REVB_DIR)/tree.done
 REVB_SOURCES := $(RTL_FILES) $(wildcard tb/* sim/* model/*.py tests/cases/*) \
 	$(REVB_PATCHES) $(REVB_BENCH_INCLUDES)
 
-# The ECO'd routed partition, written by the layout ECO
-REVB_NETLIST ?= build/layout/partition/results/asap7/partition/revb/6_final.v
+# The ECO'd routed partition, written by the layout ECO of the same build
+REVB_NETLIST ?= $(LAYOUT_HOME)/partition/results/asap7/partition/revb/6_final.v
 REVB_SYNTH_NETLIST := $(REVB_DIR)/synth/dre_partition.v
 
 .PHONY: revb-tree bench-revb sim-revb synth-partition-revb synth-revb-changes \
@@ -40,7 +42,7 @@ sim-revb: $(REVB_TREE)
 	@echo "simulation: revision_b run of the patched copy, four-state"
 	mkdir -p $(REVB_DIR)/sim-run
 	cd $(REVB_DIR) && $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --top dre_slice_tb \
-		-f tb/files.f tb/dre_slice_tb.sv +test=revision_b +period_ns=1.176 \
+		-f tb/files.f tb/dre_slice_tb.sv +test=revision_b +period_ns=$(or $(PERIOD_NS),1.176) \
 		> sim-run/revision_b.log 2>&1; status=$$?; \
 		grep "BENCH\|checkpoint [0-9]* PART_STATUS0:" sim-run/revision_b.log; \
 		tail -1 sim-run/revision_b.log | grep -q "BENCH PASS" && [ $$status -eq 0 ]
@@ -88,7 +90,8 @@ synth-revb-changes: $(foreach change,frozen rounding exception,$(REVB_DIR)/chang
 # eqcheck refuses paths through a link and inputs in its working folder, so it
 # runs in the real build folder with its inputs one folder below.
 REVB_EQUIV_NAME ?= routed
-REVB_EQUIV_DIR = $(realpath build)/revb/equiv-$(REVB_EQUIV_NAME)
+REVB_REAL_DIR = $(realpath build)/$(patsubst build/%,%,$(REVB_DIR))
+REVB_EQUIV_DIR = $(REVB_REAL_DIR)/equiv-$(REVB_EQUIV_NAME)
 REVB_SYNTH_PROOF := $(REVB_DIR)/equiv-synth/proved
 REVB_EQUIV_LIBS = liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
 
@@ -96,7 +99,7 @@ equiv-partition-revb-synth: $(REVB_SYNTH_PROOF)
 
 $(REVB_SYNTH_PROOF): $(REVB_TREE) $(REVB_SYNTH_NETLIST)
 	@echo "equivalence: $(REVB_SYNTH_NETLIST) against the revision B RTL of dre_partition"
-	rm -rf $(@D) && mkdir -p $(realpath build)/revb/equiv-synth/in
+	rm -rf $(@D) && mkdir -p $(REVB_REAL_DIR)/equiv-synth/in
 	$(SYNTH_TOOL) ref --top dre_partition $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		--findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(REVB_RTL_FILES) \
 		> $(@D)/ref.log 2>&1 || (tail -20 $(@D)/ref.log; exit 1)
@@ -121,7 +124,7 @@ $(REVB_SYNTH_PROOF): $(REVB_TREE) $(REVB_SYNTH_NETLIST)
 		"threads: $(SYNTH_THREADS)" \
 		"budget_wall_s: $(EQUIV_WALL_S)" \
 		"report_json: report.json" > $(@D)/job.yaml
-	cd $(realpath build)/revb/equiv-synth && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	cd $(REVB_REAL_DIR)/equiv-synth && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 		grep -h "Verdict" equiv.log || tail -20 equiv.log; \
 		echo "equivalence: exit $$status"; [ $$status -eq 0 ] && touch proved
 
@@ -157,8 +160,14 @@ equiv-partition-revb: $(REVB_SYNTH_PROOF)
 # Revision A's synthesis is a bad input: the check passes only when the checker
 # finds the two designs different (exit 1), not on a pass or on no answer
 equiv-partition-revb-demo: $(REVB_DIR)/change-frozen/synth/dre_partition.v $(REVB_SYNTH_PROOF)
-	rm -f build/revb/equiv-demo/exit_status
+	rm -f $(REVB_DIR)/equiv-demo/exit_status
 	-@$(MAKE) --no-print-directory equiv-partition-revb REVB_NETLIST=$< REVB_EQUIV_NAME=demo
-	@status=$$(cat build/revb/equiv-demo/exit_status 2>/dev/null || echo none); \
+	@status=$$(cat $(REVB_DIR)/equiv-demo/exit_status 2>/dev/null || echo none); \
 		if [ "$$status" = 1 ]; then echo "equivalence demo: revision A differs from revision B, as it must"; \
 		else echo "equivalence demo: exit $$status where 1 was expected"; exit 1; fi
+
+# The four-state reset check on the patched copy
+.PHONY: sim-4state-revb
+sim-4state-revb: $(REVB_TREE)
+	$(MAKE) --no-print-directory sim-4state SIM_4STATE_DIR=$(REVB_DIR)/sim \
+		SIM_4STATE_FILES="$(REVB_RTL_FILES) $(sort $(wildcard $(REVB_DIR)/sim/*.v $(REVB_DIR)/sim/*.sv))"

@@ -3,12 +3,16 @@
 SIM_TOOL ?= poppy
 SIM_MODELS = $(sort $(wildcard sim/*.v sim/*.sv))
 
+# The sources and log folder of the run; revision B gives its patched copy
+SIM_4STATE_FILES ?= $(RTL_FILES) $(SIM_MODELS)
+SIM_4STATE_DIR   ?= build/sim
+
 .PHONY: sim-4state
 
 sim-4state: $(RTL_FILES) $(SIM_MODELS) scripts/four_state_tb.sv
-	@echo "simulation: four-state reset check of dre_slice"
-	mkdir -p build/sim
+	@echo "simulation: four-state reset check of dre_slice from $(firstword $(SIM_4STATE_FILES))"
+	mkdir -p $(SIM_4STATE_DIR)
 	$(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --top four_state_tb \
-		$(RTL_FILES) $(SIM_MODELS) scripts/four_state_tb.sv > build/sim/four_state.log 2>&1; \
-		status=$$?; grep "^four-state:\|FOUR-STATE" build/sim/four_state.log; \
-		if [ $$status -ne 0 ] || ! grep -q "FOUR-STATE PASS" build/sim/four_state.log; then tail -20 build/sim/four_state.log; exit 1; fi
+		$(SIM_4STATE_FILES) scripts/four_state_tb.sv > $(SIM_4STATE_DIR)/four_state.log 2>&1; \
+		status=$$?; grep "^four-state:\|FOUR-STATE" $(SIM_4STATE_DIR)/four_state.log; \
+		if [ $$status -ne 0 ] || ! grep -q "FOUR-STATE PASS" $(SIM_4STATE_DIR)/four_state.log; then tail -20 $(SIM_4STATE_DIR)/four_state.log; exit 1; fi
