@@ -105,15 +105,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole flow and sign-off, both levels, both revisions and the 1.0 GHz grade. Every step runs
-# even after an earlier one failed, and the target fails at the end if any did.
-# A sign-off run counts as passed only with SIGNOFF PASS. For the release run,
-# give SIGNOFF_FLAGS=--release: sign-off then compares each configuration's
-# figures with runs/signoff.csv and writes none, so --record is left out.
-SIGNOFF_BUILD   = build-partition build-slice revb-tree synth-partition-revb revb-layout \
-	build-partition-1ghz build-slice-1ghz
-SIGNOFF_CONFIGS = partition slice partition_revb slice_revb partition_1ghz slice_1ghz
-SIGNOFF_CHECKS  = checks base-layers checks-1ghz
+# The whole flow and sign-off: both levels, both revisions, both speeds. The
+# builds, the eight sign-off runs, the project's checks of every build, both
+# base-layer comparisons and the comparison of the DEF files with release
+# 1.1's; scripts/signoff_all.sh says in what order and on how many threads.
+# Every step runs even after an earlier one failed, and the target fails at
+# the end if any did. A sign-off run counts as passed only with SIGNOFF PASS.
+# For the release run, give SIGNOFF_FLAGS=--release: sign-off then compares
+# each configuration's figures with runs/signoff.csv and writes none, so
+# --record is left out.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RECORD  = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 SIGNOFF_LOGS    = build/signoff-logs
@@ -127,23 +127,8 @@ build-slice:
 	$(MAKE) --no-print-directory synth-slice route-slice
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); failed=""; start=$$SECONDS; \
-	for step in $(SIGNOFF_BUILD); do \
-		echo "== signoff: $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		echo "== signoff: signoff/$$config.toml"; \
-		signoff run -j $(SIGNOFF_CORES) signoff/$$config.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$config.log; \
-		tail -1 $(SIGNOFF_LOGS)/$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff/$$config"; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-		echo "== signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check 2>&1 | tee $(SIGNOFF_LOGS)/$$check.log; \
-		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$check"; \
-	done; \
-	echo "== signoff: $$((SECONDS - start)) s, failed:$${failed:- none}"; \
-	[ -z "$$failed" ]
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RECORD="$(SIGNOFF_RECORD)" SIGNOFF_LOGS=$(SIGNOFF_LOGS) \
+		MAKE="$(MAKE)" scripts/signoff_all.sh
 
 # The 1.0 GHz speed grade: the same RTL, scripts and constraints with the core
 # clock at 1000 ps, the grade's flow settings (flow/*/grade_1ghz.mk) and build
@@ -155,7 +140,7 @@ GRADE_1GHZ = SPEED_GRADE=1ghz CORE_PERIOD_PS=1000 PERIOD_NS=1.0 \
 	PARTITION_FINAL=build/layout-1ghz/partition/results/asap7/partition/base/6_final \
 	SLICE_FINAL=build/layout-1ghz/slice/results/asap7/slice/eco/6_final \
 	PLACED_HOME=$(CURDIR)/build/placed-1ghz PICTURE_SUFFIX=_1ghz BENCH_BUILD=build/bench-1ghz \
-	HANDOFF_HOME=$(CURDIR)/build/handoff-1ghz
+	HANDOFF_HOME=$(CURDIR)/build/handoff-1ghz REVB_DIR=build/revb-1ghz
 
 %-1ghz:
 	$(MAKE) --no-print-directory $* $(GRADE_1GHZ)

@@ -50,3 +50,30 @@ check-slvt-demo:
 check-scan-demo:
 	$(call demo_fails,python3 scripts/scan_chains.py --partition $(PARTITION_FINAL) --slice $(SLICE_FINAL) --models sim \
 		--work $(CHECKS_DIR)/scan-demo --threads $(CHECKS_THREADS) --levels partition --demo-fault,scan_demo)
+
+# The same checks on revision B of a build: its partition inside revision A's
+# slice, streamed again, and the four-state run of the patched RTL. The grade
+# runs them as checks-revb-1ghz.
+REVB_CHECKS = check-flat-timing check-clock-tree check-spares check-slvt check-scan sim-4state-revb
+REVB_CHECKS_HOME = $(patsubst $(CURDIR)/%,%,$(LAYOUT_HOME))
+
+.PHONY: checks-revb
+checks-revb:
+	$(MAKE) --no-print-directory checks CHECKS="$(REVB_CHECKS)" CHECKS_DIR=$(CHECKS_DIR)-revb \
+		PARTITION_FINAL=$(REVB_CHECKS_HOME)/partition/results/asap7/partition/revb/6_final \
+		SLICE_FINAL=$(REVB_CHECKS_HOME)/slice/results/asap7/slice/revb/6_final
+
+# The DEF files of release 1.1's six configurations, against the sums of that
+# release run (runs/release-1-1.defs.sha256, copied from the run record
+# "Release run of 1.1"). A build that changed one of them fails.
+RELEASE_DEFS ?= runs/release-1-1.defs.sha256
+
+.PHONY: check-release-defs check-release-defs-demo
+check-release-defs:
+	@sha256sum --check --strict $(RELEASE_DEFS) && echo "release-defs: PASS" || { echo "release-defs: FAIL"; exit 1; }
+
+# One sum changed in a copy of the list, with the rule above
+check-release-defs-demo:
+	@mkdir -p $(CHECKS_DIR)
+	sed '1s/^./0/;1s/^00/01/' $(RELEASE_DEFS) > $(CHECKS_DIR)/release_defs_bad.sha256
+	$(call demo_fails,{ echo "demo fault: first sum changed"; $(MAKE) --no-print-directory check-release-defs RELEASE_DEFS=$(CHECKS_DIR)/release_defs_bad.sha256; },release_defs_demo)

@@ -11,7 +11,11 @@ source $::env(FLOW_DIR)/revb/eco.tcl
 # the multiplier's product register, which error_whole copies on the same
 # edge, and taken into the tied round-up register in place of its tie.
 proc product_bit {bit} {
-  eco_register_signal "u_error_scale.u_mul.product\[$bit\]"
+  set register [eco_register "u_error_scale.u_mul.product\[$bit\]"]
+  set signal [eco_register_signal "u_error_scale.u_mul.product\[$bit\]"]
+  puts [format "eco: reads product\[%d\] from register %s (%s), net %s in polarity %d" $bit \
+    [eco_plain [$register getName]] [[$register getMaster] getName] [[lindex $signal 0] getName] [lindex $signal 1]]
+  return $signal
 }
 
 set round_register [eco_register u_error_scale.round_up]
