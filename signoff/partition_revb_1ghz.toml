@@ -1,0 +1,117 @@
+# Revision B of the 1.0 GHz speed grade: the patched design at 1000 ps, made
+# by the same change scripts from the grade's routed revision A partition
+include = "signoff/partition_1ghz.limits.toml"
+design = "designs/partition_revb_1ghz.json"
+
+# The grade's revision B partition, made by the ECO from its routed revision A
+[vars]
+revb = "build/layout-1ghz/partition/results/asap7/partition/revb"
+
+[files]
+synth = "build/revb-1ghz/synth/dre_partition.v"
+def = "$revb/6_final.def"
+gds = "$revb/6_final.gds"
+
+# State banks, from the kit
+[[macro]]
+name = "fakeram_256x128"
+
+# Token buffers; the kit's model has the wrong ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/partition_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/partition_shift.sdc"]
+
+# Boundary budgets, the spine side of each path: 674 ps of the 1000 ps period
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 0.674]
+output_ns = [0.0, 0.674]
+
+[[timing.port]]
+name = "col_*"
+modes = ["func"]
+input_ns = [0.0, 0.674]
+output_ns = [0.0, 0.674]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.674]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.674]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.674]
+
+# part_id is registered at its pin like every other input, and tied at the slice
+[[timing.port]]
+name = "part_id*"
+modes = ["func"]
+input_ns = [0.0, 0.674]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.674]
+output_ns = [0.0, 0.674]
+
+# Every port keeps the scan budget in shift, since the neighbours shift too
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Driver and load at every port, as at the slice
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Metal-only change on the grade's routed revision A partition. The start is the copy
+# of revision A's final DEF that the ECO began from.
+[frozen]
+start = "$revb/6_start.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+
+# Spares only: no cell is added, removed, resized or moved. Each change
+# script stops when it needs more than 30 gates.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
