@@ -63,6 +63,13 @@ lock-1ghz:
 	signoff run -j $(SIGNOFF_CORES) signoff/partition_1ghz.toml --only lock,design --out build/signoff/lock-partition_1ghz
 	signoff run -j $(SIGNOFF_CORES) signoff/slice_1ghz.toml --only lock,design --out build/signoff/lock-slice_1ghz
 
+# The same for the grade's revision B, whose design reads the patched copy
+.PHONY: lock-revb-1ghz
+lock-revb-1ghz:
+	$(MAKE) --no-print-directory revb-tree-1ghz
+	signoff run -j $(SIGNOFF_CORES) signoff/partition_revb_1ghz.toml --only lock,design --out build/signoff/lock-partition_revb_1ghz
+	signoff run -j $(SIGNOFF_CORES) signoff/slice_revb_1ghz.toml --only lock,design --out build/signoff/lock-slice_revb_1ghz
+
 mutants-partition:
 	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only mutants
 
@@ -92,7 +99,7 @@ floorplan-check: build/partition/placed.def
 # Every landing runs these. A step that can't run counts as failed.
 CI_STEPS = model-check check-sources synth-partition check-incrementer sim-4state \
 	place-partition flow-check floorplan-check equiv-partition early-partition \
-	views-partition synth-slice early-slice lock-1ghz
+	views-partition synth-slice early-slice lock-1ghz lock-revb-1ghz
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$SECONDS; \
