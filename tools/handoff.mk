@@ -232,7 +232,10 @@ handoff-B-changes: handoff-B-inputs
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-partition-revb \
 	  REVB_NETLIST=$(HANDOFF_B_PARTITION).v REVB_EQUIV_NAME=handoff > $(HANDOFF_B)/work/equivalence.log 2>&1 \
 	  || { tail -5 $(HANDOFF_B)/work/equivalence.log; exit 1; }
-	grep -h "^equivalence:\|Verdict" $(HANDOFF_B)/work/equivalence.log > $(HANDOFF_B)/reports/changes/equivalence.rpt
+	{ echo "equivalence: step 1, $(REVB_SYNTH_NETLIST) against the patched RTL"; \
+	  grep -h "Verdict" $(REVB_REAL_DIR)/equiv-synth/equiv.log; \
+	  echo "equivalence: step 2, $(HANDOFF_B_PARTITION).v against that synthesis"; \
+	  grep -h "Verdict" $(REVB_REAL_DIR)/equiv-handoff/equiv.log; } > $(HANDOFF_B)/reports/changes/equivalence.rpt
 	grep -c "Verdict: EQUIVALENT (exit 0)" $(HANDOFF_B)/reports/changes/equivalence.rpt | grep -qx 2
 	{ grep -h "^eco: .* uses" $(HANDOFF_B)/reports/changes/*.rpt; \
 	  echo "equivalence: routed partition against the patched RTL, 2 of 2 steps EQUIVALENT"; } \
