@@ -276,8 +276,11 @@ A finding marked open is not yet covered by a run that passes.
        sit in front of the register, not of the incrementer.
      - ``make check-incrementer``, the 926 ps bound in the partition's
        constraints, and revision B on the routed partition (run
-       partition-revb-1): 916 ps of setup slack at SS through the 16 gates,
-       and the incrementer's paths unchanged at 325 ps against the bound.
+       partition-revb-1): 916 ps of setup slack at SS through the 16 gates
+       in the change script's own report, and 556.6 ps in sign-off's timing
+       of the same layout (partition-revb-signoff-2), which counts the spare
+       gates' delays in full; the incrementer's paths unchanged at 325 ps
+       against the bound.
        The same gates in front of the incrementer, on a partition that kept
        the low half (run partition-revb-trial-1), delayed its input by 92 ps
        of the 250 ps
@@ -326,8 +329,8 @@ A finding marked open is not yet covered by a run that passes.
    * - R4-6
      - serious
      - Revision B's gates stand in front of ``round_up`` in the multiplier's cycle, where no margin is reserved, and that cycle is 176 ps shorter at the grade.
-     - At 850 MHz those gates had 916 ps of setup slack (R2-1), which leaves about 740 ps at the grade. Revision B on the grade's database is not part of release 1.1, and the release notes list it as untried.
-     - open: no revision B run at the grade
+     - Revision B was built on the grade's routed partition by the same change scripts. Sign-off's timing of the grade's revision B gives the rounding path through the five spare gates and the AND into ``round_up`` 358.5 ps of setup slack at SS at 1,000 ps, against 556.6 ps at 850 MHz (partition-revb-signoff-2). The spare gates take 56 to 116 ps each there, two to three times the plan's estimate, and the change script's own report (741.8 ps) undercounts them; the plan's section "Revision B" now gives sign-off's figures.
+     - closed: whole run partition-revb-1ghz-signoff-1 (SIGNOFF PASS), the path read in the run record "Revision B of the 1.0 GHz grade"
    * - R4-7
      - medium
      - The 50 ps port-skew bar was argued from the 850 MHz tree's 21 ps.
@@ -351,8 +354,8 @@ A finding marked open is not yet covered by a run that passes.
    * - R4-11
      - medium
      - Sweeping the low half of ``e32`` may remove product bits that revision B needs.
-     - At 850 MHz revision B found the product bits that it reads in the routed netlist (partition-revb-1). At the grade it is untried, as in R4-6.
-     - open with R4-6
+     - Synthesis of the grade keeps all 32 registers of ``u_error_scale.u_mul.product``, and the rounding script, which now prints each register that it reads, found the 17 bits ``product[16:0]`` in the grade's routed database, each on its own register's complement output; the floorplan's sweep removes only the copy ``error_whole[15:0]``, as at 850 MHz.
+     - closed: revb-1ghz-layout-1 (the script's log) and ``build/synth-1ghz/partition/registers.tsv``
    * - R4-12
      - minor
      - Currents were worked at 0.63 V in some places and 0.7 V in others, and leakage was said to stay level while SLVT grew.

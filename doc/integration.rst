@@ -10,10 +10,12 @@ the bump array. The slice holds eight copies of one hardened partition, two for
 each head, on either side of a horizontal spine. The behaviour at the ports is
 defined in :doc:`interface`.
 
-Both revisions are signed off at both levels at 850 MHz, and revision A at
-1.0 GHz: the release run of 1.1 ended SIGNOFF PASS in all six sign-off
-configurations (the run record "Release run of 1.1" in ``runs/``), as the
-release run of 1.0 had in its four ("Release run of 1.0").
+Both revisions are signed off at both levels at 850 MHz and at 1.0 GHz. The
+release run of 1.1 ended SIGNOFF PASS in its six sign-off configurations
+(the run record "Release run of 1.1" in ``runs/``), as the release run of 1.0
+had in its four ("Release run of 1.0"), and the grade's revision B ended
+SIGNOFF PASS in whole runs of its two configurations (the run record
+"Revision B of the 1.0 GHz grade"); the release run of 1.2 takes all eight.
 The known limits of the views stand in :doc:`release`.
 
 Hand-off views
@@ -21,7 +23,8 @@ Hand-off views
 
 ``make handoff`` builds the views of both revisions from the routed
 databases, revision A into ``build/handoff/A`` and revision B into
-``build/handoff/B``. It reads the final partition and slice of each revision
+``build/handoff/B``, and those of the 1.0 GHz grade into
+``build/handoff-1ghz/A`` and ``build/handoff-1ghz/B``. It reads the final partition and slice of each revision
 from the layout build, and you can name other databases with
 ``HANDOFF_A_PARTITION``, ``HANDOFF_A_SLICE``, ``HANDOFF_B_PARTITION`` and
 ``HANDOFF_B_SLICE`` (a path without its extension). A revision whose
@@ -341,3 +344,34 @@ The slice's static drop at the grade's power keeps little of its 1.7% share
 on VSS. If your package or bump model adds drop inside that share, the grid
 needs the change that the plan names (wider M7 straps over the partitions
 and more via cuts between M7 and M8).
+
+Revision B of the 1.0 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade ships in both steppings. Its revision B takes the two changes of
+revision B at 850 MHz, made by the same change scripts on the grade's routed
+revision A partition with 16 and 5 spare gates, and follows the same rules:
+no cell moves, the clock tree is frozen, and no layer below M1 changes at
+either level. What you see at the ports is what revision B at 850 MHz shows:
+the scaled error is rounded to nearest even, and bit 3 of ``PART_STATUS``
+(``exception``) is the sticky flag of each partition, set when a written-back
+word holds an Inf or a NaN and cleared by a core reset. The outline, pins,
+bump sites, clock latency, port budgets and the 1.0 ns SDC files are those of
+the grade's revision A, so the same chip-level wiring and timing serve both
+steppings of the grade.
+
+Take the grade's revision B views from ``build/handoff-1ghz/B``, which
+``make handoff`` builds beside the others (``make handoff-B-1ghz`` alone),
+with the same files as revision B at 850 MHz. Each revision B folder also
+holds, under ``changes/``, the two change scripts with the patches of the
+RTL, under ``reports/changes/`` the lines that each script printed on the
+routed partition (the gates and spares that it used, and its own timing
+report), and the equivalence of the routed partition with the patched RTL,
+proved in two steps through the patched RTL's synthesis.
+
+The rounding path into ``round_up`` keeps 358.5 ps of setup slack at SS
+at the grade. The flag's clear, taken from ``rst_n`` inside the partition,
+is the partition's worst hold path in revision B at the grade: +0.76 ps at
+FF with ``rst_n``'s minimum input delay at 0 ps. In the flat slice, where
+the slice's reset synchroniser drives ``rst_n``, every hold path keeps at
+least 8.4 ps at FF (``make checks-revb-1ghz``).

@@ -663,6 +663,29 @@ instead, in the multiplier's cycle, and the incrementer's paths stay as they
 are in revision A. The trial of both forms on the routed partition is
 recorded in ``runs/`` (runs partition-revb-trial-1 and partition-revb-1).
 
+The estimate of about 30 ps a gate was too low. In sign-off's timing the
+spare gates on the rounding path take 56 to 116 ps each at SS, since they
+are NAND2xp5 and NOR2xp33 cells driving wires of 4 to 6 fF. In the form
+that revision B takes the path has a whole period, and it keeps ample
+slack at both speeds:
+
+============================================== ==================== ====================
+Rounding path into ``round_up``, SS, func       850 MHz              1.0 GHz
+============================================== ==================== ====================
+period                                         1,176 ps             1,000 ps
+spare gates on the worst path, and the AND     5 and the AND        5 and the AND
+delay of the spare gates and the AND           448.3 ps             472.5 ps
+setup slack in sign-off                        556.6 ps             358.5 ps
+run                                            partition-revb-      partition-revb-
+                                               signoff-2            1ghz-signoff-1
+============================================== ==================== ====================
+
+Revision B of the 1.0 GHz grade is made by the same scripts on the grade's
+routed partition (``make revb-layout-1ghz``), with 16 gates for the rounding
+and 5 for the flag, and is signed off by ``signoff/partition_revb_1ghz.toml``
+and ``signoff/slice_revb_1ghz.toml`` (the run record "Revision B of the
+1.0 GHz grade" in ``runs/``).
+
 Speed grade of 1.0 GHz
 ----------------------
 

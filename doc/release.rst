@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds revision B of the 1.0 GHz grade to release 1.1, so that the
+grade ships in the same steppings as the 850 MHz part. It takes revision B's
+two changes, the BF16 rounding of the scaled error term into the update lanes
+changed from truncation to round to nearest even, and the sticky
+per-partition exception flag in bit 3 of ``PART_STATUS``, made by the same
+change scripts (``flow/revb/round.tcl`` and ``flow/revb/flag.tcl``) on the
+grade's routed revision A partition, under revision B's rules: at most 30
+gates a change, from the grade's revision A spares only, no cell moved, no
+layer below M1 changed, the clock tree frozen. Release 1.1's six
+configurations keep their layouts.
+
+What it adds
+~~~~~~~~~~~~
+
+* Configurations ``signoff/partition_revb_1ghz.toml`` and
+  ``signoff/slice_revb_1ghz.toml``: the grade's locked limits, the patched
+  design at 1.0 ns, a ``[frozen]`` table against the grade's revision A, and
+  build folders of their own (``build/layout-1ghz/.../revb``,
+  ``build/revb-1ghz``).
+* Revision B's function and layout flow by settings at either speed: ``make
+  revb-layout-1ghz``, ``synth-partition-revb-1ghz``,
+  ``equiv-partition-revb-1ghz``, ``bench-revb-1ghz``. The rounding script
+  prints each product register that it reads.
+* ``make checks-revb`` and ``checks-revb-1ghz``: every project check on a
+  build's revision B, with the four-state run of the patched RTL. ``make
+  base-layers`` compares both speeds, and ``make check-release-defs`` holds
+  release 1.1's six DEF files.
+* ``make signoff`` over the eight configurations, with the builds of both
+  speeds side by side and the checks beside the sign-off runs
+  (``scripts/signoff_all.sh``); a release run stops at once where the lock
+  would not be judged.
+* ``make handoff`` builds the grade's revision B views into
+  ``build/handoff-1ghz/B``, and each revision B hand-off holds its change
+  scripts, their log lines and the two-step equivalence result.
+
+Results of the grade's revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the whole sign-off runs partition-revb-1ghz-signoff-1
+and slice-revb-1ghz-signoff-1 (``--record``), ``make checks-revb-1ghz``,
+``make base-layers-speed-1ghz`` and ``make handoff-B-1ghz`` on the layout
+revb-1ghz-layout-1 (the run record "Revision B of the 1.0 GHz grade" in
+``runs/``).The release run of
+1.2 is made at this commit, and its record in ``runs/`` gives the figures
+again once it ends.
+
+============================== =============================== ==================================
+Target                         Specification                   1.0 GHz grade, revision B
+============================== =============================== ==================================
+sign-off verdict               SIGNOFF PASS at every level     PASS, partition and slice
+core clock, setup and hold     1.0 GHz at SS, 0.63 V, 100 C    partition +44.8 / +0.8 ps,
+                                                               slice +4.6 / +12.8 ps
+flat timing of the slice       setup at SS, hold at FF         +17.8 / +8.4 ps
+rounding path into round_up    --                              +358.5 ps at SS
+clock insertion and skew       at most 590 ps, 100 ps          unchanged: the tree is frozen
+port skew                      5% of the period, 50 ps         25.6 ps
+SLVT cells                     at most 25%                     no cell added: 5.5% partition,
+                                                               11.0% slice
+static IR drop, slice grid     1.7% a rail                     1.43% VDD, 1.69% VSS
+static IR drop, partition grid 0.3% a rail                     0.25% VDD, 0.24% VSS
+power                          --                              107.1 mW a partition,
+                                                               864.7 mW the slice
+revision B changes             at most 30 gates each, from     16 (rounding), 5 (flag); no cell
+                               spares only                     added, removed, resized or moved
+spare cells                    2% of cell area, every cell     21 of 1,540 in use in the
+                               within 30 um                    partition, 2.95% free; slice
+                                                               3.13%; every cell within 21 um
+base layers                    no difference below M1          none at either level
+equivalence                    the patched RTL                 sign-off equiv and rtl; two-step
+                                                               proof, both steps EQUIVALENT
+DRC and LVS                    no error beyond a stock block's pass at both levels, the slice's
+                                                               deck on 680 of 3,400 windows
+scan                           every chain shifts              every chain of both levels
+                                                               shifts its length
+mutants                        85% of 30, 70% of 20            partition 29/30, 18/20;
+                                                               slice 27/30, 18/20
+============================== =============================== ==================================
+
+Open items
+~~~~~~~~~~
+
+None: ``signoff/pending`` holds no row.
+
+Known limits
+~~~~~~~~~~~~
+
+* The flag's clear, from ``rst_n`` at the partition's pin, is the grade's
+  revision B partition's worst hold path: +0.76 ps at FF, with the port's
+  minimum input delay at 0 ps. In the flat slice every hold path keeps at
+  least 8.4 ps.
+* The change scripts' own timing reports undercount the spare gates' delays
+  (741.8 ps of setup slack on the rounding path at the grade against
+  sign-off's 358.5 ps); sign-off's figures are the ones given.
+* The limits of release 1.1 below carry over, but for revision B's scripts,
+  which have now run on the grade's database.
+
 Release 1.1
 -----------
 

@@ -97,3 +97,13 @@ release-1-1-slice_revb,2026-12-26,slice,release,0.077,0.000,0.014,,0,6518.0,,rel
 release-1-1-partition_1ghz,2026-12-26,partition,release,0.044,0.000,0.010,,0,5602.1,52.1,release run of 1.1 at fd3838c (signoff run --release) at 1.0 ns: SIGNOFF PASS; IR 0.25% VDD and 0.24% VSS; 107.1 mW
 release-1-1-slice_1ghz,2026-12-26,slice,release,0.005,0.000,0.013,,0,6494.1,,release run of 1.1 at fd3838c (signoff run --release) at 1.0 ns: SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; 864.7 mW; DRC pass on 680 windows; levels pass on partition_1ghz's run; make checks-1ghz passed
 release-1-1-handoff,2026-12-26,both,handoff,,,,,,,,make handoff on the release build of 1.1 (revisions A and B at 850 MHz and A at 1.0 GHz): failed none; flat slice func setup at SS +49.4 ps (850 MHz) and +17.8 ps (1.0 GHz)
+revb-1ghz-layout-1,2026-12-26,partition,eco,,,,0,0,5602.1,52.1,make revb-layout-1ghz: the same change scripts on the grade's routed partition; rounding 16 spare gates from product[16:0] (37 nets routed again) and flag 5 (17 nets); 0 router violations; no cell added or moved; free spares 2.95%; slice streamed again with it
+revb-1ghz-equiv-1,2026-12-26,partition,equivalence,,,,,,,,make equiv-partition-revb-1ghz: the patched RTL synthesized at 1.0 ns (28779 cells) proved equal to the patched RTL and the grade's routed revision B netlist equal to that synthesis (exit 0 both) in 16 s
+revb-1ghz-bench-1,2026-12-26,slice,bench,,,,,,,,make bench-revb-1ghz: the patched bench at +period_ns=1.0: 12 passed including revision_b
+partition-revb-1ghz-signoff-1,2026-12-26,partition,signoff,0.045,0.000,0.001,,0,5602.1,52.1,whole sign-off of revb-1ghz-layout-1 with --record (-j 11; 17 min): SIGNOFF PASS; frozen 7 of 7; no cell added removed resized or moved; 56 nets rerouted; hold +0.76 ps at FF on rst_n to sts_word[3] (the flag's clear); rounding path into round_up +358.5 ps at SS; IR 0.25% VDD and 0.24% VSS; 107.1 mW
+checks-revb-1ghz-1,2026-12-26,both,checks,0.018,0.000,0.008,,,,,make checks-revb-1ghz on revb-1ghz-layout-1: flat func SS +17.8 ps and FF hold +10.2 ps; shift FF hold +8.4 ps; insertion 504.6 to 558.7 ps (unchanged); spares; SLVT; scan 2 and 8 chains; four-state run of the patched RTL: all pass (23 min)
+base-layers-1ghz-1,2026-12-26,both,base-layers,,,,,,,,make base-layers-speed-1ghz: the grade's revision B GDS against its revision A at both levels: no shape differs on any of the 16 layers below M1 (14 min)
+handoff-B-1ghz-1,2026-12-26,both,handoff,,,,,,,,make handoff-B-1ghz: every view and report built; failed in the new changes step (1 of 2 equivalence verdicts found: the first proof was already made and not rerun); the report now reads each step's own log
+handoff-B-1ghz-2,2026-12-26,both,handoff,0.018,0.000,0.008,,,,,make handoff-B-1ghz: passed in 966 s; change scripts and both equivalence verdicts in the hand-off; partition 21 of 1540 spares in use; slice VSS drop 1.589% in the hand-off's own analysis
+checks-revb-1,2026-12-26,both,checks,0.049,0.000,0.009,,,,,make checks-revb at 850 MHz on revision B of the build (the target new here): flat func SS +49.4 ps and FF hold +8.9 ps; insertion 516.5 to 566.0 ps; spares; SLVT; scan; four-state run of the patched RTL: all pass (22 min)
+slice-revb-1ghz-signoff-1,2026-12-26,slice,signoff,0.005,0.000,0.013,,0,6494.1,,whole sign-off of the grade's slice streamed with revb-1ghz-layout-1 with --record (-j 11; 50 min): SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; 864.7 mW; DRC pass on 680 windows; levels pass on partition_revb_1ghz's run; frozen ports and clock tree

@@ -44,6 +44,21 @@ partition_revb,setup_slack_ns,0.02566
 partition_revb,synth_cells,29182
 partition_revb,timed_endpoints,33524
 partition_revb,wire_length_um,353996
+partition_revb_1ghz,bench_cycles_per_token,4096
+partition_revb_1ghz,bench_lanes,2
+partition_revb_1ghz,cell_area_um2,5602.15
+partition_revb_1ghz,core_area_um2,34384.4
+partition_revb_1ghz,die_area_um2,35193.9
+partition_revb_1ghz,excepted_endpoints,17
+partition_revb_1ghz,exceptions,3
+partition_revb_1ghz,hold_slack_ns,0.00076
+partition_revb_1ghz,max_delays_ns,0.75
+partition_revb_1ghz,period_ns,1
+partition_revb_1ghz,power_mw,107.146
+partition_revb_1ghz,setup_slack_ns,0.044824
+partition_revb_1ghz,synth_cells,28779
+partition_revb_1ghz,timed_endpoints,33524
+partition_revb_1ghz,wire_length_um,355977
 slice,bench_cycles_per_token,4096
 slice,bench_lanes,2
 slice,cell_area_um2,6518.02
@@ -95,3 +110,20 @@ slice_revb,setup_slack_ns,0.076667
 slice_revb,synth_cells,25835
 slice_revb,timed_endpoints,37135
 slice_revb,wire_length_um,489948
+slice_revb_1ghz,bench_cycles_per_token,4096
+slice_revb_1ghz,bench_lanes,2
+slice_revb_1ghz,cell_area_um2,6494.14
+slice_revb_1ghz,core_area_um2,334889
+slice_revb_1ghz,die_area_um2,340000
+slice_revb_1ghz,die_aspect,2.125
+slice_revb_1ghz,excepted_endpoints,360
+slice_revb_1ghz,exceptions,14
+slice_revb_1ghz,hold_slack_ns,0.012841
+slice_revb_1ghz,lane_cycles_per_token,8192
+slice_revb_1ghz,max_delays_ns,11
+slice_revb_1ghz,period_ns,1
+slice_revb_1ghz,power_mw,864.692
+slice_revb_1ghz,setup_slack_ns,0.004605
+slice_revb_1ghz,synth_cells,26349
+slice_revb_1ghz,timed_endpoints,37135
+slice_revb_1ghz,wire_length_um,540612

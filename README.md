@@ -11,44 +11,48 @@ of one hardened partition and the spine logic between them.
 
 ## Targets and results
 
-Every column comes from the release run of 1.1: `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone at commit fd3838c (tag v1.1),
-which built both levels and both revisions at 850 MHz and both levels of the
-1.0 GHz grade from nothing, ran `signoff run --release` on the six
-configurations (partition, slice, partition_revb, slice_revb,
-partition_1ghz, slice_1ghz) one after the other, then `make checks`, `make
-base-layers` and `make checks-1ghz`; `make handoff` ran on the same build.
-All six ended SIGNOFF PASS. Its record is "Release run of 1.1" in `runs/`.
-The release build's DEF files equal byte for byte those of release 1.0
-(routes partition-route-5 and slice-route-11, revision B's layout
-partition-revb-2) and those of the grade's signed-off routes
-(partition-1ghz-route-3 and slice-1ghz-route-11), and the 850 MHz figures
-equal those of release 1.0's own release run (at commit 64daf1e, "Release
-run of 1.0"). Pictures of the routed levels are in `doc/images/`.
+The columns of both revisions at 850 MHz and of revision A at 1.0 GHz come
+from the release run of 1.1:
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone at commit fd3838c
+(tag v1.1), which built both levels and both revisions at 850 MHz and both
+levels of the 1.0 GHz grade from nothing and ended SIGNOFF PASS in all six of
+its configurations; its record is "Release run of 1.1" in `runs/`. Its DEF
+files equal byte for byte those of release 1.0 (routes partition-route-5 and
+slice-route-11, revision B's layout partition-revb-2) and those of the
+grade's signed-off routes (partition-1ghz-route-3 and slice-1ghz-route-11),
+and `make check-release-defs` holds every later build to them.
 
-| Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz grade | Run |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | release run of 1.1 |
-| Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +4.6 ps, hold +12.8 ps. Flat slice: setup +17.8 ps at SS, hold +8.3 ps at FF | sign-off slack; `make check-flat-timing` |
-| Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,729 ps at SS | the same | met at both levels; flat shift setup +4,566 ps at SS | the same runs |
-| Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | sign-off sdc |
-| Token and result streams | 590 ps input, 530 ps output delay | constrained as specified and met | the same | constrained as specified and met | sign-off slack |
-| Register ring | 4.0 ns input and output delay | constrained as specified and met | the same | the same | sign-off slack |
-| Clock insertion delay | at most 590 ps | 517 to 566 ps in func, 518 to 577 ps in shift, at SS | the tree is frozen: no change | 505 to 559 ps in func, 493 to 558 ps in shift, at SS | `make check-clock-tree`; sign-off frozen |
-| Clock skew | at most 100 ps | 49.5 ps in func and 59.1 ps in shift at SS | no change | 54.1 ps in func and 64.7 ps in shift at SS | `make check-clock-tree`; sign-off clocks |
-| SLVT cells | at most 25% | partition 3.0%, slice 6.8%, flat 3.5% | no cell added | partition 5.5%, slice 11.0%, flat 6.3% | `make check-slvt` |
-| Size as placed | about 204,000 cells and 96 SRAM macros | macros 12 a partition, 96 flat. Cells at synthesis, placed and routed: partition 29,171, 32,738, 34,731; slice top 25,835, 31,177, 41,414; flat 259,203, 293,081, 319,262 | the same, with 21 spares in use | partition 28,752, 32,556, 34,637; slice top 26,349, 32,397, 41,463; flat 256,365, 292,845, 318,559 | `make cell-census` |
-| Slice outline | about 2:1 | 850 x 400 um, 2.125:1, 340,000 um² | the same | the same | sign-off goals |
-| Channels between partitions | at most 12 um | 10 um | the same | the same | slice-route-11 |
-| Partition | 52% utilisation, ports on the spine edge | 199.92 x 176.04 um (35,194 um²), 52.0% routed, every signal pin on the bottom edge | the same, pins frozen | the same outline and pins, 52.1% routed | sign-off goals and size; `make floorplan-check` |
-| Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | the same | the same | sign-off routing |
-| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.25% VDD, 0.24% VSS. Slice 1.43% VDD, 1.69% VSS | sign-off ir; `make ir-layers` |
-| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.83% and 17.6 um, slice 3.00% and 21.2 um | 21 of the partition's 1,456 spares in use, 2.81% free | partition 2.98% and 17.9 um, slice 3.13% and 20.8 um | `make check-spares`, `make handoff` |
-| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | sign-off drc and lvs |
-| Scan | every chain shifts | every chain of both levels shifts its length | chains unchanged (frozen) | every chain of both levels shifts its length | `make check-scan` |
-| Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | sign-off mutants |
-| Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | the same | the same, at 1.0 GHz | bench run workload, `make bench-lanes4` |
-| Revision B changes | at most 30 gates a change, no change below M1 | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | not applied at the grade | partition-revb-2, `make base-layers` |
+The column of the grade's revision B comes from the whole sign-off runs
+partition-revb-1ghz-signoff-1 and slice-revb-1ghz-signoff-1 with `--record`,
+`make checks-revb-1ghz` and `make base-layers-speed-1ghz`, all on the layout
+revb-1ghz-layout-1, whose partition DEF the change scripts of this commit
+give again byte for byte; the run record "Revision B of the 1.0 GHz grade" in
+`runs/` gives them. Pictures of the routed levels are
+in `doc/images/`.
+
+| Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz, revision A | 1.0 GHz, revision B | Run |
+|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | release run of 1.1; for the grade's revision B, partition-revb-1ghz-signoff-1 and slice-revb-1ghz-signoff-1 |
+| Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +4.6 ps, hold +12.8 ps. Flat slice: setup +17.8 ps at SS, hold +8.3 ps at FF | partition: setup +44.8 ps, hold +0.8 ps. Slice: setup +4.6 ps, hold +12.8 ps. Flat slice: setup +17.8 ps at SS, hold +8.4 ps at FF | sign-off slack; `make check-flat-timing` |
+| Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,729 ps at SS | the same | met at both levels; flat shift setup +4,566 ps at SS | met at both levels; flat shift setup +4,566 ps at SS | the same runs |
+| Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | the same files | sign-off sdc |
+| Token and result streams | 590 ps input, 530 ps output delay | constrained as specified and met | the same | constrained as specified and met | constrained as specified and met | sign-off slack |
+| Register ring | 4.0 ns input and output delay | constrained as specified and met | the same | the same | the same | sign-off slack |
+| Clock insertion delay | at most 590 ps | 517 to 566 ps in func, 518 to 577 ps in shift, at SS | the tree is frozen: no change | 505 to 559 ps in func, 493 to 558 ps in shift, at SS | the tree is frozen: no change | `make check-clock-tree`; sign-off frozen |
+| Clock skew | at most 100 ps | 49.5 ps in func and 59.1 ps in shift at SS | no change | 54.1 ps in func and 64.7 ps in shift at SS | no change | `make check-clock-tree`; sign-off clocks |
+| SLVT cells | at most 25% | partition 3.0%, slice 6.8%, flat 3.5% | no cell added | partition 5.5%, slice 11.0%, flat 6.3% | no cell added | `make check-slvt` |
+| Size as placed | about 204,000 cells and 96 SRAM macros | macros 12 a partition, 96 flat. Cells at synthesis, placed and routed: partition 29,171, 32,738, 34,731; slice top 25,835, 31,177, 41,414; flat 259,203, 293,081, 319,262 | the same, with 21 spares in use | partition 28,752, 32,556, 34,637; slice top 26,349, 32,397, 41,463; flat 256,365, 292,845, 318,559 | the same, with 21 spares in use | `make cell-census` |
+| Slice outline | about 2:1 | 850 x 400 um, 2.125:1, 340,000 um² | the same | the same | the same | sign-off goals |
+| Channels between partitions | at most 12 um | 10 um | the same | the same | the same | slice-route-11 |
+| Partition | 52% utilisation, ports on the spine edge | 199.92 x 176.04 um (35,194 um²), 52.0% routed, every signal pin on the bottom edge | the same, pins frozen | the same outline and pins, 52.1% routed | the same, pins frozen | sign-off goals and size; `make floorplan-check` |
+| Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | the same | the same | the same | sign-off routing |
+| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.25% VDD, 0.24% VSS. Slice 1.43% VDD, 1.69% VSS | partition 0.25% VDD, 0.24% VSS. Slice 1.43% VDD, 1.69% VSS | sign-off ir; `make ir-layers` |
+| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.83% and 17.6 um, slice 3.00% and 21.2 um | 21 of the partition's 1,456 spares in use, 2.81% free | partition 2.98% and 17.9 um, slice 3.13% and 20.8 um | 21 of the partition's 1,540 spares in use, 2.95% free | `make check-spares`, `make handoff` |
+| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | sign-off drc and lvs |
+| Scan | every chain shifts | every chain of both levels shifts its length | chains unchanged (frozen) | every chain of both levels shifts its length | every chain of both levels shifts its length | `make check-scan` |
+| Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | partition 29/30 and 18/20, slice 27/30 and 18/20 | sign-off mutants |
+| Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | the same | the same, at 1.0 GHz | the same, at 1.0 GHz | bench run workload, `make bench-lanes4` |
+| Revision B changes | at most 30 gates a change, no change below M1 | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or the slice | partition-revb-2 and revb-1ghz-layout-1, `make base-layers` |
 
 The size row comes from `make cell-census` on builds whose DEF files are
 those of the release build; its routed counts equal those that the release
@@ -78,21 +82,30 @@ make ci
 This is what CI runs. It checks the reference model, runs the testbench
 under sign-off at both levels, synthesizes both levels, runs the four-state
 simulation after reset, takes the partition through global placement,
-proves its netlist equal to the RTL and checks the floorplan. It also runs the lock and design
-checks of the grade's two configurations. It ends with a line that counts the steps passed
-and failed.
+proves its netlist equal to the RTL and checks the floorplan. It also judges
+the lock and the design descriptions of the grade's four configurations. It
+ends with a line that counts the steps passed and failed.
 
 Outside CI, `make signoff` builds both levels and both revisions at 850 MHz
-and both levels of the 1.0 GHz grade from a clean checkout to GDS, runs
-sign-off on the six configurations with `--record`, then the project checks
-of both builds and the base-layer comparison; at `SIGNOFF_CORES=11` it takes
-about four hours. Any target runs at the grade as `TARGET-1ghz` (for example
-`make build-slice-1ghz checks-1ghz`), into build folders of its own. The release run is `make signoff
-SIGNOFF_FLAGS=--release`, which compares each configuration's figures with
-`runs/signoff.csv` instead of writing them. `make handoff` then builds the
-hand-off views of both revisions into `build/handoff/` and those of the grade
-into `build/handoff-1ghz/`. Build outputs go
-under `build/` and are not committed.
+and at the 1.0 GHz grade from a clean checkout to GDS, runs sign-off on the
+eight configurations (partition, slice, partition_revb, slice_revb,
+partition_1ghz, slice_1ghz, partition_revb_1ghz, slice_revb_1ghz) with
+`--record`, and beside them the project checks of both revisions of both
+builds, both base-layer comparisons and `make check-release-defs`.
+`scripts/signoff_all.sh` sets the order: the builds of the two speeds side by
+side on their pinned thread counts, then the sign-off runs one at a time,
+each slice after its own partition, on all cores but one, and the checks on
+that one. Each step writes its log, a timeline and the memory in use into
+`build/signoff-logs/`, and the verdicts are printed at the end in a fixed
+order. Any target runs at the grade as `TARGET-1ghz` (for example `make
+build-slice-1ghz checks-revb-1ghz`), into build folders of its own. The
+release run is `make signoff SIGNOFF_FLAGS=--release` in a clone that has the
+lock beside it: it compares each configuration's figures with
+`runs/signoff.csv` instead of writing them, and stops at once if the lock
+check would not be judged. `make handoff` then builds the hand-off views of
+both revisions into `build/handoff/` and those of the grade into
+`build/handoff-1ghz/`. Build outputs go under `build/` and are not
+committed.
 
 ## Repository
 
@@ -116,31 +129,39 @@ under `build/` and are not committed.
 Release 1.1 is made at commit fd3838c (tag v1.1). Its release run (`make
 signoff SIGNOFF_FLAGS=--release` in a fresh clone, recorded as "Release run
 of 1.1" in `runs/`, 15,375 s) built everything from nothing and ended
-SIGNOFF PASS in all six configurations:
+SIGNOFF PASS in all six of its configurations: both revisions of both levels
+at 850 MHz, with release 1.0's DEF files and figures, and revision A of both
+levels at 1.0 GHz. Every project check passed on that build, for both speeds,
+and `make handoff` built every hand-off view from it.
 
-* at 850 MHz, revision A's partition and slice and revision B's partition
-  and slice, as in release 1.0 (tag v1.0, commit 64daf1e, whose own release
-  run is "Release run of 1.0"), with the same DEF files byte for byte and
-  the same figures;
-* at 1.0 GHz, the grade's partition and slice (revision A).
+Release 1.2 adds revision B of the 1.0 GHz grade. Its two changes are made by
+revision B's change scripts on the grade's routed partition, which needed no
+change to serve it (the rounding script now also prints the registers that
+it reads): 16
+spare gates for the rounding and 5 for the flag, no cell moved, the clock
+tree frozen, no shape changed below M1 at either level. Both of its
+configurations ended SIGNOFF PASS in whole runs with `--record`
+(partition-revb-1ghz-signoff-1 and slice-revb-1ghz-signoff-1), the routed
+partition is proved equal to the patched RTL by sign-off's equiv and rtl
+checks and by the project's two-step proof, the patched bench passes at
+1.0 ns, and every project check passed on the grade's revision B build. The
+design review's rows R4-6 and R4-11 are closed, and `signoff/pending` holds
+no row.
 
-Every project check passed on that build, for both speeds: flat timing in
-both modes at SS and FF, clock insertion and skew, spares, SLVT, scan shift
-through every chain, the four-state run, and the base-layer comparison of
-the two revisions at both levels. `make handoff` built every hand-off view
-of both revisions at 850 MHz and of the grade from the same build.
-`signoff/pending` holds no row.
+The release run of 1.2, `make signoff SIGNOFF_FLAGS=--release` over all
+eight configurations in a fresh clone beside the lock, is made at this
+commit; release 1.2 is made only once its record stands in `runs/`, with the
+run's measured length.
 
-The release run's first two sign-off runs (partition and slice at 850 MHz)
-found no lock folder beside the clone and gave the lock check as not
-applicable; the four later runs judged the lock and passed it, and `signoff
-lock` in the clone passed after the run. The run record says so.
-
-Weaknesses at the grade, though it is signed off: the slice keeps 0.1 mV of its 11.9 mV
-drop share on VSS (1.69% against 1.7%), and its setup slack at SS is 4.6 ps
-on the partitions' views and 17.8 ps flat. Revision B's scripts have not
-been run on the grade's database; the grade's spares are 2.98% in the
-partition and 3.13% at the slice, with every cell within 21 um of one.
+Weaknesses at the grade: the slice keeps 0.1 mV of its 11.9 mV drop share on
+VSS (1.69% against 1.7%), and its setup slack at SS is 4.6 ps on the
+partitions' views and 17.8 ps flat, in both revisions. In revision B the
+flag's clear, which reads `rst_n` at the partition's pin, keeps +0.76 ps of
+hold at FF with the port's minimum input delay at 0 ps (every flat hold path
+keeps at least 8.4 ps), and the change scripts' own timing reports undercount
+the spare gates' delays, so sign-off's figures are the ones given. The
+grade's spares are 2.98% in the partition (2.95% free after revision B) and
+3.13% at the slice, with every cell within 21 um of one.
 
 The grade closed in rounds recorded in `runs/` ("Partition at 1.0 GHz",
 "Slice at 1.0 GHz" and "Slice drop at 1.0 GHz by layer"): clock buffers kept
@@ -157,12 +178,13 @@ its netlist had been synthesized against the partition's view from before the
 reshape, so it cannot be rebuilt from the repository (the run record "Slice
 route 11: the slice rebuilt from a clean checkout" in `runs/`).
 
-Revision B is built by its two scripts on revision A's routed partition
-with 16 and 5 spare gates, proved equal to the patched RTL by sign-off's
-equiv and rtl checks, and its GDS matches revision A's below M1 at both
-levels. The project's own equivalence run of the revision B netlist directly
-against the patched RTL does not decide within its 20 minutes; it proves in
-two steps through the patched RTL's synthesis (`make equiv-partition-revb`).
+Revision B is built by its two scripts on revision A's routed partition at
+either speed with 16 and 5 spare gates, proved equal to the patched RTL by
+sign-off's equiv and rtl checks, and its GDS matches revision A's below M1 at
+both levels. The project's own equivalence run of a revision B netlist
+directly against the patched RTL does not decide within its 20 minutes; it
+proves in two steps through the patched RTL's synthesis (`make
+equiv-partition-revb`, and `equiv-partition-revb-1ghz` at the grade).
 
 What sign-off leaves out or estimates is stated in its notes and in the
 known limits of `doc/release.rst`: the state banks and token buffers are kit
