@@ -13,9 +13,9 @@ defined in :doc:`interface`.
 Both revisions are signed off at both levels at 850 MHz and at 1.0 GHz. The
 release run of 1.1 ended SIGNOFF PASS in its six sign-off configurations
 (the run record "Release run of 1.1" in ``runs/``), as the release run of 1.0
-had in its four ("Release run of 1.0"), and the grade's revision B ended
-SIGNOFF PASS in whole runs of its two configurations (the run record
-"Revision B of the 1.0 GHz grade"); the release run of 1.2 takes all eight.
+had in its four ("Release run of 1.0"), and the release run of 1.2 ended SIGNOFF
+PASS in all eight, the grade's revision B among them ("Release run of 1.2"
+and "Revision B of the 1.0 GHz grade").
 The known limits of the views stand in :doc:`release`.
 
 Hand-off views

@@ -42,13 +42,17 @@ What it adds
 Results of the grade's revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the whole sign-off runs partition-revb-1ghz-signoff-1
-and slice-revb-1ghz-signoff-1 (``--record``), ``make checks-revb-1ghz``,
-``make base-layers-speed-1ghz`` and ``make handoff-B-1ghz`` on the layout
-revb-1ghz-layout-1 (the run record "Revision B of the 1.0 GHz grade" in
-``runs/``).The release run of
-1.2 is made at this commit, and its record in ``runs/`` gives the figures
-again once it ends.
+These figures come from the release run of 1.2: ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone beside the lock at commit cbd4585
+(tag v1.2), recorded as "Release run of 1.2" in ``runs/``. It built all
+eight configurations from nothing, and each ended SIGNOFF PASS with
+``"release": true`` and the lock judged, in 13,663 s (3.8 hours); every
+project check of both revisions of both builds and both base-layer
+comparisons passed beside the sign-off runs, and the DEF files of release
+1.1's six configurations came out unchanged. The grade's revision B layout
+is that of the whole runs partition-revb-1ghz-signoff-1 and
+slice-revb-1ghz-signoff-1, and the hand-off, the rounding path and the
+equivalence come from the run record "Revision B of the 1.0 GHz grade".
 
 ============================== =============================== ==================================
 Target                         Specification                   1.0 GHz grade, revision B

@@ -107,3 +107,13 @@ handoff-B-1ghz-1,2026-12-26,both,handoff,,,,,,,,make handoff-B-1ghz: every view 
 handoff-B-1ghz-2,2026-12-26,both,handoff,0.018,0.000,0.008,,,,,make handoff-B-1ghz: passed in 966 s; change scripts and both equivalence verdicts in the hand-off; partition 21 of 1540 spares in use; slice VSS drop 1.589% in the hand-off's own analysis
 checks-revb-1,2026-12-26,both,checks,0.049,0.000,0.009,,,,,make checks-revb at 850 MHz on revision B of the build (the target new here): flat func SS +49.4 ps and FF hold +8.9 ps; insertion 516.5 to 566.0 ps; spares; SLVT; scan; four-state run of the patched RTL: all pass (22 min)
 slice-revb-1ghz-signoff-1,2026-12-26,slice,signoff,0.005,0.000,0.013,,0,6494.1,,whole sign-off of the grade's slice streamed with revb-1ghz-layout-1 with --record (-j 11; 50 min): SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; 864.7 mW; DRC pass on 680 windows; levels pass on partition_revb_1ghz's run; frozen ports and clock tree
+handoff-B-3,2026-12-26,both,handoff,,,,,,,,make handoff-B at 850 MHz with the new changes step: passed in 1037 s; change scripts and both equivalence verdicts (2 of 2 EQUIVALENT) in build/handoff/B
+release-1-2-partition,2026-12-26,partition,release,0.054,0.000,0.009,,0,5571.7,52.0,release run of 1.2 at cbd4585 (signoff run --release; -j 14): SIGNOFF PASS; lock pass; record 17 in bounds; DEF as release 1.1 (make check-release-defs)
+release-1-2-slice,2026-12-26,slice,release,0.077,0.000,0.014,,0,6518.0,,release run of 1.2 at cbd4585: SIGNOFF PASS; lock pass; IR 1.31% VDD and 1.55% VSS; DRC pass on 680 windows; levels pass on partition's run
+release-1-2-partition_revb,2026-12-26,partition,release,0.026,0.000,0.009,,0,5571.7,52.0,release run of 1.2 at cbd4585: SIGNOFF PASS; lock pass; frozen against revision A with no change
+release-1-2-slice_revb,2026-12-26,slice,release,0.077,0.000,0.014,,0,6518.0,,release run of 1.2 at cbd4585: SIGNOFF PASS; lock pass; levels pass on partition_revb's run
+release-1-2-partition_1ghz,2026-12-26,partition,release,0.044,0.000,0.010,,0,5602.1,52.1,release run of 1.2 at cbd4585 at 1.0 ns: SIGNOFF PASS; lock pass; IR 0.25% VDD and 0.24% VSS; 107.1 mW
+release-1-2-slice_1ghz,2026-12-26,slice,release,0.005,0.000,0.013,,0,6494.1,,release run of 1.2 at cbd4585 at 1.0 ns: SIGNOFF PASS; lock pass; IR 1.43% VDD and 1.69% VSS; 864.7 mW; DRC pass on 680 windows
+release-1-2-partition_revb_1ghz,2026-12-26,partition,release,0.045,0.000,0.001,,0,5602.1,52.1,release run of 1.2 at cbd4585 at 1.0 ns: SIGNOFF PASS; lock pass; frozen against the grade's revision A with no change; hold +0.76 ps (the flag's clear)
+release-1-2-slice_revb_1ghz,2026-12-26,slice,release,0.005,0.000,0.013,,0,6494.1,,release run of 1.2 at cbd4585 at 1.0 ns: SIGNOFF PASS; lock pass; IR 1.43% VDD and 1.69% VSS; DRC pass on 680 windows; levels pass on partition_revb_1ghz's run
+release-1-2-make-signoff,2026-12-26,both,release,,,,,,,,make signoff SIGNOFF_FLAGS=--release at cbd4585: 13663 s (3.8 h) on 15 cores; builds of both speeds side by side 724 s; 8 sign-off runs one at a time on 14 threads; every check and both base-layer comparisons on the 15th core; check-release-defs pass; peak memory 34.7 GB; failed none

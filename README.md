@@ -11,28 +11,26 @@ of one hardened partition and the spine logic between them.
 
 ## Targets and results
 
-The columns of both revisions at 850 MHz and of revision A at 1.0 GHz come
-from the release run of 1.1:
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone at commit fd3838c
-(tag v1.1), which built both levels and both revisions at 850 MHz and both
-levels of the 1.0 GHz grade from nothing and ended SIGNOFF PASS in all six of
-its configurations; its record is "Release run of 1.1" in `runs/`. Its DEF
-files equal byte for byte those of release 1.0 (routes partition-route-5 and
-slice-route-11, revision B's layout partition-revb-2) and those of the
-grade's signed-off routes (partition-1ghz-route-3 and slice-1ghz-route-11),
-and `make check-release-defs` holds every later build to them.
-
-The column of the grade's revision B comes from the whole sign-off runs
-partition-revb-1ghz-signoff-1 and slice-revb-1ghz-signoff-1 with `--record`,
-`make checks-revb-1ghz` and `make base-layers-speed-1ghz`, all on the layout
-revb-1ghz-layout-1, whose partition DEF the change scripts of this commit
-give again byte for byte; the run record "Revision B of the 1.0 GHz grade" in
-`runs/` gives them. Pictures of the routed levels are
-in `doc/images/`.
+Every column comes from the release run of 1.2: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone beside the lock at commit cbd4585
+(tag v1.2), which built both levels and both revisions at 850 MHz and at the
+1.0 GHz grade from nothing, ran `signoff run --release` on the eight
+configurations (partition, slice, partition_revb, slice_revb,
+partition_1ghz, slice_1ghz, partition_revb_1ghz, slice_revb_1ghz), and beside
+them every project check of both revisions of both builds and both
+base-layer comparisons. All eight ended SIGNOFF PASS, each judging the lock,
+in 13,663 s (3.8 hours). Its record is "Release run of 1.2" in `runs/`.
+The DEF files of release 1.1's six configurations equal that release's byte
+for byte (`make check-release-defs`), so the columns of both revisions at
+850 MHz and of revision A at 1.0 GHz repeat the figures of release 1.1; the
+grade's revision B layout is revb-1ghz-layout-1, whose whole runs are
+partition-revb-1ghz-signoff-1 and slice-revb-1ghz-signoff-1 (the run record
+"Revision B of the 1.0 GHz grade"). Pictures of the routed levels are in
+`doc/images/`.
 
 | Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz, revision A | 1.0 GHz, revision B | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | release run of 1.1; for the grade's revision B, partition-revb-1ghz-signoff-1 and slice-revb-1ghz-signoff-1 |
+| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | release run of 1.2 |
 | Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +76.7 ps, hold +13.7 ps. Flat slice: setup +49.4 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +4.6 ps, hold +12.8 ps. Flat slice: setup +17.8 ps at SS, hold +8.3 ps at FF | partition: setup +44.8 ps, hold +0.8 ps. Slice: setup +4.6 ps, hold +12.8 ps. Flat slice: setup +17.8 ps at SS, hold +8.4 ps at FF | sign-off slack; `make check-flat-timing` |
 | Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,729 ps at SS | the same | met at both levels; flat shift setup +4,566 ps at SS | met at both levels; flat shift setup +4,566 ps at SS | the same runs |
 | Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | the same files | sign-off sdc |
@@ -99,7 +97,8 @@ that one. Each step writes its log, a timeline and the memory in use into
 `build/signoff-logs/`, and the verdicts are printed at the end in a fixed
 order. Any target runs at the grade as `TARGET-1ghz` (for example `make
 build-slice-1ghz checks-revb-1ghz`), into build folders of its own. The
-release run is `make signoff SIGNOFF_FLAGS=--release` in a clone that has the
+release run of 1.2 took 13,663 s (3.8 hours) on this machine's 15 cores
+and 48 GB, with at most 34.7 GB in use. The release run is `make signoff SIGNOFF_FLAGS=--release` in a clone that has the
 lock beside it: it compares each configuration's figures with
 `runs/signoff.csv` instead of writing them, and stops at once if the lock
 check would not be judged. `make handoff` then builds the hand-off views of
@@ -126,32 +125,25 @@ committed.
 
 ## Status
 
-Release 1.1 is made at commit fd3838c (tag v1.1). Its release run (`make
-signoff SIGNOFF_FLAGS=--release` in a fresh clone, recorded as "Release run
-of 1.1" in `runs/`, 15,375 s) built everything from nothing and ended
-SIGNOFF PASS in all six of its configurations: both revisions of both levels
-at 850 MHz, with release 1.0's DEF files and figures, and revision A of both
-levels at 1.0 GHz. Every project check passed on that build, for both speeds,
-and `make handoff` built every hand-off view from it.
+Release 1.2 is made at commit cbd4585 (tag v1.2). Its release run (`make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone beside the lock, recorded
+as "Release run of 1.2" in `runs/`, 13,663 s) built everything from nothing
+and ended SIGNOFF PASS in all eight configurations, each of which judged the
+lock and passed it: both revisions of both levels at 850 MHz and at the
+1.0 GHz grade. Every project check passed on both revisions of both builds,
+both base-layer comparisons found no shape that differs below M1, and the
+DEF files of release 1.1's six configurations are unchanged. `signoff/pending`
+holds no row.
 
-Release 1.2 adds revision B of the 1.0 GHz grade. Its two changes are made by
-revision B's change scripts on the grade's routed partition, which needed no
-change to serve it (the rounding script now also prints the registers that
-it reads): 16
-spare gates for the rounding and 5 for the flag, no cell moved, the clock
-tree frozen, no shape changed below M1 at either level. Both of its
-configurations ended SIGNOFF PASS in whole runs with `--record`
-(partition-revb-1ghz-signoff-1 and slice-revb-1ghz-signoff-1), the routed
-partition is proved equal to the patched RTL by sign-off's equiv and rtl
-checks and by the project's two-step proof, the patched bench passes at
-1.0 ns, and every project check passed on the grade's revision B build. The
-design review's rows R4-6 and R4-11 are closed, and `signoff/pending` holds
-no row.
-
-The release run of 1.2, `make signoff SIGNOFF_FLAGS=--release` over all
-eight configurations in a fresh clone beside the lock, is made at this
-commit; release 1.2 is made only once its record stands in `runs/`, with the
-run's measured length.
+Release 1.2 adds revision B of the 1.0 GHz grade to release 1.1 (tag v1.1,
+commit fd3838c). Its two changes are made by revision B's change scripts on
+the grade's routed partition, which needed no change to serve it (the
+rounding script now also prints the registers that it reads): 16 spare gates
+for the rounding and 5 for the flag, no cell moved, the clock tree frozen, no
+shape changed below M1 at either level. The routed partition is proved equal
+to the patched RTL by sign-off's equiv and rtl checks and by the project's
+two-step proof, the patched bench passes at 1.0 ns, and the design review's
+rows R4-6 and R4-11 are closed.
 
 Weaknesses at the grade: the slice keeps 0.1 mV of its 11.9 mV drop share on
 VSS (1.69% against 1.7%), and its setup slack at SS is 4.6 ps on the
