@@ -5,15 +5,20 @@ EQUIV_WALL_S ?= 1200
 
 # The last netlist of the partition flow, scan stitched, written from the
 # database that the placed DEF comes from
-PARTITION_PLACED_DB ?= build/layout/partition/results/asap7/partition/base/3_6_place_repair_timing.odb
-PARTITION_PLACED_NETLIST := build/equiv/partition_placed.v
+# A build gives its own folders (the derivative: EQUIV_HOME=build/equiv-lanes4),
+# and EQUIV_NAME keeps proofs of other netlists apart.
+EQUIV_HOME ?= build/equiv
+EQUIV_NAME ?= partition
+PLACED_HOME ?= $(CURDIR)/build
+PARTITION_PLACED_DB ?= $(or $(LAYOUT_HOME),build/layout)/partition/results/asap7/partition/base/3_6_place_repair_timing.odb
+PARTITION_PLACED_NETLIST := $(EQUIV_HOME)/partition_placed.v
 EQUIV_NETLIST ?= $(PARTITION_PLACED_NETLIST)
 
 # The reference reads past the end of two short arrays, which gives x there,
 # so an x of the golden may take any value (golden_x: dont_care).
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below.
-EQUIV_DIR = $(realpath build)/equiv/partition
+EQUIV_DIR = $(realpath build)/$(patsubst build/%,%,$(EQUIV_HOME))/$(EQUIV_NAME)
 EQUIV_CELL_LIBS = $(foreach flavour,LVT SLVT,\
 	$(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
@@ -27,14 +32,14 @@ space := $(empty) $(empty)
 
 .PHONY: equiv-partition
 
-$(PARTITION_PLACED_NETLIST): build/partition/placed.def
+$(PARTITION_PLACED_NETLIST): $(PLACED_HOME)/partition/placed.def
 	mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $(PARTITION_PLACED_DB) $@ > $(@D)/write_netlist.tcl
 	laypnr -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || (tail -5 $(@D)/write_netlist.log; exit 1)
 
 equiv-partition: $(EQUIV_NETLIST) $(PARTITION_NETLIST)
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL of dre_partition"
-	mkdir -p build/equiv/partition && rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
+	mkdir -p $(EQUIV_HOME)/$(EQUIV_NAME) && rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top dre_partition $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| (tail -20 $(EQUIV_DIR)/ref.log; exit 1)

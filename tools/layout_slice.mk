@@ -34,11 +34,15 @@ place-slice: floorplan-slice
 	grep FIGURE $(LAYOUT_HOME)/slice/logs/asap7/slice/base/3_6_place_repair_timing.log
 
 # Bump feed points for the slice's IR analysis
+# The four-lane derivative gives its 40 um period and a file of its own.
+BUMP_PERIOD_UM ?= 50
+POWER_SOURCES  ?= flow/slice/power_sources.toml
+
 .PHONY: power-sources
 power-sources:
 	TECH_LEF=$(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef BUMP_DEF=$(PLACED_HOME)/slice/placed.def \
-	  BUMP_LEFS="$(PICTURE_CELLS) $(PARTITION_VIEWS)/dre_partition.lef" BUMP_TOML=flow/slice/power_sources.toml \
-	  openroad -exit flow/slice/bumps.tcl
+	  BUMP_LEFS="$(PICTURE_CELLS) $(PARTITION_VIEWS)/dre_partition.lef" BUMP_TOML=$(POWER_SOURCES) \
+	  BUMP_PERIOD_UM=$(BUMP_PERIOD_UM) openroad -exit flow/slice/bumps.tcl
 
 # Clock tree and routing of the slice, with the spine's skew budget. The
 # clock muxes stay single, because the ring tree is delayed at its mux. A
@@ -46,6 +50,13 @@ power-sources:
 # 25 ps earlier than the cells that the tree builder picks alone.
 SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40 -no_gate_clones \
   -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L
+
+# The four-lane derivative's spine tree takes the builder's own cells. With
+# the BUFx24 root and BUFx12f trunk its flat tree reached 606 ps at SS, and
+# without them 569 ps (flow/slice/lanes4.mk gives the rest of its tree).
+ifeq ($(DERIVATIVE),lanes4)
+SLICE_CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 40 -no_gate_clones
+endif
 
 .PHONY: cts-slice route-slice
 cts-slice: place-slice
