@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CORES ?= 4
 
-.PHONY: all model-check bench bench-lanes4 early early-partition early-slice check-partition check-slice check-sources \
+.PHONY: all model-check bench early early-partition early-slice check-partition check-slice check-sources \
 	mutants-partition mutants-slice flow-check floorplan-check ci signoff clean
 
 all: synth-partition synth-slice
@@ -32,18 +32,14 @@ include flow/slice/ir_layers.mk
 model-check:
 	python3 model/check.py
 
-bench:
+# The derivative's bench reads its own tree through a copy of the file list
+bench: $(RTL_FILES)
+ifeq ($(RTL_DIR),rtl)
 	tb/run.sh
-
-# Run the testbench at LANES = 4 from a copy of the RTL with only the package changed
-bench-lanes4:
-	rm -rf build/bench-lanes4
-	mkdir -p build/bench-lanes4
-	cp -r rtl build/bench-lanes4/rtl
-	sed -i -E 's/(localparam[^;]*\bLANES\b[^=]*=[[:space:]]*)[0-9]+/\14/' build/bench-lanes4/rtl/dre_pkg.sv
-	grep -E 'localparam[^;]*\bLANES\b' build/bench-lanes4/rtl/dre_pkg.sv
-	sed 's#^rtl/#build/bench-lanes4/rtl/#' tb/files.f > build/bench-lanes4/files.f
-	BENCH_BUILD=build/bench-lanes4/obj BENCH_FILES=build/bench-lanes4/files.f tb/run.sh
+else
+	sed 's#^rtl/#$(RTL_DIR)/#' tb/files.f > $(RTL_DIR)/../files.f
+	BENCH_FILES=$(RTL_DIR)/../files.f tb/run.sh
+endif
 
 # Sign-off of the sources: lock, design description and testbench
 check-partition:
@@ -70,6 +66,13 @@ lock-revb-1ghz:
 	signoff run -j $(SIGNOFF_CORES) signoff/partition_revb_1ghz.toml --only lock,design --out build/signoff/lock-partition_revb_1ghz
 	signoff run -j $(SIGNOFF_CORES) signoff/slice_revb_1ghz.toml --only lock,design --out build/signoff/lock-slice_revb_1ghz
 
+# The same for the four-lane derivative, whose design reads its own tree
+.PHONY: lock-lanes4
+lock-lanes4:
+	$(MAKE) --no-print-directory lanes-tree LANES=4
+	signoff run -j $(SIGNOFF_CORES) signoff/partition_lanes4.toml --only lock,design --out build/signoff/lock-partition_lanes4
+	signoff run -j $(SIGNOFF_CORES) signoff/slice_lanes4.toml --only lock,design --out build/signoff/lock-slice_lanes4
+
 mutants-partition:
 	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only mutants
 
@@ -86,20 +89,40 @@ early-partition: build/partition/placed.def
 early-slice: $(SLICE_NETLIST)
 	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --early $(SLICE_NETLIST)
 
-build/partition/placed.def:
+PLACED_DIR = $(patsubst $(CURDIR)/%,%,$(PLACED_HOME))
+
+$(PLACED_DIR)/partition/placed.def:
 	$(MAKE) place-partition
 
 # Placed partition against the flow's own reports
 flow-check: build/partition/placed.def
 	tools/flow_check.sh build/layout/partition
 
-floorplan-check: build/partition/placed.def
-	CHECK_LEVEL=partition CHECK_DEF=build/partition/placed.def openroad -exit -no_init scripts/check_floorplan.tcl
+floorplan-check: $(PLACED_DIR)/partition/placed.def
+	CHECK_LEVEL=partition CHECK_DEF=$(PLACED_DIR)/partition/placed.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The placed slice, on its partition's abstract and its bump period
+.PHONY: floorplan-check-slice
+floorplan-check-slice:
+	CHECK_LEVEL=slice CHECK_DEF=$(PLACED_DIR)/slice/placed.def CHECK_BUMP_PERIOD=$(BUMP_PERIOD_UM) \
+		CHECK_PARTITION_LEF=$(LAYOUT_DIR)/partition/views/dre_partition.lef \
+		openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The synthesized and the routed partition, each proved equal to the RTL
+.PHONY: equiv-partition-both
+equiv-partition-both:
+	$(MAKE) --no-print-directory equiv-partition EQUIV_NAME=synth EQUIV_NETLIST=$(PARTITION_NETLIST)
+	$(MAKE) --no-print-directory equiv-partition EQUIV_NAME=routed EQUIV_NETLIST=$(PARTITION_FINAL).v
+
+# Every project check of the derivative, with the floorplan of both levels
+.PHONY: checks-lanes4
+checks-lanes4:
+	$(MAKE) --no-print-directory checks $(LANES4) CHECKS="$(CHECKS) floorplan-check floorplan-check-slice"
 
 # Every landing runs these. A step that can't run counts as failed.
 CI_STEPS = model-check check-sources synth-partition check-incrementer sim-4state \
 	place-partition flow-check floorplan-check equiv-partition early-partition \
-	views-partition synth-slice early-slice lock-1ghz lock-revb-1ghz
+	views-partition synth-slice early-slice lock-1ghz lock-revb-1ghz lock-lanes4
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$SECONDS; \
@@ -151,6 +174,22 @@ GRADE_1GHZ = SPEED_GRADE=1ghz CORE_PERIOD_PS=1000 PERIOD_NS=1.0 \
 
 %-1ghz:
 	$(MAKE) --no-print-directory $* $(GRADE_1GHZ)
+
+# The four-lane derivative: the frozen RTL with the package's LANES at 4, at
+# 850 MHz, with its flow settings (flow/*/lanes4.mk) and build folders of its
+# own. Any target runs on it as TARGET-lanes4, for example make
+# bench-lanes4 build-partition-lanes4 checks-lanes4.
+LANES4 = LANES=4 DERIVATIVE=lanes4 \
+	SYNTH_DIR=build/synth-lanes4 LAYOUT_HOME=$(CURDIR)/build/layout-lanes4 CHECKS_DIR=build/checks-lanes4 \
+	PARTITION_VIEW=build/layout-lanes4/partition/views/dre_partition_slow.lib \
+	PARTITION_FINAL=build/layout-lanes4/partition/results/asap7/partition/base/6_final \
+	SLICE_FINAL=build/layout-lanes4/slice/results/asap7/slice/eco/6_final \
+	PLACED_HOME=$(CURDIR)/build/placed-lanes4 PICTURE_SUFFIX=_lanes4 BENCH_BUILD=build/bench-lanes4 \
+	EQUIV_HOME=build/equiv-lanes4 HANDOFF_HOME=$(CURDIR)/build/handoff-lanes4 \
+	BUMP_PERIOD_UM=40 POWER_SOURCES=flow/slice/power_sources_lanes4.toml
+
+%-lanes4:
+	$(MAKE) --no-print-directory $* $(LANES4)
 
 clean:
 	rm -rf build/synth build/sim build/equiv build/layout build/partition build/signoff

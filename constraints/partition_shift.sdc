@@ -43,6 +43,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# Minimum input delays by group
+# The four-lane derivative gives each input group the shortest spine-side
+# delay that its flat layout measured at FF, less a fifth, as pairs of port
+# pattern and picoseconds in PARTITION_MIN_INPUT_PS. Without them every
+# input took hold buffers for a spine side of 0. scan_in keeps 0, because the
+# slice joins scan_out[0] to scan_in[1] over a few microns.
+if {[info exists ::env(PARTITION_MIN_INPUT_PS)]} {
+    foreach {pattern delay} $::env(PARTITION_MIN_INPUT_PS) {
+        set_input_delay {*}$outside -min $delay [get_ports -filter "direction == input" $pattern]
+    }
+}
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

@@ -41,7 +41,7 @@ foreach vt {L R SL} {
 read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeregfile_64x64.lef
 if {$level eq "slice"} {
-  read_lef build/layout/partition/views/dre_partition.lef
+  read_lef [expr {[info exists ::env(CHECK_PARTITION_LEF)] ? $::env(CHECK_PARTITION_LEF) : "build/layout/partition/views/dre_partition.lef"}]
 }
 read_def $def
 
@@ -137,11 +137,12 @@ if {$level eq "partition"} {
 }
 
 if {$level eq "slice"} {
-  # Outline on the 50 um bump period
+  # Outline on the bump period, 50 um or the derivative's 40 um
+  set period [expr {[info exists ::env(CHECK_BUMP_PERIOD)] ? double($::env(CHECK_BUMP_PERIOD)) : 50.0}]
   set die_w [um [$die dx]]
   set die_h [um [$die dy]]
-  set outline_ok [expr {fmod($die_w, 50.0) < 0.001 && fmod($die_h, 50.0) < 0.001}]
-  item $outline_ok outline [format "%.2f x %.2f um (multiples of 50)" $die_w $die_h]
+  set outline_ok [expr {fmod($die_w, $period) < 0.001 && fmod($die_h, $period) < 0.001}]
+  item $outline_ok outline [format "%.2f x %.2f um (multiples of %.0f)" $die_w $die_h $period]
 
   # Partition p = 2h + half in column h, even p above the spine at R0
   set placed {}

@@ -63,10 +63,12 @@ checks-revb:
 		PARTITION_FINAL=$(REVB_CHECKS_HOME)/partition/results/asap7/partition/revb/6_final \
 		SLICE_FINAL=$(REVB_CHECKS_HOME)/slice/results/asap7/slice/revb/6_final
 
-# The DEF files of release 1.1's six configurations, against the sums of that
-# release run (runs/release-1-1.defs.sha256, copied from the run record
-# "Release run of 1.1"). A build that changed one of them fails.
-RELEASE_DEFS ?= runs/release-1-1.defs.sha256
+# The DEF files of release 1.2's eight configurations, against the sums of
+# that release run (runs/release-1-2.defs.sha256: release 1.1's six, which
+# the release run of 1.2 found unchanged, and the 1.0 GHz grade's revision B
+# partition and slice, whose sums begin 1103cacb and 734db030 in the run
+# record "Release run of 1.2"). A build that changed one of them fails.
+RELEASE_DEFS ?= runs/release-1-2.defs.sha256
 
 .PHONY: check-release-defs check-release-defs-demo
 check-release-defs:

@@ -27,15 +27,39 @@ def read_def(path):
     return masters, nets, pins
 
 
+def read_block_outputs(paths):
+    """Output pins of each hardened block, from its LEF."""
+    outputs = collections.defaultdict(set)
+    for path in paths:
+        print(f"hold buffers: reading {path}")
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and words[1] == "OUTPUT" and macro and pin:
+                outputs[macro].add(pin)
+    return outputs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path", help="routed DEF of the level")
+    parser.add_argument("--block-lef", action="append", default=[],
+                        help="LEF of a hardened block in the level, for its pin directions")
     args = parser.parse_args()
     print(f"hold buffers: reading {args.def_path}")
     masters, nets, pins = read_def(args.def_path)
+    block_outputs = read_block_outputs(args.block_lef)
 
     def is_register(inst):
         return masters.get(inst, "").startswith(("SDFH", "DFF"))
+
+    def is_block_output(inst, pin):
+        return pin in block_outputs.get(masters.get(inst, ""), ())
 
     def is_buffer(inst):
         return inst.startswith("hold") or (re.match(r"(BUF|HB|INV)", masters.get(inst, ""))
@@ -51,12 +75,14 @@ def main():
         """Walk back through buffers to the port or cell that drives a net."""
         for _ in range(40):
             driver = next(((inst, pin) for inst, pin in nets.get(net, [])
-                           if inst == "PIN" or pin in OUTPUTS), None)
+                           if inst == "PIN" or pin in OUTPUTS or is_block_output(inst, pin)), None)
             if driver is None:
                 return "undriven"
             inst, pin = driver
             if inst == "PIN":
                 return "port " + re.sub(r"\[\d+\]", "", pin)
+            if is_block_output(inst, pin):
+                return masters[inst] + " " + re.sub(r"\[\d+\]", "", pin)
             if is_buffer(inst) and input_net(inst):
                 net = input_net(inst)
                 continue
@@ -78,8 +104,10 @@ def main():
             for inst, pin in nets.get(net, []):
                 if inst == "PIN":
                     found.add("port")
-                elif pin in OUTPUTS:
+                elif pin in OUTPUTS or is_block_output(inst, pin):
                     continue
+                elif masters.get(inst) in block_outputs:
+                    found.add(masters[inst] + " " + re.sub(r"\[\d+\]", "", pin))
                 elif is_buffer(inst):
                     stack.append(output(inst))
                 elif is_register(inst):

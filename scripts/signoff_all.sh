@@ -1,24 +1,10 @@
 #!/usr/bin/env bash
-# The whole flow and sign-off of both speeds and both revisions: eight
-# configurations, the project's checks of every build and both base-layer
-# comparisons. Called by `make signoff`.
-#
-# Order and threads
-# - The builds of the two speeds run side by side, each on its pinned thread
-#   counts (layout 4, synthesis 4), so that their DEF files stay the same.
-# - Then the sign-off runs go one at a time, each slice after its own
-#   partition, whose run its levels check reads. Each run takes the cores
-#   that the checks leave: SIGNOFF_TOTAL_CORES less SIGNOFF_CHECK_CORES.
-# - Beside them, on SIGNOFF_CHECK_CORES threads, the project's checks of
-#   each build, the base-layer comparisons and the comparison of the DEF
-#   files with release 1.1's.
-# Every step runs even after an earlier one failed, each writes its own log
-# in SIGNOFF_LOGS, and the verdicts are printed at the end in a fixed order.
-# The script fails if any step failed. A sign-off run passes only with
-# SIGNOFF PASS as its last line.
+# Whole flow and sign-off
 
 set -uo pipefail
 
+# Settings from make signoff
+# A sign-off run takes the cores that the checks leave.
 logs=${SIGNOFF_LOGS:-build/signoff-logs}
 flags=${SIGNOFF_FLAGS:-}
 record=${SIGNOFF_RECORD:-}
@@ -27,10 +13,16 @@ check_cores=${SIGNOFF_CHECK_CORES:-1}
 make_cmd=${MAKE:-make}
 signoff_cores=$((total_cores - check_cores))
 
+# Builds, configurations and checks, in the order that the verdicts are printed
+# Each slice's run follows its partition's, whose verdict its levels check
+# reads.
 builds_850=(build-partition build-slice revb-tree synth-partition-revb revb-layout)
 builds_1ghz=(build-partition-1ghz build-slice-1ghz revb-tree-1ghz synth-partition-revb-1ghz revb-layout-1ghz)
-configs=(partition slice partition_revb slice_revb partition_1ghz slice_1ghz partition_revb_1ghz slice_revb_1ghz)
-checks=(checks checks-revb base-layers-speed checks-1ghz checks-revb-1ghz base-layers-speed-1ghz check-release-defs)
+builds_lanes4=(build-partition-lanes4 build-slice-lanes4)
+configs=(partition slice partition_revb slice_revb partition_1ghz slice_1ghz partition_revb_1ghz slice_revb_1ghz
+  partition_lanes4 slice_lanes4)
+checks=(checks checks-revb base-layers-speed checks-1ghz checks-revb-1ghz base-layers-speed-1ghz checks-lanes4
+  check-release-defs)
 
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -39,13 +31,14 @@ start=$SECONDS
 echo "signoff: $(date -u '+%F %T') UTC, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)," \
   "$total_cores cores: sign-off runs on $signoff_cores, checks on $check_cores" | tee "$timeline"
 
-# Memory in use on the machine, every 10 s, for the record
+# Sample the memory in use every 10 s, for the record
 ( while true; do echo "$((SECONDS - start)) $(free -m | awk '/^Mem:/ {print $3}')"; sleep 10; done ) \
   > "$logs/memory.txt" 2>/dev/null &
 sampler=$!
 trap 'kill $sampler 2>/dev/null' EXIT
 
 # Run a make target into its own log and write its status
+# Every step runs even after an earlier one failed.
 make_step() {
   local target=$1; shift
   local began=$SECONDS status
@@ -56,7 +49,8 @@ make_step() {
   echo "$((began - start)) $((SECONDS - start)) $((SECONDS - began)) $target $(cat "$logs/$target.status")" >> "$timeline"
 }
 
-# A whole sign-off run of one configuration
+# Run one configuration's whole sign-off
+# It passes only with SIGNOFF PASS as its last line.
 signoff_step() {
   local config=$1
   local began=$SECONDS
@@ -69,8 +63,9 @@ signoff_step() {
   echo "$((began - start)) $((SECONDS - start)) $((SECONDS - began)) signoff/$config $(cat "$logs/$config.status")" >> "$timeline"
 }
 
-# A release run judges the lock in every configuration: stop at once if
-# the lock check has nothing to compare, before hours of runs
+# Stop a release run at once if the lock check has nothing to compare
+# A release run judges the lock in every configuration, and would fail only
+# after hours of runs.
 if [[ " $flags " == *" --release "* ]]; then
   signoff run -j 1 signoff/partition.toml --only lock --out build/signoff/lock-release > "$logs/lock.log" 2>&1
   if ! grep -q "^PASS  lock" "$logs/lock.log"; then
@@ -82,26 +77,33 @@ if [[ " $flags " == *" --release "* ]]; then
   echo "signoff: lock check passed before the release run"
 fi
 
-# The builds of both speeds, side by side
+# Build both speeds and the derivative side by side
+# Each build keeps its pinned thread counts (layout 4, synthesis 4), so that
+# its DEF files come out the same every time.
 ( for target in "${builds_850[@]}"; do make_step "$target"; done ) &
 lane_850=$!
 ( for target in "${builds_1ghz[@]}"; do make_step "$target"; done ) &
 lane_1ghz=$!
-wait $lane_850 $lane_1ghz
+( for target in "${builds_lanes4[@]}"; do make_step "$target"; done ) &
+lane_lanes4=$!
+wait $lane_850 $lane_1ghz $lane_lanes4
 
-# The checks beside the sign-off runs
+# Run the project's checks beside the sign-off runs
 ( for target in "${checks[@]}"; do make_step "$target" CHECKS_THREADS="$check_cores"; done ) &
 lane_checks=$!
+
+# Run the configurations one at a time
 
 for config in "${configs[@]}"; do
   signoff_step "$config"
 done
 wait $lane_checks
 
-# Verdicts in a fixed order
+# Print the verdicts in a fixed order
+# The script fails if any step failed.
 failed=""
 echo "== signoff: verdicts"
-for step in "${builds_850[@]}" "${builds_1ghz[@]}" "${configs[@]}" "${checks[@]}"; do
+for step in "${builds_850[@]}" "${builds_1ghz[@]}" "${builds_lanes4[@]}" "${configs[@]}" "${checks[@]}"; do
   status=$(cat "$logs/$step.status" 2>/dev/null || echo FAIL)
   seconds=$(awk -v name="$step" '$4 == name || $4 == "signoff/" name {print $3}' "$timeline")
   if [ -f "signoff/$step.toml" ]; then

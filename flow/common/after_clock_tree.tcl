@@ -37,6 +37,11 @@ if {[info exists ::env(CLOCK_BUFFER_KEEPOUT_MACROS)]} {
   detailed_placement
 }
 
+# Clock the named gates earlier, where a setting asks for it
+if {[info exists ::env(EARLY_CLOCK_CELLS)] && $::env(EARLY_CLOCK_CELLS) ne ""} {
+  source $::env(FLOW_DIR)/slice/early_clock.tcl
+}
+
 # Read the constraints again, so that the clocks are propagated and the port
 # budgets count from the mean arrival at the port registers
 set ::clock_tree_built 1

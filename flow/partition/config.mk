@@ -65,6 +65,7 @@ export SPARE_PITCH_UM      = 38
 export SPARE_SHARE         = 0.022
 export SPARE_ANCHORS       = u_error_scale u_bank_ctrl
 export SPARE_CLOCK         = clk
+export OUTPUT_STAGE_UM     = 16
 
 # Clock tree
 # The budget is 250 ps of insertion from clk and 50 ps of skew at SS.
@@ -87,4 +88,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
 # A speed grade's settings, which override those above (make TARGET-1ghz)
 ifneq ($(SPEED_GRADE),)
 include $(FLOW_DIR)/partition/grade_$(SPEED_GRADE).mk
+endif
+
+# The four-lane derivative's settings, which override those above (make TARGET-lanes4)
+ifneq ($(DERIVATIVE),)
+include $(FLOW_DIR)/partition/$(DERIVATIVE).mk
 endif

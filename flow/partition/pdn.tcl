@@ -10,11 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pick up their M4 supply bars. They stand at a quarter of the M6 pitch,
 # because each rail reaches M5 through a single-cut via stack. At half the
 # M6 pitch, two clock leaf buffers on one rail in a channel between token
-# buffers dropped 0.48% on VSS.
+# buffers dropped 0.48% on VSS. The four-lane derivative draws more logic
+# current and sets a fifth of the M6 pitch (PDN_M5_PITCH_UM).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+set m5_pitch [expr {[info exists ::env(PDN_M5_PITCH_UM)] ? $::env(PDN_M5_PITCH_UM) : 1.35}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -175,9 +175,10 @@ puts [format "port registers: %d of %d ports placed at their pins, %.2f um from 
   $placed [llength [$block getBTerms]] [expr {$placed ? $displacement / $placed : 0.0}]]
 
 # Keep the output stage in the east of the spine-edge band
-# It holds about 1,000 registers between the error-and-scale unit and the
-# collector pins. The region starts a few microns west of those pins and
-# reaches up to the token buffers' height.
+# It holds about 1,000 registers at two lanes and twice that at four,
+# between the error-and-scale unit and the collector pins. The region starts
+# a few microns west of those pins, and its height (OUTPUT_STAGE_UM) grows
+# with the lanes.
 set collector_x0 [$core xMax]
 foreach bterm [$block getBTerms] {
   if {[string match col_* [$bterm getName]]} {
@@ -185,7 +186,7 @@ foreach bterm [$block getBTerms] {
     set collector_x0 [expr {min($collector_x0, [$pin_box xMin])}]
   }
 }
-set output_height [expr {round(16.0 * $dbu)}]
+set output_height [expr {round($::env(OUTPUT_STAGE_UM) * $dbu)}]
 set region [odb::dbRegion_create $block output_stage]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$collector_x0 - round(8.0 * $dbu)}] [$core yMin] \

@@ -113,3 +113,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
 ifneq ($(SPEED_GRADE),)
 include $(FLOW_DIR)/slice/grade_$(SPEED_GRADE).mk
 endif
+
+# The four-lane derivative's settings, which override those above (make TARGET-lanes4)
+ifneq ($(DERIVATIVE),)
+include $(FLOW_DIR)/slice/$(DERIVATIVE).mk
+endif

@@ -1,0 +1,108 @@
+{
+  "top": "dre_slice",
+  "files": [
+    "build/lanes4/rtl/dre_pkg.sv",
+    "build/lanes4/rtl/dre_fp32_add.sv",
+    "build/lanes4/rtl/dre_fp32_mul.sv",
+    "build/lanes4/rtl/dre_bf16_mul.sv",
+    "build/lanes4/rtl/dre_clock_gate.sv",
+    "build/lanes4/rtl/dre_tie_low.sv",
+    "build/lanes4/rtl/dre_state_bank.sv",
+    "build/lanes4/rtl/dre_token_ram.sv",
+    "build/lanes4/rtl/dre_bank_ctrl.sv",
+    "build/lanes4/rtl/dre_update_lane.sv",
+    "build/lanes4/rtl/dre_reduction.sv",
+    "build/lanes4/rtl/dre_error_scale.sv",
+    "build/lanes4/rtl/dre_token_ctrl.sv",
+    "build/lanes4/rtl/dre_part_output.sv",
+    "build/lanes4/rtl/dre_partition.sv",
+    "build/lanes4/rtl/dre_clock_mux.sv",
+    "build/lanes4/rtl/dre_sync.sv",
+    "build/lanes4/rtl/dre_reset_sync.sv",
+    "build/lanes4/rtl/dre_handshake.sv",
+    "build/lanes4/rtl/dre_spine_fifo.sv",
+    "build/lanes4/rtl/dre_norm_engine.sv",
+    "build/lanes4/rtl/dre_distributor.sv",
+    "build/lanes4/rtl/dre_merge_node.sv",
+    "build/lanes4/rtl/dre_collector.sv",
+    "build/lanes4/rtl/dre_ring_node.sv",
+    "build/lanes4/rtl/dre_ring.sv",
+    "build/lanes4/rtl/dre_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dre_slice_tb",
+    "files": [
+      "tb/dre_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=numerics",
+      "+test=state",
+      "+test=records",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=crossing",
+      "+test=resets_random +seed=1",
+      "+test=resets_random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dre_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "dre_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/slice_func.sdc",
+      "constraints/slice_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_token",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
