@@ -72,6 +72,30 @@ contain. Timing the slice on the partition's Liberty views is quicker, but
 the views carry the partition's clock latency as a fixed figure, so use them
 only for estimates.
 
+The timing reports of the hand-off are for reading paths. The slacks that
+count are sign-off's, in each configuration's ``report.json``, and the
+hand-off's come out lower on port paths. In the grade's revision B
+partition, for example, the hand-off's worst setup path is the output
+``sts_word[3]`` at +26.2 ps, and sign-off gives that output +72.1 ps and
+the partition's worst path, ``u_bank_ctrl.pipe_valid[7]`` into the key
+reduction's product register, +44.8 ps. Two things make the difference:
+
+* The reference register of the port budgets. Both pick the register
+  nearest the mean clock arrival, but sign-off counts every register,
+  those behind the clock gates included, and its mean at SS comes out near
+  260 ps. The hand-off's timing session counts the 7,718 registers whose
+  arrival it reads directly (231 ps), so its budgets start about 30 ps
+  earlier. Release 1.2's hand-off also read the constraints before the
+  parasitics, which moved its pick another 8 ps earlier. The hand-off now
+  reads the constraints again once the parasitics are in (+33.6 ps for
+  ``sts_word[3]``).
+* The parasitics. Each extracts its own. On the register-to-register path
+  above the hand-off's data arrive 8.4 ps later (+37.0 ps against
+  +44.8 ps).
+
+Take sign-off's figures for budgets and margins, and treat the hand-off's
+port slacks as a lower bound.
+
 Supplies and bumps
 ------------------
 

@@ -34,6 +34,19 @@ if {$level eq "slice"} {
 }
 puts "timing: parasitics read for $level and [llength $partitions] partitions"
 
+# Apply the mode again, and annotate again after it
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick from the arrivals as they stand. Before the
+# parasitics that pick was 39 ps early in the grade's partition, and its
+# output paths read 46 ps worse than sign-off's. A load that the
+# constraints set after the parasitics is timed only once they are read
+# again.
+read_sdc $::env(TIMING_SDC)
+read_spef $::env(TIMING_SPEF)
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(PARTITION_SPEF)
+}
+
 # Write the reports
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]
