@@ -13,6 +13,11 @@ limits and the changed plan, and worked release 1.0's worst paths, the
 boundary split, the spine's port skew, the trees and the slice drop at the
 grade's power through it.
 
+Rows DR-23 to DR-27 come from the review of the four-lane derivative, which
+got only the requirements and the whole plan, and followed ordinary
+operation, limits and mode changes, and the budgets, through the derivative's
+section.
+
 A finding marked open is not yet covered by a run that passes.
 
 .. list-table::
@@ -371,6 +376,31 @@ A finding marked open is not yet covered by a run that passes.
      - The size additions did not add up, and 5,127 stood both for hold buffers and taps.
      - The additions now list every kind, and both counts are named.
      - ``make cell-census``
+   * - DR-23
+     - serious
+     - The partition tree kept at 250 ps and the flat insertion at 575 ps, while release 1.0's partition tree reads 264 to 286 ps and its flat tree 577 ps in shift, with the bank row 15 um farther from ``clk``, the clock pins 20 um farther from the spine centre and 27% more sinks, lands near 584 ps in shift.
+     - The partition tree is built as the grade's with a budget of 260 ps, the flat figure is planned from the shift maximum at 580 ps, and the first tree is checked in both modes before routing. The partition was placed 4.4 um shorter than estimated.
+     - ``make check-clock-tree-cts-lanes4`` on the first tree of lanes4-slice-route-7 (placed estimate 604 ps in func and 690 ps in shift, over the limit; the estimate is 35 and 119 ps high); ``make check-clock-tree-lanes4`` on the routed layout: 480 to 569 ps in func and 482 to 571 ps in shift, skew 88.6 and 88.7 ps. The partition tree reads 202 to 274 ps by the tree builder, over its 260 ps budget.
+   * - DR-24
+     - serious
+     - The partition's drop was scaled by total power, but the macros' 46 mW is fixed and the drop follows the logic, which grows 1.4 to 1.7 times: 0.31 to 0.37% against the 0.3% share.
+     - The partition takes the 1.08 um M5 straps from its first layout and keeps clock buffers out of the token buffers' channels. The drop is projected from the logic's power.
+     - sign-off ir of partition_lanes4 on lanes4-partition-route-2 (run lanes4-partition-signoff-1)
+   * - DR-25
+     - medium
+     - A partition ceiling of 60,000 cells would let an 80,000-cell four-lane netlist pass, although the specification gives one estimate of 24,000 for LANES 2 to 4.
+     - The ceiling is the specification's 48,000.
+     - lanes4-synth-1: 36,641 cells against the estimate of 24,000 and the ceiling of 48,000; sign-off size
+   * - DR-26
+     - medium
+     - Without outline goals an 850 x 450 um slice or a partition at 45% would pass the derivative's limits.
+     - The slice outline is locked (at most 369,600 um², 1.9 to 2.2). The partition's die area joins the limits from the area measured at the first placement.
+     - lanes4-partition-place-1: 18,938 um² measured, 199.92 x 186.30 um (37,245 um²) at 52%; ``make floorplan-check-lanes4`` on lanes4-partition-place-2 (52.1%); sign-off goals of slice_lanes4 (840 x 440 um, 1.91)
+   * - DR-27
+     - low
+     - A minimum input delay raised on every partition input would fail flat hold at FF in shift, because the slice joins ``scan_out[0]`` to ``scan_in[1]`` over a few microns.
+     - Each input group takes the shortest spine-side delay of the first flat layout at FF less a fifth, ``scan_in`` keeps 0, and the hold buffers are counted at both levels before and after.
+     - ``make check-flat-timing-lanes4``: hold +10.3 ps at FF in func and in shift; ``scripts/hold_buffers.py`` on lanes4-partition-route-1 and -route-2 (2,264 and 1,966) and lanes4-slice-route-1 and -route-7 (7,963 and 4,975)
 
 The review also checked these parts of the plan and found them sound: the
 bank map and rotation with D = 7 at both ``LANES`` values and across stalls,
@@ -379,3 +409,12 @@ throughput of ``8192/LANES`` cycles, the stream and refill bandwidth, the
 macro fit in the partition, the pin and spine routing capacity, the clock
 insertion of 550 ps against 590 ps, and both revision B changes within
 30 gates.
+
+The review of the derivative found these sound: the partition at 699 rows of
+the estimate (it was then placed at 682 from the measured area), the slice's
+partitions in 840 x 440 um on the 40 um grid with 5.16 um at the spine's
+ends, the slice's VSS drop of about 1.4% at the 40 um bump period, the
+streams at 2,048 cycles a token, the bank rotation at D = 7 with one read a
+cycle of each macro, the pin map and the 10 um channels, the port-skew bar of
+59 ps, the SLVT share, and sign-off of ten configurations in about five
+hours.

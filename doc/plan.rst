@@ -999,3 +999,201 @@ delay at the partition's ports that counts the spine's share would remove
 most of the first row. It is not made in release 1.1, because the grade
 closed without it and the 850 MHz partition must come out as signed off.
 
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative doubles the throughput. It is revision A's frozen
+RTL with the package's ``LANES`` at 4, closed at 850 MHz against every other
+target of the specification, so that a pass takes 2,048 cycles and each head
+takes a token every 2,048 cycles. Ports, streams, ring map, macros, clocks,
+modes, resets and pin edges are revision A's. A chip takes either the
+two-lane or the four-lane slice throughout its array, so the derivative's
+outline and bump period are its own. Revision B is not built on it.
+
+The derivative is built by settings, as the grade sets its period. Any make
+target runs on it as ``TARGET-lanes4``, which reads ``build/lanes4/rtl``, a
+copy of ``rtl/`` whose package gives ``LANES`` = 4 and whose other units are
+copied as they are, and builds into folders of its own
+(``build/synth-lanes4``, ``build/layout-lanes4``). Its flow settings are
+``flow/partition/lanes4.mk`` and ``flow/slice/lanes4.mk``, and its sign-off
+configurations ``partition_lanes4`` and ``slice_lanes4``. The two-lane
+builds read ``rtl/`` itself and give the netlists and DEF files of release
+1.2.
+
+The derivative is in its first full pass. Its figures below come from the
+runs named with them, and the run record "Four-lane derivative, first pass"
+gives the rest.
+
+Size
+~~~~
+
+=========================== ============ ============ ============ ============
+Partition                   Two lanes    Four lanes   Four lanes   Four lanes
+                            synthesis    synthesis    placed       routed
+=========================== ============ ============ ============ ============
+standard cells              29,171       36,641       40,634       43,241
+registers                   --           9,696        --           --
+cell area                   4,435 um²    5,392 um²    6,646 um²    7,056 um²
+SLVT at synthesis           --           6.7%         --           --
+=========================== ============ ============ ============ ============
+
+Synthesis gives 36,641 cells, against the specification's estimate of
+24,000 a partition and the limits' ceiling of 48,000 (finding DR-25 of the
+:doc:`design_review`). Two more update lanes, reductions that add four
+products a cycle, the wider read select and write fan-out, and an output
+stage of twice the depth make the 26% over the two-lane netlist. The slice
+top does not depend on ``LANES`` and synthesizes to 25,658 cells on the
+derivative's partition views. Placed counts leave out taps and fillers;
+the placed column is run lanes4-partition-place-2 and the routed one
+lanes4-partition-route-2.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The width stays 199.92 um, because the bank row (eight banks of 16.72 um
+and four pin-access channels of 16 um) sets it. The height follows from the
+area measured at the first placement, which the flow made at the plan's
+estimated outline of 199.92 x 190.89 um (run lanes4-partition-place-1):
+
+* Measured area. 6,607.8 um² of cells, 158.3 um² of taps and 12,172.2 um²
+  of macros, 18,938.3 um² in all.
+* Core at 52%. 36,420 um², or 184.16 um at the core width of 197.76 um,
+  rounded to 682 rows of 0.27 um (184.14 um).
+* Die. With the core margin of 1.08 um on each side, 199.92 x 186.30 um,
+  37,245 um².
+
+==================== ===================== ===================== =====================
+Quantity             Plan's estimate       Placed                Routed
+==================== ===================== ===================== =====================
+outline              199.92 x 190.9 um     199.92 x 186.30 um    199.92 x 186.30 um
+die area             38,160 um²            37,245 um²            37,245 um²
+core area            37,320 um²            36,413 um²            36,413 um²
+cells, taps, macros  about 19,400 um²      18,974 um²            19,383 um²
+utilisation          52%                   52.1%                 53.2%
+==================== ===================== ===================== =====================
+
+The placed column is run lanes4-partition-place-2, on the outline above, and
+the routed one lanes4-partition-route-2. The clock tree, hold buffers and
+repair add 1.1 points from placement to routing. The die area of 37,245 um²
+is the figure for the partition's limits.
+
+The bank row stands at the top edge (y 101.18 to 185.18 um), and the token
+buffers and port registers at the spine edge, as in the two-lane partition.
+The lane band between them grows from 52 to 62 um and holds the four lanes,
+with the two reductions beside the read select. The output stage holds
+1,720 cells, twice the two-lane stage, and at the two-lane region of 16 um
+its cells overflowed 189 global-routing edges at placement; its region is
+28 um tall (``OUTPUT_STAGE_UM``). The pin map is unchanged. Placed timing at
+SS, with scan flops, clock gates, OCV and uncertainty, met with 63 ps to
+spare.
+
+The power grid takes M5 straps at 1.08 um, a fifth of the M6 pitch, from its
+first layout (``PDN_M5_PITCH_UM``), because the partition's drop follows its
+logic current. Clock buffers stay out of the 6 um channels west of the token
+buffers, as at the grade.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+Two rows of four partitions with channels of 10 um need 829.68 x 372.60 um.
+The outline is 840 x 440 um (1.91:1, 369,600 um²), a whole multiple of the
+derivative's bump period of 40 um in both directions. It leaves 5.16 um at
+each end of the spine, a spine of 40 um, and 13.7 um at the north and south
+edges. Token pins are on the west edge, result pins on the east, and the
+ring, clocks, resets and scan come up the centre channel of the lower row
+from the south edge, as in the two-lane slice.
+
+Each rail has its own bump grid on the 40 um period, the VSS grid 20 um from
+the VDD grid in x and y, each bump feeding the straps under a 16 um pad.
+Pads on the slice edge are shared with the next slice, so the outline
+counts 231 VDD and 200 VSS pads as feeds (``flow/slice/power_sources_lanes4.toml``).
+The slice grid on M7 to M9 is the two-lane slice's.
+
+Clock tree
+~~~~~~~~~~
+
+The partition tree is built as the grade's, with a budget of 260 ps, and the
+flat figure is planned from the shift maximum at 580 ps at most against the
+limit of 590 ps. The spine's tree takes the tree builder's own cells, without
+the BUFx24 root and BUFx12f trunk of the two-lane slice: with them the first
+layouts on the final partition reached 605 to 608 ps at SS, without them 569 ps.
+
+The collector's receive registers take words from the partitions' output
+registers, which the tree clocked at the same latency, so that every
+``col_`` path took hold buffers. The 24 clock gates of those registers move
+one level up the tree after it is built (``EARLY_CLOCK_CELLS``,
+``flow/slice/early_clock.tcl``), which clocks them earlier. Two levels
+brought the ``col_`` paths down to 237 hold buffers but the flat skew to
+108 ps, over the limit of 100 ps.
+
+=================== ===================== ===================== ======================
+Tree at SS          Budget                First clock tree,     Routed
+                                          placed estimate
+=================== ===================== ===================== ======================
+partition           260 ps from ``clk``   202 to 274 ps         --
+slice flat, func    590 ps, skew 100 ps   526 to 604 ps         480 to 569 ps, 88.6 ps
+slice flat, shift   590 ps, skew 100 ps   611 to 690 ps         482 to 571 ps, 88.7 ps
+=================== ===================== ===================== ======================
+
+The first tree was checked in both modes before routing by ``make
+check-clock-tree-cts-lanes4``, which times the flat slice on the routed
+partition and the slice's placed parasitics. That estimate reads 35 ps over
+the routed tree in func and 119 ps over it in shift, where the long entry of
+``scan_clk`` is estimated on the signal layers, and fails the limit of
+590 ps. The routed figures come from ``make check-clock-tree-lanes4``
+(route lanes4-slice-route-7), and the partition's from the tree builder.
+
+Boundary and hold
+~~~~~~~~~~~~~~~~~
+
+The boundary split stays 150 ps for the partition side and 850 ps for the
+spine side. Two-lane partitions give every input a minimum delay of 0, so
+their inputs take about 550 hold buffers. The derivative gives each input
+group the shortest spine-side delay that the first flat layout measured at FF
+(``scripts/boundary_hold.tcl``, from the spine register's data arrival at
+the partition's pin to the mean clock arrival at the partition's
+registers), less a fifth, and keeps 0 on ``scan_in``, because the slice
+joins a partition's ``scan_out[0]`` to its ``scan_in[1]`` over a few microns
+(finding DR-27).
+
+============== =================== ================ ====================
+Input group    First flat layout   Minimum delay    Final flat layout
+               at FF, func         in the partition at FF, func
+============== =================== ================ ====================
+``bc_``        31.2 ps             24 ps            22.6 ps
+``cfg_``       25.2 ps             20 ps            4.7 ps
+``col_ready``  62.3 ps             49 ps            41.0 ps
+``rst_n``      18.0 ps             14 ps            -3.0 ps
+``scan_in``    27.3 ps             0                45.7 ps
+============== =================== ================ ====================
+
+The minimum delays are the partition's side of an agreement between the
+levels, and flat hold at FF in both modes is their proof. The final slice's
+spine tree differs from the first one's, so some spine sides came out
+shorter than the partition assumed. The slice's hold repair, which reads the
+partition's views, then adds the buffers on the spine side (nine on the
+``bc_`` paths), and flat hold passes in both modes (``make
+check-flat-timing-lanes4``).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off counts the derivative's partition at 103.2 mW on the workload
+(run lanes4-partition-signoff-1), against 98.4 mW at two lanes and the
+plan's 120 to 135 mW. The lanes do twice the work a cycle, but each token
+takes half the cycles, so the logic's energy a token hardly changes, and
+the bank and buffer macros keep their fixed figures. Its drop is 0.22% on
+the worse rail, against the share of 0.3%, on the 1.08 um M5 straps.
+
+The slice's drop was projected from that measured power before its first IR
+run. Eight partitions and the spine's 6 mW give about 832 mW, 4.9% more than
+release 1.0's 793.5 mW, on a die 8.7% larger, so the current density is
+3.5% lower. Three quarters of release 1.0's drop (1.31% VDD, 1.55% VSS) lie
+in the M8 and M9 meshes between bumps and scale with the square of the bump
+period, (40/50)², and the rest with the current density alone:
+
+* VSS: 1.55% x 0.965 x (0.75 x 0.64 + 0.25) = about 1.09%
+* VDD: 1.31% x 0.965 x (0.75 x 0.64 + 0.25) = about 0.92%
+
+both within the slice's share of 1.7%.

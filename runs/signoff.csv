@@ -29,6 +29,21 @@ partition_1ghz,setup_slack_ns,0.043886
 partition_1ghz,synth_cells,28752
 partition_1ghz,timed_endpoints,33520
 partition_1ghz,wire_length_um,355230
+partition_lanes4,bench_cycles_per_token,2048
+partition_lanes4,bench_lanes,4
+partition_lanes4,cell_area_um2,7055.5
+partition_lanes4,core_area_um2,36413.3
+partition_lanes4,die_area_um2,37245.1
+partition_lanes4,excepted_endpoints,17
+partition_lanes4,exceptions,3
+partition_lanes4,hold_slack_ns,0.010043
+partition_lanes4,max_delays_ns,0.926
+partition_lanes4,period_ns,1.176
+partition_lanes4,power_mw,103.17
+partition_lanes4,setup_slack_ns,0.068178
+partition_lanes4,synth_cells,36641
+partition_lanes4,timed_endpoints,41830
+partition_lanes4,wire_length_um,425343
 partition_revb,bench_cycles_per_token,4096
 partition_revb,bench_lanes,2
 partition_revb,cell_area_um2,5571.73
