@@ -1181,9 +1181,9 @@ Power and drop
 
 Sign-off counts the derivative's partition at 103.2 mW on the workload
 (run lanes4-partition-signoff-1), against 98.4 mW at two lanes and the
-plan's 120 to 135 mW. The lanes do twice the work a cycle, but each token
-takes half the cycles, so the logic's energy a token hardly changes, and
-the bank and buffer macros keep their fixed figures. Its drop is 0.22% on
+plan's 120 to 135 mW, which had scaled the logic's power with the lanes'
+work a cycle. The measured figure comes from the activity of the workload
+run, and the macros keep their fixed figures. Its drop is 0.22% on
 the worse rail, against the share of 0.3%, on the 1.08 um M5 straps.
 
 The slice's drop was projected from that measured power before its first IR
