@@ -131,6 +131,18 @@ def carry_and_infinite_rows(rng, head):
     return records
 
 
+def overflowing_key_token(rng, head):
+    """A token whose key norm overflows, so rho_k and every error are zero.
+
+    Element 3 of the key is 2^96, an exponent of 223 in the lane that takes
+    element 3 of each word. The next pass must add exactly zero to every row,
+    although the key element is huge.
+    """
+    key = gauss_vector(rng)
+    key[3] = 0x6F80
+    return dm.token_beats(head, key, gauss_vector(rng), gauss_vector(rng), gate(rng))
+
+
 def case_specials():
     rng = random.Random(3)
 
@@ -160,7 +172,7 @@ def case_specials():
         dm.unload_beats(1),
     ]
 
-    # Put Inf in values and NaN in a key on head 2
+    # Put Inf in values, an overflowing key norm and NaN in a key on head 2
     value_inf = gauss_vector(rng)
     value_inf[5] = 0x7F80
     value_inf[70] = 0xFF80
@@ -168,11 +180,19 @@ def case_specials():
     key_nan[17] = 0x7FC1
     head2 = [
         random_token(rng, 2),
+        overflowing_key_token(random.Random(32), 2),
         dm.token_beats(2, gauss_vector(rng), gauss_vector(rng), value_inf, gate(rng)),
         random_token(rng, 2),
         dm.token_beats(2, key_nan, gauss_vector(rng), gauss_vector(rng), gate(rng)),
         random_token(rng, 2),
     ]
+
+    # Check that the zero correction leaves the next output finite
+    output = dm.Slice().run([beat for record in head2[:3] for beat in record])[-1]
+    elements = [element for data in output.beats for element in dm.split32(data)]
+    for row, element in enumerate(elements):
+        if row not in (5, 70) and (fp.is_nan(element) or fp.is_inf(element)):
+            raise SystemExit(f"specials: row {row} of head 2 is {element:08x} after the overflowing key")
 
     # Overflow the error of head 3 with huge values over a short key, then send Inf in a key
     small_key = gauss_vector(rng, 2.0 ** -20)
@@ -294,18 +314,95 @@ def case_records():
     return beats
 
 
+def key_norm_scale(key):
+    """rho for a key, summed in the distributor's order."""
+    beats = [key[8 * n:8 * n + 8] for n in range(dm.VECTOR_BEATS)]
+    return fp.invsqrt(dm.accumulate([dm.beat_sum(beat, beat) for beat in beats]))
+
+
+def error_term(value, rho, key_sum):
+    """The truncated error for beta = 1."""
+    return fp.trunc(fp.mul(rho, fp.sub(fp.widen(value), fp.mul(rho, key_sum))))
+
+
+def upper_pair_rows(state, value, rows, rho):
+    """Fill rows whose key sums come from elements 2 and 3 alone.
+
+    The key holds 2^-20 in elements 2 and 3, so these elements meet the second
+    pair adder of each word and, at four lanes, the last update lane. The first
+    row sums 2^97 and -2^67, which rounds up with a carry to 2^97. The next seven
+    sum 2^k and -0.9375 * 2^k exactly, a cancellation of four bits with no
+    bit lost, and take a value whose truncated error changes when the key sum
+    is one ulp lower. The last four hold -2^m * (1 - 2^-24) in element 3 and
+    take an error of exactly 2^(m + 20), so the write-back at the unload adds
+    2^m and leaves 2^(m - 24), whose leading one lies 24 places down.
+    """
+    for row in rows:
+        state[32 * row][0:4] = [0, 0, 0, 0]
+
+    # Round a large pair sum up with a carry
+    carry_row = rows[0]
+    state[32 * carry_row][2] = fp.from_float(2.0 ** 117)
+    state[32 * carry_row][3] = fp.from_float(-2.0 ** 87)
+    value[carry_row] = ONE_BF16
+    if fp.add(fp.from_float(2.0 ** 97), fp.from_float(-2.0 ** 67)) != fp.from_float(2.0 ** 97):
+        raise SystemExit("cancellation: the large pair sum does not round up to 2^97")
+
+    # Cancel exact pairs by four bits
+    for row, exponent in zip(rows[1:8], range(-3, 4)):
+        state[32 * row][2] = fp.from_float(2.0 ** (exponent + 20))
+        state[32 * row][3] = fp.from_float(-0.9375 * 2.0 ** (exponent + 20))
+        key_sum = fp.from_float(2.0 ** (exponent - 4))
+        base = fp.round_bf16(fp.mul(rho, key_sum))
+        for step in range(64):
+            value[row] = base + step
+            if error_term(value[row], rho, key_sum) != error_term(value[row], rho, key_sum - 1):
+                break
+        else:
+            raise SystemExit(f"cancellation: no value shows one ulp of the key sum on row {row}")
+
+    # Leave only the lowest bit of a lane 3 write-back
+    for row, exponent in zip(rows[8:12], (-2, -1, 0, 1)):
+        element = fp.SIGN | ((exponent + 126) << 23) | 0x7FFFFF
+        state[32 * row][3] = element
+        key_sum = fp.mul(fp.widen(fp.trunc(element)), fp.from_float(2.0 ** -20))
+        wanted = fp.trunc(fp.from_float(2.0 ** (exponent + 20)))
+        for step in range(-8, 8):
+            value[row] = wanted + step
+            if error_term(value[row], rho, key_sum) == wanted:
+                break
+        else:
+            raise SystemExit(f"cancellation: no value gives the error 2^{exponent + 20} on row {row}")
+
+
+def cancellation_depth(state, value, row, rho, small):
+    """Leading bits lost in v - rho_k * a on one row, or None for an exact zero."""
+    first = state[32 * row][0]
+    second = fp.mul(state[32 * row][1], fp.widen(small))
+    scaled = fp.mul(rho, fp.add(first, second))
+    difference = fp.sub(fp.widen(value[row]), scaled)
+    if not difference & 0x7FFFFFFF:
+        return None
+    larger = max((fp.widen(value[row]) >> 23) & 0xFF, (scaled >> 23) & 0xFF)
+    return larger - ((difference >> 23) & 0xFF)
+
+
 def cancellation_rows(rng, head):
     """Load, one token and an unload whose errors cancel to every depth.
 
-    The key is 1.0 in element 0 and 2^-20 in element 1, so rho_k is 1 - 2^-24
-    and the key sum of row i is x_i + y_i * 2^-20, where x_i and y_i are the
-    row's first two elements. With y_i = x_i * 2^(20 - n) and v_i = x_i, the
-    difference v - rho_k * a loses about n leading bits, for n = 1 to 23 across
-    the rows. Rows with y_i = 0 cancel exactly, and every 26th row takes a
-    random value and cancels little. The query equals the key, so the output
-    adds gamma * e back to rho_q * a and shows each error.
+    The key is 1.0 in element 0 and 2^-20 in elements 1 to 3, so rho_k is
+    1 - 2^-24 and the key sum of row i is x_i + y_i * 2^-20, where x_i and y_i
+    are the row's first two elements. With y_i = x_i * 2^(20 - n) and v_i = x_i,
+    the difference v - rho_k * a loses about n leading bits, for n = 1 to 23
+    across the rows. Rows with y_i = 0 cancel exactly, and every 26th row takes
+    a random value and cancels little. Twelve rows of each half whose depth
+    another row of the half repeats hold elements 2 and 3 instead (see
+    upper_pair_rows). The query equals the key, so the output adds
+    gamma * e back to rho_q * a and shows each error.
     """
-    key = [ONE_BF16, fp.round_bf16(fp.from_float(2.0 ** -20))] + [0] * 126
+    small = fp.round_bf16(fp.from_float(2.0 ** -20))
+    key = [ONE_BF16, small, small, small] + [0] * 124
+    rho = key_norm_scale(key)
     state = [[0, 0, 0, 0] for _ in range(dm.WORDS)]
     value = []
     for row in range(dm.ROWS):
@@ -317,6 +414,22 @@ def cancellation_rows(rng, head):
         if 1 <= depth <= 23:
             state[32 * row][1] = fp.widen(base + ((20 - depth) << 7))
         value.append(gauss_bf16(rng) if depth == 0 else base)
+
+    # Give twelve rows of each half to elements 2 and 3, keeping every depth of the half
+    depths = [cancellation_depth(state, value, row, rho, small) for row in range(dm.ROWS)]
+    pair_rows = []
+    for half in range(2):
+        rows = range(64 * half, 64 * half + 64)
+        chosen = []
+        for row in reversed(rows):
+            if len(chosen) == 12:
+                break
+            kept = [depths[other] for other in rows if other != row and other not in chosen]
+            if depths[row] in kept:
+                chosen.append(row)
+        chosen.sort()
+        upper_pair_rows(state, value, chosen, rho)
+        pair_rows.append(chosen)
     records = [
         dm.load_beats(head, state),
         dm.token_beats(head, key, key, value, fp.ONE),
@@ -324,19 +437,19 @@ def cancellation_rows(rng, head):
     ]
 
     # Check that every half meets cancellations of at least 20 depths in v - rho_k * a
-    rho = fp.invsqrt(fp.add(fp.ONE, fp.mul(fp.widen(key[1]), fp.widen(key[1]))))
     for half in range(2):
-        depths = set()
-        for row in range(64 * half, 64 * half + 64):
-            first = state[32 * row][0]
-            second = fp.mul(state[32 * row][1], fp.widen(key[1]))
-            scaled = fp.mul(rho, fp.add(first, second))
-            difference = fp.sub(fp.widen(value[row]), scaled)
-            larger = max((fp.widen(value[row]) >> 23) & 0xFF, (scaled >> 23) & 0xFF)
-            if difference & 0x7FFFFFFF:
-                depths.add(larger - ((difference >> 23) & 0xFF))
-        if len(depths & set(range(1, 25))) < 20:
-            raise SystemExit(f"cancellation: half {half} of head {head} cancels to depths {sorted(depths)}")
+        rows = [row for row in range(64 * half, 64 * half + 64) if row not in pair_rows[half]]
+        found = {cancellation_depth(state, value, row, rho, small) for row in rows} - {None}
+        if len(found & set(range(1, 25))) < 20:
+            raise SystemExit(f"cancellation: half {half} of head {head} cancels to depths {sorted(found)}")
+
+    # Check the write-backs of the lane 3 rows
+    unloaded = dm.Slice().run([beat for record in records for beat in record])[-1].beats
+    for half in range(2):
+        for row, exponent in zip(pair_rows[half][8:12], (-2, -1, 0, 1)):
+            element = dm.split32(unloaded[32 * row])[3]
+            if element != fp.from_float(2.0 ** (exponent - 24)):
+                raise SystemExit(f"cancellation: row {row} of head {head} unloads {element:08x} in element 3")
     return records
 
 
