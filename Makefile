@@ -186,7 +186,7 @@ LANES4 = LANES=4 DERIVATIVE=lanes4 \
 	SLICE_FINAL=build/layout-lanes4/slice/results/asap7/slice/eco/6_final \
 	PLACED_HOME=$(CURDIR)/build/placed-lanes4 PICTURE_SUFFIX=_lanes4 BENCH_BUILD=build/bench-lanes4 \
 	EQUIV_HOME=build/equiv-lanes4 HANDOFF_HOME=$(CURDIR)/build/handoff-lanes4 \
-	BUMP_PERIOD_UM=40 POWER_SOURCES=flow/slice/power_sources_lanes4.toml
+	BUMP_PERIOD_UM=40 POWER_SOURCES=flow/slice/power_sources_lanes4.toml SIM_4STATE_DIR=build/sim-lanes4
 
 %-lanes4:
 	$(MAKE) --no-print-directory $* $(LANES4)

@@ -88,11 +88,22 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * double([$core dy])}]
 set utilisation [expr {100.0 * $used / $core_area}]
-# The slice band follows from the partitions, which cover 79% of its core.
-set low [dict get {partition 49.0 slice 79.0} $level]
-set high [dict get {partition 55.0 slice 85.0} $level]
+
+# The slice's band follows from the share of its core that the partitions
+# cover, with up to 5 points of spine cells and taps on top.
+set low 49.0
+set high 55.0
+if {$level eq "slice"} {
+  set covered 0.0
+  foreach inst [masters_named $block dre_partition] {
+    set master [$inst getMaster]
+    set covered [expr {$covered + [$master getWidth] * double([$master getHeight])}]
+  }
+  set low [expr {100.0 * $covered / $core_area}]
+  set high [expr {$low + 5.0}]
+}
 item [expr {$utilisation >= $low && $utilisation <= $high}] utilisation \
-  [format "%.1f%% (band %.0f to %.0f%%)" $utilisation $low $high]
+  [format "%.1f%% (band %.1f to %.1f%%)" $utilisation $low $high]
 
 if {$level eq "partition"} {
   # Banks in one row along the top, as MY and R0 pairs
@@ -151,10 +162,12 @@ if {$level eq "slice"} {
       dict set placed $index $inst
     }
   }
+  # Columns in order of x, the lower row at the same x as the upper one
+  set columns [lsort -integer -unique [lmap inst [dict values $placed] {[$inst getBBox] xMin}]]
   set wrong {}
   dict for {index inst} $placed {
     set box [$inst getBBox]
-    set column [expr {int(([$box xMin] - [$core xMin]) / ([$box getDX] + 12.0 * $dbu))}]
+    set column [lsearch -exact $columns [$box xMin]]
     set upper [expr {[$box yMin] > [$die dy] / 2}]
     set orient [$inst getOrient]
     if {$column != $index / 2 || $upper != ($index % 2 == 0) || $orient ne [expr {$upper ? "R0" : "MX"}]} {
@@ -304,6 +317,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
           set next [[$inst findITerm "scan_out\[$inner\]"] getNet]
           incr blocks
           break
+        }
+        # Pass through a lockup latch where a chain changes clock tree
+        if {[string match DLL* [[$inst getMaster] getName]] && $pin eq "D"} {
+          set out [[$inst findITerm Q] getNet]
+          if {$out ne "NULL" && ![dict exists $seen $out]} {
+            lappend queue $out
+          }
         }
         if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
           set out [[$inst findITerm Y] getNet]
