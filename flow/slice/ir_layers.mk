@@ -17,7 +17,7 @@ IR_PARTITION_LEF ?= $(LAYOUT_HOME)/partition/views/dre_partition.lef
 IR_LEF_DIR      = $(FLOW_HOME)/platforms/asap7/lef
 IR_LEFS        ?= $(IR_LEF_DIR)/asap7_tech_1x_201209.lef $(IR_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(IR_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(IR_PARTITION_LEF)
-IR_SOURCES     ?= flow/slice/power_sources.toml
+IR_SOURCES     ?= $(or $(POWER_SOURCES),flow/slice/power_sources.toml)
 
 # Power of each partition, from the partition's own sign-off run of the same build
 IR_PARTITION_REPORT ?= build/signoff/partition$(subst -,_,$(IR_BUILD_SUFFIX))/report.json
