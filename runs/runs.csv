@@ -117,3 +117,17 @@ release-1-2-slice_1ghz,2026-12-26,slice,release,0.005,0.000,0.013,,0,6494.1,,rel
 release-1-2-partition_revb_1ghz,2026-12-26,partition,release,0.045,0.000,0.001,,0,5602.1,52.1,release run of 1.2 at cbd4585 at 1.0 ns: SIGNOFF PASS; lock pass; frozen against the grade's revision A with no change; hold +0.76 ps (the flag's clear)
 release-1-2-slice_revb_1ghz,2026-12-26,slice,release,0.005,0.000,0.013,,0,6494.1,,release run of 1.2 at cbd4585 at 1.0 ns: SIGNOFF PASS; lock pass; IR 1.43% VDD and 1.69% VSS; DRC pass on 680 windows; levels pass on partition_revb_1ghz's run
 release-1-2-make-signoff,2026-12-26,both,release,,,,,,,,make signoff SIGNOFF_FLAGS=--release at cbd4585: 13663 s (3.8 h) on 15 cores; builds of both speeds side by side 724 s; 8 sign-off runs one at a time on 14 threads; every check and both base-layer comparisons on the 15th core; check-release-defs pass; peak memory 34.7 GB; failed none
+lanes4-synth-1,2026-12-26,partition,synthesis,,,,,,5392.0,,four-lane derivative's first synthesis: 36641 cells (estimate 24000; ceiling 48000); 9696 registers; SLVT 6.7%; slice top 25658 cells on the final partition's views
+lanes4-partition-place-1,2026-12-26,partition,placed,0.073,0.000,0.001,189,,6607.8,50.7,at the plan's estimated outline 199.92 x 190.89 um: 18938.3 um2 of cells taps and macros measured; output-stage region of 16 um overflowed 189 global-route edges
+lanes4-partition-place-2,2026-12-26,partition,placed,0.063,0.000,0.001,116,,6639.2,52.1,outline 199.92 x 186.30 um (682 rows) from the measured area at 52%; output-stage region 28 um
+lanes4-partition-route-1,2026-12-26,partition,routed,,,0.013,0,0,,,every input's minimum delay at 0; 2264 hold buffers (623 on inputs); sign-off timing and electrical pass
+lanes4-slice-route-1,2026-12-26,slice,routed,,,,0,0,,,on partition route 1 with the two-lane tree settings: flat tree 498.8 to 564.8 ps func and 505.6 to 571.7 ps shift at SS; 7963 hold buffers (4528 on col_ paths); spine sides at FF measured for the minimum input delays
+lanes4-partition-route-2,2026-12-26,partition,routed,,,,0,0,7055.5,53.2,minimum input delays bc_ 24 cfg_ 20 col_ 49 rst_n 14 ps; 1966 hold buffers (306 on inputs); synthesized and routed netlists EQUIVALENT to the RTL; final partition of the first pass
+lanes4-slice-route-2,2026-12-26,slice,routed,,,,0,0,,,receive registers' clock gates two levels up with the BUFx24 root and BUFx12f trunk: flat tree 524.4 to 606.4 ps func at SS (over 590)
+lanes4-slice-route-3,2026-12-26,slice,routed,,,,0,0,,,one level up with the BUFx24 root and BUFx12f trunk: flat tree 539.5 to 607.9 ps func at SS (over 590)
+lanes4-slice-route-4,2026-12-26,slice,routed,,,,0,0,,,no early clock with the BUFx24 root and BUFx12f trunk: flat tree 537.8 to 605.4 ps func at SS (over 590)
+lanes4-slice-route-5,2026-12-26,slice,routed,,,,0,0,,,two levels up with the builder's own tree cells: flat tree 466.4 to 573.9 ps; skew 107.6 ps (over 100); 237 hold buffers on col_ paths
+lanes4-slice-route-6,2026-12-26,slice,routed,,,,0,0,,,two levels up with max skew 55 ps: flat tree 447.5 to 558.7 ps; skew 111.3 ps (over 100)
+lanes4-slice-route-7,2026-12-26,slice,routed,,,,0,0,6176.9,,one level up with the builder's own tree cells: flat tree 479.8 to 568.5 ps func and 482.4 to 571.1 ps shift at SS; skew 88.6 ps; 4975 hold buffers (1385 on col_ paths); final slice of the first pass
+lanes4-partition-signoff-1,2026-12-26,partition,signoff,0.068,0.000,0.010,,0,7055.5,53.2,whole run with --record on lanes4-partition-route-2: SIGNOFF PASS; IR 0.22%; 103.2 mW; mutants 28/30 and 18/20
+lanes4-slice-signoff-1,2026-12-27,slice,signoff,0.049,0.000,0.013,,0,6176.9,85.5,whole run with --record on lanes4-slice-route-7: SIGNOFF PASS; IR 1.22% VDD and 1.17% VSS (projected 0.92 and 1.09); 832.2 mW; DRC on 740 of 3696 windows; mutants 26/30 and 19/20; levels on lanes4-partition-signoff-1

@@ -59,6 +59,55 @@ and decaps, as `make check-slvt` counts them: the routed counts hold the clock t
 port and scan-enable buffers, tie cells and spares. The plan's section
 "Size as placed" breaks them down by kind, and the slice top by unit.
 
+## Four-lane derivative (in progress)
+
+The four-lane derivative is the same frozen RTL with the package's `LANES`
+at 4, closed at 850 MHz with twice the throughput: a token every 2,048
+cycles for each head. It is built by settings (`make TARGET-lanes4`, the plan's
+section "Four-lane derivative") into folders of its own, and its sign-off
+configurations are `partition_lanes4` and `slice_lanes4`. It is in its first
+full pass. Both configurations ended SIGNOFF PASS in whole runs, but the
+derivative is not signed off: `make signoff` has not yet run over the ten
+configurations, and the partition's die area has still to join its limits.
+Closure and release 1.3 follow. The figures below come
+from the layouts that the scripts of commit 3c00947 build, which later commits leave as they are (partition route lanes4-partition-route-2,
+slice route lanes4-slice-route-7), their whole sign-off runs with `--record`
+(lanes4-partition-signoff-1, lanes4-slice-signoff-1) and `make checks-lanes4`;
+the run record "Four-lane derivative, first pass" in `runs/` gives the rest.
+
+Open on the derivative:
+
+* `make signoff` over the ten configurations has not been run; it is
+  expected to take about 4.9 hours.
+* The first clock tree, checked before routing on placed parasitics, reads
+  up to 603.9 ps in func and 689.6 ps in shift at SS, over the 590 ps limit
+  (`signoff/pending`). The routed tree meets it with 19 ps to spare; the
+  estimate takes the scan clock's long entry on the signal layers.
+* The partition's own tree reads 201.7 to 273.5 ps at SS, over its budget of
+  260 ps; the flat tree meets its limits.
+* The partition's inputs still take 306 hold buffers and the `col_` paths
+  1,385 (from 623 and 4,528 before the changes at their cause).
+* The hand-off views of the derivative have not been built.
+
+![The routed four-lane partition: the bank row at the top, the lane band, token buffers and the output stage at the spine edge](doc/images/partition_routed_lanes4.png)
+
+| Target | Specification | Four-lane derivative, first pass | Run |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS in whole runs with `--record` | lanes4-partition-signoff-1, lanes4-slice-signoff-1 |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | partition: setup +68.2 ps, hold +10.0 ps. Slice: setup +48.7 ps, hold +12.9 ps. Flat slice: setup +42.2 ps at SS, hold +10.3 ps at FF in both modes | sign-off slack; `make check-flat-timing-lanes4` |
+| Throughput | 8192/LANES cycles per token per head, LANES = 4 | 2,048 cycles at 4 lanes (2,048 x 4 = 8,192) | bench run workload, sign-off goals |
+| Clock insertion delay | at most 590 ps | 479.8 to 568.5 ps in func, 482.4 to 571.1 ps in shift, at SS | `make check-clock-tree-lanes4` |
+| Clock skew | at most 100 ps | 88.6 ps in func, 88.7 ps in shift, at SS; port skew 34.8 ps | `make check-clock-tree-lanes4`; sign-off clocks |
+| SLVT cells | at most 25% | partition 2.3%, slice 6.9%, flat 2.8% | `make check-slvt-lanes4` |
+| Size | 24,000 cells a partition (ceiling 48,000), 12,000 at the top | partition 36,641 at synthesis and 43,241 routed; slice top 25,658 and 38,253; 96 macros | sign-off size; lanes4-synth-1 |
+| Slice outline | at most 369,600 um², 1.9 to 2.2 | 840 x 440 um, 369,600 um², 1.91:1, channels of 10 um | sign-off goals |
+| Partition | 52% utilisation, ports on the spine edge | 199.92 x 186.30 um (37,245 um²) from 18,938 um² measured at the first placement; 52.1% placed, 53.2% routed | lanes4-partition-place-1 and -2, `make floorplan-check-lanes4` |
+| Static IR drop | 0.3% partition, 1.7% slice | partition 0.22%; slice 1.22% VDD, 1.17% VSS | sign-off ir |
+| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.54% and 27.3 um, slice 3.34% and 22.6 um | `make check-spares-lanes4` |
+| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 740 of its 3,696 windows) | sign-off drc and lvs |
+| Scan | every chain shifts | every chain of both levels shifts its length (4,840 and 10,751 flops) | `make check-scan-lanes4` |
+| Mutants | at least 85% of 30, 70% of 20 | partition 28/30 and 18/20, slice 26/30 and 19/20 | sign-off mutants |
+
 ## Tools
 
 You need these installed:
@@ -81,24 +130,31 @@ This is what CI runs. It checks the reference model, runs the testbench
 under sign-off at both levels, synthesizes both levels, runs the four-state
 simulation after reset, takes the partition through global placement,
 proves its netlist equal to the RTL and checks the floorplan. It also judges
-the lock and the design descriptions of the grade's four configurations. It
-ends with a line that counts the steps passed and failed.
+the lock and the design descriptions of the grade's four configurations and
+of the four-lane derivative's two. It ends with a line that counts the steps
+passed and failed.
 
 Outside CI, `make signoff` builds both levels and both revisions at 850 MHz
-and at the 1.0 GHz grade from a clean checkout to GDS, runs sign-off on the
-eight configurations (partition, slice, partition_revb, slice_revb,
-partition_1ghz, slice_1ghz, partition_revb_1ghz, slice_revb_1ghz) with
+and at the 1.0 GHz grade, and both levels of the four-lane derivative, from a
+clean checkout to GDS, runs sign-off on the ten configurations (partition,
+slice, partition_revb, slice_revb, partition_1ghz, slice_1ghz,
+partition_revb_1ghz, slice_revb_1ghz, partition_lanes4, slice_lanes4) with
 `--record`, and beside them the project checks of both revisions of both
-builds, both base-layer comparisons and `make check-release-defs`.
-`scripts/signoff_all.sh` sets the order: the builds of the two speeds side by
-side on their pinned thread counts, then the sign-off runs one at a time,
+builds and of the derivative, both base-layer comparisons and `make
+check-release-defs`, which compares the DEF files of release 1.2's eight
+configurations with that release run's sums.
+`scripts/signoff_all.sh` sets the order: the builds of the two speeds and the
+derivative side by side on their pinned thread counts, then the sign-off runs one at a time,
 each slice after its own partition, on all cores but one, and the checks on
 that one. Each step writes its log, a timeline and the memory in use into
 `build/signoff-logs/`, and the verdicts are printed at the end in a fixed
 order. Any target runs at the grade as `TARGET-1ghz` (for example `make
 build-slice-1ghz checks-revb-1ghz`), into build folders of its own. The
 release run of 1.2 took 13,663 s (3.8 hours) on this machine's 15 cores
-and 48 GB, with at most 34.7 GB in use. The release run is `make signoff SIGNOFF_FLAGS=--release` in a clone that has the
+and 48 GB, with at most 34.7 GB in use. With the derivative, whose builds
+fit beside the others and whose two runs are expected to take about 16 and 50
+minutes on 14 threads, a run is expected to take about 4.9 hours, within the
+aim of five. The release run is `make signoff SIGNOFF_FLAGS=--release` in a clone that has the
 lock beside it: it compares each configuration's figures with
 `runs/signoff.csv` instead of writing them, and stops at once if the lock
 check would not be judged. `make handoff` then builds the hand-off views of
