@@ -385,7 +385,7 @@ A finding marked open is not yet covered by a run that passes.
      - serious
      - The partition's drop was scaled by total power, but the macros' 46 mW is fixed and the drop follows the logic, which grows 1.4 to 1.7 times: 0.31 to 0.37% against the 0.3% share.
      - The partition takes the 1.08 um M5 straps from its first layout and keeps clock buffers out of the token buffers' channels. The drop is projected from the logic's power.
-     - sign-off ir of partition_lanes4 on lanes4-partition-route-2 (run lanes4-partition-signoff-1)
+     - sign-off ir of partition_lanes4 on the first routed layout, lanes4-partition-route-2: 0.22% at 103.2 mW (run lanes4-partition-signoff-1); the slice's 1.22% VDD and 1.17% VSS (lanes4-slice-signoff-1)
    * - DR-25
      - medium
      - A partition ceiling of 60,000 cells would let an 80,000-cell four-lane netlist pass, although the specification gives one estimate of 24,000 for LANES 2 to 4.
@@ -395,7 +395,7 @@ A finding marked open is not yet covered by a run that passes.
      - medium
      - Without outline goals an 850 x 450 um slice or a partition at 45% would pass the derivative's limits.
      - The slice outline is locked (at most 369,600 um², 1.9 to 2.2). The partition's die area joins the limits from the area measured at the first placement.
-     - lanes4-partition-place-1: 18,938 um² measured, 199.92 x 186.30 um (37,245 um²) at 52%; ``make floorplan-check-lanes4`` on lanes4-partition-place-2 (52.1%); sign-off goals of slice_lanes4 (840 x 440 um, 1.91)
+     - lanes4-partition-place-1: 18,938 um² measured, 199.92 x 186.30 um (37,245 um²) at 52%; ``make floorplan-check-lanes4`` on lanes4-partition-place-2 (52.1%); sign-off goals of slice_lanes4 (840 x 440 um, 1.91, passed in lanes4-slice-signoff-1)
    * - DR-27
      - low
      - A minimum input delay raised on every partition input would fail flat hold at FF in shift, because the slice joins ``scan_out[0]`` to ``scan_in[1]`` over a few microns.
