@@ -1197,3 +1197,22 @@ period, (40/50)², and the rest with the current density alone:
 * VDD: 1.31% x 0.965 x (0.75 x 0.64 + 0.25) = about 0.92%
 
 both within the slice's share of 1.7%.
+
+Sign-off then read 1.22% on VDD and 1.17% on VSS at 832.2 mW (run
+lanes4-slice-signoff-1). ``make ir-layers-lanes4`` solves each rail again
+from the same bumps and power and gives the worst drop reached on each
+layer, from the bumps down to the partitions' M6 supply pins:
+
+======== ========= ========= ========= ============== ==================
+Rail     M9        M8        M7        M6 (pins)      Share of the drop
+                                                      above M7
+======== ========= ========= ========= ============== ==================
+VDD      4.61 mV   4.71 mV   5.52 mV   8.66 mV, 1.24% 64%
+VSS      5.16 mV   5.22 mV   6.82 mV   8.19 mV, 1.17% 83%
+======== ========= ========= ========= ============== ==================
+
+At the 40 um period the meshes carry less of the drop than the three
+quarters of release 1.0, and the step from the M7 straps over the partitions
+to their M6 pins, which the projection kept at release 1.0's share, is 3.1 mV
+on VDD. That is why VDD came out 0.30 points over its projection. The map of
+the VSS drop at the partitions' pins is ``doc/images/slice_ir_drop_lanes4.png``.
