@@ -267,13 +267,21 @@ throughput             2,048 cycles, 4 lanes          2,048 x 4 = 8,192 (goal 8,
 The slice's drop had been projected at about 0.92% VDD and 1.09% VSS from
 the partition's measured power (the plan's section "Four-lane derivative"),
 and its power at about 832 mW. The power came out at 832.2 mW. VSS came out
-near the projection, and VDD at 1.22%, 0.30 points over it; the scaling from
-release 1.0 took both rails alike, and the drop by layer below shows where
-VDD's goes. The slice's levels check read partition_lanes4's verdict of the
+near the projection, and VDD at 1.22%, 0.30 points over it. ``make
+ir-layers-lanes4`` gives the drop by layer: VDD reaches 4.61 mV in M9,
+5.52 mV in M7 and 8.66 mV at the partitions' M6 pins, VSS 5.16, 6.82 and
+8.19 mV. At the 40 um period the meshes carry less of the drop, while the
+step from the M7 straps to the partitions' pins (3.1 mV on VDD), which the
+projection scaled like the rest, does not shrink with the bump period. The slice's levels check read partition_lanes4's verdict of the
 same build.
 
 The partition's run started while the test cases were being written again
 (``cancellation`` and ``specials``, finished 80 s after the run started), so
 its bench, gate-level and mutant checks may have read either version. Run
-lanes4-partition-signoff-2 repeats it on the committed cases. The slice's
-run started after the cases were final.
+lanes4-partition-signoff-2 repeated it with ``--record`` on the committed
+cases (11 threads, 18 min 47 s) and ended the same way, with every figure
+equal to the first run's but the bench's simulation time::
+
+   SIGNOFF PASS partition_lanes4: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The slice's run started after the cases were final.

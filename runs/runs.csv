@@ -131,3 +131,4 @@ lanes4-slice-route-6,2026-12-26,slice,routed,,,,0,0,,,two levels up with max ske
 lanes4-slice-route-7,2026-12-26,slice,routed,,,,0,0,6176.9,,one level up with the builder's own tree cells: flat tree 479.8 to 568.5 ps func and 482.4 to 571.1 ps shift at SS; skew 88.6 ps; 4975 hold buffers (1385 on col_ paths); final slice of the first pass
 lanes4-partition-signoff-1,2026-12-26,partition,signoff,0.068,0.000,0.010,,0,7055.5,53.2,whole run with --record on lanes4-partition-route-2: SIGNOFF PASS; IR 0.22%; 103.2 mW; mutants 28/30 and 18/20
 lanes4-slice-signoff-1,2026-12-27,slice,signoff,0.049,0.000,0.013,,0,6176.9,85.5,whole run with --record on lanes4-slice-route-7: SIGNOFF PASS; IR 1.22% VDD and 1.17% VSS (projected 0.92 and 1.09); 832.2 mW; DRC on 740 of 3696 windows; mutants 26/30 and 19/20; levels on lanes4-partition-signoff-1
+lanes4-partition-signoff-2,2026-12-27,partition,signoff,0.068,0.000,0.010,,0,7055.5,53.2,whole run with --record on lanes4-partition-route-2 repeated on the committed test cases: SIGNOFF PASS with the same figures as lanes4-partition-signoff-1

@@ -72,7 +72,7 @@ configurations, and the partition's die area has still to join its limits.
 Closure and release 1.3 follow. The figures below come
 from the layouts that the scripts of commit 3c00947 build, which later commits leave as they are (partition route lanes4-partition-route-2,
 slice route lanes4-slice-route-7), their whole sign-off runs with `--record`
-(lanes4-partition-signoff-1, lanes4-slice-signoff-1) and `make checks-lanes4`;
+(lanes4-partition-signoff-1 and -2, lanes4-slice-signoff-1) and `make checks-lanes4`;
 the run record "Four-lane derivative, first pass" in `runs/` gives the rest.
 
 Open on the derivative:
