@@ -188,8 +188,13 @@ and ended SIGNOFF PASS in all eight configurations, each of which judged the
 lock and passed it: both revisions of both levels at 850 MHz and at the
 1.0 GHz grade. Every project check passed on both revisions of both builds,
 both base-layer comparisons found no shape that differs below M1, and the
-DEF files of release 1.1's six configurations are unchanged. `signoff/pending`
-holds no row.
+DEF files of release 1.1's six configurations are unchanged.
+
+The four-lane derivative is in progress: its first full pass is laid out and
+judged (section "Four-lane derivative" above), and `signoff/pending` holds
+its one open row, the first clock tree's placed estimate. A clean clone
+rebuilds the DEF files of release 1.2's eight configurations unchanged
+(`make check-release-defs`).
 
 Release 1.2 adds revision B of the 1.0 GHz grade to release 1.1 (tag v1.1,
 commit fd3838c). Its two changes are made by revision B's change scripts on
