@@ -1,5 +1,6 @@
 # The four-lane derivative of the slice: the frozen RTL with LANES = 4, from
 # the derivative's own tree and build, on its 40 um bump period
+
 # The bump feed points for the IR analysis are written by the layout rules
 include = ["signoff/slice_lanes4.limits.toml", "flow/slice/power_sources_lanes4.toml"]
 design = "designs/slice_lanes4.json"
