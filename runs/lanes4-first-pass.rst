@@ -62,7 +62,9 @@ which held 1,720 cells, twice the two-lane stage, in the two-lane region of
    [INFO GRT-9010] 116 gcell edges exceed the adjusted capacity by 126 tracks; all have free tracks.
 
 Placed timing met with 63 ps to spare, against the aim of about 5% of the
-period. The remaining crowded edges lie at the top of the output region and
+period. The placement of route 2 below, with the minimum input delays,
+met with 76 ps; its worst paths are the ``col_data`` outputs, then the
+error-and-scale unit's multiplier. The remaining crowded edges lie at the top of the output region and
 below the middle bank pairs; global routing after the tree had 33 to 48
 edges over by one track each, all with free tracks, and detailed routing
 ended with no violation.
