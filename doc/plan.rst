@@ -1139,9 +1139,9 @@ slice flat, shift   590 ps, skew 100 ps   611 to 690 ps         482 to 571 ps, 8
 The first tree was checked in both modes before routing by ``make
 check-clock-tree-cts-lanes4``, which times the flat slice on the routed
 partition and the slice's placed parasitics. That estimate reads 35 ps over
-the routed tree in func and 119 ps over it in shift, where the long entry of
-``scan_clk`` is estimated on the signal layers, and fails the limit of
-590 ps. The routed figures come from ``make check-clock-tree-lanes4``
+the routed tree in func and 119 ps over it in shift, where the wire from the
+scan clock's input buffer to the core clock mux alone reads 84 ps over, and
+fails the limit of 590 ps. The routed figures come from ``make check-clock-tree-lanes4``
 (route lanes4-slice-route-7), and the partition's from the tree builder.
 
 Boundary and hold

@@ -199,10 +199,13 @@ floorplan, slice                     failed at first, then passed (below)
 The first clock tree, checked before routing (``make
 check-clock-tree-cts-lanes4``, the routed partition with the slice's placed
 parasitics), read 525.5 to 603.9 ps in func and 611.2 to 689.6 ps in shift
-at SS and failed the limit of 590 ps. The routed tree reads 45 ps less in
-func and 118 ps less in shift: the placed estimate takes the long entry of
-``scan_clk`` from the south pin on the signal layers. The check is an
-estimate, and the routed check is the one that counts.
+at SS and failed the limit of 590 ps. At its latest sink the routed tree
+reads 35 ps less in func and 119 ps less in shift. On the path to
+``u_collector.res_data[48]`` in shift, the mux that takes ``scan_clk`` from
+its input buffer, about 200 um from the south pin, reads 174.5 ps on the
+placed estimate and 90.7 ps routed, and each level of the tree reads 10 to
+20% slower estimated. The check is an estimate, and the routed check is the
+one that counts.
 
 The slice's floorplan check had never run on a slice before. On its first
 run it failed three items on both the derivative and the two-lane slice,

@@ -82,7 +82,8 @@ Open on the derivative:
 * The first clock tree, checked before routing on placed parasitics, reads
   up to 603.9 ps in func and 689.6 ps in shift at SS, over the 590 ps limit
   (`signoff/pending`). The routed tree meets it with 19 ps to spare; the
-  estimate takes the scan clock's long entry on the signal layers.
+  estimate reads the scan clock's long entry to the clock mux 84 ps slower
+  than the routed wire.
 * The partition's own tree reads 201.7 to 273.5 ps at SS, over its budget of
   260 ps; the flat tree meets its limits.
 * The partition's inputs still take 306 hold buffers and the `col_` paths
