@@ -10,7 +10,7 @@ module dre_collector (
   input  logic [7:0]   col_kind,
   input  logic [7:0][10:0] col_index,
   input  logic [7:0]   col_parity,
-  output logic [3:0]   col_ready,
+  output logic [7:0]   col_ready,
 
   output logic         res_valid,
   input  logic         res_ready,
@@ -43,7 +43,7 @@ module dre_collector (
       .col_kind(col_kind[2*h +: 2]),
       .col_index(col_index[2*h +: 2]),
       .col_parity(col_parity[2*h +: 2]),
-      .col_ready(col_ready[h]),
+      .col_ready(col_ready[2*h +: 2]),
       .up_valid(chain_valid[h]),
       .up_word(chain_word[h]),
       .up_pop(chain_pop[h]),

@@ -12,7 +12,7 @@ module dre_merge_node #(
   input  logic [1:0]   col_kind,
   input  logic [1:0][10:0] col_index,
   input  logic [1:0]   col_parity,
-  output logic         col_ready,
+  output logic [1:0]   col_ready,
 
   input  logic         up_valid,
   input  logic [143:0] up_word,
@@ -49,17 +49,22 @@ module dre_merge_node #(
     assign receive_count_next[half] = receive_count[half] + 3'(col_valid[half]) - 3'(receive_pop[half]);
   end
 
-  // Allow a send only if the FIFO can take every word that the ready history allows
-  logic ready_before;
+  // Allow a send only if its own FIFO can take every word that its ready history allows
+  // Each partition has a ready of its own, because words of one partition's next
+  // record wait in its FIFO until the current record is complete, and must not
+  // stop its twin's words of that record.
+  logic [1:0] ready_before;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      col_ready <= 1'b0;
-      ready_before <= 1'b0;
-    end else begin
-      col_ready <= 3'(receive_count_next[0]) + 3'(col_ready) + 3'(ready_before) < 3'(RECEIVE_DEPTH)
-                && 3'(receive_count_next[1]) + 3'(col_ready) + 3'(ready_before) < 3'(RECEIVE_DEPTH);
-      ready_before <= col_ready;
+  for (genvar half = 0; half < 2; half++) begin : g_ready
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        col_ready[half] <= 1'b0;
+        ready_before[half] <= 1'b0;
+      end else begin
+        col_ready[half] <= receive_count_next[half] + 3'(col_ready[half]) + 3'(ready_before[half])
+                           < 3'(RECEIVE_DEPTH);
+        ready_before[half] <= col_ready[half];
+      end
     end
   end
 

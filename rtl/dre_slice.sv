@@ -196,7 +196,7 @@ module dre_slice (
   logic [7:0]        col_kind;
   logic [7:0][10:0]  col_index;
   logic [7:0]        col_parity;
-  logic [3:0]        col_ready;
+  logic [7:0]        col_ready;
   logic              collector_res_valid;
   logic [3:0][15:0]  tokens;
 
@@ -295,7 +295,7 @@ module dre_slice (
       .col_kind(col_kind[p]),
       .col_index(col_index[p]),
       .col_parity(col_parity[p]),
-      .col_ready(col_ready[p/2]),
+      .col_ready(col_ready[p]),
       .cfg_enable(cfg_enable[p]),
       .sts_word(sts_word[p]),
       .scan_en(scan_en),
