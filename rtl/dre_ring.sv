@@ -99,6 +99,9 @@ module dre_ring (
   end
 
   // Copy the status into the ring domain, sampling again as soon as the last copy is taken
+  // Only a core reset holds this handshake, so that the ring domain's copy stays
+  // live through a ring reset and the first packet after it reads a status of
+  // the stated age. The copy is cleared only while both domains are in reset.
   /* verilator lint_off PINCONNECTEMPTY */
   dre_handshake #(
     .WIDTH(144),
@@ -106,13 +109,13 @@ module dre_ring (
   ) u_status (
     .scan_en(scan_en),
     .source_clk(core_clk),
-    .source_hold(core_hold),
+    .source_hold(!core_rst_n),
     .source_send(1'b1),
     .source_data({malformed, tokens, part_status}),
     .source_taken(),
     .dest_clk(ring_clk),
-    .dest_hold(ring_hold),
-    .dest_clear(!ring_rst_n),
+    .dest_hold(!core_rst_n_seen),
+    .dest_clear(!ring_rst_n && !core_rst_n_seen),
     .dest_loaded(),
     .dest_data(ring_status)
   );
