@@ -311,11 +311,15 @@ reset. The reset ends inside the slice at the third rising edge of
 ``ring_clk`` after ``ring_rst_n`` rises, so a packet whose first byte is
 taken at one of the first four rising edges after the rise is dropped whole,
 and a packet whose first byte comes later is handled. When the ring reset ends,
-the ring sends every setting again and the core domain sends its status.
+the ring sends every setting again.
 
-Both handshakes are held idle while either domain is in reset. A transfer
-that a reset interrupts is abandoned and sent again after the reset, so a
-reset at any cycle of a transfer leaves both domains with the same settings.
+The status keeps crossing during a ring reset, so every packet that the slice
+handles after it reads a status within the latency of Crossings between the
+domains. The settings handshake is held idle while either domain is in
+reset, and the status handshake while the core domain is in reset. A
+transfer that a reset interrupts is abandoned and sent again after the
+reset, so a reset at any cycle of a transfer leaves both domains with the
+same settings.
 
 Partition ports
 ---------------
@@ -388,7 +392,10 @@ Collection
 
 A partition sends a word in cycle ``c`` only if ``col_ready`` was high at its
 pin in cycle ``c-2``. The collector takes every word that a partition sends.
-It lowers ``col_ready`` for both partitions of a head together. An output
+It gives each partition a ``col_ready`` of its own, from the room in that
+partition's receive FIFO, so that words of one partition's next record,
+which wait until the head's current record is complete, never stop its twin's
+words of the current record. An output
 word ``j`` (0 to 15) carries outputs ``o[4*j+i]`` of the partition's rows in
 element ``i``. A state word ``n`` is word ``n`` of the partition's half.
 ``col_parity`` is 0 for words of the partition's even-numbered passes since
