@@ -33,3 +33,22 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $partition_final.spef
 }
 puts "flat: parasitics read for the slice and [llength $partitions] partitions"
+
+# Apply the mode again, and annotate again after it
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick from the arrivals as they stand, so the pick
+# must see the parasitics. A load that the constraints set is timed only
+# once the parasitics are read again.
+read_sdc $::env(CONSTRAINTS_DIR)/slice_$mode.sdc
+read_spef $slice_final.spef
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $partition_final.spef
+}
+
+# Derate the macros inside the partitions, which have a typical view only
+# The slice's constraints cannot name them, so the partition's 10% is set here.
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+puts "flat: constraints read again after the parasitics, macros derated by 10%"
