@@ -273,9 +273,10 @@ A core reset clears the passes, buffers, pending corrections, counters and
 the result stream, and the partitions then clear the whole state, and each
 head restarts from S = 0. A ring reset returns the settings to their reset
 values and leaves the state and the passes alone. The request and
-acknowledge toggles of each crossing are held while either domain is in
-reset, and when a reset ends, the ring sends all settings again and the core
-sends its status. Section Resets of :doc:`interface` gives the exact rules,
+acknowledge toggles of the settings crossing are held while either domain is
+in reset, and those of the status crossing only while the core domain is, so
+the status stays live through a ring reset. When a reset ends, the ring sends
+all settings again. Section Resets of :doc:`interface` gives the exact rules,
 including what the ports do in the first cycle after each reset.
 
 Floorplan

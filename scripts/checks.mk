@@ -63,16 +63,18 @@ checks-revb:
 		PARTITION_FINAL=$(REVB_CHECKS_HOME)/partition/results/asap7/partition/revb/6_final \
 		SLICE_FINAL=$(REVB_CHECKS_HOME)/slice/results/asap7/slice/revb/6_final
 
-# The DEF files of release 1.2's eight configurations, against the sums of
-# that release run (runs/release-1-2.defs.sha256: release 1.1's six, which
-# the release run of 1.2 found unchanged, and the 1.0 GHz grade's revision B
-# partition and slice, whose sums begin 1103cacb and 734db030 in the run
-# record "Release run of 1.2"). A build that changed one of them fails.
+# The partitions' DEF files of release 1.2, against the sums of that release
+# run (runs/release-1-2.defs.sha256, whose slice lines stay as the release's
+# record). The mended collector and ring are in the slice top only, so both
+# revisions of the partition at both speeds must come out as released; the
+# slices are laid out again. A build that changed a partition fails.
 RELEASE_DEFS ?= runs/release-1-2.defs.sha256
+RELEASE_DEFS_KEPT = /partition/
 
 .PHONY: check-release-defs check-release-defs-demo
 check-release-defs:
-	@sha256sum --check --strict $(RELEASE_DEFS) && echo "release-defs: PASS" || { echo "release-defs: FAIL"; exit 1; }
+	@grep '$(RELEASE_DEFS_KEPT)' $(RELEASE_DEFS) | sha256sum --check --strict && echo "release-defs: PASS" \
+		|| { echo "release-defs: FAIL"; exit 1; }
 
 # One sum changed in a copy of the list, with the rule above
 check-release-defs-demo:
