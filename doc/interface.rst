@@ -175,9 +175,12 @@ A partition runs one pass for each token and each unload of its head. A pass
 takes ``8192/LANES`` cycles. Passes of one head run back to back when the
 next record is complete in the partitions' buffers before the current pass
 ends, so the steady state is one token every ``8192/LANES`` cycles per head,
-on all four heads at once. The distributor takes a token record at up to one
-beat a cycle (a key or query beat may take two), and then spends up to
-128 cycles forming its norms, during which ``tok_ready`` is low.
+on all four heads at once. A partition writes each key, query or value beat
+into its token buffer over two cycles, so the slice takes these beats at a
+little less than one every two cycles on average (section Throughput of
+:doc:`plan` gives the figures). Right after a record's last beat the slice
+can take up to two beats of the next record, and it then holds ``tok_ready``
+low until it has formed the record's norms and sent them to the partitions.
 
 Register ring
 -------------

@@ -182,13 +182,30 @@ when it reaches row r, and pass t formed that value at the end of the same
 row r, almost a full pass earlier. The key k(t) stays in its slot for the
 next pass to use as k(t-1).
 
-The token stream has the bandwidth to keep the buffers full. The distributor
-takes a token record in at most 81 cycles (16 key and 16 query beats at up to
-two cycles each, 16 value beats and one gate beat) and then spends up to 128
-cycles forming the norms. Four heads therefore need at most 836 cycles of the
-stream for each token, against a pass of 2,048 cycles at ``LANES`` = 4. The
-result stream carries 32 beats a head for each token, which is well within
-its rate.
+The token stream has the bandwidth to keep the buffers full. A partition
+writes a key, query or value beat into its 64-bit token buffer as two halves
+on two cycles, and it lowers ``bc_ready`` once a second beat waits in its skid
+buffer. The distributor sees a change in the skid buffer's count three cycles
+later, and a beat that it sends reaches the count four cycles after it is
+sent, so the refill stops for five cycles each time the skid buffer runs down
+to one beat. Heads 2 and 3, whose partitions stand one spine stage further
+on, take four and five cycles, and their refill stops for seven. The
+broadcast therefore runs in rounds of 21 cycles (23 for heads 2 and 3), in
+each of which a partition writes about eight beats.
+
+In the order of the workload run, with key beat n directly before query beat
+n and the values and the gate last, a token record takes five rounds and a
+last burst of value beats. That is 115 cycles at the ports on an idle slice,
+or 123 for heads 2 and 3. The norms then hold ``tok_ready`` low for 90
+cycles, a fixed schedule, so a record right behind another takes 205 cycles
+(213), and up to 217 when the last beats of the one before still wait in the
+distributor's queue. Four heads thus need 2 x 205 + 2 x 213 = 836 cycles of
+the stream for each token (820 to 852 in simulation), against a pass of
+4,096 cycles, or 2,048 at ``LANES`` = 4. Other orders divide the rounds less
+evenly. In simulation, records with their beats in random order took up to
+131 cycles on an idle slice and 250 behind another, and four heads up to 938
+cycles. The result stream carries 32 beats a head for each token, which is
+well within its rate.
 
 An unload sends 4,096 state words. At ``LANES`` = 4 the two partitions
 produce two words a cycle, but the result stream takes one beat a cycle, so
