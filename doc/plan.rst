@@ -590,8 +590,8 @@ partition's first scan input stays on the slice port as in the RTL, and then
 through the spine's share of flops to ``scan_out[i]``. The slice has eight
 chains. No chain ends on the first stage of a synchroniser. Where a chain
 passes from the core tree onto the ring tree, a lockup latch clocked by the
-ring tree stands between them, and a second latch brings the chain back to a
-core flop, so that every chain starts and ends on the core tree.
+launching tree stands between them, and a second latch brings the chain back
+to a core flop, so that every chain starts and ends on the core tree.
 
 Clock gates are the kit's integrated clock-gate cells behind the
 ``dre_clock_gate`` wrapper, with ``scan_en`` on their test input, so gated
