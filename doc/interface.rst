@@ -243,12 +243,23 @@ Address    Name            Type  Reset     Contents
 ===== =============== ==================================================================
 Bit   Name            Meaning
 ===== =============== ==================================================================
-0     ``busy``        a pass or a load is in progress, or a complete record waits for one
+0     ``busy``        a pass runs or waits in the partition, or a load is being stored
 1     ``pending``     a correction is pending (the next pass or unload applies it)
 2     ``zeroing``     the state is being cleared after a core reset
 3     ``exception``   reserved, reads 0 in revision A (see below)
 7:4   ``passes``      passes completed, modulo 16
 ===== =============== ==================================================================
+
+``busy`` is set while a pass runs in the partition or waits in its pass
+queue, and while the partition stores the words of a load for its half. A
+token's pass joins the queue with the token's scalars beat and an unload's
+pass with its unload beat, so a record that the distributor has not yet
+passed on does not count. The partition of half 1 is busy with a load only
+from word 2048.
+
+``pending`` is set when a token pass starts. It clears when the partition
+stores the first word of a load for its half, and after an unload has
+written back its last word.
 
 In revision B, bit 3 is the partition's sticky exception flag, which section
 Revision B describes.
