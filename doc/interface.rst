@@ -265,9 +265,16 @@ In revision B, bit 3 is the partition's sticky exception flag, which section
 Revision B describes.
 
 A head whose ``HEAD_ENABLE`` bit is 0 finishes the pass that it is running
-and starts no other pass, load or unload until the bit is set again. Its
-partitions still fill their buffers, and once they are full the token stream
-stops (see Order and hazards).
+and starts no other pass, load or unload until the bit is set again. A load
+that has begun stops taking state beats until then, and the token stream
+stops with it. The head's partitions still take up to two token records, one
+for each token buffer slot, and up to four token and unload records in all,
+which their pass queues hold. A token record for a free slot is taken even
+while the pass queue is full, and its scalars beat then waits in the skid
+buffer. Behind these records the slice takes up to 13 beats of a further
+record or of a load (10 in a partition's skid buffer and 3 in the
+distributor's queue), and then the token stream stops for every head (see
+Order and hazards).
 
 Crossings between the domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
