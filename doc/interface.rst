@@ -130,12 +130,15 @@ Order and hazards
 ~~~~~~~~~~~~~~~~~
 
 Records of one head take effect in the order in which their first beats were
-taken. A load waits until every token of its head taken before it has
-finished its pass, and it replaces the head's state and clears its pending
-correction. An unload waits in the same way, applies the pending correction,
-and leaves the corrected state in place. A token that follows a load or an
-unload sees the state that the load or unload left. Records of different
-heads are independent and their results may interleave on the result stream.
+taken. An unload takes effect at its unload beat, and a load stores each
+word as it is taken, neither waiting for ``tok_last``. A token takes effect
+when its record closes. A load waits until every token of its head taken
+before it has finished its pass, and it replaces the head's state and clears
+its pending correction. An unload waits in the same way, applies the
+pending correction, and leaves the corrected state in place. A token that
+follows a load or an unload sees the state that the load or unload left.
+Records of different heads are independent and their results may interleave
+on the result stream.
 
 The token stream is shared by the four heads. A record that cannot be taken
 because its head's buffers are full holds ``tok_ready`` low for every head
