@@ -118,13 +118,15 @@ are taken and discarded without being counted. This is how the slice regains
 record framing after a core reset: it discards the rest of an interrupted
 record until the next beat that has ``tok_first`` set.
 
-A record counts as malformed once, whatever the number of faults in it. A
-dropped beat has no other effect: it does not enter the sums of
-:doc:`arithmetic`, and a dropped key beat is not paired with a later query
-beat. A dropped beat that has ``tok_last`` set still closes the record. A
-record that is closed by a new ``tok_first`` counts as malformed even if its
-beats were complete. A discarded record (reserved first kind) takes every
-beat up to its ``tok_last`` or the next ``tok_first``.
+A record counts as malformed once, whatever the number of faults in it. It
+is counted when the distributor closes it, which can wait behind the
+broadcast of the records taken before it. A dropped beat has no other
+effect: it does not enter the sums of :doc:`arithmetic`, and a dropped key
+beat is not paired with a later query beat. A dropped beat that has
+``tok_last`` set still closes the record. A record that is closed by a new
+``tok_first`` counts as malformed even if its beats were complete. A
+discarded record (reserved first kind) takes every beat up to its
+``tok_last`` or the next ``tok_first``.
 
 Order and hazards
 ~~~~~~~~~~~~~~~~~
