@@ -219,8 +219,10 @@ A slice handles a packet as follows.
   through by the register's contents: after a write, the value written, as
   the register holds it (bits that the register does not hold read as 0);
   after a read, the register's value.
-* A packet of another length is never executed, but its bytes are changed
-  as above.
+* A packet of another length is never executed. Its bytes 0 to 3 are
+  changed as in a packet of four bytes, and bytes 4 and on pass unchanged.
+  In a write, bytes 2 and 3 then carry the value as the register would hold
+  it, although the register keeps its value.
 
 The host sends a request with the hop count equal to the number of slices
 between it and the target, and it waits for the response to come round.
