@@ -323,6 +323,11 @@ transfer of settings are done. If the ring domain is in reset, the core
 domain uses the reset values of the settings, and ``tok_ready`` rises after
 the clearing alone.
 
+A status read (``PART_STATUS``, ``TOKENS`` or ``MALFORMED``) that the ring
+handles while the core domain is in reset returns the status copied last
+before the reset, until the first status transfer after it. If the ring
+domain was in reset at the same time, the copy reads 0 until then.
+
 No beat is taken while the core domain is in reset: ``tok_ready`` and
 ``res_valid`` are low during the reset and in the first cycle after it.
 
