@@ -77,6 +77,7 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=collector_unloads",
       "+test=crossing",
       "+test=resets_random +seed=1",
       "+test=resets_random +seed=2"

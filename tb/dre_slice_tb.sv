@@ -1623,6 +1623,140 @@ module dre_slice_tb;
       note($sformatf("queued unloads: %0d records of zeros", UNLOADS));
   endtask
 
+  // Short token and two unloads on consecutive cycles
+
+  // Keep the last res_index of each head, to name where a record stopped
+  int last_result_index [4] = '{default: -1};
+
+  always @(posedge core_clk)
+    if (core_armed && res_valid === 1'b1 && res_ready === 1'b1 && !$isunknown(res_head))
+      last_result_index[res_head] = int'(res_index);
+
+  function automatic void fill_result_block(input int first_line, input int beats,
+                                            input logic [127:0] data);
+    logic [143:0] line;
+    for (int beat = 0; beat < beats; beat++) begin
+      line = '0;
+      line[139:128] = 12'(beat);
+      line[127:0] = data;
+      res_mem[first_line + beat] = line;
+    end
+  endfunction
+
+  function automatic void expect_record(input int head, input int kind, input int line);
+    expected_line[head][expected_count[head]] = line;
+    expected_kind[head][expected_count[head]] = kind;
+    expected_count[head]++;
+  endfunction
+
+  task automatic wait_head_records(input int head, input int count, input longint limit,
+                                   input string what);
+    longint start;
+    int missing;
+    start = cycle;
+    while (records_done[head] < count) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        missing = 0;
+        while (missing < 4095 && beat_seen[head][missing])
+          missing++;
+        fatal($sformatf("%s: head %0d has %0d of %0d records after %0d cycles, %0d beats of the next one, last res_index %0d, first missing %0d",
+                        what, head, records_done[head], count, limit, beats_in_record[head],
+                        last_result_index[head], missing));
+        return;
+      end
+    end
+  endtask
+
+  // Present the three beats at three consecutive edges. The driver presents each beat at
+  // the edge that takes the one before, and with no gaps set it inserts none.
+  task automatic send_token_and_unloads(input int head, input string what);
+    longint taken [3];
+    int count;
+    longint start;
+    if (gap_percent != 0)
+      fatal($sformatf("%s: token gaps are set", what));
+    @(posedge core_clk);
+    #(core_period_ns * 0.25);
+    enqueue_beat({8{16'h3f80}}, head, 2, 1'b1, 1'b1);
+    enqueue_beat(128'h0, head, 5, 1'b1, 1'b1);
+    enqueue_beat(128'h0, head, 5, 1'b1, 1'b1);
+
+    // Note the edges that take them
+    count = 0;
+    start = cycle;
+    while (count < 3) begin
+      @(posedge core_clk);
+      if (tok_valid === 1'b1 && tok_ready === 1'b1) begin
+        taken[count] = cycle;
+        count++;
+      end
+      if (cycle - start > 4000) begin
+        fatal($sformatf("%s: head %0d: %0d of 3 beats taken after 4000 cycles", what, head,
+                        count));
+        return;
+      end
+    end
+    if (taken[2] - taken[0] == 2)
+      note($sformatf("head %0d: the three beats were taken in consecutive cycles", head));
+    else
+      note($sformatf("head %0d: tok_ready fell, beats taken %0d and %0d cycles after the first",
+                     head, taken[1] - taken[0], taken[2] - taken[0]));
+  endtask
+
+  task automatic run_collector_unloads();
+    logic [15:0] tokens [4];
+    int head;
+    int record;
+    int first_record [4];
+    int zero_output_line;
+    int zero_state_line;
+    int token_line;
+
+    // Expect zero records, then the first workload token of the head. That token starts
+    // from S = 0 with no correction pending, as it does after the unloads, so the case's
+    // first output record of the head is its answer.
+    load_case("workload");
+    zero_output_line = res_lines;
+    zero_state_line = res_lines + 32;
+    if (zero_state_line + 4096 > RES_DEPTH)
+      fatal("collector_unloads: no room for the zero records in the result memory");
+    fill_result_block(zero_output_line, 32, 128'h0);
+    fill_result_block(zero_state_line, 4096, 128'h0);
+    for (head = 0; head < 4; head++) begin
+      first_record[head] = -1;
+      for (record = record_total - 1; record >= 0; record--)
+        if (record_head[record] == head)
+          first_record[head] = record;
+      if (first_record[head] < 0 || expected_kind[head][0] != 0)
+        fatal($sformatf("collector_unloads: the workload case has no token for head %0d", head));
+      token_line = expected_line[head][0];
+      expected_count[head] = 0;
+      expect_record(head, 0, zero_output_line);
+      expect_record(head, 1, zero_state_line);
+      expect_record(head, 1, zero_state_line);
+      expect_record(head, 0, token_line);
+    end
+    restart_records();
+    progress_label = "collector_unloads";
+    check_mode = CHECK_CASE;
+
+    // Send each head its three beats and wait for its three records
+    for (head = 0; head < 4; head++) begin
+      note($sformatf("head %0d: short token and two unloads", head));
+      send_token_and_unloads(head, "collector_unloads");
+      wait_head_records(head, 3, 3 * longint'(PASS_CYCLES + 4096), "collector_unloads");
+    end
+
+    // Send every head a complete token afterwards
+    note("one complete token a head");
+    for (head = 0; head < 4; head++)
+      enqueue_records(first_record[head], first_record[head] + 1);
+    wait_records("collector_unloads", longint'(PASS_CYCLES) * 6);
+    tokens = '{default: 16'h0002};
+    check_counters("final", 16'h0004, tokens);
+  endtask
+
   // Random overlapping resets during random traffic
   task automatic run_resets_random();
     int event_index;
@@ -1790,6 +1924,10 @@ module dre_slice_tb;
         // mostly on the ring clock and takes as long at LANES = 4.
         watchdog_cycles = longint'(8192 / 2) * 60;
         run_crossing();
+      end
+      "collector_unloads": begin
+        watchdog_cycles = longint'(8192 / 2) * 20;
+        run_collector_unloads();
       end
       "resets_random": begin
         watchdog_cycles = longint'(PASS_CYCLES) * 20;

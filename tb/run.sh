@@ -17,6 +17,7 @@ all_runs=(
   "ring"
   "core_reset"
   "ring_reset"
+  "collector_unloads"
   "crossing"
   "resets_random +seed=1"
   "resets_random +seed=2"
