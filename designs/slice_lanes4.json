@@ -78,6 +78,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=collector_unloads",
+      "+test=ring_reset_status",
       "+test=crossing",
       "+test=resets_random +seed=1",
       "+test=resets_random +seed=2"

@@ -1757,6 +1757,111 @@ module dre_slice_tb;
     check_counters("final", 16'h0004, tokens);
   endtask
 
+  // Pulse the ring reset and send reads from the fifth ring edge after its release, one
+  // every five ring cycles, each compared with the expected value under a mask
+  localparam int STATUS_FIRST_EDGE = 5;
+
+  task automatic ring_reset_and_read(input logic [6:0] address, input int reads,
+                                     input logic [15:0] expected, input logic [15:0] mask,
+                                     input string what);
+    longint rise_cycle;
+    longint sent;
+    logic [63:0] reply;
+    int length;
+    longint start;
+    int read;
+    int waited;
+
+    // Release the reset away from a ring edge
+    ring_drain();
+    @(posedge ring_clk);
+    #2.9;
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    ring_rst_n = 1'b1;
+    rise_cycle = ring_cycle;
+
+    // Queue the reads after the third edge, so that the first byte is driven at the
+    // fourth and taken at the fifth
+    while (ring_cycle < rise_cycle + STATUS_FIRST_EDGE - 2) begin
+      @(posedge ring_clk);
+      #1;
+    end
+    for (read = 0; read < reads; read++)
+      ring_send({32'h0, 16'h0000, 1'b0, address, 8'h00}, 4);
+
+    waited = 0;
+    while (ring_rx_bytes.size() < reads) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 5 * reads + 20) begin
+        fatal($sformatf("%s: %0d of %0d reads answered", what, ring_rx_bytes.size(), reads));
+        return;
+      end
+    end
+    for (read = 0; read < reads; read++) begin
+      reply = ring_rx_bytes.pop_front();
+      length = ring_rx_length.pop_front();
+      start = ring_rx_start.pop_front();
+      sent = ring_tx_start.pop_front();
+      if (read == 0 && sent + 1 != rise_cycle + STATUS_FIRST_EDGE)
+        fail($sformatf("%s: the first read was taken at edge %0d after the reset, not %0d", what,
+                       sent + 1 - rise_cycle, STATUS_FIRST_EDGE));
+      if (start != sent + 2 || length != 4)
+        fail($sformatf("%s: reply of %0d bytes started %0d ring cycles after the request", what,
+                       length, start - sent - 1));
+      else if (reply[15:0] !== {1'b0, address, 8'h80})
+        fail($sformatf("%s: reply header %h", what, reply[15:0]));
+      else if ((reply[31:16] & mask) !== (expected & mask))
+        fail($sformatf("%s: register %h taken at edge %0d after the reset gives %h, expected %h under mask %h",
+                       what, address, sent + 1 - rise_cycle, reply[31:16], expected, mask));
+      else
+        note($sformatf("%s: register %h taken at edge %0d after the reset gives %h ok", what,
+                       address, sent + 1 - rise_cycle, reply[31:16]));
+    end
+    ring_drain();
+  endtask
+
+  task automatic run_ring_reset_status();
+    logic [15:0] tokens [4];
+    int head;
+    int partition;
+
+    // Run one token a head to the end
+    run_case("short", longint'(PASS_CYCLES) * 6);
+    wait_core(200);
+    tokens = '{default: 16'h0001};
+    check_counters("idle", 16'h0000, tokens);
+
+    // Reset the ring with the slice idle, TOKENS must hold from the first read
+    for (head = 0; head < 4; head++)
+      ring_reset_and_read(REG_TOKENS + 7'(head), 6, 16'h0001, 16'hffff,
+                          $sformatf("idle TOKENS%0d", head));
+
+    // Reset the ring while every head runs its passes, busy must show from the first read
+    core_reset_and_wait("ring_reset_status");
+    load_case("workload");
+    keep_first_records(16);
+    restart_records();
+    progress_label = "ring_reset_status";
+    check_mode = CHECK_CASE;
+    enqueue_records(0, 16);
+    for (head = 0; head < 4; head++)
+      wait_first_beat(head, 0);
+    for (partition = 0; partition < 8; partition++) begin
+      for (head = 0; head < 4; head++)
+        if (records_done[head] + 2 > expected_count[head])
+          fail($sformatf("busy PART_STATUS%0d: head %0d is near its last pass, too late for the check",
+                         partition, head));
+      ring_reset_and_read(REG_PART_STATUS + 7'(partition), 2, 16'h0001, 16'hff01,
+                          $sformatf("busy PART_STATUS%0d", partition));
+    end
+
+    wait_records("ring_reset_status", longint'(PASS_CYCLES) * 8);
+    expected_tokens(tokens);
+    check_counters("final", 16'h0000, tokens);
+  endtask
+
   // Random overlapping resets during random traffic
   task automatic run_resets_random();
     int event_index;
@@ -1928,6 +2033,10 @@ module dre_slice_tb;
       "collector_unloads": begin
         watchdog_cycles = longint'(8192 / 2) * 20;
         run_collector_unloads();
+      end
+      "ring_reset_status": begin
+        watchdog_cycles = longint'(PASS_CYCLES) * 20;
+        run_ring_reset_status();
       end
       "resets_random": begin
         watchdog_cycles = longint'(PASS_CYCLES) * 20;

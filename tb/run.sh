@@ -18,6 +18,7 @@ all_runs=(
   "core_reset"
   "ring_reset"
   "collector_unloads"
+  "ring_reset_status"
   "crossing"
   "resets_random +seed=1"
   "resets_random +seed=2"
