@@ -194,8 +194,9 @@ A finding marked open is not yet covered by a run that passes.
      - minor
      - During a long unload of another head, one partition of a head ran a
        pass ahead of its twin and the head's records left out of order.
-     - The collector holds both partitions of a head together, and each
-       ``col_`` word carries a pass parity bit.
+     - Each ``col_`` word carries a pass parity bit, and the collector takes
+       a head's words only of its current record, holding a partition that
+       runs ahead by its own ``col_ready``.
      - bench run state
    * - DR-14
      - minor
