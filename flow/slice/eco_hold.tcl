@@ -60,6 +60,100 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   report_worst_slack -min -digits 4
 }
 
+# Take back hold buffers from setup paths whose hold has room without them
+# Hold repair in shift does not see setup in func, so it can put buffers on a
+# func path that misses setup, although hold in both modes keeps tens of ps
+# to spare once the path is final. For each setup endpoint that still
+# misses, the hold buffers in front of its pin are removed from the pin end
+# while their delay at the fast corner, as the hold path gives it, stays
+# within the smaller hold slack of the two modes less the margin.
+set trimmed_pins {}
+if {[info exists ::env(ECO_HOLD_TRIM)] && $::env(ECO_HOLD_TRIM)} {
+  read_sdc $::env(PROJECT_SDC)
+  set chains {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin_name [get_full_name [$path_end pin]]
+    set chain {}
+    set iterm [$block findITerm $pin_name]
+    while {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} {
+        break
+      }
+      lappend chain [[$driver getInst] getName]
+      set iterm [[$driver getInst] findITerm A]
+    }
+    if {[llength $chain] > 0} {
+      dict set chains $pin_name $chain
+    }
+  }
+  puts "eco: [dict size $chains] setup endpoints that miss have hold buffers in front"
+
+  # Hold slack at each of those pins in both modes, and the buffers' delays in func
+  set room {}
+  set delays {}
+  foreach sdc [list $::env(PROJECT_SHIFT_SDC) $::env(PROJECT_SDC)] {
+    read_sdc $sdc
+    dict for {pin_name chain} $chains {
+      set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $pin_name]] 0]
+      set slack [expr {[$path_end slack] * 1e12}]
+      if {![dict exists $room $pin_name] || $slack < [dict get $room $pin_name]} {
+        dict set room $pin_name $slack
+      }
+      if {$sdc eq $::env(PROJECT_SDC)} {
+        set arrivals {}
+        foreach point [get_property $path_end points] {
+          dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        dict set delays $pin_name $arrivals
+      }
+    }
+  }
+
+  # Remove the buffers from the pin end within the room
+  set removed {}
+  dict for {pin_name chain} $chains {
+    set arrivals [dict get $delays $pin_name]
+    set budget [expr {[dict get $room $pin_name] - $margin - 3.0}]
+    set taken 0.0
+    set names {}
+    foreach name $chain {
+      set driver_net [[[$block findInst $name] findITerm A] getNet]
+      set upstream [get_full_name [get_pins -of_objects [get_nets [$driver_net getName]] -filter "direction == output"]]
+      if {![dict exists $arrivals $name/Y] || ![dict exists $arrivals $upstream]} {
+        break
+      }
+      set delay [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $upstream]}]
+      if {$taken + $delay > $budget} {
+        break
+      }
+      set taken [expr {$taken + $delay}]
+      lappend names $name
+    }
+    puts [format "eco: %s hold %.1f ps, %d of %d hold buffers taken back (%.1f ps)" \
+      $pin_name [dict get $room $pin_name] [llength $names] [llength $chain] $taken]
+    if {[llength $names] > 0} {
+      lappend removed {*}$names
+      lappend trimmed_pins $pin_name
+    }
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  puts "eco: [llength $removed] hold buffers taken back"
+
+  # Report both modes after the change
+  foreach sdc [list $::env(PROJECT_SHIFT_SDC) $::env(PROJECT_SDC)] {
+    read_sdc $sdc
+    report_worst_slack -min -digits 4
+  }
+  report_worst_slack -max -digits 4
+}
+
 # Place the new buffers and reroute every net that they touch
 # A cell that hold repair resizes in place keeps its wires, as in the layout
 # signed off at 850 MHz, where sign-off's LVS passed with them. Setup repair
@@ -91,6 +185,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach pin_name $trimmed_pins {
+  set net [[$block findITerm $pin_name] getNet]
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

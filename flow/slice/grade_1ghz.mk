@@ -19,3 +19,5 @@ export RESULT_STAGE_CELLS = u_collector.tokens* u_collector.res_valid* u_collect
 # Hold ECO on the routed slice
 # Setup is repaired on the extracted layout as well, before and after hold.
 export ECO_SETUP_MARGIN = 20
+# Hold buffers that setup needs are taken back where hold has room without them.
+export ECO_HOLD_TRIM    = 1
