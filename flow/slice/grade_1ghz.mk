@@ -8,10 +8,9 @@ export SCAN_INPUTS_BESIDE_PARTITIONS = 1
 # Placement
 # The registers that take res_ready (the token counters, res_valid, the
 # result registers' clock gate and the last merge node's count and read
-# index) are held within 20 um of the result pins through global placement,
-# and the clock muxes are fixed at the middle of the spine. A placement region for them
-# pushed the spine's other cells out of it, and detailed routing failed in the
-# crowded east end.
+# index) are held within 20 um of the result pins through global placement.
+# A placement region for them pushed the spine's other cells out of it, and
+# detailed routing failed in the crowded east end.
 export RESULT_STAGE_UM    = 8
 export RESULT_STAGE_CELLS = u_collector.tokens* u_collector.res_valid* u_collector.u_result_gate.* \
   u_collector.g_node?\[3?].u_node.u_buffer.count* u_collector.g_node?\[3?].u_node.u_buffer.read_index*

@@ -1,4 +1,25 @@
-# Result stage at the east end of the spine
+# Result stage and clock muxes of the spine
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Find the spine between the two rows of partitions
+set spine_y0 [$core yMin]
+set spine_y1 [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dre_partition"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+  } else {
+    set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+  }
+}
 
 # Hold the collector's registers that take res_ready next to the result pins
 # through global placement, where the settings ask for it. res_ready is the
@@ -7,25 +28,6 @@
 # The placer then builds their logic there, and repair and legalisation
 # treat them like any other cell once they are released.
 if {[info exists ::env(RESULT_STAGE_CELLS)]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-
-  # Find the spine between the two rows of partitions
-  set spine_y0 [$core yMin]
-  set spine_y1 [$core yMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "dre_partition"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-      set spine_y0 [expr {max($spine_y0, [$box yMax])}]
-    } else {
-      set spine_y1 [expr {min($spine_y1, [$box yMin])}]
-    }
-  }
-
   # Gather the cells named by the settings
   set cells {}
   foreach inst [$block getInsts] {
@@ -40,8 +42,6 @@ if {[info exists ::env(RESULT_STAGE_CELLS)]} {
 
   # Stack them in columns west of the result pins, on every fourth row of
   # the spine, and hold them there
-  set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
-  set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
   set pitch_y [expr {4 * $row_h}]
   set pitch_x [expr {round(3.0 * $dbu)}]
   set per_column [expr {int(($spine_y1 - $spine_y0 - 2 * $row_h) / $pitch_y)}]
@@ -60,28 +60,28 @@ if {[info exists ::env(RESULT_STAGE_CELLS)]} {
   puts [format "result stage: %d cells held in %d columns west of x %.1f um, y %.1f-%.1f um" \
     [llength $cells] [expr {($index + $per_column - 1) / $per_column}] [expr {$x1 / double($dbu)}] \
     [expr {$y0 / double($dbu)}] [expr {$spine_y1 / double($dbu)}]]
-
-  # Fix the clock muxes at the middle of the spine, above the clock pins
-  # The token counters feed the ring's status word, and without this the
-  # placer drew the ring and its clock mux 130 to 200 um east after them,
-  # which lengthened the scan clock's wire to both muxes and the trees behind
-  # them. Held only through global placement, the ring's mux still moved
-  # 200 um east in repair.
-  set pins_x {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in {core_clk ring_clk scan_clk}} {
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-  }
-  set centre_x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
-  set centre_y [expr {($spine_y0 + $spine_y1) / 2 / $row_h * $row_h}]
-  set offset [expr {-round(2.0 * $dbu)}]
-  foreach name {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {
-    set inst [$block findInst $name]
-    $inst setLocation [expr {($centre_x + $offset) / $site_w * $site_w}] $centre_y
-    $inst setPlacementStatus LOCKED
-    set offset [expr {-$offset}]
-  }
-  puts [format "clock muxes: fixed at x %.1f um, y %.1f um" [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 }
+
+# Fix the clock muxes at the middle of the spine, above the clock pins
+# Left to the placer, the ring's mux was drawn 130 to 200 um east after the
+# token counters, and the core's mux 30 to 45 um west of the clock pins,
+# where the tree builder put a buffer on its feed and the whole tree came
+# some 40 ps later. Held only through global placement, the ring's mux still
+# moved 200 um east in repair, so both stay fixed for the whole flow.
+set pins_x {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {core_clk ring_clk scan_clk}} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set centre_x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
+set centre_y [expr {($spine_y0 + $spine_y1) / 2 / $row_h * $row_h}]
+set offset [expr {-round(2.0 * $dbu)}]
+foreach name {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {($centre_x + $offset) / $site_w * $site_w}] $centre_y
+  $inst setPlacementStatus LOCKED
+  set offset [expr {-$offset}]
+}
+puts [format "clock muxes: fixed at x %.1f um, y %.1f um" [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
