@@ -61,8 +61,6 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=collector_unloads",
-      "+test=ring_reset_status",
       "+test=crossing",
       "+test=resets_random +seed=1",
       "+test=resets_random +seed=2"

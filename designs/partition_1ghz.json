@@ -61,8 +61,6 @@
       "+test=ring +period_ns=1.0",
       "+test=core_reset +period_ns=1.0",
       "+test=ring_reset +period_ns=1.0",
-      "+test=collector_unloads +period_ns=1.0",
-      "+test=ring_reset_status +period_ns=1.0",
       "+test=crossing +period_ns=1.0",
       "+test=resets_random +seed=1 +period_ns=1.0",
       "+test=resets_random +seed=2 +period_ns=1.0"

@@ -63,8 +63,6 @@
       "+test=ring +cases=build/revb/tests/cases/",
       "+test=core_reset +cases=build/revb/tests/cases/",
       "+test=ring_reset +cases=build/revb/tests/cases/",
-      "+test=collector_unloads +cases=build/revb/tests/cases/",
-      "+test=ring_reset_status +cases=build/revb/tests/cases/",
       "+test=crossing +cases=build/revb/tests/cases/",
       "+test=resets_random +seed=1 +cases=build/revb/tests/cases/",
       "+test=resets_random +seed=2 +cases=build/revb/tests/cases/",

@@ -63,8 +63,6 @@
       "+test=ring +cases=build/revb-1ghz/tests/cases/ +period_ns=1.0",
       "+test=core_reset +cases=build/revb-1ghz/tests/cases/ +period_ns=1.0",
       "+test=ring_reset +cases=build/revb-1ghz/tests/cases/ +period_ns=1.0",
-      "+test=collector_unloads +cases=build/revb-1ghz/tests/cases/ +period_ns=1.0",
-      "+test=ring_reset_status +cases=build/revb-1ghz/tests/cases/ +period_ns=1.0",
       "+test=crossing +cases=build/revb-1ghz/tests/cases/ +period_ns=1.0",
       "+test=resets_random +seed=1 +cases=build/revb-1ghz/tests/cases/ +period_ns=1.0",
       "+test=resets_random +seed=2 +cases=build/revb-1ghz/tests/cases/ +period_ns=1.0",

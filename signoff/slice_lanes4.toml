@@ -32,6 +32,15 @@ lef = "$partition_views/dre_partition.lef"
 gds = "$partition_gds"
 lib = { slow = "$partition_views/dre_partition_slow.lib", typical = "$partition_views/dre_partition_typical.lib", fast = "$partition_views/dre_partition_fast.lib" }
 
+# Runs of the slice's own bench beyond the design's twelve: a short token and
+# two unloads on every head, and status reads from the first ring edge that a
+# packet may use after a ring reset
+[[extra_bench]]
+top = "dre_slice_tb"
+files = ["tb/dre_slice_tb.sv"]
+inc = []
+plusargs = ["+test=collector_unloads", "+test=ring_reset_status"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slice_func.sdc"]
