@@ -77,11 +77,38 @@ foreach bterm [$block getBTerms] {
 }
 set centre_x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
 set centre_y [expr {($spine_y0 + $spine_y1) / 2 / $row_h * $row_h}]
+
+# Step each mux a site at a time from its place until it clears the taps
+# and other fixed cells in its row
+set blocked {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && [$box yMin] < $centre_y + $row_h && [$box yMax] > $centre_y} {
+    lappend blocked [list [$box xMin] [$box xMax]]
+  }
+}
 set offset [expr {-round(2.0 * $dbu)}]
 foreach name {u_core_clock_mux.u_mux u_ring_clock_mux.u_mux} {
   set inst [$block findInst $name]
-  $inst setLocation [expr {($centre_x + $offset) / $site_w * $site_w}] $centre_y
+  set width [[$inst getMaster] getWidth]
+  set start [expr {($centre_x + $offset) / $site_w * $site_w}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set x [expr {$start + $step * $site_w}]
+    set clear 1
+    foreach interval $blocked {
+      lassign $interval x0 x1
+      if {$x < $x1 && $x + $width > $x0} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  $inst setLocation $x $centre_y
   $inst setPlacementStatus LOCKED
+  lappend blocked [list $x [expr {$x + $width}]]
+  puts [format "clock muxes: %s fixed at x %.2f um, y %.2f um" $name [expr {$x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
   set offset [expr {-$offset}]
 }
-puts [format "clock muxes: fixed at x %.1f um, y %.1f um" [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
