@@ -132,3 +132,11 @@ lanes4-slice-route-7,2026-12-26,slice,routed,,,,0,0,6176.9,,one level up with th
 lanes4-partition-signoff-1,2026-12-26,partition,signoff,0.068,0.000,0.010,,0,7055.5,53.2,whole run with --record on lanes4-partition-route-2: SIGNOFF PASS; IR 0.22%; 103.2 mW; mutants 28/30 and 18/20
 lanes4-slice-signoff-1,2026-12-27,slice,signoff,0.049,0.000,0.013,,0,6176.9,85.5,whole run with --record on lanes4-slice-route-7: SIGNOFF PASS; IR 1.22% VDD and 1.17% VSS (projected 0.92 and 1.09); 832.2 mW; DRC on 740 of 3696 windows; mutants 26/30 and 19/20; levels on lanes4-partition-signoff-1
 lanes4-partition-signoff-2,2026-12-27,partition,signoff,0.068,0.000,0.010,,0,7055.5,53.2,whole run with --record on lanes4-partition-route-2 repeated on the committed test cases: SIGNOFF PASS with the same figures as lanes4-partition-signoff-1
+slice-route-12,2026-12-27,slice,routed,0.021,0.000,0.009,,,,,mended collector and ring: ECO setup +25.3 ps; core clock mux 30 um west of the clock pins with a BUFx12f on its feed; flat tree 553.8-612.2 ps func and 560.5-619.0 ps shift (over 590); flat setup +20.9 ps at SS with the corrected load
+release-1-2-slice-rebuild,2026-12-27,slice,cts,,,,,,,,release 1.2's RTL laid out by the same flow on this machine to the clock tree: tree builder's latency 303.9-599.4 ps in 18 levels; core mux 6 um from the pins' centre with no feed buffer
+slice-route-13,2026-12-27,slice,routed,0.049,0.000,0.009,,0,,,both clock muxes fixed at the middle of the spine: builder's latency 316.8-602.6 ps; flat tree 518.5-576.3 ps func and 522.9-580.7 ps shift; skew 57.8 ps; flat setup +49.1 ps at SS and hold +8.9 ps at FF
+slice-1ghz-route-12,2026-12-27,slice,routed,-0.011,,,,,,,mended collector and ring: four hold buffers on the res_ready path to the last merge node's count; sign-off slack -10.8 ps (2 endpoints) and flat -1.8 ps at SS
+slice-1ghz-route-13,2026-12-27,slice,routed,0.011,0.000,0.008,,0,,,ECO takes back 10 hold buffers at 3 setup endpoints whose hold keeps 47 to 58 ps: ECO setup +0.5 ps; flat setup +10.9 ps at SS and hold +7.8 ps at FF; flat tree 502.3-566.9 ps func and 504.9-569.5 ps shift
+lanes4-slice-route-8,2026-12-27,slice,routed,0.040,0.000,0.010,,,,,mended collector and ring with the muxes free: flat setup +40.2 ps and hold +10.3 ps; flat tree 519.4-595.3 ps func and 527.2-615.7 ps shift (over 590); skew 75.9 and 88.5 ps
+lanes4-slice-route-9,2026-12-27,slice,routed,,,,,0,,,both clock muxes fixed (stepped off a tap): ECO setup +48.0 ps; flat tree 536.3-593.3 ps func and 538.3-595.3 ps shift (over 590); skew 57.0 ps
+lanes4-slice-route-10,2026-12-27,slice,routed,,,,,,,,fixed muxes with the BUFx24 root and BUFx12f trunk: ECO setup +47.7 ps; flat tree 537.4-604.6 ps func and 537.8-605.0 ps shift (over 590); skew 67.2 ps

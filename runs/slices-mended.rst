@@ -1,0 +1,112 @@
+Slices laid out again for the mended collector and ring
+=======================================================
+
+Two faults of the slice top were mended after release 1.2, and the flat
+timing load was corrected. This record covers the new layouts of the five
+slices (both revisions at 850 MHz and at the 1.0 GHz grade, and the four-lane
+derivative), the runs that decided their settings, and the project's checks
+of the final layouts. The partitions are unchanged: both revisions at both
+speeds rebuilt to release 1.2's DEF files byte for byte (``make
+check-release-defs``), and the derivative's partition is the one of its first
+pass. Figures are at SS for setup and the clock tree and at FF for hold,
+unless a line says otherwise.
+
+The faults
+----------
+
+A head's merge node drove one ``col_ready`` for both of the head's
+partitions from the counts of both receive FIFOs. At four lanes the
+partition that ended an unload first started the next one at once, its first
+words waited in its FIFO for the current record, and that FIFO's count held
+the shared ready low, so the twin never sent the record's last word. The new
+bench run ``collector_unloads`` failed so on the old RTL at four lanes, at
+850 MHz and at 1.0 ns::
+
+   collector_unloads: ERROR at core cycle 39794 ...: head 2 has 1 of 3 records after 18432 cycles, 4095 beats of the next one, last res_index 4094, first missing 4095
+
+At two lanes the run passed on the old RTL, and no variant tried (0 to 15
+idle cycles before each sequence, a second sequence behind the first, a
+1.0 ns clock) hung: the partitions of a head start their passes 0 or 5
+cycles apart there whatever the timing, so the fault stays latent. Each
+partition now has a ``col_ready`` of its own.
+
+The ring domain's status copy was cleared throughout a ring reset and stayed
+0 until the first transfer after it, which lands about the sixth ring edge
+after the release, while the node handles a packet from the fifth. The new
+run ``ring_reset_status`` failed so on the old RTL at both ``LANES`` values::
+
+   ring_reset_status: ERROR ...: idle TOKENS0: register 10 taken at edge 5 after the reset gives 0000, expected 0001 under mask ffff
+   ring_reset_status: ERROR ...: busy PART_STATUS0: register 08 taken at edge 5 after the reset gives 0000, expected 0001 under mask ff01
+
+Only the core reset now holds the status handshake, so the copy stays live
+through a ring reset. Both runs pass on the mended RTL at 2 and 4 lanes, at
+850 MHz and 1.0 ns, and in revision B's copy; every earlier run passes as
+before. Sign-off allows twelve runs in a design's bench, so each slice
+configuration gives the two runs as an extra bench.
+
+The flat timing load read the slice's constraints before the parasitics,
+and timed the macros inside the partitions without their 10% derate. It now
+reads the constraints and parasitics twice, as the hand-off's timing does,
+and derates both macros. Reading twice moved no clock arrival (576.4 ps at
+the last merge node's ``count[2]`` on the 850 MHz layout either way).
+
+850 MHz (slice-route-12 and -13)
+--------------------------------
+
+The first layout of the mended RTL (slice-route-12) met setup (+25.3 ps on
+the ECO's timer) but its tree missed the limit::
+
+   clocks: slow  func  core_clk  70356 sinks  insertion 553.8 to 612.2 ps  skew  58.4 ps  FAIL
+   clocks: slow  func  ring_clk    202 sinks  insertion 598.4 to 613.6 ps  skew  15.2 ps  FAIL
+
+The release's RTL, laid out by the same flow on this machine in a clone of
+cbd4585 (taken to routing and stopped), gave the tree builder's latencies
+of 303.9 to 599.4 ps in 18 levels against 345.2 to 633.3 ps in 20. The
+difference was the core clock mux: the placer had put it 30 um west of the
+clock pins' centre, where the builder added a BUFx12f on its 200 um feed,
+while in the release's layout it stood 6 um from the centre with no feed
+buffer. The grade already fixed both muxes at the middle of the spine; the
+same placement now runs for every slice (slice-route-13), and the tree came
+back to the release's figures.
+
+1.0 GHz grade (slice-1ghz-route-12 and -13)
+-------------------------------------------
+
+The first layout missed setup by 10.8 ps in sign-off's timing (two
+endpoints, ``res_ready`` to the last merge node's ``count``) and by 1.8 ps
+flat. The ECO's hold repair in shift had put four hold buffers (31 ps at FF,
+61 ps at SS) in front of ``count[2]``, whose hold then kept 47 ps in func
+and 49 ps in shift, and setup ended at -12.4 ps after the ECO's second setup
+repair. The ECO now takes back, at each setup endpoint that still misses,
+the hold buffers in front of its pin while their delay stays within the
+smaller hold slack of the two modes less the 10 ps margin and 3 ps
+(``ECO_HOLD_TRIM``, the grade only)::
+
+   eco: 3 setup endpoints that miss have hold buffers in front
+   eco: u_collector.g_node[3].u_node.u_buffer.count[2]$_SDFF_PP0_/D hold 47.2 ps, 4 of 4 hold buffers taken back (31.0 ps)
+   eco: u_collector.g_node[3].u_node.u_buffer.count[1]$_SDFF_PP0_/D hold 48.6 ps, 4 of 6 hold buffers taken back (30.4 ps)
+   eco: u_collector.tokens[19]$_SDFFE_PP0P_/D hold 58.2 ps, 2 of 2 hold buffers taken back (19.8 ps)
+
+The ECO then ended at +0.5 ps on its own timer, and flat timing passed with
++10.9 ps at SS and +7.8 ps of hold at FF (``res_ready`` to ``count[2]``).
+
+Four-lane derivative (lanes4-slice-route-8 to -11)
+--------------------------------------------------
+
+The derivative's flat tree missed the limit in all three layouts of the
+mended RTL, against 479.8 to 568.5 ps on the first pass's RTL:
+
+====================== ======================= ======================= ===========
+Layout                 func                    shift                   skew
+====================== ======================= ======================= ===========
+route 8, muxes free    519.4 to 595.3 ps       527.2 to 615.7 ps       75.9 ps
+route 9, muxes fixed   536.3 to 593.3 ps       538.3 to 595.3 ps       57.0 ps
+route 10, and BUFx24   537.4 to 604.6 ps       537.8 to 605.0 ps       67.2 ps
+root, BUFx12f trunk
+====================== ======================= ======================= ===========
+
+Route 9 needed the muxes to step off a tap cell, where the first fixed place
+stopped detailed placement (DPL-0033). The partitions' clock pins arrive at
+336 to 346 ps in route 9, against 321 to 336 ps in the 850 MHz slice, and
+their latest registers set the maximum. Route 11 is route 9 built again from
+the committed settings.
