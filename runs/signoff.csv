@@ -76,21 +76,21 @@ partition_revb_1ghz,timed_endpoints,33524
 partition_revb_1ghz,wire_length_um,355977
 slice,bench_cycles_per_token,4096
 slice,bench_lanes,2
-slice,cell_area_um2,6518.02
+slice,cell_area_um2,6349.56
 slice,core_area_um2,334889
 slice,die_area_um2,340000
 slice,die_aspect,2.125
 slice,excepted_endpoints,360
 slice,exceptions,14
-slice,hold_slack_ns,0.013723
+slice,hold_slack_ns,0.012195
 slice,lane_cycles_per_token,8192
 slice,max_delays_ns,11.176
 slice,period_ns,1.176
-slice,power_mw,793.465
-slice,setup_slack_ns,0.076667
-slice,synth_cells,25835
-slice,timed_endpoints,37135
-slice,wire_length_um,489948
+slice,power_mw,793.238
+slice,setup_slack_ns,0.056271
+slice,synth_cells,25441
+slice,timed_endpoints,37167
+slice,wire_length_um,500356
 slice_1ghz,bench_cycles_per_token,4096
 slice_1ghz,bench_lanes,2
 slice_1ghz,cell_area_um2,6494.14
