@@ -1,6 +1,32 @@
 Release notes
 =============
 
+After release 1.2
+-----------------
+
+Two faults of the slice top are mended, and the slices are laid out again.
+The partitions are unchanged: both revisions at both speeds rebuild to
+release 1.2's DEF files.
+
+* Each partition has a ``col_ready`` of its own. With one ready for both
+  partitions of a head, words of one partition's next record could stop its
+  twin's last word of the current record, and at ``LANES`` = 4 a short token
+  followed by two unloads hung the head.
+* The status crossing is held only by the core reset, so a status read right
+  after a ring reset returns the live status. It returned 0 until the first
+  transfer after the reset.
+* The slice's flat timing check reads the constraints again after the
+  parasitics and derates the macros inside the partitions by 10%.
+* The testbench has two more runs, ``collector_unloads`` and
+  ``ring_reset_status``. Sign-off runs them as an extra bench of each slice
+  configuration.
+* Both clock muxes of the slice are fixed at the middle of the spine at every
+  speed, and at the 1.0 GHz grade the slice's hold ECO takes back hold
+  buffers from setup paths whose hold keeps room without them.
+
+Release 1.2's slice layouts are superseded. The README gives the sign-off
+status of each configuration on the new layouts.
+
 Release 1.2
 -----------
 
