@@ -422,7 +422,9 @@ and south edges. Of the 400 um height, 40 um is then left for the spine.
 The spine does not count as a channel. Its contents, from west to east, are:
 
 * the token distributor, behind the token pins
-* the ring, the two clock muxes and the reset synchronisers, at the centre
+* the ring, the two clock muxes and the reset synchronisers, at the centre,
+  with both muxes fixed above the clock pins, where the core clock's feed
+  needs no buffer
 * the result collector, behind the result pins
 
 The broadcast and the merge chain each run the length of the spine on M4 and
@@ -848,9 +850,11 @@ partitions' views (+76.7 ps). The grade closes them as follows.
   gate and the last merge node's count. The counters sat beside the ring at
   the middle of the spine, 400 um from the pin. These 70 registers are held
   next to the result pins through global placement, and the two clock muxes
-  are fixed at the middle of the spine, where the ring would otherwise
+  stay fixed at the middle of the spine, where the ring would otherwise
   follow the counters east. The slice's ECO repairs setup on the extracted
-  layout before and after it repairs hold.
+  layout before and after it repairs hold, and then takes back hold buffers
+  from paths that still miss setup where hold keeps room without them
+  (hold repair in ``shift`` cannot see setup in ``func``).
 
 The partition met the grade at its first layout, so its placement (the
 placed picture still shows empty rows west and east of the lane band), the
@@ -858,10 +862,9 @@ macros' clock latency and its hold buffers were left as at 850 MHz, and no
 path needed a pipeline change. Neither level needed SLVT beyond what
 synthesis and repair chose.
 
-The final layouts (routes partition-1ghz-route-3 and slice-1ghz-route-11)
-pass sign-off with 43.9 ps of setup slack in the partition and 4.6 ps at the
-slice, and flat timing with 17.8 ps at SS, on ``res_ready`` into the last
-merge node's count. The run records "Partition at 1.0 GHz" and "Slice at 1.0
+The final layouts (routes partition-1ghz-route-3 and, for the mended slice
+top, slice-1ghz-route-13) keep 43.9 ps of setup slack in the partition and
+10.9 ps flat at SS, on ``res_ready`` into the last merge node's count. The run records "Partition at 1.0 GHz" and "Slice at 1.0
 GHz" in ``runs/`` give each round.
 
 Threshold voltages at 1,000 ps
