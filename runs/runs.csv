@@ -142,3 +142,4 @@ lanes4-slice-route-9,2026-12-27,slice,routed,,,,,0,,,both clock muxes fixed (ste
 lanes4-slice-route-10,2026-12-27,slice,routed,,,,,,,,fixed muxes with the BUFx24 root and BUFx12f trunk: ECO setup +47.7 ps; flat tree 537.4-604.6 ps func and 537.8-605.0 ps shift (over 590); skew 67.2 ps
 partition-signoff-3,2026-12-27,partition,signoff,0.054,0.000,0.009,,0,5571.7,,whole run with --record on the partition that rebuilds to release 1.2's DEF file: SIGNOFF PASS with the release's figures (+54.5 ps and +8.6 ps; 98.4 mW); mutants 29/30 and 18/20
 slice-signoff-4,2026-12-27,slice,signoff,0.056,0.000,0.012,,0,6349.6,86.1,whole run with --record on slice-route-13 (mended collector and ring): SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; 793.2 mW; port skew 20.5 ps; DRC on 680 of 3400 windows; mutants 28/30 and 18/20 with the extra bench; levels on partition-signoff-3; 94 minutes at -j 13 beside other runs
+partition-1ghz-signoff-2,2026-12-27,partition,signoff,0.044,0.000,0.010,,0,5602.1,,whole run with --record on the grade's partition that rebuilds to release 1.2's DEF file: SIGNOFF PASS with the release's figures (+43.9 ps and +9.8 ps; 107.1 mW; IR 0.25%); mutants 29/30 and 18/20
