@@ -109,4 +109,54 @@ Route 9 needed the muxes to step off a tap cell, where the first fixed place
 stopped detailed placement (DPL-0033). The partitions' clock pins arrive at
 336 to 346 ps in route 9, against 321 to 336 ps in the 850 MHz slice, and
 their latest registers set the maximum. Route 11 is route 9 built again from
-the committed settings.
+the committed settings, with the same tree. ``make checks-lanes4`` on it
+passed every check but the clock tree: flat setup +48.0 ps at SS and hold
++10.3 ps at FF in both modes, spares 3.45% (every cell within 22.2 um), SLVT
+8.4% at the slice, every chain, the four-state run and both floorplans. The
+tree stays open in ``signoff/pending`` with its best figure.
+
+Project checks
+--------------
+
+``make checks`` and ``make checks-revb`` on the 850 MHz build, and ``make
+checks-1ghz`` and ``make checks-revb-1ghz`` on the grade's, passed: flat
+timing in both modes at SS and FF with the corrected load, the clock trees,
+spares, SLVT, every scan chain and the four-state run. ``make
+base-layers-speed`` and ``base-layers-speed-1ghz`` found no shape that
+differs below M1 between revision A and revision B in the partition or in
+the new slice.
+
+=========================== ================ ================ ================ ================
+Figure                      850 MHz, A       850 MHz, B       1.0 GHz, A       1.0 GHz, B
+=========================== ================ ================ ================ ================
+flat setup at SS, func      +49.1 ps         +49.1 ps         +10.9 ps         +11.5 ps
+flat hold at FF             +8.9 ps          +8.9 ps          +7.8 ps          +7.8 ps
+flat tree, func             518.5-576.3 ps   the same         502.3-566.9 ps   502.4-566.9 ps
+flat tree, shift            522.9-580.7 ps   the same         504.9-569.5 ps   505.0-569.5 ps
+slice spares                3.08%, 20.8 um   --               3.22%, 20.5 um   --
+slice SLVT                  3.3%             --               8.7%             --
+=========================== ================ ================ ================ ================
+
+Whole sign-off runs
+-------------------
+
+Each run had ``--record``, at ``-j 11`` to ``-j 14`` beside layout and check
+runs, so its time is longer than on an idle machine.
+
+* partition-signoff-3 (850 MHz partition): SIGNOFF PASS, 28 passed, with
+  release 1.2's figures (+54.5 ps, +8.6 ps, 98.4 mW, mutants 29/30 and
+  18/20). An earlier attempt failed the design check, because the design
+  description then listed 13 bench runs, one over sign-off's twelve.
+* slice-signoff-4 (850 MHz slice): SIGNOFF PASS, 29 passed, 5,634 s. Setup
+  +56.3 ps, hold +12.2 ps, port skew 20.5 ps, IR 1.31% VDD and 1.55% VSS,
+  793.2 mW, DRC on 680 of 3,400 windows, mutants 28/30 and 18/20::
+
+     PASS  mutants      2 of 2 items passed, 1387 s
+     PASS  ir           2 of 2 items passed, 2698 s
+     PASS  drc          3 of 3 items passed, 5624 s
+     PASS  levels       1 of 1 items passed, 0 s
+     SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+* partition-1ghz-signoff-2 (the grade's partition): SIGNOFF PASS, 28
+  passed, with release 1.2's figures (+43.9 ps, +9.8 ps, 107.1 mW, IR
+  0.25%, mutants 29/30 and 18/20).
