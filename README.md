@@ -20,8 +20,9 @@ release 1.2's DEF files byte for byte (`make check-release-defs`), so their
 figures are those of the release run of 1.2 ("Release run of 1.2" in
 `runs/`), which partition-signoff-3 repeats at 850 MHz. The slices were laid
 out again from the scripts of commit b0fd29c: slice-route-13 at 850 MHz and
-slice-1ghz-route-13 at the grade, each revision B slice being its revision A
-slice with revision B's partition. The slice figures come from the whole
+slice-1ghz-route-13 at the grade (placed again from those scripts in a
+folder of its own, each gave the same placed DEF file), each revision B
+slice being its revision A slice with revision B's partition. The slice figures come from the whole
 sign-off runs with `--record` on these layouts and from the project's checks
 of the same builds. Release 1.2's slice layouts are superseded. Pictures of
 the routed levels are in `doc/images/`.
