@@ -76,8 +76,10 @@ closed at 850 MHz with twice the throughput: a token every 2,048 cycles for
 each head. It is built by settings (`make TARGET-lanes4`, the plan's section
 "Four-lane derivative") into folders of its own, and its sign-off
 configurations are `partition_lanes4` and `slice_lanes4`. Its partition is
-the one of the first pass, whose whole runs (lanes4-partition-signoff-1 and
--2) ended SIGNOFF PASS. Its slice was laid out again for the mended
+built by the first pass's scripts, which have not changed since; the whole
+runs on the first pass's build (lanes4-partition-signoff-1 and -2, on the RTL
+before the mend) ended SIGNOFF PASS, and the partition has had no whole run
+on this build. Its slice was laid out again for the mended
 collector and ring (lanes4-slice-route-11, from the scripts of commit
 b0fd29c), and that layout has not had a whole sign-off run. The figures
 below come from `make checks-lanes4` on that build, whose every check but the
