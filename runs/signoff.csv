@@ -93,21 +93,21 @@ slice,timed_endpoints,37167
 slice,wire_length_um,500356
 slice_1ghz,bench_cycles_per_token,4096
 slice_1ghz,bench_lanes,2
-slice_1ghz,cell_area_um2,6494.14
+slice_1ghz,cell_area_um2,6827.73
 slice_1ghz,core_area_um2,334889
 slice_1ghz,die_area_um2,340000
 slice_1ghz,die_aspect,2.125
 slice_1ghz,excepted_endpoints,360
 slice_1ghz,exceptions,14
-slice_1ghz,hold_slack_ns,0.012841
+slice_1ghz,hold_slack_ns,0.012421
 slice_1ghz,lane_cycles_per_token,8192
 slice_1ghz,max_delays_ns,11
 slice_1ghz,period_ns,1
-slice_1ghz,power_mw,864.709
-slice_1ghz,setup_slack_ns,0.004605
-slice_1ghz,synth_cells,26349
-slice_1ghz,timed_endpoints,37135
-slice_1ghz,wire_length_um,540612
+slice_1ghz,power_mw,865.118
+slice_1ghz,setup_slack_ns,0.006992
+slice_1ghz,synth_cells,26421
+slice_1ghz,timed_endpoints,37167
+slice_1ghz,wire_length_um,549719
 slice_lanes4,bench_cycles_per_token,2048
 slice_lanes4,bench_lanes,4
 slice_lanes4,cell_area_um2,6176.88

@@ -160,3 +160,13 @@ runs, so its time is longer than on an idle machine.
 * partition-1ghz-signoff-2 (the grade's partition): SIGNOFF PASS, 28
   passed, with release 1.2's figures (+43.9 ps, +9.8 ps, 107.1 mW, IR
   0.25%, mutants 29/30 and 18/20).
+* slice-1ghz-signoff-3 (the grade's slice): SIGNOFF PASS slice_1ghz. Setup +7.0 ps, hold
+  +12.4 ps, port skew 12.7 ps, IR 1.43% VDD and 1.69% VSS, 865.1 mW, mutants
+  28/30 and 18/20::
+
+     SIGNOFF PASS slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Not run on this build: the whole runs of partition_revb, slice_revb,
+partition_revb_1ghz, slice_revb_1ghz, partition_lanes4 and slice_lanes4,
+``make signoff`` over the ten configurations, the hand-off views, and the
+derivative's check of the first clock tree on placed parasitics.

@@ -34,31 +34,31 @@ Sign-off on the new slice layouts, by configuration:
 | partition | release 1.2's DEF file | partition-signoff-3 | SIGNOFF PASS |
 | slice | slice-route-13 | slice-signoff-4 | SIGNOFF PASS |
 | partition_1ghz | release 1.2's DEF file | partition-1ghz-signoff-2 | SIGNOFF PASS |
-| slice_1ghz | slice-1ghz-route-13 | slice-1ghz-signoff-3 | not yet ended |
+| slice_1ghz | slice-1ghz-route-13 | slice-1ghz-signoff-3 | SIGNOFF PASS slice_1ghz |
 | partition_revb, partition_revb_1ghz | release 1.2's DEF files | not run on this build | SIGNOFF PASS in the release run of 1.2, on the same DEF files |
 | slice_revb, slice_revb_1ghz | revision A's new slice with revision B's partition | not run | open: the project's checks and base-layer comparisons pass (below) |
 
 | Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz, revision A | 1.0 GHz, revision B | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition: SIGNOFF PASS (release run of 1.2). Slice: not yet run on the new layout | partition: SIGNOFF PASS. Slice: whole run not yet ended | partition: SIGNOFF PASS (release run of 1.2). Slice: not yet run on the new layout | the table above |
-| Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: not run on the new layout. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: whole run not yet ended. Flat slice: setup +10.9 ps at SS, hold +7.8 ps at FF | partition: setup +44.8 ps, hold +0.8 ps. Flat slice: setup +11.5 ps at SS, hold +7.8 ps at FF | sign-off slack; `make check-flat-timing` |
+| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition: SIGNOFF PASS (release run of 1.2). Slice: not yet run on the new layout | partition and slice: SIGNOFF PASS | partition: SIGNOFF PASS (release run of 1.2). Slice: not yet run on the new layout | the table above |
+| Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: not run on the new layout. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +10.9 ps at SS, hold +7.8 ps at FF | partition: setup +44.8 ps, hold +0.8 ps. Flat slice: setup +11.5 ps at SS, hold +7.8 ps at FF | sign-off slack; `make check-flat-timing` |
 | Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,744 ps at SS | the same | flat shift setup +4,523 ps at SS | the same | the same runs |
 | Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | the same files | sign-off sdc |
-| Token and result streams | 590 ps input, 530 ps output delay | constrained as specified and met | the same | constrained as specified; met flat | the same | sign-off slack |
+| Token and result streams | 590 ps input, 530 ps output delay | constrained as specified and met | the same | constrained as specified and met | the same | sign-off slack |
 | Register ring | 4.0 ns input and output delay | constrained as specified and met | the same | the same | the same | sign-off slack |
 | Clock insertion delay | at most 590 ps | 518.5 to 576.3 ps in func, 522.9 to 580.7 ps in shift, at SS | the slice's tree is revision A's | 502.3 to 566.9 ps in func, 504.9 to 569.5 ps in shift, at SS | the slice's tree is revision A's | `make check-clock-tree` |
-| Clock skew | at most 100 ps | 57.8 ps in func and in shift at SS; port skew 20.5 ps | the same | 64.6 ps in func and in shift at SS | the same | `make check-clock-tree`; sign-off clocks |
+| Clock skew | at most 100 ps | 57.8 ps in func and in shift at SS; port skew 20.5 ps | the same | 64.6 ps in func and in shift at SS; port skew 12.7 ps | the same | `make check-clock-tree`; sign-off clocks |
 | SLVT cells | at most 25% | partition 3.0%, slice 3.3%, flat 3.1% | no cell added | partition 5.5%, slice 8.7%, flat 6.0% | no cell added | `make check-slvt` |
 | Size as placed | about 204,000 cells and 96 SRAM macros | macros 12 a partition, 96 flat. Cells at synthesis, placed and routed: partition 29,171, 32,738, 34,731; slice top 25,441, 31,104, 40,197; flat 258,809, 293,008, 318,045 | the same, with 21 spares in use | partition 28,752, 32,556, 34,637; slice top 26,421, 32,602, 44,966; flat 256,437, 293,050, 322,062 | the same, with 21 spares in use | `make cell-census` |
 | Slice outline | about 2:1 | 850 x 400 um, 2.125:1, 340,000 um² | the same | the same | the same | sign-off goals |
 | Channels between partitions | at most 12 um | 10 um | the same | the same | the same | slice-route-13 |
 | Partition | 52% utilisation, ports on the spine edge | 199.92 x 176.04 um (35,194 um²), 52.0% routed, every signal pin on the bottom edge | the same, pins frozen | the same outline and pins, 52.1% routed | the same, pins frozen | sign-off goals and size; `make floorplan-check` |
 | Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | the same | the same | the same | sign-off routing |
-| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice not run | partition 0.25% VDD, 0.24% VSS. Slice: whole run not yet ended | partition 0.25% VDD, 0.24% VSS. Slice not run | sign-off ir |
+| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice not run | partition 0.25% VDD, 0.24% VSS. Slice 1.43% VDD, 1.69% VSS | partition 0.25% VDD, 0.24% VSS. Slice not run | sign-off ir |
 | Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.83% and 17.6 um, slice 3.08% and 20.8 um | 21 of the partition's 1,456 spares in use, 2.81% free | partition 2.98% and 17.9 um, slice 3.22% and 20.5 um | 21 of the partition's 1,540 spares in use, 2.95% free | `make check-spares` |
-| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | partition: pass. Slice not run | partition: pass. Slice: whole run not yet ended | partition: pass. Slice not run | sign-off drc and lvs |
+| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | partition: pass. Slice not run | pass at both levels (the slice's deck on 680 of its 3,400 windows) | partition: pass. Slice not run | sign-off drc and lvs |
 | Scan | every chain shifts | every chain of both levels shifts its length | chains unchanged (frozen) | every chain of both levels shifts its length | every chain of both levels shifts its length | `make check-scan` |
-| Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 28/30 and 18/20 | partition 29/30 and 18/20 (release run of 1.2); slice not run | partition 29/30 and 18/20; slice: whole run not yet ended | partition 29/30 and 18/20 (release run of 1.2); slice not run | sign-off mutants |
+| Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 28/30 and 18/20 | partition 29/30 and 18/20 (release run of 1.2); slice not run | partition 29/30 and 18/20, slice 28/30 and 18/20 | partition 29/30 and 18/20 (release run of 1.2); slice not run | sign-off mutants |
 | Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | the same | the same, at 1.0 GHz | the same, at 1.0 GHz | bench run workload, `make bench-lanes4` |
 | Revision B changes | at most 30 gates a change, no change below M1 | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or in the new slice | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or in the new slice | partition-revb-2 and revb-1ghz-layout-1, `make base-layers` |
 
@@ -214,7 +214,7 @@ setup paths whose hold kept room without them. Release 1.2's partitions are
 unchanged and rebuild byte for byte (`make check-release-defs`).
 
 Signed off on the new layouts: both levels at 850 MHz, revision A
-(partition-signoff-3, slice-signoff-4, SIGNOFF PASS). At the 1.0 GHz grade the partition passes again (partition-1ghz-signoff-2) and the slice's whole run had not ended at this commit.
+(partition-signoff-3, slice-signoff-4, SIGNOFF PASS). At the 1.0 GHz grade both levels pass too (partition-1ghz-signoff-2, slice-1ghz-signoff-3).
 Revision B's slices at both speeds have not had a whole run on the new
 layouts: each is revision A's new slice with revision B's partition, whose
 project checks and base-layer comparisons pass, and revision B's partitions
@@ -239,9 +239,11 @@ to the patched RTL by sign-off's equiv and rtl checks and by the project's
 two-step proof, the patched bench passes at 1.0 ns, and the design review's
 rows R4-6 and R4-11 are closed.
 
-Weaknesses at the grade: on the new slice layout, flat setup at SS keeps
-10.9 ps and flat hold at FF 7.8 ps, both on the `res_ready` path to the last
-merge node's `count[2]`, whose hold buffers the ECO took back. In revision B
+Weaknesses at the grade: on the new slice layout, sign-off's setup slack is
+7.0 ps, flat setup at SS keeps 10.9 ps and flat hold at FF 7.8 ps, the flat
+figures on the `res_ready` path to the last merge node's `count[2]`, whose
+hold buffers the ECO took back, and the slice keeps 0.1 mV of its drop share
+on VSS (1.69% against 1.7%). In revision B
 the flag's clear, which reads `rst_n` at the partition's pin, keeps +0.76 ps
 of hold at FF in the partition's own run with the port's minimum input delay
 at 0 ps, and the change scripts' own timing reports undercount the spare
