@@ -47,6 +47,17 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $::env(PARTITION_SPEF)
 }
 
+# Derate the macros inside the partitions, which have a typical view only
+# The slice's constraints cannot name them, so the partition's 10% is set
+# here, as in the flat timing load.
+if {$level eq "slice"} {
+  foreach macro {fakeram_256x128 fakeregfile_64x64} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+  }
+  puts "timing: macros in the partitions derated by 10%"
+}
+
 # Write the reports
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]
