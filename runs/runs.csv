@@ -145,3 +145,5 @@ slice-signoff-4,2026-12-27,slice,signoff,0.056,0.000,0.012,,0,6349.6,86.1,whole 
 partition-1ghz-signoff-2,2026-12-27,partition,signoff,0.044,0.000,0.010,,0,5602.1,,whole run with --record on the grade's partition that rebuilds to release 1.2's DEF file: SIGNOFF PASS with the release's figures (+43.9 ps and +9.8 ps; 107.1 mW; IR 0.25%); mutants 29/30 and 18/20
 lanes4-slice-route-11,2026-12-27,slice,routed,0.048,0.000,0.010,,0,6147.1,,route 9 rebuilt from the committed settings (fixed clock muxes and the builder's cells): make checks-lanes4 passes every check but the clock tree (536.3-593.3 ps func and 538.3-595.3 ps shift; skew 57.0 ps); flat setup +48.0 ps and hold +10.3 ps; spares 3.45%; SLVT 8.4%; every chain shifts
 slice-1ghz-signoff-3,2026-12-27,slice,signoff,0.007,0.000,0.012,,0,6827.7,86.2,whole run with --record on slice-1ghz-route-13 (mended collector and ring; hold buffers taken back): SIGNOFF PASS slice_1ghz; IR 1.43% VDD and 1.69% VSS; 865.1 mW; port skew 12.7 ps; mutants 28/30 and 18/20 with the extra bench; levels on partition-1ghz-signoff-2
+partition-revb-signoff-3,2026-12-27,partition,signoff,0.026,0.000,0.009,,0,5571.7,52.0,whole run with --record on revision B's partition (release 1.2's DEF file) with the mended slice RTL: SIGNOFF PASS with the release's figures (+25.7 ps and +8.6 ps; 98.4 mW; IR 0.22%); mutants 29/30 and 18/20; 27 minutes at -j 14
+slice-revb-signoff-2,2026-12-27,slice,signoff,0.056,0.000,0.012,,0,6349.6,,whole run with --record on slice-route-13 streamed with revision B's partition: SIGNOFF PASS slice_revb; IR 1.31% VDD and 1.55% VSS; 793.2 mW; port skew 20.5 ps; DRC on 680 of 3400 windows; mutants 28/30 and 18/20 with the extra bench; frozen 2 of 2; levels on partition-revb-signoff-3; 91 minutes at -j 14

@@ -127,21 +127,21 @@ slice_lanes4,timed_endpoints,37135
 slice_lanes4,wire_length_um,493965
 slice_revb,bench_cycles_per_token,4096
 slice_revb,bench_lanes,2
-slice_revb,cell_area_um2,6518.02
+slice_revb,cell_area_um2,6349.56
 slice_revb,core_area_um2,334889
 slice_revb,die_area_um2,340000
 slice_revb,die_aspect,2.125
 slice_revb,excepted_endpoints,360
 slice_revb,exceptions,14
-slice_revb,hold_slack_ns,0.013723
+slice_revb,hold_slack_ns,0.012195
 slice_revb,lane_cycles_per_token,8192
 slice_revb,max_delays_ns,11.176
 slice_revb,period_ns,1.176
-slice_revb,power_mw,793.421
-slice_revb,setup_slack_ns,0.076667
-slice_revb,synth_cells,25835
-slice_revb,timed_endpoints,37135
-slice_revb,wire_length_um,489948
+slice_revb,power_mw,793.194
+slice_revb,setup_slack_ns,0.056271
+slice_revb,synth_cells,25441
+slice_revb,timed_endpoints,37167
+slice_revb,wire_length_um,500356
 slice_revb_1ghz,bench_cycles_per_token,4096
 slice_revb_1ghz,bench_lanes,2
 slice_revb_1ghz,cell_area_um2,6494.14
