@@ -166,7 +166,36 @@ runs, so its time is longer than on an idle machine.
 
      SIGNOFF PASS slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Not run on this build: the whole runs of partition_revb, slice_revb,
-partition_revb_1ghz, slice_revb_1ghz, partition_lanes4 and slice_lanes4,
-``make signoff`` over the ten configurations, the hand-off views, and the
-derivative's check of the first clock tree on placed parasitics.
+* partition-revb-signoff-3 (revision B's partition at 850 MHz, release
+  1.2's DEF file, with the mended slice RTL in its bench): SIGNOFF PASS, 29
+  passed, 1,631 s at ``-j 14`` beside the hand-off build, with release 1.2's
+  figures (+25.7 ps, +8.6 ps, 98.4 mW, IR 0.22%, mutants 29/30 and 18/20,
+  frozen 7 of 7)::
+
+     PASS  frozen       7 of 7 items passed, 261 s
+     PASS  mutants      2 of 2 items passed, 1386 s
+     PASS  ir           2 of 2 items passed, 1621 s
+     SIGNOFF PASS partition_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+* slice-revb-signoff-2 (slice-route-13 streamed with revision B's
+  partition): SIGNOFF PASS, 30 passed, 5,471 s at ``-j 14``. Setup +56.3 ps,
+  hold +12.2 ps, port skew 20.5 ps, IR 1.31% VDD and 1.55% VSS, 793.2 mW, DRC
+  on 680 of 3,400 windows, mutants 28/30 and 18/20, the frozen check against
+  revision A passed, levels on partition-revb-signoff-3::
+
+     PASS  frozen       2 of 2 items passed, 81 s
+     PASS  mutants      2 of 2 items passed, 1275 s
+     PASS  drc          3 of 3 items passed, 5460 s
+     PASS  levels       1 of 1 items passed, 0 s
+     SIGNOFF PASS slice_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Not run on this build: the whole runs of partition_revb_1ghz,
+slice_revb_1ghz, partition_lanes4 and slice_lanes4, and ``make signoff``
+over the ten configurations.
+
+The derivative's check of the first clock tree on placed parasitics
+(``make check-clock-tree-cts-lanes4``) ran on lanes4-slice-route-11 and
+fails at SS: core_clk 576.0 to 637.0 ps and ring_clk 576.8 to 594.3 ps in
+func, scan_clk 625.2 to 686.1 ps in shift, against 590 ps; the fast corner
+passes. The routed tree of the same layout reads up to 593.3 and 595.3 ps
+(``signoff/pending``).
