@@ -133,10 +133,11 @@ At the slice, each partition draws what the partition analysis found, taken
 at one node of its abstract, and the grid is fed only at the bump points in
 ``flow/slice/power_sources.toml``. A slice report gives the worst drop at a
 partition and at a cell of the spine apart, with the 20 worst of each, and
-its map shows the drop on M1 over the spine. On slice-route-9 and
-partition-route-5 (run handoff-2) these estimates were 1.23% on VDD and
+its map shows the drop on M1 over the spine. On slice-route-13 and
+partition-route-5 (run handoff-3) these estimates were 1.23% on VDD and
 1.43% on VSS at the partitions of the slice, and 0.46% and 0.54% in the
-partition, where sign-off read 0.22% and 0.21% on partition-route-5. The
+partition, where sign-off read 1.31% and 1.55% at the slice and 0.22% and
+0.21% in the partition. The
 drop that signs off the design is the one of the sign-off command's IR
 check.
 
@@ -160,9 +161,10 @@ partition and 300 ps in the spine, 550 ps in all.
 The chip's clock spine balances all slices and the fabric to one latency.
 Balance it to the mean clock arrival at the slice's port registers, since the
 port budgets below are counted from that arrival. All 96 copies are the same
-layout and have the same insertion delay. On slice-route-11, the layout
-whose sign-off run passed, the flat insertion delay at SS is 517 to 566 ps in
-``func`` and 518 to 577 ps in ``shift``.
+layout and have the same insertion delay. On slice-route-13, the layout
+whose sign-off runs passed (slice-signoff-4 and slice-revb-signoff-2), the
+flat insertion delay at SS is 518.5 to 576.3 ps in ``func`` and 522.9 to
+580.7 ps in ``shift``.
 
 ``scan_mode`` is static. Hold it at 0 in normal operation. Set it to 1, with
 ``scan_en`` at 1, to shift the chains at 100 MHz on ``scan_clk``. In that mode
@@ -342,10 +344,10 @@ Item                               850 MHz                      1.0 GHz
 ``core_clk`` period                1.176 ns                     1.0 ns
 slice's share of a token input     551 ps                       375 ps
 slice's share of a result output   611 ps                       435 ps
-flat insertion at SS, ``func``     517 to 566 ps                505 to 559 ps
-flat insertion at SS, ``shift``    518 to 577 ps                493 to 558 ps
+flat insertion at SS, ``func``     519 to 576 ps                502 to 567 ps
+flat insertion at SS, ``shift``    523 to 581 ps                505 to 570 ps
 power of a partition               98.4 mW                      107.1 mW
-power of the slice                 793.5 mW                     864.7 mW
+power of the slice                 793.2 mW                     865.1 mW
 static drop in the partition       0.22% VDD, 0.21% VSS         0.25% VDD, 0.24% VSS
 static drop at the slice           1.31% VDD, 1.55% VSS         1.43% VDD, 1.69% VSS
 ================================== ============================ ============================
@@ -353,10 +355,10 @@ static drop at the slice           1.31% VDD, 1.55% VSS         1.43% VDD, 1.69%
 The port budgets are those of the 850 MHz part, counted from the mean clock
 arrival at the port registers, so at 1.0 GHz the fabric keeps the same time
 outside the slice and the slice takes 176 ps less inside it. The flat
-figures of the 1.0 GHz column come from routes partition-1ghz-route-3 and
-slice-1ghz-route-11, and the power and drop from their whole sign-off runs
-(partition-1ghz-signoff-1 and slice-1ghz-signoff-2); the release run of 1.1
-gave the same figures on the same DEF files.
+figures come from ``make check-clock-tree`` on slice-route-13 and
+slice-1ghz-route-13, the slices laid out for the mended collector and ring,
+and the power and drop from their whole sign-off runs (partition-signoff-3,
+slice-signoff-4, partition-1ghz-signoff-2 and slice-1ghz-signoff-3).
 
 Four pins stand elsewhere on the south edge. ``scan_in[0]`` and
 ``scan_in[1]`` come up the channel between columns 0 and 1, and

@@ -811,17 +811,18 @@ against 4.3% at 850 MHz. A shorter tree is therefore worth more at the
 grade, which is why it gets no more than the 850 MHz tree.
 
 ====================== ===================== ===================== =====================
-Tree at SS             Budget                850 MHz (release)     1.0 GHz
+Tree at SS             Budget                850 MHz               1.0 GHz
 ====================== ===================== ===================== =====================
 partition, insertion   260 ps from ``clk``   264 to 286 ps         232 to 258 ps
 partition, skew        50 ps                 22 ps                 26 ps
-slice flat, func       590 ps, skew 100 ps   517 to 566 ps         505 to 559 ps
-slice flat, shift      590 ps, skew 100 ps   518 to 577 ps         493 to 558 ps
+slice flat, func       590 ps, skew 100 ps   519 to 576 ps         502 to 567 ps
+slice flat, shift      590 ps, skew 100 ps   523 to 581 ps         505 to 570 ps
 ====================== ===================== ===================== =====================
 
 The partition figures are the tree builder's, and the slice figures come from
 ``make check-clock-tree`` on the flat layout (runs partition-route-5,
-slice-route-11, partition-1ghz-route-3 and slice-1ghz-route-11). The
+slice-route-13, partition-1ghz-route-3 and slice-1ghz-route-13, the slices
+laid out for the mended collector and ring). The
 partition's tree at the grade has 17,678 um of clock wire against 19,442 um
 and comes out about 30 ps shorter. A BUFx24 root and BUFx12f trunk, which
 served the slice, gave the partition 231 to 271 ps (run
@@ -884,12 +885,13 @@ decaps apart.
 Level               850 MHz      1.0 GHz, synthesis    1.0 GHz, routed
 =================== ============ ===================== ==============
 partition           3.0%         7.3%                  5.5%
-slice top           6.8%         7.6%                  11.0%
-slice, flat         3.5%         --                    6.3%
+slice top           3.3%         7.6%                  8.7%
+slice, flat         3.1%         --                    6.0%
 =================== ============ ===================== ==============
 
 The routed figures are ``make check-slvt`` on routes partition-1ghz-route-3
-and slice-1ghz-route-11.
+and slice-1ghz-route-13, and the 850 MHz column on partition-route-5 and
+slice-route-13.
 
 Power and IR drop at 1,000 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1153,17 +1155,22 @@ Tree at SS          Budget                First clock tree,     Routed
                                           placed estimate
 =================== ===================== ===================== ======================
 partition           260 ps from ``clk``   202 to 274 ps         --
-slice flat, func    590 ps, skew 100 ps   526 to 604 ps         480 to 569 ps, 88.6 ps
-slice flat, shift   590 ps, skew 100 ps   611 to 690 ps         482 to 571 ps, 88.7 ps
+slice flat, func    590 ps, skew 100 ps   576 to 637 ps         536 to 593 ps, 57.0 ps
+slice flat, shift   590 ps, skew 100 ps   625 to 686 ps         538 to 595 ps, 57.0 ps
 =================== ===================== ===================== ======================
 
 The first tree was checked in both modes before routing by ``make
 check-clock-tree-cts-lanes4``, which times the flat slice on the routed
-partition and the slice's placed parasitics. That estimate reads 35 ps over
-the routed tree in func and 119 ps over it in shift, where the wire from the
-scan clock's input buffer to the core clock mux alone reads 84 ps over, and
-fails the limit of 590 ps. The routed figures come from ``make check-clock-tree-lanes4``
-(route lanes4-slice-route-7), and the partition's from the tree builder.
+partition and the slice's placed parasitics. That estimate reads 44 ps over
+the routed tree in func and 91 ps over it in shift, and fails the limit of
+590 ps; on the first pass's layout the wire from the scan clock's input
+buffer to the core clock mux alone read 84 ps over. The routed tree misses
+the limit too, by 3.3 ps in func and 5.3 ps in shift, and the item is open
+(``signoff/pending``). The figures come from ``make
+check-clock-tree-cts-lanes4`` and ``make check-clock-tree-lanes4`` on route
+lanes4-slice-route-11, the slice laid out for the mended collector and ring,
+with both clock muxes fixed at the middle of the spine, and the partition's
+from the tree builder.
 
 Boundary and hold
 ~~~~~~~~~~~~~~~~~
