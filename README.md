@@ -222,9 +222,9 @@ slice-revb-signoff-2, SIGNOFF PASS), and both levels of revision A at the
 revision B slice has not had a whole run on the new layout: it is revision
 A's new slice with revision B's partition, whose project checks and
 base-layer comparisons pass, and the partition is release 1.2's. The
-hand-off views of both revisions at 850 MHz were built from the new layouts
-(run record "Hand-off views of the new slice layouts"); those of the grade
-have not been built from them yet. No script or patch became unused with the new layouts:
+hand-off views of both revisions at both speeds were built from the new
+layouts (`make handoff`, run record "Hand-off views of the new slice
+layouts"). No script or patch became unused with the new layouts:
 revision B's change scripts (`flow/revb/`) run on the same partitions as
 before, and the slice's hold ECO (`flow/slice/eco_hold.tcl`) runs in every
 slice build.
