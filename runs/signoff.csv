@@ -144,18 +144,18 @@ slice_revb,timed_endpoints,37167
 slice_revb,wire_length_um,500356
 slice_revb_1ghz,bench_cycles_per_token,4096
 slice_revb_1ghz,bench_lanes,2
-slice_revb_1ghz,cell_area_um2,6494.14
+slice_revb_1ghz,cell_area_um2,6827.73
 slice_revb_1ghz,core_area_um2,334889
 slice_revb_1ghz,die_area_um2,340000
 slice_revb_1ghz,die_aspect,2.125
 slice_revb_1ghz,excepted_endpoints,360
 slice_revb_1ghz,exceptions,14
-slice_revb_1ghz,hold_slack_ns,0.012841
+slice_revb_1ghz,hold_slack_ns,0.012421
 slice_revb_1ghz,lane_cycles_per_token,8192
 slice_revb_1ghz,max_delays_ns,11
 slice_revb_1ghz,period_ns,1
-slice_revb_1ghz,power_mw,864.692
-slice_revb_1ghz,setup_slack_ns,0.004605
-slice_revb_1ghz,synth_cells,26349
-slice_revb_1ghz,timed_endpoints,37135
-slice_revb_1ghz,wire_length_um,540612
+slice_revb_1ghz,power_mw,865.101
+slice_revb_1ghz,setup_slack_ns,0.006992
+slice_revb_1ghz,synth_cells,26421
+slice_revb_1ghz,timed_endpoints,37167
+slice_revb_1ghz,wire_length_um,549719

@@ -189,9 +189,25 @@ runs, so its time is longer than on an idle machine.
      PASS  levels       1 of 1 items passed, 0 s
      SIGNOFF PASS slice_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Not run on this build: the whole runs of partition_revb_1ghz,
-slice_revb_1ghz, partition_lanes4 and slice_lanes4, and ``make signoff``
-over the ten configurations.
+* partition-revb-1ghz-signoff-2 (the grade's revision B partition, release
+  1.2's DEF file): SIGNOFF PASS, 29 passed, 1,735 s at ``-j 14``, with
+  release 1.2's figures (+44.8 ps, +0.8 ps, 107.1 mW, IR 0.25%, mutants
+  29/30 and 18/20, frozen 7 of 7).
+* slice-revb-1ghz-signoff-2 (slice-1ghz-route-13 streamed with the grade's
+  revision B partition): SIGNOFF PASS, 30 passed, 5,815 s at ``-j 14``
+  (the project's source checks ran beside it for 22 minutes). Setup +7.0
+  ps, hold +12.4 ps, port skew 12.7 ps, IR 1.43% VDD and 1.69% VSS, 865.1
+  mW, DRC on 680 of 3,400 windows, mutants 28/30 and 18/20, frozen 2 of 2,
+  levels on partition-revb-1ghz-signoff-2::
+
+     PASS  frozen       2 of 2 items passed, 99 s
+     PASS  mutants      2 of 2 items passed, 1461 s
+     PASS  drc          3 of 3 items passed, 5804 s
+     PASS  levels       1 of 1 items passed, 0 s
+     SIGNOFF PASS slice_revb_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Not run on this build: ``make signoff`` over the ten configurations (each
+configuration's whole run is listed here instead).
 
 The derivative's check of the first clock tree on placed parasitics
 (``make check-clock-tree-cts-lanes4``) ran on lanes4-slice-route-11 and

@@ -37,13 +37,13 @@ Sign-off on the new slice layouts, by configuration:
 | slice_1ghz | slice-1ghz-route-13 | slice-1ghz-signoff-3 | SIGNOFF PASS slice_1ghz |
 | partition_revb | release 1.2's DEF file | partition-revb-signoff-3 | SIGNOFF PASS |
 | slice_revb | slice-route-13 with revision B's partition | slice-revb-signoff-2 | SIGNOFF PASS slice_revb |
-| partition_revb_1ghz | release 1.2's DEF file | not run on this build | SIGNOFF PASS in the release run of 1.2, on the same DEF file |
-| slice_revb_1ghz | slice-1ghz-route-13 with revision B's partition | not run | open: the project's checks and base-layer comparisons pass (below) |
+| partition_revb_1ghz | release 1.2's DEF file | partition-revb-1ghz-signoff-2 | SIGNOFF PASS |
+| slice_revb_1ghz | slice-1ghz-route-13 with revision B's partition | slice-revb-1ghz-signoff-2 | SIGNOFF PASS slice_revb_1ghz |
 
 | Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz, revision A | 1.0 GHz, revision B | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition: SIGNOFF PASS (release run of 1.2). Slice: not yet run on the new layout | the table above |
-| Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +10.9 ps at SS, hold +7.8 ps at FF | partition: setup +44.8 ps, hold +0.8 ps. Flat slice: setup +11.5 ps at SS, hold +7.8 ps at FF | sign-off slack; `make check-flat-timing` |
+| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | the table above |
+| Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +10.9 ps at SS, hold +7.8 ps at FF | partition: setup +44.8 ps, hold +0.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +11.5 ps at SS, hold +7.8 ps at FF | sign-off slack; `make check-flat-timing` |
 | Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,744 ps at SS | the same | flat shift setup +4,523 ps at SS | the same | the same runs |
 | Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | the same files | sign-off sdc |
 | Token and result streams | 590 ps input, 530 ps output delay | constrained as specified and met | the same | constrained as specified and met | the same | sign-off slack |
@@ -56,11 +56,11 @@ Sign-off on the new slice layouts, by configuration:
 | Channels between partitions | at most 12 um | 10 um | the same | the same | the same | slice-route-13 |
 | Partition | 52% utilisation, ports on the spine edge | 199.92 x 176.04 um (35,194 um²), 52.0% routed, every signal pin on the bottom edge | the same, pins frozen | the same outline and pins, 52.1% routed | the same, pins frozen | sign-off goals and size; `make floorplan-check` |
 | Routing layers | partition M1 to M6, slice M1 to M7, M8 and M9 for power | as specified | the same | the same | the same | sign-off routing |
-| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.25% VDD, 0.24% VSS. Slice 1.43% VDD, 1.69% VSS | partition 0.25% VDD, 0.24% VSS. Slice not run | sign-off ir |
+| Static IR drop | at most 2% a rail (0.3% partition, 1.7% slice) | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.22% VDD, 0.21% VSS. Slice 1.31% VDD, 1.55% VSS | partition 0.25% VDD, 0.24% VSS. Slice 1.43% VDD, 1.69% VSS | partition 0.25% VDD, 0.24% VSS. Slice 1.43% VDD, 1.69% VSS | sign-off ir |
 | Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.83% and 17.6 um, slice 3.08% and 20.8 um | 21 of the partition's 1,456 spares in use, 2.81% free | partition 2.98% and 17.9 um, slice 3.22% and 20.5 um | 21 of the partition's 1,540 spares in use, 2.95% free | `make check-spares` |
-| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | pass at both levels (the same 680 windows) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | partition: pass. Slice not run | sign-off drc and lvs |
+| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 680 of its 3,400 windows, as sign-off draws them) | pass at both levels (the same 680 windows) | pass at both levels (the slice's deck on 680 of its 3,400 windows) | pass at both levels (the same 680 windows) | sign-off drc and lvs |
 | Scan | every chain shifts | every chain of both levels shifts its length | chains unchanged (frozen) | every chain of both levels shifts its length | every chain of both levels shifts its length | `make check-scan` |
-| Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 28/30 and 18/20 | partition 29/30 and 18/20, slice 28/30 and 18/20 | partition 29/30 and 18/20, slice 28/30 and 18/20 | partition 29/30 and 18/20 (release run of 1.2); slice not run | sign-off mutants |
+| Mutants | at least 85% of 30, 70% of 20 | partition 29/30 and 18/20, slice 28/30 and 18/20 | partition 29/30 and 18/20, slice 28/30 and 18/20 | partition 29/30 and 18/20, slice 28/30 and 18/20 | partition 29/30 and 18/20, slice 28/30 and 18/20 | sign-off mutants |
 | Throughput | 8192/LANES cycles per token per head, LANES 2 to 4 | 4,096 cycles at LANES = 2 (and 2,048 at LANES = 4) | the same | the same, at 1.0 GHz | the same, at 1.0 GHz | bench run workload, `make bench-lanes4` |
 | Revision B changes | at most 30 gates a change, no change below M1 | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or in the new slice | -- | 16 spare gates for the rounding and 5 for the flag, no cell moved; no shape differs below M1 in the partition or in the new slice | partition-revb-2 and revb-1ghz-layout-1, `make base-layers` |
 
@@ -217,11 +217,11 @@ unchanged and rebuild byte for byte (`make check-release-defs`).
 
 Signed off on the new layouts: both levels of both revisions at 850 MHz
 (partition-signoff-3, slice-signoff-4, partition-revb-signoff-3,
-slice-revb-signoff-2, SIGNOFF PASS), and both levels of revision A at the
-1.0 GHz grade (partition-1ghz-signoff-2, slice-1ghz-signoff-3). The grade's
-revision B slice has not had a whole run on the new layout: it is revision
-A's new slice with revision B's partition, whose project checks and
-base-layer comparisons pass, and the partition is release 1.2's. The
+slice-revb-signoff-2) and at the 1.0 GHz grade (partition-1ghz-signoff-2,
+slice-1ghz-signoff-3, partition-revb-1ghz-signoff-2,
+slice-revb-1ghz-signoff-2), each SIGNOFF PASS in a whole run with
+`--record`. `make signoff`, which runs the ten configurations in one go,
+has not been run on this build. The
 hand-off views of both revisions at both speeds were built from the new
 layouts (`make handoff`, run record "Hand-off views of the new slice
 layouts"). No script or patch became unused with the new layouts:
