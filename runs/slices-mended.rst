@@ -206,6 +206,11 @@ runs, so its time is longer than on an idle machine.
      PASS  levels       1 of 1 items passed, 0 s
      SIGNOFF PASS slice_revb_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+* lanes4-partition-signoff-3 (the derivative's partition, rebuilt on this
+  build by the first pass's scripts): SIGNOFF PASS, 27 passed, 1,564 s at
+  ``-j 14``, with the first pass's figures (+68.2 ps, +10.0 ps, 103.2 mW,
+  IR 0.22%, mutants 28/30 and 18/20).
+
 Not run on this build: ``make signoff`` over the ten configurations (each
 configuration's whole run is listed here instead).
 
