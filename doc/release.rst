@@ -16,7 +16,8 @@ release 1.2's DEF files.
   after a ring reset returns the live status. It returned 0 until the first
   transfer after the reset.
 * The slice's flat timing check reads the constraints again after the
-  parasitics and derates the macros inside the partitions by 10%.
+  parasitics and derates the macros inside the partitions by 10%, and the
+  hand-off's slice timing and written SDC derate them the same way.
 * The testbench has two more runs, ``collector_unloads`` and
   ``ring_reset_status``. Sign-off runs them as an extra bench of each slice
   configuration.
