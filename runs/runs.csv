@@ -151,3 +151,4 @@ partition-revb-1ghz-signoff-2,2026-12-27,partition,signoff,0.045,0.000,0.001,,0,
 handoff-3,2026-12-27,both,handoff,0.011,0.000,0.008,,,,,make handoff on slice-route-13 and slice-1ghz-route-13 with both revisions' partitions: failed none; slice level derates the macros in the partitions by 10%; flat func SS +49.1 ps (850 A and B) and +10.9/+11.5 ps (1 GHz A/B); FF hold +8.9 and +7.8 ps; every read-back passed
 slice-revb-1ghz-signoff-2,2026-12-27,slice,signoff,0.007,0.000,0.012,,0,6827.7,,whole run with --record on slice-1ghz-route-13 streamed with the grade's revision B partition: SIGNOFF PASS slice_revb_1ghz; IR 1.43% VDD and 1.69% VSS; 865.1 mW; port skew 12.7 ps; DRC on 680 of 3400 windows; mutants 28/30 and 18/20 with the extra bench; frozen 2 of 2; levels on partition-revb-1ghz-signoff-2; 97 minutes at -j 14
 lanes4-partition-signoff-3,2026-12-27,partition,signoff,0.068,0.000,0.010,,0,7055.5,53.2,whole run with --record on the derivative's partition rebuilt on this build (lanes4-partition-route-2's scripts) with the mended slice RTL in its bench: SIGNOFF PASS with the first pass's figures (+68.2 ps and +10.0 ps; 103.2 mW; IR 0.22%); mutants 28/30 and 18/20; 26 minutes at -j 14
+lanes4-slice-signoff-2,2026-12-27,slice,signoff,0.058,0.000,0.012,,0,6147.1,,whole run with --record on lanes4-slice-route-11 (mended collector and ring): SIGNOFF PASS slice_lanes4; IR 1.22% VDD and 1.17% VSS; 832.4 mW; port skew 20.1 ps; DRC on 740 of 3696 windows; mutants 27/30 and 19/20 with the extra bench; levels on lanes4-partition-signoff-3; 89 minutes at -j 15; the project's flat tree check still misses 590 ps (pending)

@@ -211,6 +211,18 @@ runs, so its time is longer than on an idle machine.
   ``-j 14``, with the first pass's figures (+68.2 ps, +10.0 ps, 103.2 mW,
   IR 0.22%, mutants 28/30 and 18/20).
 
+* lanes4-slice-signoff-2 (lanes4-slice-route-11): SIGNOFF PASS
+  slice_lanes4, 29 passed, 5,332 s at ``-j 15``. Setup +57.8 ps, hold
+  +12.4 ps, port skew 20.1 ps, IR 1.22% VDD and 1.17% VSS, 832.4 mW, DRC on
+  740 of 3,696 windows, mutants 27/30 and 19/20, levels on
+  lanes4-partition-signoff-3. Sign-off's clocks check judges port skew
+  and clock slew, not the 590 ps insertion limit; the project's flat check still fails it on this layout by 3.3 and
+  5.3 ps (``signoff/pending``)::
+
+     PASS  drc          3 of 3 items passed, 5322 s
+     PASS  levels       1 of 1 items passed, 0 s
+     SIGNOFF PASS slice_lanes4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Not run on this build: ``make signoff`` over the ten configurations (each
 configuration's whole run is listed here instead).
 

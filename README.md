@@ -82,7 +82,8 @@ built by the first pass's scripts, which have not changed since; its whole
 run on this build (lanes4-partition-signoff-3) ended SIGNOFF PASS with the
 first pass's figures. Its slice was laid out again for the mended
 collector and ring (lanes4-slice-route-11, from the scripts of commit
-b0fd29c), and that layout has not had a whole sign-off run. The figures
+b0fd29c), and its whole run (lanes4-slice-signoff-2) ended SIGNOFF PASS;
+the project's flat clock-tree check still fails on it (below). The figures
 below come from `make checks-lanes4` on that build, whose every check but the
 clock tree passes (flat timing, spares, SLVT, scan, the four-state run and
 both floorplans), and, for the partition, from the first pass (run record
@@ -98,8 +99,8 @@ Open on the derivative:
   trunk as well (604.6 and 605.0 ps). The partitions' clock pins arrive at
   336 to 346 ps, 15 ps later than in the two-lane slice, and the partitions'
   latest registers set the maximum.
-* The slice has not had a whole sign-off run on the new layout, and `make
-  signoff` has not been run over the ten configurations.
+* `make signoff` has not been run over the ten configurations; each had a
+  whole run of its own on this build.
 * The first clock tree, checked before routing on placed parasitics
   (`make check-clock-tree-cts-lanes4`), reads 576.0 to 637.0 ps in func and
   625.2 to 686.1 ps in shift at SS on the new layout, over 590 ps
@@ -114,8 +115,8 @@ Open on the derivative:
 
 | Target | Specification | Four-lane derivative | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition: SIGNOFF PASS (lanes4-partition-signoff-3). Slice: no whole run on the new layout | the whole runs named |
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | partition: setup +68.2 ps, hold +10.0 ps. Flat slice: setup +48.0 ps at SS, hold +10.3 ps at FF in both modes | sign-off slack; `make check-flat-timing-lanes4` |
+| Sign-off verdict | SIGNOFF PASS at every level | partition: SIGNOFF PASS (lanes4-partition-signoff-3). Slice: SIGNOFF PASS (lanes4-slice-signoff-2) | the whole runs named |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | partition: setup +68.2 ps, hold +10.0 ps. Slice: setup +57.8 ps, hold +12.4 ps. Flat slice: setup +48.0 ps at SS, hold +10.3 ps at FF in both modes | sign-off slack; `make check-flat-timing-lanes4` |
 | Throughput | 8192/LANES cycles per token per head, LANES = 4 | 2,048 cycles at 4 lanes (2,048 x 4 = 8,192) | bench run workload |
 | Clock insertion delay | at most 590 ps | 536.3 to 593.3 ps in func, 538.3 to 595.3 ps in shift, at SS: over by 3.3 and 5.3 ps | `make check-clock-tree-lanes4` |
 | Clock skew | at most 100 ps | 57.0 ps in func and in shift at SS | `make check-clock-tree-lanes4` |
@@ -123,11 +124,11 @@ Open on the derivative:
 | Size | 24,000 cells a partition (ceiling 48,000), 12,000 at the top | partition 36,641 at synthesis and 43,241 routed; slice top 25,502 at synthesis and 37,696 routed; 96 macros | `make cell-census-lanes4`; lanes4-synth-1 |
 | Slice outline | at most 369,600 um², 1.9 to 2.2 | 840 x 440 um, 369,600 um², 1.91:1, channels of 10 um | floorplan |
 | Partition | 52% utilisation, ports on the spine edge | 199.92 x 186.30 um (37,245 um²) from 18,938 um² measured at the first placement; 52.1% placed, 53.2% routed | lanes4-partition-place-1 and -2, `make floorplan-check-lanes4` |
-| Static IR drop | 0.3% partition, 1.7% slice | partition 0.22% VDD, 0.22% VSS; slice not run on the new layout | sign-off ir |
+| Static IR drop | 0.3% partition, 1.7% slice | partition 0.22% VDD, 0.22% VSS; slice 1.22% VDD, 1.17% VSS | sign-off ir |
 | Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.54% and 27.3 um, slice 3.45% and 22.2 um | `make check-spares-lanes4` |
-| DRC and LVS | no error beyond a stock block's | partition: pass; slice not run on the new layout | sign-off drc and lvs |
+| DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 740 of its 3,696 windows) | sign-off drc and lvs |
 | Scan | every chain shifts | every chain of both levels shifts its length (4,840 and 10,752 to 10,753 flops) | `make check-scan-lanes4` |
-| Mutants | at least 85% of 30, 70% of 20 | partition 28/30 and 18/20; slice not run on the new RTL | sign-off mutants |
+| Mutants | at least 85% of 30, 70% of 20 | partition 28/30 and 18/20, slice 27/30 and 19/20 | sign-off mutants |
 
 ## Tools
 
@@ -220,8 +221,9 @@ Signed off on the new layouts: both levels of both revisions at 850 MHz
 slice-revb-signoff-2) and at the 1.0 GHz grade (partition-1ghz-signoff-2,
 slice-1ghz-signoff-3, partition-revb-1ghz-signoff-2,
 slice-revb-1ghz-signoff-2), each SIGNOFF PASS in a whole run with
-`--record`. `make signoff`, which runs the ten configurations in one go,
-has not been run on this build. The
+`--record`, and so are the four-lane derivative's partition and slice
+(lanes4-partition-signoff-3, lanes4-slice-signoff-2). `make signoff`, which
+runs the ten configurations in one go, has not been run on this build. The
 hand-off views of both revisions at both speeds were built from the new
 layouts (`make handoff`, run record "Hand-off views of the new slice
 layouts"). No script or patch became unused with the new layouts:
