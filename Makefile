@@ -42,11 +42,15 @@ else
 endif
 
 # Sign-off of the sources: lock, design description and testbench
+# Partial runs write to folders of their own, since a run empties its folder
+# and the whole runs keep build/signoff/CONFIG.
 check-partition:
-	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only lock,design,bench,coverage,mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/sources-partition
 
 check-slice:
-	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --only lock,design,bench,coverage,mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/sources-slice
 
 # Both levels side by side, each in its own output folder
 check-sources:
@@ -74,20 +78,22 @@ lock-lanes4:
 	signoff run -j $(SIGNOFF_CORES) signoff/slice_lanes4.toml --only lock,design --out build/signoff/lock-slice_lanes4
 
 mutants-partition:
-	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --only mutants --out build/signoff/mutants-partition
 
 mutants-slice:
-	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --only mutants
+	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --only mutants --out build/signoff/mutants-slice
 
 # Constraints and taps before routing. The slice is judged on its netlist
 # until its own flow places it.
 early: early-partition early-slice
 
 early-partition: build/partition/placed.def
-	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --early build/partition/placed.def
+	signoff run -j $(SIGNOFF_CORES) signoff/partition.toml --early build/partition/placed.def \
+		--out build/signoff/early-partition
 
 early-slice: $(SLICE_NETLIST)
-	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --early $(SLICE_NETLIST)
+	signoff run -j $(SIGNOFF_CORES) signoff/slice.toml --early $(SLICE_NETLIST) \
+		--out build/signoff/early-slice
 
 PLACED_DIR = $(patsubst $(CURDIR)/%,%,$(PLACED_HOME))
 
