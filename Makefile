@@ -141,16 +141,20 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole flow and sign-off: both levels, both revisions, both speeds. The
-# builds, the eight sign-off runs, the project's checks of every build, both
-# base-layer comparisons and the comparison of the DEF files with release
-# 1.1's; scripts/signoff_all.sh says in what order and on how many threads.
-# Every step runs even after an earlier one failed, and the target fails at
-# the end if any did. A sign-off run counts as passed only with SIGNOFF PASS.
-# For the release run, give SIGNOFF_FLAGS=--release: sign-off then compares
-# each configuration's figures with runs/signoff.csv and writes none, so
-# --record is left out.
+# The whole flow and sign-off: both levels, both revisions, both speeds and
+# the four-lane derivative. The builds, the ten sign-off runs, the project's
+# checks of every build, both base-layer comparisons and the comparison of
+# the DEF files with release 1.2's; scripts/signoff_all.sh says in what order
+# and on how many threads. Every step runs even after an earlier one failed,
+# and the target fails at the end if any did. A sign-off run counts as passed
+# only with SIGNOFF PASS. For the release run, give SIGNOFF_FLAGS=--release:
+# sign-off then compares each configuration's figures with runs/signoff.csv
+# and writes none, so --record is left out. A run goes on from where an
+# earlier part of it stopped with SIGNOFF_RESUME=1, in the same checkout at
+# the same commit; a file build/signoff-logs/stop ends a part at the next
+# step.
 SIGNOFF_FLAGS  ?=
+SIGNOFF_RESUME ?= 0
 SIGNOFF_RECORD  = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 SIGNOFF_LOGS    = build/signoff-logs
 
@@ -164,6 +168,7 @@ build-slice:
 
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RECORD="$(SIGNOFF_RECORD)" SIGNOFF_LOGS=$(SIGNOFF_LOGS) \
+		SIGNOFF_RESUME="$(SIGNOFF_RESUME)" \
 		MAKE="$(MAKE)" scripts/signoff_all.sh
 
 # The 1.0 GHz speed grade: the same RTL, scripts and constraints with the core
