@@ -18,3 +18,15 @@ export CORE_AREA = 1.08 1.08 838.92 438.92
 # to 237 but the flat skew to 108 ps.
 export EARLY_CLOCK_CELLS  = u_collector.g_node*.u_node.g_receive*.u_fifo.g_entry*.u_gate.u_icg
 export EARLY_CLOCK_LEVELS = 1
+
+# Clock trunk of the partitions
+# The partitions' clock pins take a trunk of their own from beside the core
+# clock mux, built before the tree (flow/slice/partition_clock.tcl). On the
+# spine's tree they hung six or seven levels deep and arrived at 337 to
+# 346 ps at SS, and the slice's registers were balanced to them plus the
+# partitions' own trees, up to 593 ps (lanes4-slice-route-11). With the
+# trunk the flat tree reads 510.3 to 569.8 ps (lanes4-slice-route-12).
+export PARTITION_CLOCK_MUX         = u_core_clock_mux.u_mux
+export PARTITION_CLOCK_ROOT_CELL   = BUFx24_ASAP7_75t_L
+export PARTITION_CLOCK_BRANCH_CELL = BUFx24_ASAP7_75t_L
+export PARTITION_CLOCK_LEAF_CELL   = BUFx16f_ASAP7_75t_L
