@@ -381,7 +381,7 @@ A finding marked open is not yet covered by a run that passes.
      - serious
      - The partition tree kept at 250 ps and the flat insertion at 575 ps, while release 1.0's partition tree reads 264 to 286 ps and its flat tree 577 ps in shift, with the bank row 15 um farther from ``clk``, the clock pins 20 um farther from the spine centre and 27% more sinks, lands near 584 ps in shift.
      - The partition tree is built as the grade's with a budget of 260 ps, the flat figure is planned from the shift maximum at 580 ps, and the first tree is checked in both modes before routing. The partition was placed 4.4 um shorter than estimated.
-     - ``make check-clock-tree-cts-lanes4`` on the first tree of lanes4-slice-route-7 (placed estimate 604 ps in func and 690 ps in shift, over the limit; the estimate is 35 and 119 ps high); ``make check-clock-tree-lanes4`` on the routed layout: 480 to 569 ps in func and 482 to 571 ps in shift, skew 88.6 and 88.7 ps. The partition tree reads 202 to 274 ps by the tree builder, over its 260 ps budget.
+     - ``make check-clock-tree-cts-lanes4`` on the first tree of lanes4-slice-route-7 (placed estimate 604 ps in func and 690 ps in shift, over the limit; the estimate is 35 and 119 ps high); ``make check-clock-tree-lanes4`` on the routed layout: 480 to 569 ps in func and 482 to 571 ps in shift, skew 88.6 and 88.7 ps; on lanes4-slice-route-12, the layout for the mended collector and ring with the partitions' own clock trunk, 510 to 570 ps in func and 517 to 576 ps in shift, skew 59.5 ps (lanes4-slice-route-11, without the trunk, read up to 593 and 595 ps). The partition tree reads 202 to 274 ps by the tree builder, over its 260 ps budget.
    * - DR-24
      - serious
      - The partition's drop was scaled by total power, but the macros' 46 mW is fixed and the drop follows the logic, which grows 1.4 to 1.7 times: 0.31 to 0.37% against the 0.3% share.

@@ -1142,6 +1142,19 @@ limit of 590 ps. The spine's tree takes the tree builder's own cells, without
 the BUFx24 root and BUFx12f trunk of the two-lane slice: with them the first
 layouts on the final partition reached 605 to 608 ps at SS, without them 569 ps.
 
+The partitions' clock pins take a trunk of their own, built before the tree
+(``flow/slice/partition_clock.tcl``): a BUFx16f leaf in the spine at each
+column of partitions drives the column's two pins, a BUFx24 branch drives
+the two leaves on each side of the core clock mux, and a BUFx24 root beside
+the mux drives both branches. The tree builder balances the slice's
+registers against the partitions' pins plus the partitions' own trees (the
+view's ``max_clock_tree_path``, about 240 ps at SS), so the pins' arrival
+sets the whole slice's. Left on the spine's tree, the pins hung seven levels
+deep at the ends of trunks that ran first to the spine's register clusters,
+and their arrival followed the builder's choices for the spine: 320 to
+328 ps in the first pass's layout, 336 to 346 ps in the layout for the mended
+collector and ring, whose registers then reached 593 ps.
+
 The collector's receive registers take words from the partitions' output
 registers, which the tree clocked at the same latency, so that every
 ``col_`` path took hold buffers. The 24 clock gates of those registers move
@@ -1155,22 +1168,27 @@ Tree at SS          Budget                First clock tree,     Routed
                                           placed estimate
 =================== ===================== ===================== ======================
 partition           260 ps from ``clk``   202 to 274 ps         --
-slice flat, func    590 ps, skew 100 ps   576 to 637 ps         536 to 593 ps, 57.0 ps
-slice flat, shift   590 ps, skew 100 ps   625 to 686 ps         538 to 595 ps, 57.0 ps
+partitions' pins    --                    --                    329 to 334 ps
+slice flat, func    590 ps, skew 100 ps   556 to 611 ps         510 to 570 ps, 59.5 ps
+slice flat, shift   590 ps, skew 100 ps   601 to 660 ps         517 to 576 ps, 59.5 ps
 =================== ===================== ===================== ======================
 
 The first tree was checked in both modes before routing by ``make
 check-clock-tree-cts-lanes4``, which times the flat slice on the routed
-partition and the slice's placed parasitics. That estimate reads 44 ps over
-the routed tree in func and 91 ps over it in shift, and fails the limit of
-590 ps; on the first pass's layout the wire from the scan clock's input
-buffer to the core clock mux alone read 84 ps over. The routed tree misses
-the limit too, by 3.3 ps in func and 5.3 ps in shift, and the item is open
-(``signoff/pending``). The figures come from ``make
-check-clock-tree-cts-lanes4`` and ``make check-clock-tree-lanes4`` on route
-lanes4-slice-route-11, the slice laid out for the mended collector and ring,
-with both clock muxes fixed at the middle of the spine, and the partition's
-from the tree builder.
+partition and the slice's placed parasitics. That estimate reads 41 ps over
+the routed tree in func and 84 ps over it in shift, and fails the limit of
+590 ps (``signoff/pending``); on the first pass's layout the wire from the
+scan clock's input buffer to the core clock mux alone read 84 ps over. The
+routed tree meets the limit with 20.2 ps to spare in func and 13.8 ps in
+shift. The figures come from ``make check-clock-tree-cts-lanes4`` and
+``make check-clock-tree-lanes4`` on route lanes4-slice-route-12, and the
+partition's from the tree builder.
+
+With the trunk, the repair at global route finds the ``col_`` paths short
+of hold, since its estimate reads the pins earlier against the receive
+registers than the routed slice does, and the ``col_data`` paths take 4,034
+hold buffers (369 before the trunk; run record "Four-lane slice: the
+partitions' clock trunk").
 
 Boundary and hold
 ~~~~~~~~~~~~~~~~~

@@ -152,3 +152,8 @@ handoff-3,2026-12-27,both,handoff,0.011,0.000,0.008,,,,,make handoff on slice-ro
 slice-revb-1ghz-signoff-2,2026-12-27,slice,signoff,0.007,0.000,0.012,,0,6827.7,,whole run with --record on slice-1ghz-route-13 streamed with the grade's revision B partition: SIGNOFF PASS slice_revb_1ghz; IR 1.43% VDD and 1.69% VSS; 865.1 mW; port skew 12.7 ps; DRC on 680 of 3400 windows; mutants 28/30 and 18/20 with the extra bench; frozen 2 of 2; levels on partition-revb-1ghz-signoff-2; 97 minutes at -j 14
 lanes4-partition-signoff-3,2026-12-27,partition,signoff,0.068,0.000,0.010,,0,7055.5,53.2,whole run with --record on the derivative's partition rebuilt on this build (lanes4-partition-route-2's scripts) with the mended slice RTL in its bench: SIGNOFF PASS with the first pass's figures (+68.2 ps and +10.0 ps; 103.2 mW; IR 0.22%); mutants 28/30 and 18/20; 26 minutes at -j 14
 lanes4-slice-signoff-2,2026-12-27,slice,signoff,0.058,0.000,0.012,,0,6147.1,,whole run with --record on lanes4-slice-route-11 (mended collector and ring): SIGNOFF PASS slice_lanes4; IR 1.22% VDD and 1.17% VSS; 832.4 mW; port skew 20.1 ps; DRC on 740 of 3696 windows; mutants 27/30 and 19/20 with the extra bench; levels on lanes4-partition-signoff-3; 89 minutes at -j 15; the project's flat tree check still misses 590 ps (pending)
+lanes4-slice-route-7-rebuilt,2026-12-28,slice,routed,,,,,0,6176.9,,the first pass's slice built again from its commit 7f741dc in a checkout of its own: flat tree 479.8-568.5 ps func and 482.4-571.1 ps shift at SS (the first pass's figures); partitions' clock pins 320.0-328.1 ps against 336.4-346.3 ps in route 11
+lanes4-cts-trial-1,2026-12-28,slice,cts,,,,,,,,route 11's placement with one buffer beside the core clock mux for the eight partition pins: the builder hung it two levels down and built five levels behind it; pins 383.7-397.6 ps and registers up to 630.7 ps on placed parasitics (route 11: 381.4-386.4 and 637.0 ps)
+lanes4-cts-trial-2,2026-12-28,slice,cts,,,,,,,,route 11's placement with -no_insertion_delay: nothing behind the clock gates and partitions balanced; registers 395.0-684.0 ps on placed parasitics
+lanes4-cts-trial-3,2026-12-28,slice,cts,,,,,,,,route 11's placement with the partitions' own trunk by hand (root and two branches of BUFx24 and four BUFx16f leaves): pins 367.2-371.5 ps and registers up to 610.2 ps on placed parasitics; kept
+lanes4-slice-route-12,2026-12-28,slice,routed,0.048,0.000,0.010,,0,6485.6,,the partitions' own clock trunk: flat tree 510.3-569.8 ps func and 516.7-576.2 ps shift at SS (skew 59.5 ps) within 590 ps; pins 328.7-333.9 ps; flat setup +47.9 ps and hold +10.3 ps; placed estimate 556.4-611.1 and 601.3-660.2 ps (pending); hold buffers 8660 against 4621 (col_data 4034 against 369)
