@@ -30,8 +30,10 @@ checks=(checks-lanes4 checks checks-revb base-layers-speed checks-1ghz checks-re
 # A whole run takes longer than the machine is ever held at once, so a run
 # may go on in parts: with SIGNOFF_RESUME=1 the logs of the earlier part are
 # kept, and a step that passed in it at the same commit, with no file of the
-# checkout changed, is not run again. Anything else runs afresh.
-if [ "$resume" = 1 ] && [ -n "$(git status --porcelain 2>/dev/null)" ]; then
+# checkout changed, is not run again. Anything else runs afresh. The runs'
+# own record of figures (runs/signoff.csv, which --record writes) does not
+# count as a change.
+if [ "$resume" = 1 ] && [ -n "$(git status --porcelain -- . ':!runs/signoff.csv' 2>/dev/null)" ]; then
   echo "signoff: the checkout has changes, so nothing of an earlier part is kept"
   resume=0
 fi
