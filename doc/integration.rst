@@ -10,12 +10,18 @@ the bump array. The slice holds eight copies of one hardened partition, two for
 each head, on either side of a horizontal spine. The behaviour at the ports is
 defined in :doc:`interface`.
 
-Both revisions are signed off at both levels at 850 MHz and at 1.0 GHz. The
-release run of 1.1 ended SIGNOFF PASS in its six sign-off configurations
-(the run record "Release run of 1.1" in ``runs/``), as the release run of 1.0
-had in its four ("Release run of 1.0"), and the release run of 1.2 ended SIGNOFF
-PASS in all eight, the grade's revision B among them ("Release run of 1.2"
-and "Revision B of the 1.0 GHz grade").
+The design is signed off when one ``make signoff`` run, which rebuilds every
+level from a clean checkout, gives SIGNOFF PASS at every level and the
+project's checks pass. The slices were laid out again after release 1.2 for
+two mends of the slice top, and no such run has yet ended on the current
+layouts: ``make signoff`` at commit df813f5 runs in parts, since its ten
+configurations take about ten hours on the build machine, and the README's
+section "Status" and the run record "make signoff at df813f5" give what it
+has shown so far. Each configuration has also passed a whole sign-off run
+of its own on the current layouts (the README's sign-off table). Releases
+1.0 to 1.2 were signed off by their release runs ("Release run of 1.0" to
+"Release run of 1.2" in ``runs/``), on slice layouts that are now
+superseded; their partitions are the current ones.
 The known limits of the views stand in :doc:`release`.
 
 Hand-off views

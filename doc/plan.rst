@@ -1149,11 +1149,10 @@ the two leaves on each side of the core clock mux, and a BUFx24 root beside
 the mux drives both branches. The tree builder balances the slice's
 registers against the partitions' pins plus the partitions' own trees (the
 view's ``max_clock_tree_path``, about 240 ps at SS), so the pins' arrival
-sets the whole slice's. Left on the spine's tree, the pins hung seven levels
-deep at the ends of trunks that ran first to the spine's register clusters,
-and their arrival followed the builder's choices for the spine: 320 to
-328 ps in the first pass's layout, 336 to 346 ps in the layout for the mended
-collector and ring, whose registers then reached 593 ps.
+sets the whole slice's. On the spine's tree the pins would hang seven levels
+deep, at the ends of trunks that run first to the spine's register
+clusters, and their arrival would follow the builder's choices for the
+spine (run record "Four-lane slice: the partitions' clock trunk").
 
 The collector's receive registers take words from the partitions' output
 registers, which the tree clocked at the same latency, so that every

@@ -24,9 +24,21 @@ release 1.2's DEF files.
 * Both clock muxes of the slice are fixed at the middle of the spine at every
   speed, and at the 1.0 GHz grade the slice's hold ECO takes back hold
   buffers from setup paths whose hold keeps room without them.
+* In the four-lane derivative's slice, the partitions' clock pins take a
+  trunk of their own from beside the core clock mux, built before the tree
+  (``flow/slice/partition_clock.tcl``). On the spine's tree they hung seven
+  levels deep, and the slice's flat tree read up to 593.3 ps in func and
+  595.3 ps in shift, over the limit of 590 ps; with the trunk it reads up to
+  569.8 and 576.2 ps.
+* ``make signoff`` covers the ten configurations, the derivative's first,
+  and goes on from where an earlier part of the same run stopped with
+  ``SIGNOFF_RESUME=1``, in the same checkout at the same commit. On the
+  build machine the ten take about ten hours.
 
-Release 1.2's slice layouts are superseded. The README gives the sign-off
-status of each configuration on the new layouts.
+Release 1.2's slice layouts are superseded. The current layouts are not yet
+signed off by one ``make signoff`` run: the README's section "Status" gives
+what the run at commit df813f5 has shown so far, and the whole sign-off run
+of each configuration.
 
 Release 1.2
 -----------

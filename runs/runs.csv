@@ -157,3 +157,8 @@ lanes4-cts-trial-1,2026-12-28,slice,cts,,,,,,,,route 11's placement with one buf
 lanes4-cts-trial-2,2026-12-28,slice,cts,,,,,,,,route 11's placement with -no_insertion_delay: nothing behind the clock gates and partitions balanced; registers 395.0-684.0 ps on placed parasitics
 lanes4-cts-trial-3,2026-12-28,slice,cts,,,,,,,,route 11's placement with the partitions' own trunk by hand (root and two branches of BUFx24 and four BUFx16f leaves): pins 367.2-371.5 ps and registers up to 610.2 ps on placed parasitics; kept
 lanes4-slice-route-12,2026-12-28,slice,routed,0.048,0.000,0.010,,0,6485.6,,the partitions' own clock trunk: flat tree 510.3-569.8 ps func and 516.7-576.2 ps shift at SS (skew 59.5 ps) within 590 ps; pins 328.7-333.9 ps; flat setup +47.9 ps and hold +10.3 ps; placed estimate 556.4-611.1 and 601.3-660.2 ps (pending); hold buffers 8660 against 4621 (col_data 4034 against 369)
+make-signoff-df813f5-partition_lanes4,2026-12-28,partition,signoff,0.068,0.000,0.010,,0,7055.5,53.2,make signoff at df813f5 (first part; -j 14): SIGNOFF PASS; IR 0.22%; 103.2 mW; mutants 28/30 and 18/20
+make-signoff-df813f5-slice_lanes4,2026-12-28,slice,signoff,0.056,0.000,0.013,,0,6485.6,,make signoff at df813f5 (first part; -j 14; 6601 s) on lanes4-slice-route-12: SIGNOFF PASS; IR 1.22% VDD and 1.17% VSS; 832.3 mW; port skew 17.7 ps; DRC on 740 of 3696 windows; mutants 27/30 and 19/20; levels on partition_lanes4's run of the same make signoff
+make-signoff-df813f5-partition-1,2026-12-28,partition,signoff,,,,,,,,make signoff at df813f5 (first part): SIGNOFF FAIL when the disk filled: power ir gatesim drc and mutants ended as errors (No space left on device); not a result of the design
+make-signoff-df813f5-partition-2,2026-12-28,partition,signoff,0.054,0.000,0.009,,0,5571.7,52.0,make signoff at df813f5 (second part; resumed): SIGNOFF PASS with release 1.2's figures (+54.5 ps and +8.6 ps; 98.4 mW; IR 0.22%; mutants 29/30 and 18/20)
+make-signoff-df813f5,2026-12-28,both,signoff,,,,,,,,make signoff at df813f5 in a fresh clone: builds 1318 s (every DEF equal to the README's layouts); parts 1 and 2 ran partition_lanes4 slice_lanes4 partition (PASS) and checks-lanes4 checks checks-revb (PASS); seven configurations and five checks not yet run; no verdict for the design yet

@@ -110,21 +110,21 @@ slice_1ghz,timed_endpoints,37167
 slice_1ghz,wire_length_um,549719
 slice_lanes4,bench_cycles_per_token,2048
 slice_lanes4,bench_lanes,4
-slice_lanes4,cell_area_um2,6147.1
+slice_lanes4,cell_area_um2,6485.56
 slice_lanes4,core_area_um2,356279
 slice_lanes4,die_area_um2,369600
 slice_lanes4,die_aspect,1.90909
 slice_lanes4,excepted_endpoints,360
 slice_lanes4,exceptions,14
-slice_lanes4,hold_slack_ns,0.012403
+slice_lanes4,hold_slack_ns,0.012576
 slice_lanes4,lane_cycles_per_token,8192
 slice_lanes4,max_delays_ns,11.176
 slice_lanes4,period_ns,1.176
-slice_lanes4,power_mw,832.408
-slice_lanes4,setup_slack_ns,0.057793
+slice_lanes4,power_mw,832.331
+slice_lanes4,setup_slack_ns,0.056169
 slice_lanes4,synth_cells,25502
 slice_lanes4,timed_endpoints,37167
-slice_lanes4,wire_length_um,495058
+slice_lanes4,wire_length_um,503513
 slice_revb,bench_cycles_per_token,4096
 slice_revb,bench_lanes,2
 slice_revb,cell_area_um2,6349.56

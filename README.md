@@ -11,38 +11,34 @@ of one hardened partition and the spine logic between them.
 
 ## Targets and results
 
-The slice top's RTL changed after release 1.2: the result collector gives
-each partition a `col_ready` of its own, and the status crossing is held
-only by the core reset. Both faults and their runs are in the run record
-"Slices laid out again for the mended collector and ring" in `runs/`. The
-partitions are unchanged, and both revisions at both speeds rebuild to
-release 1.2's DEF files byte for byte (`make check-release-defs`), so their
-figures are those of the release run of 1.2 ("Release run of 1.2" in
-`runs/`), which partition-signoff-3 repeats at 850 MHz. The slices were laid
-out again from the scripts of commit b0fd29c: slice-route-13 at 850 MHz and
-slice-1ghz-route-13 at the grade (placed again from those scripts in a
-folder of its own, each gave the same placed DEF file), each revision B
-slice being its revision A slice with revision B's partition. The slice figures come from the whole
-sign-off runs with `--record` on these layouts and from the project's checks
-of the same builds. Release 1.2's slice layouts are superseded. Pictures of
-the routed levels are in `doc/images/`.
+The figures come from whole sign-off runs with `--record` on the current
+layouts and from the project's checks of the same builds, as each row names;
+the run records are in `runs/`. The partitions are those of release 1.2,
+whose DEF files rebuild byte for byte (`make check-release-defs`). The slices
+are slice-route-13 at 850 MHz and slice-1ghz-route-13 at the 1.0 GHz grade,
+each revision B slice being its revision A slice with revision B's
+partition. Pictures of the routed levels are in `doc/images/`.
 
-Sign-off on the new slice layouts, by configuration:
+Sign-off by configuration. The last column is the `make signoff` run at
+commit df813f5 (section "Status"), which rebuilt every level to the same DEF
+files:
 
-| Configuration | Layout | Whole sign-off run | Verdict |
+| Configuration | Layout | Whole sign-off run | `make signoff` at df813f5 |
 |---|---|---|---|
-| partition | release 1.2's DEF file | partition-signoff-3 | SIGNOFF PASS |
-| slice | slice-route-13 | slice-signoff-4 | SIGNOFF PASS |
-| partition_1ghz | release 1.2's DEF file | partition-1ghz-signoff-2 | SIGNOFF PASS |
-| slice_1ghz | slice-1ghz-route-13 | slice-1ghz-signoff-3 | SIGNOFF PASS slice_1ghz |
-| partition_revb | release 1.2's DEF file | partition-revb-signoff-3 | SIGNOFF PASS |
-| slice_revb | slice-route-13 with revision B's partition | slice-revb-signoff-2 | SIGNOFF PASS slice_revb |
-| partition_revb_1ghz | release 1.2's DEF file | partition-revb-1ghz-signoff-2 | SIGNOFF PASS |
-| slice_revb_1ghz | slice-1ghz-route-13 with revision B's partition | slice-revb-1ghz-signoff-2 | SIGNOFF PASS slice_revb_1ghz |
+| partition | release 1.2's DEF file | partition-signoff-3: SIGNOFF PASS | SIGNOFF PASS (second part; the first part's run failed when the disk filled) |
+| slice | slice-route-13 | slice-signoff-4: SIGNOFF PASS | not yet run |
+| partition_revb | release 1.2's DEF file | partition-revb-signoff-3: SIGNOFF PASS | not yet run |
+| slice_revb | slice-route-13 with revision B's partition | slice-revb-signoff-2: SIGNOFF PASS | not yet run |
+| partition_1ghz | release 1.2's DEF file | partition-1ghz-signoff-2: SIGNOFF PASS | not yet run |
+| slice_1ghz | slice-1ghz-route-13 | slice-1ghz-signoff-3: SIGNOFF PASS | not yet run |
+| partition_revb_1ghz | release 1.2's DEF file | partition-revb-1ghz-signoff-2: SIGNOFF PASS | not yet run |
+| slice_revb_1ghz | slice-1ghz-route-13 with revision B's partition | slice-revb-1ghz-signoff-2: SIGNOFF PASS | not yet run |
+| partition_lanes4 | the first pass's scripts (lanes4-partition-route-2) | lanes4-partition-signoff-3: SIGNOFF PASS | SIGNOFF PASS |
+| slice_lanes4 | lanes4-slice-route-12 | the `make signoff` run's (section "Four-lane derivative") | SIGNOFF PASS |
 
 | Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz, revision A | 1.0 GHz, revision B | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | partition and slice: SIGNOFF PASS | the table above |
+| Sign-off verdict | SIGNOFF PASS at every level, in one `make signoff` run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition SIGNOFF PASS, slice not yet run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: not yet run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: not yet run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: not yet run | the table above |
 | Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +10.9 ps at SS, hold +7.8 ps at FF | partition: setup +44.8 ps, hold +0.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +11.5 ps at SS, hold +7.8 ps at FF | sign-off slack; `make check-flat-timing` |
 | Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,744 ps at SS | the same | flat shift setup +4,523 ps at SS | the same | the same runs |
 | Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | the same files | sign-off sdc |
@@ -71,61 +67,52 @@ and scan-enable buffers, tie cells and spares. The plan's section "Size as
 placed" breaks them down by kind, and the slice top by unit, for release
 1.2's layouts.
 
-## Four-lane derivative (in progress)
+## Four-lane derivative
 
 The four-lane derivative is the same RTL with the package's `LANES` at 4,
 closed at 850 MHz with twice the throughput: a token every 2,048 cycles for
 each head. It is built by settings (`make TARGET-lanes4`, the plan's section
 "Four-lane derivative") into folders of its own, and its sign-off
 configurations are `partition_lanes4` and `slice_lanes4`. Its partition is
-built by the first pass's scripts, which have not changed since; its whole
-run on this build (lanes4-partition-signoff-3) ended SIGNOFF PASS with the
-first pass's figures. Its slice was laid out again for the mended
-collector and ring (lanes4-slice-route-11, from the scripts of commit
-b0fd29c), and its whole run (lanes4-slice-signoff-2) ended SIGNOFF PASS;
-the project's flat clock-tree check still fails on it (below). The figures
-below come from `make checks-lanes4` on that build, whose every check but the
-clock tree passes (flat timing, spares, SLVT, scan, the four-state run and
-both floorplans), and, for the partition, from the first pass (run record
-"Four-lane derivative, first pass").
+built by the first pass's scripts. Its slice is lanes4-slice-route-12, whose
+partitions take their clock from a trunk of their own beside the spine's
+tree (`flow/slice/partition_clock.tcl`, run record "Four-lane slice: the
+partitions' clock trunk"). The figures below come from the `make signoff`
+run at commit df813f5, which built both levels from a clean checkout, ran
+both sign-off configurations and `make checks-lanes4` (flat timing, the
+clock tree, spares, SLVT, scan, the four-state run and both floorplans), and
+from `make cell-census-lanes4` on the same build. No script of the
+derivative became unused with route 12.
 
 Open on the derivative:
 
-* The slice's flat clock tree reads 536.3 to 593.3 ps in func and 538.3 to
-  595.3 ps in shift at SS, over the 590 ps limit (`signoff/pending`). Three
-  layouts of the mended RTL missed it: with the clock muxes left to the
-  placer (595.3 and 615.7 ps), with them fixed at the middle of the spine
-  (593.3 and 595.3 ps, the layout kept), and with the BUFx24 root and BUFx12f
-  trunk as well (604.6 and 605.0 ps). The partitions' clock pins arrive at
-  336 to 346 ps, 15 ps later than in the two-lane slice, and the partitions'
-  latest registers set the maximum.
-* `make signoff` has not been run over the ten configurations; each had a
-  whole run of its own on this build.
 * The first clock tree, checked before routing on placed parasitics
-  (`make check-clock-tree-cts-lanes4`), reads 576.0 to 637.0 ps in func and
-  625.2 to 686.1 ps in shift at SS on the new layout, over 590 ps
-  (`signoff/pending`).
+  (`make check-clock-tree-cts-lanes4`), reads 556.4 to 611.1 ps in func and
+  601.3 to 660.2 ps in shift at SS, over 590 ps (`signoff/pending`); the
+  routed tree passes.
 * The partition's own tree reads 201.7 to 273.5 ps at SS, over its budget of
   260 ps.
-* The partition's inputs still take 306 hold buffers and the `col_` paths
-  1,385 (from 623 and 4,528 before the changes at their cause).
+* The partition's inputs take 306 hold buffers, and the `col_data` paths
+  into the collector 4,034: the repair at global route reads the
+  partitions' clock pins earlier against the collector's receive registers
+  than the routed slice does.
 * The hand-off views of the derivative have not been built.
 
 ![The routed four-lane partition: the bank row at the top, the lane band, token buffers and the output stage at the spine edge](doc/images/partition_routed_lanes4.png)
 
 | Target | Specification | Four-lane derivative | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | partition: SIGNOFF PASS (lanes4-partition-signoff-3). Slice: SIGNOFF PASS (lanes4-slice-signoff-2) | the whole runs named |
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | partition: setup +68.2 ps, hold +10.0 ps. Slice: setup +57.8 ps, hold +12.4 ps. Flat slice: setup +48.0 ps at SS, hold +10.3 ps at FF in both modes | sign-off slack; `make check-flat-timing-lanes4` |
+| Sign-off verdict | SIGNOFF PASS at every level | partition: SIGNOFF PASS. Slice: SIGNOFF PASS | `make signoff` at df813f5 |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | partition: setup +68.2 ps, hold +10.0 ps. Slice: setup +56.2 ps, hold +12.6 ps; port skew 17.7 ps. Flat slice: setup +47.9 ps at SS, hold +10.3 ps at FF in both modes | sign-off slack and clocks; `make check-flat-timing-lanes4` |
 | Throughput | 8192/LANES cycles per token per head, LANES = 4 | 2,048 cycles at 4 lanes (2,048 x 4 = 8,192) | bench run workload |
-| Clock insertion delay | at most 590 ps | 536.3 to 593.3 ps in func, 538.3 to 595.3 ps in shift, at SS: over by 3.3 and 5.3 ps | `make check-clock-tree-lanes4` |
-| Clock skew | at most 100 ps | 57.0 ps in func and in shift at SS | `make check-clock-tree-lanes4` |
-| SLVT cells | at most 25% | partition 2.3%, slice 8.4%, flat 2.9% | `make check-slvt-lanes4` |
-| Size | 24,000 cells a partition (ceiling 48,000), 12,000 at the top | partition 36,641 at synthesis and 43,241 routed; slice top 25,502 at synthesis and 37,696 routed; 96 macros | `make cell-census-lanes4`; lanes4-synth-1 |
+| Clock insertion delay | at most 590 ps | 510.3 to 569.8 ps in func, 516.7 to 576.2 ps in shift, at SS | `make check-clock-tree-lanes4` |
+| Clock skew | at most 100 ps | 59.5 ps in func and in shift at SS | `make check-clock-tree-lanes4` |
+| SLVT cells | at most 25% | partition 2.3%, slice 10.4%, flat 3.2% | `make check-slvt-lanes4` |
+| Size | 24,000 cells a partition (ceiling 48,000), 12,000 at the top | partition 36,641 at synthesis and 43,241 routed; slice top 25,502 at synthesis and 41,895 routed; 96 macros | `make cell-census-lanes4`; lanes4-synth-1 |
 | Slice outline | at most 369,600 um², 1.9 to 2.2 | 840 x 440 um, 369,600 um², 1.91:1, channels of 10 um | floorplan |
 | Partition | 52% utilisation, ports on the spine edge | 199.92 x 186.30 um (37,245 um²) from 18,938 um² measured at the first placement; 52.1% placed, 53.2% routed | lanes4-partition-place-1 and -2, `make floorplan-check-lanes4` |
-| Static IR drop | 0.3% partition, 1.7% slice | partition 0.22% VDD, 0.22% VSS; slice 1.22% VDD, 1.17% VSS | sign-off ir |
-| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.54% and 27.3 um, slice 3.45% and 22.2 um | `make check-spares-lanes4` |
+| Static IR drop | 0.3% partition, 1.7% slice | partition 0.22% VDD, 0.22% VSS; slice 1.22% VDD, 1.17% VSS; 103.2 mW a partition, 832.3 mW the slice | sign-off ir and power |
+| Spare cells | at least 2% of cell area, every cell within 30 um | partition 2.54% and 27.3 um, slice 3.27% and 24.2 um | `make check-spares-lanes4` |
 | DRC and LVS | no error beyond a stock block's | pass at both levels (the slice's deck on 740 of its 3,696 windows) | sign-off drc and lvs |
 | Scan | every chain shifts | every chain of both levels shifts its length (4,840 and 10,752 to 10,753 flops) | `make check-scan-lanes4` |
 | Mutants | at least 85% of 30, 70% of 20 | partition 28/30 and 18/20, slice 27/30 and 19/20 | sign-off mutants |
@@ -158,25 +145,27 @@ passed and failed.
 
 Outside CI, `make signoff` builds both levels and both revisions at 850 MHz
 and at the 1.0 GHz grade, and both levels of the four-lane derivative, from a
-clean checkout to GDS, runs sign-off on the ten configurations (partition,
-slice, partition_revb, slice_revb, partition_1ghz, slice_1ghz,
-partition_revb_1ghz, slice_revb_1ghz, partition_lanes4, slice_lanes4) with
-`--record`, and beside them the project checks of both revisions of both
-builds and of the derivative, both base-layer comparisons and `make
-check-release-defs`, which compares the partitions' DEF files with those of
-release 1.2's release run.
+clean checkout to GDS, runs sign-off on the ten configurations
+(partition_lanes4, slice_lanes4, partition, slice, partition_revb,
+slice_revb, partition_1ghz, slice_1ghz, partition_revb_1ghz,
+slice_revb_1ghz) with `--record`, and beside them the project checks of the
+derivative and of both revisions of both builds, both base-layer comparisons
+and `make check-release-defs`, which compares the partitions' DEF files with
+those of release 1.2's release run.
 `scripts/signoff_all.sh` sets the order: the builds of the two speeds and the
 derivative side by side on their pinned thread counts, then the sign-off runs one at a time,
 each slice after its own partition, on all cores but one, and the checks on
 that one. Each step writes its log, a timeline and the memory in use into
 `build/signoff-logs/`, and the verdicts are printed at the end in a fixed
 order. Any target runs at the grade as `TARGET-1ghz` (for example `make
-build-slice-1ghz checks-revb-1ghz`), into build folders of its own. The
-release run of 1.2 took 13,663 s (3.8 hours) on this machine's 15 cores
-and 48 GB, with at most 34.7 GB in use. With the derivative, whose builds
-fit beside the others and whose two runs are expected to take about 16 and 50
-minutes on 14 threads, a run is expected to take about 4.9 hours, within the
-aim of five. The release run is `make signoff SIGNOFF_FLAGS=--release` in a clone that has the
+build-slice-1ghz checks-revb-1ghz`), into build folders of its own. On this
+machine's 15 cores and 48 GB the builds take 22 minutes, a partition's
+sign-off run about 27 minutes and a slice's about 90, so a whole run takes
+about ten hours, longer than the machine is held at one time. It therefore
+runs in parts: `make signoff SIGNOFF_RESUME=1`, in the same checkout at the
+same commit with no file changed, keeps the steps that passed in an earlier
+part and runs the rest, and a file `build/signoff-logs/stop` ends a part at
+the next step; the steps left are then printed as NOT RUN. The release run is `make signoff SIGNOFF_FLAGS=--release` in a clone that has the
 lock beside it: it compares each configuration's figures with
 `runs/signoff.csv` instead of writing them, and stops at once if the lock
 check would not be judged. `make handoff` then builds the hand-off views of
@@ -203,38 +192,37 @@ committed.
 
 ## Status
 
-After release 1.2 the slice top's RTL was mended in two places, each with a
-testbench run that failed before and passes after: a head of the four-lane
-build hung after a short token and two unloads, because one `col_ready`
-served both of the head's partitions (`collector_unloads`), and a status read
-right after a ring reset returned 0 (`ring_reset_status`). The flat timing
-load now reads the constraints again after the parasitics and derates the
-macros inside the partitions by 10%, and every flat check was run again on
-the new layouts. The slices were laid out again, with both clock muxes fixed
-at the middle of the spine at every speed (left to the placer, the 850 MHz
-tree read up to 612 ps) and, at the grade, hold buffers taken back from
-setup paths whose hold kept room without them. Release 1.2's partitions are
-unchanged and rebuild byte for byte (`make check-release-defs`).
+Not signed off. The design is signed off when one `make signoff` run gives
+SIGNOFF PASS at every level and the project's scripts pass, and no such run
+has yet ended on the current layouts.
 
-Signed off on the new layouts: both levels of both revisions at 850 MHz
-(partition-signoff-3, slice-signoff-4, partition-revb-signoff-3,
-slice-revb-signoff-2) and at the 1.0 GHz grade (partition-1ghz-signoff-2,
-slice-1ghz-signoff-3, partition-revb-1ghz-signoff-2,
-slice-revb-1ghz-signoff-2), each SIGNOFF PASS in a whole run with
-`--record`, and so are the four-lane derivative's partition and slice
-(lanes4-partition-signoff-3, lanes4-slice-signoff-2). `make signoff`, which
-runs the ten configurations in one go, has not been run on this build. The
-hand-off views of both revisions at both speeds were built from the new
-layouts (`make handoff`, run record "Hand-off views of the new slice
-layouts"). No script or patch became unused with the new layouts:
-revision B's change scripts (`flow/revb/`) run on the same partitions as
-before, and the slice's hold ECO (`flow/slice/eco_hold.tcl`) runs in every
-slice build.
+`make signoff` at commit df813f5 started from a clean checkout on
+2026-12-28 (run record "make signoff at df813f5" in `runs/`). It built every
+level of both revisions at both speeds and of the derivative to GDS, ECOs
+included, and each DEF file came out equal to the layouts named above.
+It runs in parts, since its ten sign-off configurations take about ten
+hours on this machine, longer than the machine is held at one time. Its
+first part ran the derivative's partition and slice, both SIGNOFF PASS, and
+the derivative's and the 850 MHz revision A's project checks, which passed;
+its run of the 850 MHz partition failed when the machine's disk filled (five
+checks ended as errors: no space left on the device), and ran again in the
+second part with SIGNOFF PASS, beside revision B's project checks at
+850 MHz, which passed. Still to run in it: the 850 MHz slice, both levels
+of revision B at 850 MHz, all four configurations of the 1.0 GHz grade, the
+grade's project checks, both base-layer comparisons and `make
+check-release-defs`, about eight hours more, and only then does it give a
+verdict for the design. The next part is `make signoff SIGNOFF_RESUME=1` in
+the same checkout (the run record says how).
 
-The four-lane derivative is in progress (section "Four-lane derivative"
-above): its slice's flat tree misses the insertion limit by 3.3 ps in func
-and 5.3 ps in shift, and `signoff/pending` holds that row and the first
-tree's placed estimate.
+Until that run ends, the sign-off of each configuration rests on its own
+whole run on the same layouts (the sign-off table above), which is not the
+sign-off that the requirements ask for. The hand-off views of both revisions
+at both speeds were built from these layouts (`make handoff`, run record
+"Hand-off views of the new slice layouts"). No script or patch is unused on
+the current layouts: revision B's change scripts (`flow/revb/`) run on the
+same partitions, and the slice's hold ECO (`flow/slice/eco_hold.tcl`) runs
+in every slice build. The open items of the derivative are listed in its
+section above, and `signoff/pending` holds the open rows.
 
 Release 1.2 adds revision B of the 1.0 GHz grade to release 1.1 (tag v1.1,
 commit fd3838c). Its two changes are made by revision B's change scripts on
@@ -258,20 +246,14 @@ gates' delays, so sign-off's figures are the ones given. The grade's spares
 are 2.98% in the partition (2.95% free after revision B) and 3.22% at the
 slice, with every cell within 21 um of one.
 
-The grade closed in rounds recorded in `runs/` ("Partition at 1.0 GHz",
-"Slice at 1.0 GHz" and "Slice drop at 1.0 GHz by layer"): clock buffers kept
-out of the channels beside the token buffers (two leaf buffers on one rail
-there dropped 0.32%), the outer columns' scan inputs brought in beside their
-partitions, the registers that take `res_ready` held next to the result pins
-through global placement with the clock muxes fixed at the middle of the
-spine, and setup repaired on the extracted slice before and after its hold
-ECO. The plan's section "Speed grade of 1.0 GHz" derives its budgets, and
-the design review's rows R4-1 to R4-14 give the review of them.
-
-An earlier slice layout, route slice-route-10, also passed its whole run, but
-its netlist had been synthesized against the partition's view from before the
-reshape, so it cannot be rebuilt from the repository (the run record "Slice
-route 11: the slice rebuilt from a clean checkout" in `runs/`).
+At the grade, clock buffers are kept out of the channels beside the token
+buffers (two leaf buffers on one rail there dropped 0.32%), the outer
+columns' scan inputs come in beside their partitions, the registers that
+take `res_ready` are held next to the result pins through global placement,
+and setup is repaired on the extracted slice before and after its hold ECO
+(run records "Partition at 1.0 GHz", "Slice at 1.0 GHz" and "Slice drop at
+1.0 GHz by layer"). The plan's section "Speed grade of 1.0 GHz" derives its
+budgets, and the design review's rows R4-1 to R4-14 give the review of them.
 
 Revision B is built by its two scripts on revision A's routed partition at
 either speed with 16 and 5 spare gates, proved equal to the patched RTL by
