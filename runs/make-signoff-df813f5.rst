@@ -159,15 +159,80 @@ in shift at SS, skew 57.8 ps, spares 2.83% and 3.08%, SLVT 3.0%, 3.3% and
 3.1% flat, every chain and the four-state run. The memory sampler's peak,
 41.4 GB of 48, came in the first part.
 
+Third part
+----------
+
+The machine's checkout had been laid anew, so the third part ran in a new
+clone of the repository at df813f5, clean, with ``build/`` linked again to
+the run's build folder, which held the first two parts' builds, logs and
+status files. The resume judges the commit and a clean checkout, both of
+which held. ``make signoff SIGNOFF_RESUME=1``, resumed at 05:57:26 UTC,
+kept the eighteen steps that had passed and ran the rest. Its timeline::
+
+   signoff: resumed 2026-12-28 05:57:26 UTC, commit df813f5, 15 cores: sign-off runs on 14, checks on 1
+   0 1501 1501 base-layers-speed PASS
+   1501 4490 2989 checks-1ghz PASS
+   0 4876 4876 signoff/slice PASS
+   4876 6254 1378 signoff/partition_revb PASS
+   4490 7368 2878 checks-revb-1ghz PASS
+   7368 9001 1633 base-layers-speed-1ghz PASS
+   9001 9003 2 check-release-defs PASS
+   6254 11290 5036 signoff/slice_revb PASS
+   11291 13095 1804 signoff/partition_1ghz PASS
+   13095 18092 4997 signoff/slice_1ghz PASS
+   18092 19547 1455 signoff/partition_revb_1ghz PASS
+
+Verdicts of the sign-off runs::
+
+   signoff/slice                PASS      4876 s  SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff/partition_revb       PASS      1378 s  SIGNOFF PASS partition_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff/slice_revb           PASS      5036 s  SIGNOFF PASS slice_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff/partition_1ghz       PASS      1804 s  SIGNOFF PASS partition_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff/slice_1ghz           PASS      4997 s  SIGNOFF PASS slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff/partition_revb_1ghz  PASS      1455 s  SIGNOFF PASS partition_revb_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure that ``--record`` wrote into the clone's ``runs/signoff.csv``
+equals the repository's, which came from the whole runs of the same
+layouts: ``git status`` showed the file unchanged after each run. Figures
+from each run's ``report.json``:
+
+==================== ========= ======== ========= =============== ============ ============
+Configuration        setup SS  hold FF  port skew IR VDD / VSS     power        mutants
+==================== ========= ======== ========= =============== ============ ============
+slice                +56.3 ps  +12.2 ps 20.5 ps   1.31 / 1.55%    793.2 mW     28/30, 18/20
+partition_revb       +25.7 ps  +8.6 ps  7.7 ps    0.22 / 0.21%    98.4 mW      29/30, 18/20
+slice_revb           +56.3 ps  +12.2 ps 20.5 ps   1.31 / 1.55%    793.2 mW     28/30, 18/20
+partition_1ghz       +43.9 ps  +9.8 ps  14.2 ps   0.25 / 0.24%    107.1 mW     29/30, 18/20
+slice_1ghz           +7.0 ps   +12.4 ps 12.7 ps   1.43 / 1.69%    865.1 mW     28/30, 18/20
+partition_revb_1ghz  +44.8 ps  +0.8 ps  14.2 ps   0.25 / 0.24%    107.1 mW     29/30, 18/20
+==================== ========= ======== ========= =============== ============ ============
+
+The slices' DRC deck ran on 680 of the die's 3,400 windows and the
+partitions' on 72 of 360, as sign-off draws them; the markers in rules
+that stock blocks break too are not judged.
+
+``make check-release-defs`` found the four partition DEF files equal to
+release 1.2's sums. ``make checks-1ghz`` and ``make checks-revb-1ghz``
+passed every check on the grade's build: flat setup at SS +10.9 and
++11.5 ps, flat hold at FF +7.8 ps in func (both on ``res_ready`` to the last
+merge node's ``count[2]``) and +8.9 and +8.4 ps in shift; the tree 502.3 to
+566.9 ps in func and 504.9 to 569.5 ps in shift at SS, skew 64.6 ps; spares
+2.98% and 17.9 um in the partition, 3.22% and 20.5 um in the slice; every
+chain and the four-state run. Both base-layer comparisons passed: no shape
+below M1 differs between revision A and revision B at either level.
+
 Where the run stands
 --------------------
 
-Passed in the run so far: every build, partition_lanes4, slice_lanes4 and
-partition (SIGNOFF PASS), ``checks-lanes4``, ``checks`` and ``checks-revb``.
-Not yet run: slice, partition_revb, slice_revb, partition_1ghz, slice_1ghz,
-partition_revb_1ghz and slice_revb_1ghz, ``base-layers-speed``,
-``checks-1ghz``, ``checks-revb-1ghz``, ``base-layers-speed-1ghz`` and
-``check-release-defs``, about eight hours more. Until they have run and
-passed, the run gives no verdict for the whole design, and the design is
-not signed off by it. The next part is ``git checkout runs/signoff.csv``
-and ``make signoff SIGNOFF_RESUME=1`` in the same checkout at df813f5.
+Passed in the run so far: every build, nine of the ten configurations
+(partition_lanes4, slice_lanes4, partition, slice, partition_revb,
+slice_revb, partition_1ghz, slice_1ghz, partition_revb_1ghz: SIGNOFF
+PASS) and every project check (``checks-lanes4``, ``checks``,
+``checks-revb``, ``checks-1ghz``, ``checks-revb-1ghz``, both base-layer
+comparisons and ``check-release-defs``). Not yet ended: slice_revb_1ghz,
+started at 11:23 UTC in the third part (about 85 minutes). Until it has run
+and passed, the run gives no verdict for the whole design, and the design
+is not signed off by it. If the third part is stopped before it ends, the
+next part is ``make signoff SIGNOFF_RESUME=1`` in a clean checkout at
+df813f5 with the same build folder (``git checkout runs/signoff.csv``
+first, since at df813f5 the resume counts that file).

@@ -162,3 +162,10 @@ make-signoff-df813f5-slice_lanes4,2026-12-28,slice,signoff,0.056,0.000,0.013,,0,
 make-signoff-df813f5-partition-1,2026-12-28,partition,signoff,,,,,,,,make signoff at df813f5 (first part): SIGNOFF FAIL when the disk filled: power ir gatesim drc and mutants ended as errors (No space left on device); not a result of the design
 make-signoff-df813f5-partition-2,2026-12-28,partition,signoff,0.054,0.000,0.009,,0,5571.7,52.0,make signoff at df813f5 (second part; resumed): SIGNOFF PASS with release 1.2's figures (+54.5 ps and +8.6 ps; 98.4 mW; IR 0.22%; mutants 29/30 and 18/20)
 make-signoff-df813f5,2026-12-28,both,signoff,,,,,,,,make signoff at df813f5 in a fresh clone: builds 1318 s (every DEF equal to the README's layouts); parts 1 and 2 ran partition_lanes4 slice_lanes4 partition (PASS) and checks-lanes4 checks checks-revb (PASS); seven configurations and five checks not yet run; no verdict for the design yet
+make-signoff-df813f5-slice,2026-12-28,slice,signoff,0.056,0.000,0.012,,0,,,make signoff at df813f5 (third part; -j 14; 4876 s) on slice-route-13: SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; 793.2 mW; port skew 20.5 ps; mutants 28/30 and 18/20
+make-signoff-df813f5-partition_revb,2026-12-28,partition,signoff,0.026,0.000,0.009,,0,,,make signoff at df813f5 (third part; 1378 s): SIGNOFF PASS; IR 0.22%; 98.4 mW; mutants 29/30 and 18/20
+make-signoff-df813f5-slice_revb,2026-12-28,slice,signoff,0.056,0.000,0.012,,0,,,make signoff at df813f5 (third part; 5036 s): SIGNOFF PASS; IR 1.31% VDD and 1.55% VSS; 793.2 mW
+make-signoff-df813f5-partition_1ghz,2026-12-28,partition,signoff,0.044,0.000,0.010,,0,,,make signoff at df813f5 (third part; 1804 s): SIGNOFF PASS; IR 0.25%; 107.1 mW; mutants 29/30 and 18/20
+make-signoff-df813f5-slice_1ghz,2026-12-28,slice,signoff,0.007,0.000,0.012,,0,,,make signoff at df813f5 (third part; 4997 s) on slice-1ghz-route-13: SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; 865.1 mW; port skew 12.7 ps; mutants 28/30 and 18/20
+make-signoff-df813f5-partition_revb_1ghz,2026-12-28,partition,signoff,0.045,0.000,0.001,,0,,,make signoff at df813f5 (third part; 1455 s): SIGNOFF PASS; hold +0.8 ps; IR 0.25%; 107.1 mW
+make-signoff-df813f5-checks-3,2026-12-28,both,checks,,,,,,,,make signoff at df813f5 (third part): base-layers-speed checks-1ghz checks-revb-1ghz base-layers-speed-1ghz check-release-defs PASS

@@ -26,19 +26,19 @@ files:
 | Configuration | Layout | Whole sign-off run | `make signoff` at df813f5 |
 |---|---|---|---|
 | partition | release 1.2's DEF file | partition-signoff-3: SIGNOFF PASS | SIGNOFF PASS (second part; the first part's run failed when the disk filled) |
-| slice | slice-route-13 | slice-signoff-4: SIGNOFF PASS | not yet run |
-| partition_revb | release 1.2's DEF file | partition-revb-signoff-3: SIGNOFF PASS | not yet run |
-| slice_revb | slice-route-13 with revision B's partition | slice-revb-signoff-2: SIGNOFF PASS | not yet run |
-| partition_1ghz | release 1.2's DEF file | partition-1ghz-signoff-2: SIGNOFF PASS | not yet run |
-| slice_1ghz | slice-1ghz-route-13 | slice-1ghz-signoff-3: SIGNOFF PASS | not yet run |
-| partition_revb_1ghz | release 1.2's DEF file | partition-revb-1ghz-signoff-2: SIGNOFF PASS | not yet run |
-| slice_revb_1ghz | slice-1ghz-route-13 with revision B's partition | slice-revb-1ghz-signoff-2: SIGNOFF PASS | not yet run |
+| slice | slice-route-13 | slice-signoff-4: SIGNOFF PASS | SIGNOFF PASS |
+| partition_revb | release 1.2's DEF file | partition-revb-signoff-3: SIGNOFF PASS | SIGNOFF PASS |
+| slice_revb | slice-route-13 with revision B's partition | slice-revb-signoff-2: SIGNOFF PASS | SIGNOFF PASS |
+| partition_1ghz | release 1.2's DEF file | partition-1ghz-signoff-2: SIGNOFF PASS | SIGNOFF PASS |
+| slice_1ghz | slice-1ghz-route-13 | slice-1ghz-signoff-3: SIGNOFF PASS | SIGNOFF PASS |
+| partition_revb_1ghz | release 1.2's DEF file | partition-revb-1ghz-signoff-2: SIGNOFF PASS | SIGNOFF PASS |
+| slice_revb_1ghz | slice-1ghz-route-13 with revision B's partition | slice-revb-1ghz-signoff-2: SIGNOFF PASS | not yet ended (running in the third part) |
 | partition_lanes4 | the first pass's scripts (lanes4-partition-route-2) | lanes4-partition-signoff-3: SIGNOFF PASS | SIGNOFF PASS |
 | slice_lanes4 | lanes4-slice-route-12 | the `make signoff` run's (section "Four-lane derivative") | SIGNOFF PASS |
 
 | Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz, revision A | 1.0 GHz, revision B | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level, in one `make signoff` run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition SIGNOFF PASS, slice not yet run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: not yet run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: not yet run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: not yet run | the table above |
+| Sign-off verdict | SIGNOFF PASS at every level, in one `make signoff` run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition SIGNOFF PASS, slice not yet ended | the table above |
 | Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +10.9 ps at SS, hold +7.8 ps at FF | partition: setup +44.8 ps, hold +0.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +11.5 ps at SS, hold +7.8 ps at FF | sign-off slack; `make check-flat-timing` |
 | Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,744 ps at SS | the same | flat shift setup +4,523 ps at SS | the same | the same runs |
 | Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | the same files | sign-off sdc |
@@ -201,18 +201,17 @@ has yet ended on the current layouts.
 level of both revisions at both speeds and of the derivative to GDS, ECOs
 included, and each DEF file came out equal to the layouts named above.
 It runs in parts, since its ten sign-off configurations take about ten
-hours on this machine, longer than the machine is held at one time. Its
-first part ran the derivative's partition and slice, both SIGNOFF PASS, and
-the derivative's and the 850 MHz revision A's project checks, which passed;
-its run of the 850 MHz partition failed when the machine's disk filled (five
-checks ended as errors: no space left on the device), and ran again in the
-second part with SIGNOFF PASS, beside revision B's project checks at
-850 MHz, which passed. Still to run in it: the 850 MHz slice, both levels
-of revision B at 850 MHz, all four configurations of the 1.0 GHz grade, the
-grade's project checks, both base-layer comparisons and `make
-check-release-defs`, about eight hours more, and only then does it give a
-verdict for the design. The next part is `make signoff SIGNOFF_RESUME=1` in
-the same checkout (the run record says how).
+hours on this machine, longer than the machine is held at one time; the
+third part ran in a new clean clone at the same commit, on the same build
+folder. So far nine configurations gave SIGNOFF PASS (partition_lanes4,
+slice_lanes4, partition, slice, partition_revb, slice_revb,
+partition_1ghz, slice_1ghz, partition_revb_1ghz; the 850 MHz partition's
+first run failed when the machine's disk filled and passed when run again)
+and every project check passed (the project checks of the derivative and
+of both revisions at both speeds, both base-layer comparisons and `make
+check-release-defs`). The last configuration, slice_revb_1ghz, was still
+running when this was written, and only once it has passed does the run
+give a verdict for the design.
 
 Until that run ends, the sign-off of each configuration rests on its own
 whole run on the same layouts (the sign-off table above), which is not the
