@@ -13,14 +13,12 @@ defined in :doc:`interface`.
 The design is signed off when one ``make signoff`` run, which rebuilds every
 level from a clean checkout, gives SIGNOFF PASS at every level and the
 project's checks pass. The slices were laid out again after release 1.2 for
-two mends of the slice top, and no such run has yet ended on the current
-layouts: ``make signoff`` at commit df813f5 runs in parts, since its ten
-configurations take about ten hours on the build machine, and the README's
-section "Status" and the run record "make signoff at df813f5" give what it
-has shown so far. Each configuration has also passed a whole sign-off run
-of its own on the current layouts (the README's sign-off table). Releases
-1.0 to 1.2 were signed off by their release runs ("Release run of 1.0" to
-"Release run of 1.2" in ``runs/``), on slice layouts that are now
+two mends of the slice top, and ``make signoff`` at commit df813f5 signed
+off the current layouts: both revisions at 850 MHz and at 1.0 GHz at both
+levels, and the four-lane derivative, SIGNOFF PASS in all ten
+configurations with every project check passing (the README's section
+"Status" and the run record "make signoff at df813f5"). Releases 1.0 to 1.2
+were signed off by their release runs on slice layouts that are now
 superseded; their partitions are the current ones.
 The known limits of the views stand in :doc:`release`.
 

@@ -35,10 +35,10 @@ release 1.2's DEF files.
   ``SIGNOFF_RESUME=1``, in the same checkout at the same commit. On the
   build machine the ten take about ten hours.
 
-Release 1.2's slice layouts are superseded. The current layouts are not yet
-signed off by one ``make signoff`` run: the README's section "Status" gives
-what the run at commit df813f5 has shown so far, and the whole sign-off run
-of each configuration.
+Release 1.2's slice layouts are superseded. The current layouts are signed
+off by ``make signoff`` at commit df813f5: every build, all ten
+configurations SIGNOFF PASS and every project check passed (the README's
+section "Status" and the run record "make signoff at df813f5").
 
 Release 1.2
 -----------

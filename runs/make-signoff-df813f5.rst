@@ -181,6 +181,9 @@ kept the eighteen steps that had passed and ran the rest. Its timeline::
    11291 13095 1804 signoff/partition_1ghz PASS
    13095 18092 4997 signoff/slice_1ghz PASS
    18092 19547 1455 signoff/partition_revb_1ghz PASS
+   19547 24663 5116 signoff/slice_revb_1ghz PASS
+   signoff: peak memory in use 41391 MB
+   == signoff: 24663 s, failed: none
 
 Verdicts of the sign-off runs::
 
@@ -190,6 +193,7 @@ Verdicts of the sign-off runs::
    signoff/partition_1ghz       PASS      1804 s  SIGNOFF PASS partition_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    signoff/slice_1ghz           PASS      4997 s  SIGNOFF PASS slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    signoff/partition_revb_1ghz  PASS      1455 s  SIGNOFF PASS partition_revb_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff/slice_revb_1ghz      PASS      5116 s  SIGNOFF PASS slice_revb_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Every figure that ``--record`` wrote into the clone's ``runs/signoff.csv``
 equals the repository's, which came from the whole runs of the same
@@ -205,6 +209,7 @@ slice_revb           +56.3 ps  +12.2 ps 20.5 ps   1.31 / 1.55%    793.2 mW     2
 partition_1ghz       +43.9 ps  +9.8 ps  14.2 ps   0.25 / 0.24%    107.1 mW     29/30, 18/20
 slice_1ghz           +7.0 ps   +12.4 ps 12.7 ps   1.43 / 1.69%    865.1 mW     28/30, 18/20
 partition_revb_1ghz  +44.8 ps  +0.8 ps  14.2 ps   0.25 / 0.24%    107.1 mW     29/30, 18/20
+slice_revb_1ghz      +7.0 ps   +12.4 ps 12.7 ps   1.43 / 1.69%    865.1 mW     28/30, 18/20
 ==================== ========= ======== ========= =============== ============ ============
 
 The slices' DRC deck ran on 680 of the die's 3,400 windows and the
@@ -221,18 +226,23 @@ merge node's ``count[2]``) and +8.9 and +8.4 ps in shift; the tree 502.3 to
 chain and the four-state run. Both base-layer comparisons passed: no shape
 below M1 differs between revision A and revision B at either level.
 
-Where the run stands
---------------------
+Verdict
+-------
 
-Passed in the run so far: every build, nine of the ten configurations
+The third part ended at 12:48 UTC with every step passed. Its verdicts, as
+the run printed them: every build PASS; all ten configurations SIGNOFF PASS
 (partition_lanes4, slice_lanes4, partition, slice, partition_revb,
-slice_revb, partition_1ghz, slice_1ghz, partition_revb_1ghz: SIGNOFF
-PASS) and every project check (``checks-lanes4``, ``checks``,
-``checks-revb``, ``checks-1ghz``, ``checks-revb-1ghz``, both base-layer
-comparisons and ``check-release-defs``). Not yet ended: slice_revb_1ghz,
-started at 11:23 UTC in the third part (about 85 minutes). Until it has run
-and passed, the run gives no verdict for the whole design, and the design
-is not signed off by it. If the third part is stopped before it ends, the
-next part is ``make signoff SIGNOFF_RESUME=1`` in a clean checkout at
-df813f5 with the same build folder (``git checkout runs/signoff.csv``
-first, since at df813f5 the resume counts that file).
+slice_revb, partition_1ghz, slice_1ghz, partition_revb_1ghz,
+slice_revb_1ghz); ``checks-lanes4``, ``checks``, ``checks-revb``,
+``base-layers-speed``, ``checks-1ghz``, ``checks-revb-1ghz``,
+``base-layers-speed-1ghz`` and ``check-release-defs`` PASS. The last line::
+
+   == signoff: 24663 s, failed: none
+
+The design as it stands at df813f5, both revisions at 850 MHz and at the
+1.0 GHz grade and the four-lane derivative, is signed off by this run. It
+ran in three parts: the builds came from a clean checkout in the first,
+and the later parts resumed on the same build folder at the same commit,
+the third in a new clean clone. The 850 MHz partition's first run failed
+when the disk filled and passed when run again in the second part; a step
+that did not pass is never kept. The peak memory in use was 41.4 GB of 48.

@@ -169,3 +169,5 @@ make-signoff-df813f5-partition_1ghz,2026-12-28,partition,signoff,0.044,0.000,0.0
 make-signoff-df813f5-slice_1ghz,2026-12-28,slice,signoff,0.007,0.000,0.012,,0,,,make signoff at df813f5 (third part; 4997 s) on slice-1ghz-route-13: SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; 865.1 mW; port skew 12.7 ps; mutants 28/30 and 18/20
 make-signoff-df813f5-partition_revb_1ghz,2026-12-28,partition,signoff,0.045,0.000,0.001,,0,,,make signoff at df813f5 (third part; 1455 s): SIGNOFF PASS; hold +0.8 ps; IR 0.25%; 107.1 mW
 make-signoff-df813f5-checks-3,2026-12-28,both,checks,,,,,,,,make signoff at df813f5 (third part): base-layers-speed checks-1ghz checks-revb-1ghz base-layers-speed-1ghz check-release-defs PASS
+make-signoff-df813f5-slice_revb_1ghz,2026-12-28,slice,signoff,0.007,0.000,0.012,,0,,,make signoff at df813f5 (third part; 5116 s): SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; 865.1 mW
+make-signoff-df813f5-verdict,2026-12-28,both,signoff,,,,,,,,make signoff at df813f5 in three parts: every build and all ten configurations SIGNOFF PASS and every project check passed (24663 s in the third part; failed: none)

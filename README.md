@@ -32,13 +32,13 @@ files:
 | partition_1ghz | release 1.2's DEF file | partition-1ghz-signoff-2: SIGNOFF PASS | SIGNOFF PASS |
 | slice_1ghz | slice-1ghz-route-13 | slice-1ghz-signoff-3: SIGNOFF PASS | SIGNOFF PASS |
 | partition_revb_1ghz | release 1.2's DEF file | partition-revb-1ghz-signoff-2: SIGNOFF PASS | SIGNOFF PASS |
-| slice_revb_1ghz | slice-1ghz-route-13 with revision B's partition | slice-revb-1ghz-signoff-2: SIGNOFF PASS | not yet ended (running in the third part) |
+| slice_revb_1ghz | slice-1ghz-route-13 with revision B's partition | slice-revb-1ghz-signoff-2: SIGNOFF PASS | SIGNOFF PASS |
 | partition_lanes4 | the first pass's scripts (lanes4-partition-route-2) | lanes4-partition-signoff-3: SIGNOFF PASS | SIGNOFF PASS |
 | slice_lanes4 | lanes4-slice-route-12 | the `make signoff` run's (section "Four-lane derivative") | SIGNOFF PASS |
 
 | Target | Specification | 850 MHz, revision A | 850 MHz, revision B | 1.0 GHz, revision A | 1.0 GHz, revision B | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level, in one `make signoff` run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition SIGNOFF PASS, slice not yet ended | the table above |
+| Sign-off verdict | SIGNOFF PASS at every level, in one `make signoff` run | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | whole runs: partition and slice SIGNOFF PASS. `make signoff`: partition and slice SIGNOFF PASS | the table above |
 | Core clock | 850 MHz (1.176 ns), and 1.0 GHz for the grade, at SS, 0.63 V, 100 C | partition: setup +54.5 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +25.7 ps, hold +8.6 ps. Slice: setup +56.3 ps, hold +12.2 ps. Flat slice: setup +49.1 ps at SS, hold +8.9 ps at FF | partition: setup +43.9 ps, hold +9.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +10.9 ps at SS, hold +7.8 ps at FF | partition: setup +44.8 ps, hold +0.8 ps. Slice: setup +7.0 ps, hold +12.4 ps. Flat slice: setup +11.5 ps at SS, hold +7.8 ps at FF | sign-off slack; `make check-flat-timing` |
 | Ring and scan clocks | 100 MHz each | met at both levels; flat shift setup +4,744 ps at SS | the same | flat shift setup +4,523 ps at SS | the same | the same runs |
 | Clock uncertainty and OCV | 35 ps setup, 8 ps hold, 5% OCV | in every constraint file, passed by sign-off's sdc check | the same files | the same files | the same files | sign-off sdc |
@@ -78,7 +78,7 @@ built by the first pass's scripts. Its slice is lanes4-slice-route-12, whose
 partitions take their clock from a trunk of their own beside the spine's
 tree (`flow/slice/partition_clock.tcl`, run record "Four-lane slice: the
 partitions' clock trunk"). The figures below come from the `make signoff`
-run at commit df813f5, which built both levels from a clean checkout, ran
+run at commit df813f5, which signed the design off; it built both levels from a clean checkout, ran
 both sign-off configurations and `make checks-lanes4` (flat timing, the
 clock tree, spares, SLVT, scan, the four-state run and both floorplans), and
 from `make cell-census-lanes4` on the same build. No script of the
@@ -192,30 +192,23 @@ committed.
 
 ## Status
 
-Not signed off. The design is signed off when one `make signoff` run gives
-SIGNOFF PASS at every level and the project's scripts pass, and no such run
-has yet ended on the current layouts.
+Signed off. `make signoff` at commit df813f5 (run record "make signoff at
+df813f5" in `runs/`) built every level of both revisions at both speeds and
+of the four-lane derivative from a clean checkout to GDS, ECOs included, to
+the DEF files of the layouts named above, and gave SIGNOFF PASS in all ten
+configurations, with every project check passing (the checks of the
+derivative and of both revisions at both speeds, both base-layer
+comparisons and `make check-release-defs`): its last line is
+`== signoff: 24663 s, failed: none`. The ten configurations take about ten
+hours on this machine, longer than it is held at one time, so the run went
+in three parts on 2026-12-28 with `SIGNOFF_RESUME=1` on the same build
+folder at the same commit, the third in a new clean clone. The 850 MHz
+partition's first run in it failed when the machine's disk filled (five
+checks ended as errors: no space left on the device) and passed when run
+again. Each configuration has also a whole sign-off run of its own on the
+same layouts (the sign-off table above).
 
-`make signoff` at commit df813f5 started from a clean checkout on
-2026-12-28 (run record "make signoff at df813f5" in `runs/`). It built every
-level of both revisions at both speeds and of the derivative to GDS, ECOs
-included, and each DEF file came out equal to the layouts named above.
-It runs in parts, since its ten sign-off configurations take about ten
-hours on this machine, longer than the machine is held at one time; the
-third part ran in a new clean clone at the same commit, on the same build
-folder. So far nine configurations gave SIGNOFF PASS (partition_lanes4,
-slice_lanes4, partition, slice, partition_revb, slice_revb,
-partition_1ghz, slice_1ghz, partition_revb_1ghz; the 850 MHz partition's
-first run failed when the machine's disk filled and passed when run again)
-and every project check passed (the project checks of the derivative and
-of both revisions at both speeds, both base-layer comparisons and `make
-check-release-defs`). The last configuration, slice_revb_1ghz, was still
-running when this was written, and only once it has passed does the run
-give a verdict for the design.
-
-Until that run ends, the sign-off of each configuration rests on its own
-whole run on the same layouts (the sign-off table above), which is not the
-sign-off that the requirements ask for. The hand-off views of both revisions
+The hand-off views of both revisions
 at both speeds were built from these layouts (`make handoff`, run record
 "Hand-off views of the new slice layouts"). No script or patch is unused on
 the current layouts: revision B's change scripts (`flow/revb/`) run on the
