@@ -32,13 +32,16 @@ include flow/slice/ir_layers.mk
 model-check:
 	python3 model/check.py
 
-# The derivative's bench reads its own tree through a copy of the file list
+# The testbench's runs, then the reset-in-record bench (tests/slice); both
+# run even when the first fails. The derivative's benches read its own tree
+# through a copy of the file list.
 bench: $(RTL_FILES)
 ifeq ($(RTL_DIR),rtl)
-	tb/run.sh
+	status=0; tb/run.sh || status=1; tests/slice/run.sh || status=1; exit $$status
 else
 	sed 's#^rtl/#$(RTL_DIR)/#' tb/files.f > $(RTL_DIR)/../files.f
-	BENCH_FILES=$(RTL_DIR)/../files.f tb/run.sh
+	status=0; BENCH_FILES=$(RTL_DIR)/../files.f tb/run.sh || status=1; \
+		BENCH_FILES=$(RTL_DIR)/../files.f tests/slice/run.sh || status=1; exit $$status
 endif
 
 # Sign-off of the sources: lock, design description and testbench

@@ -17,6 +17,15 @@ name = "fakeram_256x128"
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# A second bench of the slice: a core reset inside a token record on each
+# head, then that head's first four tokens back to back, every result checked
+# (tests/slice/README.rst)
+[[extra_bench]]
+top = "dre_slice_reset_tb"
+files = ["rtl/dre_clock_mux.sv", "rtl/dre_sync.sv", "rtl/dre_reset_sync.sv", "rtl/dre_handshake.sv", "rtl/dre_spine_fifo.sv", "rtl/dre_norm_engine.sv", "rtl/dre_distributor.sv", "rtl/dre_merge_node.sv", "rtl/dre_collector.sv", "rtl/dre_ring_node.sv", "rtl/dre_ring.sv", "rtl/dre_slice.sv", "tests/slice/dre_slice_reset_tb.sv"]
+inc = []
+plusargs = ["+test=reset_in_record +period_ns=1.0"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/partition_func.sdc"]

@@ -17,6 +17,15 @@ name = "fakeram_256x128"
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# A second bench of the slice: a core reset inside a token record on each
+# head, then that head's first four tokens back to back, every result checked
+# (tests/slice/README.rst)
+[[extra_bench]]
+top = "dre_slice_reset_tb"
+files = ["build/lanes4/rtl/dre_clock_mux.sv", "build/lanes4/rtl/dre_sync.sv", "build/lanes4/rtl/dre_reset_sync.sv", "build/lanes4/rtl/dre_handshake.sv", "build/lanes4/rtl/dre_spine_fifo.sv", "build/lanes4/rtl/dre_norm_engine.sv", "build/lanes4/rtl/dre_distributor.sv", "build/lanes4/rtl/dre_merge_node.sv", "build/lanes4/rtl/dre_collector.sv", "build/lanes4/rtl/dre_ring_node.sv", "build/lanes4/rtl/dre_ring.sv", "build/lanes4/rtl/dre_slice.sv", "tests/slice/dre_slice_reset_tb.sv"]
+inc = []
+plusargs = ["+test=reset_in_record"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/partition_func.sdc"]

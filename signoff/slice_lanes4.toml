@@ -41,6 +41,15 @@ files = ["tb/dre_slice_tb.sv"]
 inc = []
 plusargs = ["+test=collector_unloads", "+test=ring_reset_status"]
 
+# A second bench of the slice: a core reset inside a token record on each
+# head, then that head's first four tokens back to back, every result checked
+# (tests/slice/README.rst)
+[[extra_bench]]
+top = "dre_slice_reset_tb"
+files = ["tests/slice/dre_slice_reset_tb.sv"]
+inc = []
+plusargs = ["+test=reset_in_record"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slice_func.sdc"]
