@@ -7,7 +7,7 @@ REVB_PATCHES := eco/rounding.patch eco/exception.patch eco/bench.patch
 REVB_BENCH_INCLUDES := $(wildcard eco/tb/*.svh)
 REVB_RTL_FILES := $(addprefix $(REVB_DIR)/,$(RTL_FILES))
 REVB_TREE := $(REVB_DIR)/tree.done
-REVB_SOURCES := $(RTL_FILES) $(wildcard tb/* sim/* model/*.py tests/cases/*) \
+REVB_SOURCES := $(RTL_FILES) $(wildcard tb/* sim/* model/*.py tests/cases/* tests/slice/*) \
 	$(REVB_PATCHES) $(REVB_BENCH_INCLUDES)
 
 # The ECO'd routed partition, written by the layout ECO of the same build
@@ -33,9 +33,11 @@ $(REVB_TREE): $(REVB_SOURCES)
 	python3 model/gen_cases.py --revision B --output $(REVB_DIR)/tests/cases
 	touch $@
 
-# Every bench run on the patched copy in Verilator, as sign-off runs it
+# Every bench run on the patched copy in Verilator, as sign-off runs it, then
+# the reset-in-record bench on the same copy; both run even when the first fails
 bench-revb: $(REVB_TREE)
-	BENCH_BUILD=$(CURDIR)/$(REVB_DIR)/bench $(REVB_DIR)/tb/run.sh
+	status=0; BENCH_BUILD=$(CURDIR)/$(REVB_DIR)/bench $(REVB_DIR)/tb/run.sh || status=1; \
+		BENCH_BUILD=$(CURDIR)/$(REVB_DIR)/bench $(REVB_DIR)/tests/slice/run.sh || status=1; exit $$status
 
 # The revision B run in poppy, four-state
 sim-revb: $(REVB_TREE)
