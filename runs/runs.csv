@@ -171,3 +171,6 @@ make-signoff-df813f5-partition_revb_1ghz,2026-12-28,partition,signoff,0.045,0.00
 make-signoff-df813f5-checks-3,2026-12-28,both,checks,,,,,,,,make signoff at df813f5 (third part): base-layers-speed checks-1ghz checks-revb-1ghz base-layers-speed-1ghz check-release-defs PASS
 make-signoff-df813f5-slice_revb_1ghz,2026-12-28,slice,signoff,0.007,0.000,0.012,,0,,,make signoff at df813f5 (third part; 5116 s): SIGNOFF PASS; IR 1.43% VDD and 1.69% VSS; 865.1 mW
 make-signoff-df813f5-verdict,2026-12-28,both,signoff,,,,,,,,make signoff at df813f5 in three parts: every build and all ten configurations SIGNOFF PASS and every project check passed (24663 s in the third part; failed: none)
+reset-in-record-1,2026-12-29,slice,bench,,,,,,,,reset_in_record on the RTL: BENCH PASS at LANES 2 and 4 at 1.176 and 1.0 ns, on both revision B copies and in four states; BENCH FAIL on every faulty copy of the lost reset of open (all partitions, each of the eight alone, LANES 4, four states)
+reset-in-record-sources,2026-12-29,both,function,,,,,,,,make check-sources with the reset bench as extra bench: PARTIAL with lock design bench coverage mutants passed; partition 29/30 18/20, slice 28/30 18/20
+reset-in-record-function,2026-12-29,both,function,,,,,,,,the other eight configurations with the reset bench, --only lock design bench coverage mutants: all five checks passed in each
