@@ -212,9 +212,9 @@ same layouts (the sign-off table above).
 Since that run, every sign-off configuration gives a second slice bench,
 `reset_in_record` (`tests/slice/`), as an extra bench; the RTL and the
 layouts are unchanged. Sign-off's function checks with it (bench, coverage
-and mutants) passed at the partition and the slice (`make check-sources`,
-run record "Reset inside a token record"); the whole sign-off has not been
-run again with it.
+and mutants) passed in all ten configurations (`make check-sources` and
+`--only` runs of the other eight, run record "Reset inside a token
+record"); the whole sign-off has not been run again with it.
 
 The hand-off views of both revisions
 at both speeds were built from these layouts (`make handoff`, run record
